@@ -1,0 +1,74 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The last column names the test or run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last inverse stage gives phases a, a + 512, a + 1,024 and a + 1,536 in one cycle. With a peak at phase 100 and a second signal at 612 in the same bin, a tournament that passes only the best of four drops the second signal, and the runner-up is noise.
+     - high
+     - The tournament passes the best two of each cycle, larger first, and the tracker takes both in one cycle.
+     - bench run ``twin``; combiner unit test
+   * - R2
+     - Metrics 900 at phase 10, 950 at 12 and 1,000 at 14 in three bins leave no valid runner-up under a neighbourhood rule, although 900 lies outside the final peak's neighbourhood. A running pair cannot give the exact best cell outside the final peak's neighbourhood.
+     - medium
+     - The runner-up follows a stated streaming rule, judged against the peak current when the candidate arrives. The reference model uses the same rule.
+     - bench run ``chain``; combiner unit test; model self-test
+   * - R3
+     - With asynchronous reset assertion, ``rst_axi_n`` can clear a command register between ``clk_core`` edges, so the core sees a command on an untimed edge, and a core reset alone can replay the last command after release.
+     - high
+     - Both resets are asserted and released on their own clock. Commands are one ``clk_axi`` cycle pulses, ignored while the register domain is in reset. A command written while the core is in reset gets SLVERR.
+     - bench runs ``core_reset`` and ``axi_reset``
+   * - R4
+     - With asynchronous assertion at the code port, a reset late in a cycle leaves ``code_ready`` high at the sender's edge while the port register is already cleared, so an accepted word is lost.
+     - high
+     - Synchronous assertion, with ``code_ready`` falling one cycle before the logic is reset. Every ready and valid output changes on a clock edge.
+     - bench run ``core_reset``; code load unit test
+   * - R5
+     - Moving the 131 result-link flops onto the code link's clock leaves in revision B raises a leaf's load from about 0.15 to 0.55 pF, which slows it by about 0.8 ns at ss and breaks the 0.6 ns skew limit. The ECO may not resize leaf buffers.
+     - high
+     - The result registers stay on their revision-A leaves. The ECO moves the pins and rebuffers the 66 nets along the port band, which revision A keeps routable.
+     - revision B run record (not yet run)
+   * - R6
+     - Sample words that arrive during a core reset cannot be counted, because the counter is held in reset.
+     - medium
+     - Only words that arrive with the core out of reset and no capture armed are counted. Words during a core reset are lost uncounted, as the interface document states.
+     - bench runs ``core_reset`` and ``drops``
+   * - R7
+     - The SRAM views are typical only. Their 0.04 ns slew limit on address and mask pins is met by no cell at ss, and no view supports the read data time at ss.
+     - high
+     - A run-time view without the slew limit, a maximum transition in the constraints, a strong buffer at each pin, and the pins listed with that reason. SRAM arcs get a late derate of about 1.9, no SRAM gets an early clock offset, and SRAM path figures are marked as estimates.
+     - placed timing runs; the first full sign-off timing run (not yet run)
+   * - R8
+     - If the workload runs two searches, the next replica spectrum falls between two bin records, and ``bin_cycles`` reads about 31,800 against 28,000 although each bin takes about 25,100.
+     - medium
+     - Both figures are measured only between records of one search or one refine run.
+     - bench run ``workload``, which runs a second search and checks that the figures do not change
+   * - S1
+     - The code store holds 8,192 chips and the search uses 2,048 from an offset. With offset 1,000 and a burst that starts at chip 1,248, the search peaks at phase 1,800, which also fits a burst that starts at chip -800. The plan gave no rule for the chips that a refine pass replays, and wrapping inside the 2,048-chip window replays wrong chips for any code longer than 2,048.
+     - high
+     - The refine centre is a register, the store is addressed linearly modulo 8,192, and the specification gives the candidates for the start chip and how to choose between them with single-pass refine runs.
+     - bench runs ``workload`` (offset 1,000, start 1,248) and the ``wrap`` case
+   * - S2
+     - The plan stated both asynchronous and synchronous reset assertion. With the asynchronous version, a core reset during a status read clears core registers inside the setup window of ``clk_axi`` flops, and clear-to-output paths are often not timed.
+     - high
+     - Both reset edges are synchronized, and every register takes its reset through its D input, so ordinary setup and hold checks cover every crossing and port output. Clock gates are open during reset.
+     - bench runs ``core_reset`` and ``axi_reset``; placed timing
+   * - S3
+     - With 64 taps and an 8-entry FIFO, a long ``result_ready`` stall lets the copy at the end of the next pass overwrite taps that are still only in the shadow registers.
+     - high
+     - The copy to the shadow registers waits until the previous pass's last tap has been read out, with the accumulators held meanwhile. With ``result_ready`` high this adds no cycles.
+     - bench run ``backpressure``; refine unit test
+   * - S4
+     - A capture command written during a search could start and overwrite the burst that later bins search, and two command writes on consecutive ``clk_axi`` edges merge into one pulse that the core sees once, although both got OKAY.
+     - high
+     - The register domain holds BUSY from an accepted command until the core reports completion, and answers a command written while BUSY with SLVERR and no effect.
+     - bench run ``errors``; register unit test

@@ -1,0 +1,57 @@
+// Result record link
+
+module acq_result_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic        full,
+  output logic        empty,
+  output logic [63:0] result_data,
+  output logic        result_valid,
+  input  logic        result_ready
+);
+
+  logic [63:0] entry [8];
+  logic [2:0]  write_pointer, read_pointer;
+  logic [3:0]  count;
+  logic        write, load, pop;
+
+  assign full = count[3];
+  assign empty = count == 4'd0 && !result_valid;
+
+  // Move a record to the output register whenever it is free or being taken
+  assign write = push && !full;
+  assign load = !result_valid || result_ready;
+  assign pop = load && count != 4'd0;
+
+  // Store pushed records
+  always_ff @(posedge clk)
+    if (write) entry[write_pointer] <= push_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (write) write_pointer <= write_pointer + 3'd1;
+      if (pop) read_pointer <= read_pointer + 3'd1;
+      count <= count + {3'd0, write} - {3'd0, pop};
+    end
+  end
+
+  // Load the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) result_valid <= 1'b0;
+    else if (load) result_valid <= count != 4'd0;
+  end
+
+  always_ff @(posedge clk)
+    if (pop) result_data <= entry[read_pointer];
+
+  // Check that no record is pushed into a full FIFO
+  always_ff @(posedge clk)
+    if (rst_n) assert (!(push && full));
+
+endmodule

@@ -2,6 +2,8 @@
 
 package acq_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // Sizing
   localparam int TAPS = 64;
   localparam int GROUPS = TAPS / 8;
@@ -49,5 +51,7 @@ package acq_pkg;
     out_q = 5'(in_q * cos_value) - 5'(in_i * sin_value);
     return {out_i, out_q};
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module acq_reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic test_mode,
+  output logic rst_early_n,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Pass both edges of the pin through two flops
+  always_ff @(posedge clk) begin
+    stage1 <= rst_pin_n;
+    stage2 <= stage1;
+  end
+
+  // The ready outputs take the first stage, so they fall one cycle before the logic is reset.
+  assign rst_early_n = test_mode ? rst_pin_n : stage1;
+  assign rst_n       = test_mode ? rst_pin_n : stage2;
+
+endmodule

@@ -1,0 +1,50 @@
+{
+  "top": "kimono_acq",
+  "files": [
+    "rtl/acq_pkg.sv",
+    "rtl/acq_reset_sync.sv",
+    "rtl/acq_clock_gate.sv",
+    "rtl/acq_sram_512x32.sv",
+    "rtl/acq_sram_256x32.sv",
+    "rtl/acq_axi_regs.sv",
+    "rtl/acq_capture.sv",
+    "rtl/acq_code_load.sv",
+    "rtl/acq_nco.sv",
+    "rtl/acq_averager.sv",
+    "rtl/acq_fft_quarter_cosine.sv",
+    "rtl/acq_twiddle_rom.sv",
+    "rtl/acq_fft_product.sv",
+    "rtl/acq_butterfly.sv",
+    "rtl/acq_fft_code_window.sv",
+    "rtl/acq_fft_ctrl.sv",
+    "rtl/acq_fft.sv",
+    "rtl/acq_peak_tracker.sv",
+    "rtl/acq_combiner.sv",
+    "rtl/acq_result_link.sv",
+    "rtl/acq_refine_wipe.sv",
+    "rtl/acq_refine_sums.sv",
+    "rtl/acq_refine_tap.sv",
+    "rtl/acq_tap_group.sv",
+    "rtl/acq_refine_best.sv",
+    "rtl/acq_refine_control.sv",
+    "rtl/acq_refine.sv",
+    "rtl/acq_refine_feed.sv",
+    "rtl/acq_sequencer.sv",
+    "rtl/kimono_acq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
+    {"port": "clk_axi", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/kimono_acq/config.mk", "sdc": ["constraints/kimono_acq_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -131,7 +131,7 @@ A search gives one BIN record per Doppler bin in bin order, then PEAK and RUNNER
 AXI4-Lite register file
 -----------------------
 
-The AXI4-Lite slave runs on ``clk_axi`` with 12-bit addresses and 32-bit data. Address bits 1:0 are ignored. It takes a write only when the address and the data are both offered, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. It serves one transaction at a time. When a read and a write are both waiting at the same edge, the read is served first. The response of a write comes after its effect, so that a read issued after ``axi_bvalid`` sees the new value. ``axi_wstrb`` selects the byte lanes that a write changes; a write with no lane set changes nothing and is answered OKAY.
+The AXI4-Lite slave runs on ``clk_axi`` with 12-bit addresses and 32-bit data. Address bits 1:0 are ignored. It takes a write only when the address and the data are both offered, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. It serves one transaction at a time. When a read and a write are both waiting at the same edge, the read is served first. The response of a write comes after its effect, so that a read issued after ``axi_bvalid`` sees the new value. ``axi_wstrb`` selects the byte lanes that a write changes. A write to a read-write register with no lane set changes nothing and is answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ Bits not listed read as 0 and ignore writes. ``axi_rresp`` and ``axi_bresp`` are
 - a read or write of an offset that is not in the table,
 - a write to a register marked RO,
 - a write to CMD while STATUS.BUSY or STATUS.CORE_RESET is 1,
-- a write to CMD whose lane 0 does not hold exactly one set bit among bits 3:0.
+- a write to CMD without lane 0, or whose lane 0 does not hold exactly one set bit among bits 3:0.
 
 ``axi_irq`` is 1 while IRQ_STATUS.DONE and IRQ_ENABLE.DONE are both 1. It is driven from a register.
 

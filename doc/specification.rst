@@ -155,9 +155,6 @@ Units
    * - Unit
      - Module
      - Function
-   * - port stage
-     - ``acq_port_stage`` inside each interface unit
-     - registers every input at the pin and drives every output from a register
    * - reset synchronizers
      - ``acq_reset_sync``
      - two flops on each domain's clock, bypassed in test mode
@@ -217,7 +214,7 @@ Memories
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - code chips, port 0 only
 
-Each wrapper registers address, data, mask and enables in front of the macro, so the macro's pins are driven by flops placed beside them. Read data come after the falling edge and go straight to a flop. Unused port 1 pins are tied off.
+Each interface unit registers its input pins in its own port stage and drives its outputs from registers. Each wrapper registers address, data, mask and enables in front of the macro, so the macro's pins are driven by flops placed beside them. Read data come after the falling edge and go straight to a flop. Unused port 1 pins are tied off.
 
 FFT bank mapping
 ~~~~~~~~~~~~~~~~

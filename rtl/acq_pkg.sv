@@ -5,7 +5,7 @@ package acq_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // Sizing
-  localparam int TAPS = 64;
+  localparam int TAPS = 80;
   localparam int GROUPS = TAPS / 8;
   localparam int HALF_GROUPS = GROUPS / 2;
 

@@ -34,17 +34,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_axi", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kimono_acq_tb",
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "tb/models/sky130_fd_sc_hd__sdlclkp_4.v",
+      "tb/acq_tb_pkg.sv",
+      "tb/acq_tb_axi.sv",
+      "tb/acq_tb_streams.sv",
+      "tb/acq_tb_results.sv",
+      "tb/kimono_acq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=twin",
+      "+test=chain",
+      "+test=noise",
+      "+test=wrap",
+      "+test=core_reset +seed=1",
+      "+test=axi_reset +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=errors +seed=4",
+      "+test=drops +seed=5"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "acq_refine"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/kimono_acq/config.mk", "sdc": ["constraints/kimono_acq_func.sdc"]},
+  "flow": {
+    "config": "flow/kimono_acq/config.mk",
+    "sdc": [
+      "constraints/kimono_acq_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

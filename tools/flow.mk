@@ -1,0 +1,17 @@
+# Tool commands of the flow
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+TOOL_THREADS ?= 4
+
+# Synthesis reads its settings from the environment that flow/flow.mk sets
+GATESYN ?= gatesyn
+SYNTHESIZE = $(GATESYN) $(abspath $(TOOLS_DIR))/synth.tcl
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
+                 sky130_fd_sc_hd__dfb* sky130_fd_sc_hd__dfs* sky130_fd_sc_hd__dfr* sky130_fd_sc_hd__dfxbp* \
+                 sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+                 sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlclkp*
+
+# Layout runs the flow's OpenROAD steps in the router
+LAYPNR ?= $(shell command -v laypnr)
+LAYOUT_EXE = $(LAYPNR)
+LAYOUT_RUN = $(LAYPNR) -exit -threads $(TOOL_THREADS)

@@ -11,7 +11,7 @@ package acq_pkg;
 
   // Scan chains of each level
   localparam int SCAN_CHAINS = 16;
-  localparam int REFINE_CHAINS = 7;
+  localparam int REFINE_CHAINS = 10;
 
   // Record types
   localparam logic [3:0] REC_BIN = 4'd1;

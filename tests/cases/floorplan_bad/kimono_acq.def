@@ -22,7 +22,7 @@ COMPONENTS 18 ;
     - u_fft1.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1390580 810560 ) N ;
     - u_fft2.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2153720 810560 ) N ;
     - u_fft3.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2916860 810560 ) N ;
-    - u_refine acq_refine + FIXED ( 550160 2004640 ) N ;
+    - u_refine acq_refine + FIXED ( 550160 1928480 ) N ;
     - u_rep0.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 627440 1534080 ) N ;
     - u_rep1.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 1390580 1534080 ) N ;
     - u_fft0.stray sky130_fd_sc_hd__buf_2 + PLACED ( 628000 808480 ) N ;

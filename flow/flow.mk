@@ -1,0 +1,148 @@
+# Layout flow targets
+
+FLOW_ROOT ?= $(CURDIR)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+LEVELS := acq_refine kimono_acq
+PARTITION := acq_refine
+PDK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+include $(FLOW_ROOT)/tools/flow.mk
+
+# RTL of each level, from the design files
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_kimono_acq ?= $(call design_files,$(FLOW_ROOT)/design.json)
+RTL_acq_refine ?= $(call design_files,$(FLOW_ROOT)/designs/acq_refine.json)
+
+# Run-time SRAM views
+VIEWS := $(FLOW_BUILD)/views
+SRAM_VIEWS := $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lef $(VIEWS)/$(m).lib)
+
+$(SRAM_VIEWS) &: $(FLOW_ROOT)/flow/sram_views.py
+	python3 $(FLOW_ROOT)/flow/sram_views.py $(SRAM_DIR) $(VIEWS) $(SRAM_MACROS)
+
+.PHONY: views
+views: $(SRAM_VIEWS)
+
+# Flow folders of each level
+results = $(FLOW_BUILD)/$(1)/results/sky130hd/$(1)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+       OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
+       -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+# Macros that synthesis reads, with the partition's slow view once the partition is placed
+SYNTH_MACRO_LIBS_acq_refine :=
+SYNTH_MACRO_LIBS_kimono_acq = $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
+                              $(wildcard $(call results,$(PARTITION))/$(PARTITION)_slow.lib)
+SYNTH_BLACKBOXES_acq_refine :=
+SYNTH_BLACKBOXES_kimono_acq := $(PARTITION)
+
+# Partition views from its placed database, one corner a session
+ABSTRACT_LIB_slow = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ABSTRACT_LIB_typ = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ABSTRACT_LIB_fast = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+.PHONY: views-$(PARTITION)
+views-$(PARTITION):
+	sed '/^set_driving_cell/d' $(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc > $(FLOW_BUILD)/$(PARTITION)/views.sdc
+	$(foreach corner,slow typ fast,$(call abstract_corner,$(corner)))
+
+define abstract_corner
+	ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
+	ABSTRACT_ODB=$(call results,$(PARTITION))/3_6_place_repair_timing.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc \
+	ABSTRACT_DIR=$(call results,$(PARTITION)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl
+
+endef
+
+.PHONY: partition-views-ready
+partition-views-ready:
+	@test -f $(call results,$(PARTITION))/$(PARTITION).lef -a -f $(call results,$(PARTITION))/$(PARTITION)_slow.lib \
+	  || (echo "flow: the top needs the partition's views; make place-$(PARTITION) views-$(PARTITION) first"; exit 1)
+
+# Pictures, drawn by OpenROAD from a DEF of the router
+PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+               $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lef) $(call results,$(PARTITION))/$(PARTITION).lef
+PICTURE_RESOLUTION_kimono_acq = 3.0
+PICTURE_RESOLUTION_acq_refine = 2.0
+
+# Slow libraries for path reports
+REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
+                         $(call results,$(PARTITION))/$(PARTITION)_slow.lib
+
+# Synthesis
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
+
+synth-$(1): views
+	mkdir -p $(FLOW_BUILD)/$(1)
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(FLOW_BUILD)/$(1)/synth SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_CELL_LIB=$(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
+	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	SYNTH_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_FILES="$(addprefix $(FLOW_ROOT)/,$(RTL_$(1)))" SYNTH_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc \
+	$(SYNTHESIZE) > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
+	tail -12 $(FLOW_BUILD)/$(1)/synth.log
+	mkdir -p $(call results,$(1))
+	rm -f $(call results,$(1))/1_synth.odb $(call results,$(1))/1_synth.sdc
+	cp $(FLOW_BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp $(FLOW_ROOT)/constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+
+floorplan-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
+	rm -f $(call results,$(1))/2_1_floorplan.odb
+	$(call ORFS,$(1)) floorplan
+
+place-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
+	$(call ORFS,$(1)) place_repair_timing
+	STAGE_ODB=$(call results,$(1))/3_6_place_repair_timing.odb STAGE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl
+
+picture-$(1):
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
+	PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl
+
+paths-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/paths
+	REPORT_LIBS="$(REPORT_LIBS_$(1))" REPORT_ODB=$(call results,$(1))/3_6_place_repair_timing.odb \
+	REPORT_SDC=$(call results,$(1))/3_place.sdc REPORT_DIR=$(FLOW_BUILD)/$(1)/paths \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(LAYOUT_RUN) $(FLOW_ROOT)/flow/report_paths.tcl
+	python3 $(FLOW_ROOT)/flow/paths_by_unit.py $(FLOW_BUILD)/$(1)/paths
+
+route-estimate-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/route_estimate
+	ESTIMATE_ODB=$(call results,$(1))/3_6_place_repair_timing.odb ESTIMATE_DIR=$(FLOW_BUILD)/$(1)/route_estimate \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/route_estimate.tcl > $(FLOW_BUILD)/$(1)/route_estimate/route.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/route_estimate/route.log; exit 1)
+	sed -n '/^Layer  *Resource/,/^Total/p' $(FLOW_BUILD)/$(1)/route_estimate/route.log | tail -8
+	grep -h 'GRT-9011\|Overflow:' $(FLOW_BUILD)/$(1)/route_estimate/route.log | tail -2
+
+early-$(1):
+	signoff run $(FLOW_ROOT)/signoff/$(1).toml --early $(FLOW_BUILD)/$(1)/$(1)_placed.def --out $(FLOW_ROOT)/build/signoff-$(1)-early
+
+design-$(1):
+	signoff run $(FLOW_ROOT)/signoff/$(1).toml --only lock,design --out $(FLOW_ROOT)/build/signoff-$(1)-design
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Floorplan and scan check of both placed levels, and of the bad case that it must reject
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan:
+	python3 $(FLOW_ROOT)/tests/check_floorplan.py --top $(FLOW_BUILD)/kimono_acq/kimono_acq_placed.def \
+	  --partition $(FLOW_BUILD)/acq_refine/acq_refine_placed.def
+
+check-floorplan-case:
+	! python3 $(FLOW_ROOT)/tests/check_floorplan.py --top $(FLOW_ROOT)/tests/cases/floorplan_bad/kimono_acq.def \
+	  --partition $(FLOW_ROOT)/tests/cases/floorplan_bad/acq_refine.def
+
+# Everything that the flow builds
+.PHONY: clean
+clean:
+	rm -rf $(FLOW_BUILD) $(foreach level,$(LEVELS),$(FLOW_ROOT)/build/signoff-$(level)-early $(FLOW_ROOT)/build/signoff-$(level)-design)

@@ -1,0 +1,64 @@
+# Kimono-ACQ top level
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = kimono_acq
+export DESIGN_NICKNAME = kimono_acq
+export FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(FLOW_ROOT)/flow
+export FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+
+# Synthesis
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(FLOW_ROOT)/constraints/kimono_acq_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Macros: run-time SRAM views and the partition's views
+export SRAM_VIEWS = $(FLOW_BUILD)/views
+export PARTITION_VIEWS = $(FLOW_BUILD)/acq_refine/results/sky130hd/acq_refine/base
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(PARTITION_VIEWS)/acq_refine.lef
+export SRAM_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+                   $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
+# Corners
+export PDK_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_VIEWS)/acq_refine_slow.lib
+export FAST_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(PARTITION_VIEWS)/acq_refine_fast.lib
+
+# Floorplan
+include $(FLOW_ROOT)/flow/floorplan.mk
+export DIE_AREA = 0 0 $(shell echo "$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_X)" | bc) \
+                      $(shell echo "$(TOP_CORE_HEIGHT) + 2 * $(TOP_MARGIN_Y)" | bc)
+export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
+                   $(shell echo "$(TOP_CORE_WIDTH) + $(TOP_MARGIN_X)" | bc) \
+                   $(shell echo "$(TOP_CORE_HEIGHT) + $(TOP_MARGIN_Y)" | bc)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/kimono_acq/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/kimono_acq/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/kimono_acq/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Scan: inputs that enter through synchronizers
+export SCAN_ASYNC_INPUTS = rst_core_n rst_axi_n
+
+# Placement
+# Keep the density low, so that the FFT logic spreads along the channels instead of packing round the middle
+# gap, where the global route overflowed
+export PLACE_DENSITY ?= 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+
+# Repair
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,27 @@
+# Top power grid
+
+# Connect cells, SRAMs and the partition
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VDD -pin_pattern {^VDD$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+add_global_connection -net VSS -pin_pattern {^VSS$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build met1 rails, met4 straps north to south and met5 straps east to west over the whole die. The met5
+# straps are the supply pins, fed at their east and west ends where the chip's grid continues.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 54.4 -offset 27.2 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# Join the met4 supply pins of the SRAMs and the partition to the met5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8
+  sky130_sram_1kbyte_1rw1r_32x256_8 acq_refine} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid macros -layers {met4 met5}

@@ -1,0 +1,22 @@
+run,level,rtl,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2,cells,note
+S1,acq_refine,stub,placed and repaired,0.70,0.00,0.03,,not routed,95874,6465,flow scripts brought up on a stub of the partition
+S1,kimono_acq,stub,placed and repaired,-0.04,-0.09,,,not routed,,18312,flow scripts brought up on a stub top with the real SRAM wrappers
+P1,acq_refine,TAPS 64,placed and repaired,0.580,0.000,0.203,59106,not routed,371575,28084,outline 3049.80 x 217.60 um; 75% of the area over detailed-route capacity
+T1,kimono_acq,TAPS 64,placed and repaired,0.161,0.000,0.272,22142,not routed,4725240,27531,channel 1 130.56 um and macro gaps 80.04 um; hot spot of 480% in channel 1
+P2,acq_refine,TAPS 64,placed and repaired,0.601,0.000,0.221,8852,not routed,374943,28084,outline 3049.80 x 304.64 um; pins 3.68 um apart; density 0.50
+P3,acq_refine,TAPS 64,placed and repaired,0.591,0.000,0.279,6857,not routed,374943,28084,density just above the uniform bound
+P4,acq_refine,TAPS 64,placed and repaired,0.650,0.000,,889,not routed,,28084,outline 3049.80 x 397.12 um
+P5,acq_refine,TAPS 64,placed and repaired,0.644,0.000,0.269,814,not routed,,28084,pins 2.76 um apart; 3.7% of the area over capacity
+T5,kimono_acq,TAPS 64 partition,placed and repaired,0.517,0.000,0.272,13098,not routed,5252723,26872,channel 1 174.08 um and channel 2 277.44 um; macro gaps 100.05 um; hot spot of 168% at the FFT bank pins
+P6,acq_refine,TAPS 80,placed and repaired,0.677,0.000,0.260,8222,not routed,466412,34507,TAPS raised to 80; 30% of the area over capacity again
+P7,acq_refine,TAPS 80,global placement,-728.8,,,932647,not routed,,34507,tap groups fenced in a U; failed and dropped
+T8,kimono_acq,TAPS 80,placed and repaired,0.489,0.000,0.272,12797,not routed,5251839,27091,partition of 397.12 um; logic packed at density 0.60 in the middle of channels 1 and 2; hot spot of 202% in the middle FFT gap
+T9,kimono_acq,TAPS 80,placed and repaired,-0.029,-0.056,0.273,6029,not routed,5259577,27091,density 0.40; hot spot down to 128%; two paths from test_mode miss by 29 ps
+P9,acq_refine,TAPS 80,placed and repaired,0.740,0.000,,6116,not routed,,34507,placement for wire length alone (no timing weights)
+P10,acq_refine,TAPS 80,placed and repaired,0.430,0.000,,836,not routed,,34507,outline 3049.80 x 473.28 um
+P12,acq_refine,TAPS 80,placed and repaired,0.641,0.000,0.246,29,not routed,471821,34536,REFINE_CHAINS 10; 0.2% of the area over capacity
+T10,kimono_acq,TAPS 80,placed and repaired,0.105,0.000,0.279,13201,not routed,5494614,27049,port band 201.28 um and channel 2 250.24 um for a partition of 473.28 um; hot spot of 135% in the middle FFT gap
+P13,acq_refine,TAPS 80,placed and repaired,0.643,0.000,0.379,35,not routed,471662,34536,pins moved with the wider macro gaps
+T11,kimono_acq,TAPS 80,placed and repaired,0.269,0.000,0.277,10166,not routed,5494639,27049,macro gaps 130.18 um; 3.8% of the area over capacity; hot spots at the FFT banks' write pins
+T12,kimono_acq,TAPS 80,placed and repaired,0.321,0.000,0.272,7427,not routed,5494908,26955,clean rebuild of both levels from the committed files; top synthesized against the P13 views; 3.2% of the area over capacity
+P13-cts,acq_refine,TAPS 80,clock tree (trial in a scratch folder),0.238,0.000,0.102,,not routed,477308,34536,post-tree hook read the constraints again and repaired 1261 setup and 41 hold endpoints; the step report shows the slack from before the hook

@@ -412,10 +412,7 @@ module kimono_acq
   );
 
   // Refine partition
-  // Its scan outputs are left open here because the chains are stitched in the layout.
-  // verilator lint_off UNUSEDSIGNAL
   logic [REFINE_CHAINS-1:0] refine_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   acq_refine u_refine (
     .clk_core    (clk_core),
@@ -440,7 +437,8 @@ module kimono_acq
     .tap_q       (tap_q)
   );
 
-  assign scan_out = '0;
+  // Pass the partition's chains to their own ports; the top's chains are stitched in the layout
+  assign scan_out = {refine_scan_out, (SCAN_CHAINS - REFINE_CHAINS)'(0)};
 
   // Share the burst banks' port 0
   logic [3:0]       bst_en;

@@ -3,7 +3,7 @@ Kimono-ACQ specification
 
 Kimono-ACQ captures a 0.4 ms burst of 2-bit complex samples at 40.92 Msps and searches it for a BOC(10,5) signal over code phase and Doppler. It then refines the best candidate to 1/8 chip. Each sideband of the signal is shifted to baseband and searched on its own with an FFT correlator, and the two sidebands' magnitudes are added, so the search cannot lock onto a subcarrier side peak. It is one block of sky130hd logic and 13 SRAM macros at 100 MHz, built as a top level, ``kimono_acq``, with one hardened partition, ``acq_refine``, that holds the refine bank.
 
-The pins, registers and records are given in the interface document. This document gives the arithmetic that sets every value in the records, the architecture, and the floorplan, clocking and power plan.
+The pins, registers and records are given in the interface document. This document gives the arithmetic that sets every value in the records, the architecture, and the floorplan and clocking plan.
 
 Operation
 ---------
@@ -13,7 +13,7 @@ You use the engine in four steps. Load the code through the code link (a CODE co
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``TAPS`` is a multiple of 8 from 8 to 80 and is set in ``acq_pkg``. The taps form ``G = TAPS / 8`` groups of eight. It is 64 as planned until the first synthesis sets it.
+``TAPS`` is a multiple of 8 from 8 to 80 and is set in ``acq_pkg``. The taps form ``G = TAPS / 8`` groups of eight. The first synthesis, at the planned 64, gave about 55,600 cells for both levels together (runs P1 and T1), so ``TAPS`` is set to 80, the largest value accepted, which comes nearest the estimate of 88,000 cells.
 
 Carrier wipe
 ------------
@@ -157,7 +157,7 @@ Units
      - Function
    * - reset synchronizers
      - ``acq_reset_sync``
-     - two flops on each domain's clock, bypassed in test mode
+     - two synchronizing flops and a reset register on each domain's clock, bypassed in test mode
    * - clock gates
      - ``acq_clock_gate``
      - ``sky130_fd_sc_hd__sdlclkp_4`` with its test enable on ``test_mode``
@@ -262,11 +262,289 @@ Refine partition ports
 
 For pass ``p`` the top sends chips ``c_p + H - G`` to ``c_p + H + 2047``: the first ``G`` alone, the rest one a cycle beside burst words 0 to 2,047. Words and chips of a pass come without gaps. The partition copies the sums to the shadow registers only once the previous pass's last tap has been read out, holding the accumulators meanwhile, so no tap of a pass is overwritten by the next one however long ``result_ready`` stays low.
 
-Clocks, resets and test
-~~~~~~~~~~~~~~~~~~~~~~~
+Floorplan
+---------
 
-``clk_core`` clocks everything but the AXI4-Lite slave and its register file, which run on ``clk_axi``. The two clocks are timed together as related clocks, so the crossings between them need no synchronizer. Each reset is asserted and released through a two-flop synchronizer on its own clock and then acts as a synchronous reset, so every register that crosses between the domains and every port output changes only on a clock edge, on paths that timing analysis checks. Clock gates are open while their domain is in reset.
+The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes below are as built in run T12 (top) and run P13 (partition). Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
+
+Outline
+~~~~~~~
+
+The core is 7,804 sites of 0.46 um wide and 879 rows of 2.72 um high, 3,589.84 by 2,390.88 um or 8.583 mm2, which is 3:2 within 0.1%. A margin of 22 sites east and west and 4 rows north and south makes the die 3,610.08 by 2,412.64 um.
+
+Utilization is counted over the top's core as the cells of both levels, taps included, and the SRAMs. The partition counts with its cells, not its outline. The target is 55%, which leaves 1.115 mm2 for the cells of both levels once the clock trees and the repairs after them are in. The placed levels come to 52.7%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - 12 macros ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um
+     - 3,414,462
+     - kit LEF
+   * - 1 macro ``sky130_sram_1kbyte_1rw1r_32x256_8``, 479.78 x 397.50 um
+     - 190,713
+     - kit LEF
+   * - top cells, with 46,626 taps of 58,338 um2
+     - 446,324
+     - run T12
+   * - partition cells, with 19,140 taps of 23,948 um2
+     - 471,662
+     - run P13
+   * - total, over a core of 8,582,877 um2
+     - 4,523,161 (52.7%)
+     -
+
+The 0.197 mm2 between the placed cells and 55% is 21.5% of the placed cell area. It is meant for the clock trees, hold buffers and the repairs after the tree and after routing. The partition's trial tree (run P13-cts) took 5,646 um2 of it. The floorplan check holds the count to 55 +- 5%.
+
+Bands and gaps
+~~~~~~~~~~~~~~
+
+The floorplan as built in run T12, with y in um and south at the bottom::
+
+     2390.88 +----------+-+-------------------------------------------------------------+
+             |  code    | |                 u_refine, 3,049.80 x 473.28                 |
+             |  store   | |                            clk          feed | records      |
+     1993.38 +----------+ |                                                             |
+     1917.60 |            +-----------------------------o-------------------------------+
+     1879.90 |          +------------+///+------------+/:/+------------+///+------------+
+             |          |   u_rep0   |///|   u_rep1   |/:/|   u_cmb0   |///|   u_cmb1   |
+     1463.36 |          +------------+///+------------+/:/+------------+///+------------+
+             |             channel 2, 252.58            :                               |
+     1210.78 |   west   +------------+reg+------------+r:r+------------+reg+------------+
+             |   strip  |   u_fft0   |reg|   u_fft1   |r:r|   u_fft2   |reg|   u_fft3   |
+      794.24 |   466.90 +------------+reg+------------+r:r+------------+reg+------------+
+             |             channel 1, 176.42            :                               |
+      617.82 |          +------------+///+------------+/:/+------------+///+------------+
+             |          | u_bst0 MX  |///| u_bst1 MX  |/:/| u_bst2 MX  |///| u_bst3 MX  |
+      201.28 |          +------------+///+------------+/:/+------------+///+------------+
+             |   port band, 201.28                      :                               |
+           0 +---------------------------------------------C----------------------------+
+                     AXI4-Lite       |   free, 66   | code |  test |sample|    result
+
+``///`` marks a soft blockage, ``reg`` the register stage in front of the FFT write ports, ``:`` the clock trunk, ``o`` the partition's clock pin and ``C`` the ``clk_core`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Height (um)
+     - Contents
+     - Cells in run T12
+   * - port band
+     - 201.28
+     - port registers in pin order
+     - 1.6%
+   * - burst row
+     - 416.54
+     - ``u_bst0`` to ``u_bst3``, mirrored (MX) so that port 0 faces channel 1
+     -
+   * - channel 1
+     - 176.42
+     - averager, NCO, FFT write side, refine feed
+     - 25.8%
+   * - FFT row
+     - 416.54
+     - ``u_fft0`` to ``u_fft3``, upright, writes on port 0 from the south, reads on port 1 to the north
+     - 19% to 27% in the gaps
+   * - channel 2
+     - 252.58
+     - butterflies, twiddles, multiply, magnitudes, combiner
+     - 23.9%
+   * - replica row
+     - 416.54
+     - ``u_rep0``, ``u_rep1``, ``u_cmb0``, ``u_cmb1``, upright, port 0 facing channel 2
+     -
+   * - strip
+     - 37.70
+     - the tied port 1 pins of the replica row, wires up to the partition
+     - 2.3%
+   * - north row
+     - 473.28
+     - ``u_code_store`` at the west end, ``u_refine`` east of it
+     - 33% of the partition's core (run P13)
+
+The last column is the area of cells other than taps as a share of the band over the bank columns, counted on the placed DEF. The flow asks for a port band of 201.28 um and channels of 174.08 and 250.24 um, and puts each bank row on the next row boundary, which adds 2.34 um to each channel. The strip is what remains under the partition. If you make a band taller, the strip or the partition must give up the same height.
+
+Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.94 um, which leaves a west strip of 466.90 um beside the bank rows. It was left for the sequencer and the register file, but in run T12 the placer put almost nothing there (0.3% of its area). Channel 1 grew from 130.56 to 174.08 um after run T1, whose estimate peaked at 480% of routing capacity there. The gaps grew from 80.04 um (T1) over 100.05 um (T5) to 130.18 um (T11), because the SRAMs block met1 to met4 over their whole area and every wire between the channels passes through a gap. In run T12 the global route estimate overflows by 7,427 tracks, with 3.2% of the die above capacity and the tightest spot at 137% on the read pins of ``u_bst1``.
+
+Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T12 these gaps hold 181 to 239 flops each, while cells other than taps cover 0.6% to 1.6% of each blocked gap.
+
+The 879 rows are cut round the macros into 2,283 pieces (run T12), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 37.70 um.
+
+Pins
+~~~~
+
+The 278 pins lie on met2 along the south edge. They take 278 of 344 positions spread over the core's width, at a pitch of 3,589.84 / 344 = 10.44 um. The 66 positions between the AXI4-Lite group and the code link are left free for revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins
+     - Positions
+     - First pin x (um)
+   * - ``clk_axi``, ``rst_axi_n``, AXI4-Lite
+     - 109
+     - 0 to 108
+     - 5.29
+   * - free
+     - 66
+     - 109 to 174
+     -
+   * - code link
+     - 34
+     - 175 to 208
+     - 1,831.49
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 36
+     - 209 to 244
+     - 2,186.15
+   * - sample link
+     - 33
+     - 245 to 277
+     - 2,561.97
+   * - result link
+     - 66
+     - 278 to 343
+     - 2,906.51
+
+The router's track grid moves some pins by a fraction of a track, so the narrowest spacing in run T12 is 10.12 um, and the floorplan check, which counts in that spacing, finds 68 free positions between ``axi_irq`` (x 1,132.29) and ``code_data[0]``.
+
+Refine partition
+~~~~~~~~~~~~~~~~
+
+``u_refine`` is 3,049.80 by 473.28 um and stands at (540.04, 1,917.60). Its width, 3,589.84 - 479.78 - 60.26 = 3,049.80 um, is what the north row leaves beside the code store and a gap of 60.26 um (131 sites). Its core is 6,618 sites by 172 rows, inside margins of 2.76 and 2.72 um.
+
+The height is set by routing, not by area. The taps, the group chain and the shadow ring all run east to west, and with signals kept to met4 only met1 and met3 carry horizontal wires. The height was raised until the global route estimate fitted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Height (um)
+     - ``TAPS``
+     - Overflow (tracks)
+     - Area over capacity
+   * - P1
+     - 217.60
+     - 64
+     - 59,106
+     - 75%
+   * - P2
+     - 304.64
+     - 64
+     - 8,852
+     - 27%
+   * - P5
+     - 397.12
+     - 64
+     - 814
+     - 3.7%
+   * - P6
+     - 397.12
+     - 80
+     - 8,222
+     - 30%
+   * - P10
+     - 473.28
+     - 80
+     - 836
+     - 3.5%
+   * - P13
+     - 473.28
+     - 80
+     - 35
+     - 0.3%
+
+At 473.28 um the partition takes all the height that the top's bands leave. The last 76.16 um came from the port band (48.96 um) and channel 2 (27.20 um) in run T10. In run P13 its 34,536 cells cover 471,662 um2, 33% of its core, and this low density is the price of its horizontal tracks.
+
+The partition's 170 pins lie on met2 along its south edge at a pitch of 2.76 um. The clock pin is at x 2,028.37, in line with the middle gap, and the 23 reset and test pins lie west of it. The 68 feed pins end just west of the centre line of the east gap (x 2,841.65) and the 78 record pins start just east of it.
+
+Crossings
+~~~~~~~~~
+
+Two wide buses cross the block, and both pass through the east gap between bank columns 2 and 3. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read, and climbs about 1.30 mm to the partition's feed pins. The tap records (78 signals) come back down about 1.72 mm to the result link's registers at the east end of the port band. The gap offers 283 met2 tracks and 141 met4 tracks, less the grid's met4 straps, for these 146 signals.
+
+Revision B
+~~~~~~~~~~
+
+Revision B moves the result link's 66 pins into the free positions, 169 positions (1,763.6 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.76 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.76 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.6% in run T12), which leaves room on its 296 met3 tracks for these nets. The sample link's registers already sit in the port band (run T12), and its 5.0 ns budget costs nothing there.
+
+Clock tree
+----------
+
+``clk_core`` enters at x 2,186.15 um on the south edge, 157.78 um east of the centre line of the middle gap, between bank columns 1 and 2. The trunk crosses the port band to the gap and climbs it through both channels to the partition's clock pin at (2,028.37, 1,917.60). Branches feed the port band, channel 1, channel 2 with the FFT row's gaps, and the 26 SRAM clock pins. The partition builds its own tree from its clock pin, and the top sees it as one sink with a known insertion delay. ``clk_axi`` enters at the west end (x 5.29 um) and clocks only the AXI4-Lite slave and its register file. It is balanced to ``clk_core``, because the paths between the two clocks are timed as related clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Other sinks
+     - Clock gates
+     - Run
+   * - ``clk_core`` at the top
+     - 5,664
+     - ``clk0`` and ``clk1`` of the 13 SRAMs, the partition's clock pin
+     - 2
+     - T12
+   * - ``clk_core`` in the partition
+     - 9,348
+     -
+     - 30
+     - P13
+   * - ``clk_axi``
+     - 253
+     -
+     -
+     - T12
+
+The SRAM clock pins are balanced to the flops' latency with no early offset. The wrapper registers that drive each macro and the flops that take its read data sit beside it, and placement closed their paths with ideal clocks.
+
+Over every register of both levels, the insertion delay must be at most 4.0 ns and the skew at most 0.6 ns. Both are measured flat, in one timing run of the top with the partition's own netlist and parasitics in place of its timing views.
+
+The top allows for the partition's own tree. In the trial tree of run P13-cts, 924 buffers in 8 to 10 levels reach the partition's registers 2.890 to 2.938 ns after its clock pin, with 48 ps of skew, as the tree step estimates it at placement. If the top takes ``T`` from the ``clk_core`` pin to the partition's clock pin, the 4.0 ns limit allows ``T`` up to 1.06 ns. The 0.6 ns skew then puts every top register, SRAM clock pin and ``clk_axi`` register between ``T`` + 2.34 and ``T`` + 3.49 ns. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
+
+The following is not yet measured:
+
+- The top has no clock tree yet, and every slack of runs T1 to T12 rests on ideal clocks.
+- No flat timing run exists yet, and neither limit has been checked.
+- The partition's tree exists only as the trial of run P13-cts with placement parasitics. Its repair after the tree touched 1,261 setup and 41 hold endpoints and ended at +0.238 ns setup and +0.102 ns hold. The views of run P13 were written before any tree and carry 0 ns at the clock pin.
+- Shift at 25 MHz has not been timed with propagated clocks.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks everything but the AXI4-Lite slave and its register file, which run on ``clk_axi``. The two clocks are timed together as related clocks, so the crossings between them need no synchronizer. Each reset is asserted and released through a two-flop synchronizer on its own clock, followed by one register, and then acts as a synchronous reset, so every register that crosses between the domains and every port output changes only on a clock edge, on paths that timing analysis checks. Clock gates are open while their domain is in reset.
 
 A command written on ``clk_axi`` reaches the core as a pulse one ``clk_axi`` cycle long that the core detects on its rising edge. The register domain holds BUSY from the accepting write until the core reports completion, so two commands never meet in the core, and a command written while the core is in reset gets SLVERR. The core ignores the command lines while the register domain is in reset.
 
 Clock gates stop the FFT datapath, the averager, the combiner and each tap group when they are idle. In shift mode, ``test_mode`` holds every gate open and bypasses the reset synchronizers. The 16 scan chains are balanced within 10% and shared between the levels by flop count. A chain never ends on a synchronizer's first flop.
+
+The partition takes ``REFINE_CHAINS`` = 10 of the chains and the top the other six. Chain ``i`` of the partition runs from ``scan_in[6 + i]`` to ``scan_out[6 + i]``, and the top's own chains use ports 0 to 5. With 9,348 scan flops in the partition and 5,917 at the top, ten and six chains give the closest lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Chains
+     - Scan flops
+     - Flops a chain
+     - Run
+   * - ``kimono_acq``
+     - 0 to 5
+     - 6
+     - 5,917 (5,664 on ``clk_core``, 253 on ``clk_axi``)
+     - 986 or 987
+     - T12
+   * - ``acq_refine``
+     - 6 to 15
+     - 10
+     - 9,348
+     - 934 or 935
+     - P13
+
+The longest chain is 5.7% longer than the shortest. With nine partition chains the lengths would be 1,039 and 845, 23% apart. The chains are stitched after global placement in strips by location, ``clk_core`` flops first. The top's chains pass once from ``clk_core`` to ``clk_axi`` flops, through one lockup latch (``sky130_fd_sc_hd__dlxtn_1``), and each synchronizer's second flop follows its first in the chain.

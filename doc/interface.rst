@@ -25,9 +25,9 @@ Clocks and resets
      - in
      - Reset of the register domain, active low, asynchronous at the pin.
 
-Each reset pin passes through a two-flop synchronizer on its own clock, for assertion and release alike. Number the rising edges of the domain's clock from the first one (edge 1) at which the synchronizer's first flop sees the new pin level. The domain's logic takes the new state at edge 3, and the outputs that the logic drives change just after edge 3. The exceptions are the ready outputs, which fall already after edge 2 when the reset is asserted, so that no transfer is accepted at an edge where the logic behind the port is being reset. A transfer that completed before that is carried out in full.
+Each reset pin passes through a two-flop synchronizer on its own clock, for assertion and release alike, and then through one more register that resets the domain's logic. Number the rising edges of the domain's clock from the first one (edge 1) at which the synchronizer's first flop sees the new pin level. The domain's logic takes the new state at edge 4, and the outputs that the logic drives change just after edge 4. When the reset is asserted, the ready outputs follow the synchronizer's output and fall one edge earlier, just after edge 3, so no transfer is accepted at an edge where the logic behind the port is being reset, and a transfer that completed before that is carried out in full.
 
-After release, the first edge at which the logic runs is edge 3. A sample word presented before edge 3 is lost without being counted. ``code_ready`` and the AXI4-Lite ready outputs rise after edge 3, so the first transfer that a port can accept is at edge 4.
+After release, the first edge at which the logic runs is edge 4. A sample word presented before edge 4 is lost without being counted. ``code_ready`` and the AXI4-Lite ready outputs rise after edge 4, so the first transfer that a port can accept is at edge 5.
 
 While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins act on the logic directly. This is for scan test only.
 

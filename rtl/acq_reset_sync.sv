@@ -10,6 +10,7 @@ module acq_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   // Pass both edges of the pin through two flops
   always_ff @(posedge clk) begin
@@ -17,8 +18,14 @@ module acq_reset_sync (
     stage2 <= stage1;
   end
 
-  // The ready outputs take the first stage, so they fall one cycle before the logic is reset.
-  assign rst_early_n = test_mode ? rst_pin_n : stage1;
-  assign rst_n       = test_mode ? rst_pin_n : stage2;
+  // Delay the logic's reset by one more flop
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
+  // The ready outputs take the synchronizer's output, so they fall one cycle before the logic is reset.
+  // The first flop feeds only the second, as a synchronizer must.
+  assign rst_early_n = test_mode ? rst_pin_n : stage2;
+  assign rst_n       = test_mode ? rst_pin_n : stage3;
 
 endmodule

@@ -30,8 +30,8 @@ module acq_tb_axi (
   bit checking = 0;
 
   // Register-domain reset window in edge numbers: edge 1 of the assertion, and
-  // edge 3 after the release (large while the reset lasts). The readies must be
-  // low from edge 3 of the assertion and the valids and irq from edge 4.
+  // edge 4 after the release (large while the reset lasts). The readies must be
+  // low from edge 4 of the assertion and the valids and irq from edge 5.
   int reset_first_edge = 0;
   int reset_last_edge = 0;
 
@@ -542,8 +542,8 @@ module acq_tb_axi (
     @(posedge clk);
     #(2.0 * period_ns - sample_lead_ns);
     upcoming = axi_edge + 1;
-    quiet_readies = reset_first_edge > 0 && upcoming >= reset_first_edge + 2 && upcoming <= reset_last_edge;
-    quiet_all = reset_first_edge > 0 && upcoming >= reset_first_edge + 3 && upcoming <= reset_last_edge;
+    quiet_readies = reset_first_edge > 0 && upcoming >= reset_first_edge + 3 && upcoming <= reset_last_edge;
+    quiet_all = reset_first_edge > 0 && upcoming >= reset_first_edge + 4 && upcoming <= reset_last_edge;
     if (reset_first_edge > 0 && upcoming == reset_last_edge + 1) restart_monitor();
 
     // reset window

@@ -480,8 +480,8 @@ module kimono_acq_tb;
     rst_core_n = 1'b1;
     rst_axi_n = 1'b1;
     run_start_edge = core_edge;
-    axi.reset_last_edge = axi_edge + 3;
-    to_core_drive_after(run_start_edge + 3);
+    axi.reset_last_edge = axi_edge + 4;
+    to_core_drive_after(run_start_edge + 4);
     code.expect_ready = 1;
     results.expect_idle = 1'b0;
     results.checking = 1'b1;
@@ -753,15 +753,15 @@ module kimono_acq_tb;
     held_record = result_data;
     taken_before = results.records.size();
 
-    // The offered record must stay up to edge 3 and go after it.
+    // The offered record must stay up to edge 4 and go after it.
     to_core_drive();
     rst_core_n = 1'b0;
     reset_edge = core_edge + 1;
     progress($sformatf("core reset asserted in mid-%s with %s offered", what, record_text(held_record)));
-    to_core_drive_after(reset_edge + 2);
+    to_core_drive_after(reset_edge + 3);
     results.checking = 1'b0;
     results.expect_idle = 1'b1;
-    to_core_drive_after(reset_edge + 3);
+    to_core_drive_after(reset_edge + 4);
     results.stall = 1'b0;
     to_core_drive_after(reset_edge + 10);
     reg_expect(REG_STATUS, STATUS_CORE_RESET, {"in a core reset in mid-", what});
@@ -775,7 +775,7 @@ module kimono_acq_tb;
     rst_core_n = 1'b1;
     release_edge = core_edge + 1;
     progress("core reset released");
-    to_core_drive_after(release_edge + 2);
+    to_core_drive_after(release_edge + 3);
     code.expect_ready = 1;
     results.checking = 1'b1;
     wait_core(3000);
@@ -830,12 +830,12 @@ module kimono_acq_tb;
     reset_edge = core_edge + 1;
     progress($sformatf("core reset asserted in mid-capture after %0d code words", code.accepted));
     code.expect_ready = 1;
-    to_core_drive_after(reset_edge + 1);
-    code.expect_ready = 0;
     to_core_drive_after(reset_edge + 2);
+    code.expect_ready = 0;
+    to_core_drive_after(reset_edge + 3);
     code.stop();
-    if (code.accepted != words_before + 2)
-      fail($sformatf("%0d code words taken at edges 1 and 2 of the reset, expected 2", code.accepted - words_before));
+    if (code.accepted != words_before + 3)
+      fail($sformatf("%0d code words taken at edges 1 to 3 of the reset, expected 3", code.accepted - words_before));
     words_before = code.accepted;
     to_core_drive();
     if (code.accepted != words_before) fail("code word taken in a core reset");
@@ -858,7 +858,7 @@ module kimono_acq_tb;
     reg_expect(REG_STATUS, STATUS_CORE_RESET, "in a core reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, "in a core reset");
 
-    // Offer the word for address 0 already in the reset: code_ready must not take it before edge 4.
+    // Offer the word for address 0 already in the reset: code_ready must not take it before edge 5.
     words_after = random_range(4, 24);
     code.start((0 - rotation) & 255, words_after, 0);
     wait_core(random_range(1, 20));
@@ -869,19 +869,19 @@ module kimono_acq_tb;
     release_edge = core_edge + 1;
     progress("core reset released");
     dropped_after = random_range(5, 40);
-    to_core_drive_after(release_edge + 2);
+    to_core_drive_after(release_edge + 3);
     code.expect_ready = 1;
     to_core_sample_before(release_edge + 1 + dropped_after);
     samples.stop();
     to_core_drive();
-    if (code.first_accept_edge != release_edge + 3)
-      fail($sformatf("first code word after the release taken at edge %0d, expected edge 4",
+    if (code.first_accept_edge != release_edge + 4)
+      fail($sformatf("first code word after the release taken at edge %0d, expected edge 5",
                      code.first_accept_edge - release_edge + 1));
-    dropped_after = samples.words_from(release_edge + 2);
+    dropped_after = samples.words_from(release_edge + 3);
     while (code.remaining > 0) to_core_drive();
     wait_core(8);
     reg_expect(REG_CODE_COUNT, words_after, "after the core reset");
-    reg_expect(REG_DROPPED, dropped_after, "words from edge 3 after the core reset");
+    reg_expect(REG_DROPPED, dropped_after, "words from edge 4 after the core reset");
     reg_expect(REG_STATUS, 32'h0, "after the core reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, "after the core reset");
 
@@ -920,20 +920,20 @@ module kimono_acq_tb;
     axi.reset_last_edge = 1 << 30;
     progress("register-domain reset asserted");
 
-    // Offer a read from edge 2 to edge 4, which no ready may take from edge 3 on.
-    axi.offer_read(REG_STATUS, 3);
+    // Offer a read from edge 2 to edge 5, which no ready may take from edge 4 on.
+    axi.offer_read(REG_STATUS, 4);
   endtask
 
   task automatic axi_reset_release(output int release_edge);
     to_axi_drive();
     rst_axi_n = 1'b1;
     release_edge = axi_edge + 1;
-    axi.reset_last_edge = release_edge + 2;
+    axi.reset_last_edge = release_edge + 3;
     axi.expect_irq = 0;
     progress("register-domain reset released");
 
-    // The first access is offered after edge 3, so that edge 4 can take it.
-    to_axi_sample_before(release_edge + 2);
+    // The first access is offered after edge 4, so that edge 5 can take it.
+    to_axi_sample_before(release_edge + 3);
   endtask
 
   task automatic test_axi_reset(input string name);

@@ -4,7 +4,7 @@ module kimono_acq_fourstate_tb;
   import acq_pkg::*;
 
   localparam int RESET_CYCLES = 6;
-  localparam int FIRST_EDGE = 3;
+  localparam int FIRST_EDGE = 4;
   localparam int CODE_WORDS = 8;
   localparam int SAMPLE_WORDS = 5;
   localparam int RECORDS = 1 + TAPS;

@@ -89,6 +89,7 @@ module acq_code_load_tb;
   logic        sample_ready;
 
   always @(negedge clk) begin
+    // The ready register is held by the logic's reset and falls early from the synchronizer's output
     sample_ready   = allow && rst_early_n && rst_n;
     if (wr_en)
       writes++;
@@ -106,7 +107,7 @@ module acq_code_load_tb;
     end
   end
 
-  // Check ready one cycle behind allow and the reset flops
+  // Check ready one cycle behind allow and the early reset
   logic checking_ready = 1'b0;
 
   always @(posedge clk) begin
@@ -229,12 +230,14 @@ module acq_code_load_tb;
     check(!code_ready, "ready after release edge 1");
     wait_cycles(1);
     check(!code_ready, "ready after release edge 2");
-    check(accepted == 0, "nothing accepted before edge 3");
     wait_cycles(1);
-    check(code_ready === 1'b1, "ready rises after release edge 3");
+    check(!code_ready, "ready after release edge 3");
+    check(accepted == 0, "nothing accepted before edge 4");
+    wait_cycles(1);
+    check(code_ready === 1'b1, "ready rises after release edge 4");
     check(!wr_en, "no write before the first transfer");
     wait_cycles(1);
-    check(accepted == 1 && wr_en === 1'b1 && wr_addr == 8'd0, "first transfer at release edge 4");
+    check(accepted == 1 && wr_en === 1'b1 && wr_addr == 8'd0, "first transfer at release edge 5");
     stop_sending;
     check_count;
 
@@ -283,20 +286,22 @@ module acq_code_load_tb;
       wait_cycles(1);
       check(code_ready === 1'b1, "ready after assertion edge 1");
       wait_cycles(1);
-      check(!code_ready, "ready falls after assertion edge 2");
-      check(accepted == accepted_before + 2, "words accepted at assertion edges 1 and 2");
-      check(wr_en === 1'b1, "word of edge 2 still written");
-      check(count != 16'd0, "count before edge 3");
+      check(code_ready === 1'b1, "ready after assertion edge 2");
       wait_cycles(1);
-      check(count == 16'd0 && wr_en === 1'b0, "count cleared and writes stop after edge 3");
+      check(!code_ready, "ready falls after assertion edge 3");
+      check(accepted == accepted_before + 3, "words accepted at assertion edges 1 to 3");
+      check(wr_en === 1'b1, "word of edge 3 still written");
+      check(count != 16'd0, "count before edge 4");
+      wait_cycles(1);
+      check(count == 16'd0 && wr_en === 1'b0, "count cleared and writes stop after edge 4");
       wait_cycles(5 + phase);
-      check(accepted == accepted_before + 2, "nothing accepted in reset");
+      check(accepted == accepted_before + 3, "nothing accepted in reset");
       check(writes == accepted, $sformatf("%0d writes for %0d accepted words", writes, accepted));
       pointer_model = '0;
       count_model   = 0;
       set_reset_pin(1'b1);
-      wait_cycles(3);
-      check(code_ready === 1'b1, "ready back after release edge 3");
+      wait_cycles(4);
+      check(code_ready === 1'b1, "ready back after release edge 4");
       wait_cycles(20);
       stop_sending;
       check_count;

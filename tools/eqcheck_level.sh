@@ -54,7 +54,7 @@ EOF
 }
 mapfile -t files < <(read_design files)
 mapfile -t clocks < <(read_design clocks)
-mapfile -t macros < <(read_design macros | grep .)
+mapfile -t macros < <(read_design macros | grep . | grep -vx "$partition")
 [ ${#files[@]} -gt 0 ] && [ ${#clocks[@]} -gt 0 ] || fail "no files or clocks in $design"
 
 # Copy the netlist, since a synthesis run may rewrite it while the check runs

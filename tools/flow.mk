@@ -15,3 +15,15 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
 LAYPNR ?= $(shell command -v laypnr)
 LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit -threads $(TOOL_THREADS)
+
+# Checks that run the team's simulator and equivalence checker
+.PHONY: fourstate
+fourstate:
+	bash $(TOOLS_DIR)fourstate.sh
+
+define equivalence_rule
+.PHONY: equivalence-$(1)
+equivalence-$(1):
+	bash $(TOOLS_DIR)eqcheck_level.sh $(1) $(FLOW_BUILD)/$(1)/$(1)_last.v
+endef
+$(foreach level,acq_refine kimono_acq,$(eval $(call equivalence_rule,$(level))))

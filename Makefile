@@ -1,0 +1,55 @@
+# Kimono-ACQ build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+PYTHON ?= python3
+LAST_STAGE ?= 3_6_place_repair_timing
+
+.PHONY: help cases unit bench function flow netlists ci signoff
+
+help:
+	@echo "make cases        regenerate the test cases from the reference model"
+	@echo "make unit         model self-tests and the FFT bank mapping check"
+	@echo "make bench        every testbench run on the RTL"
+	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
+	@echo "make flow         both levels from synthesis through placement, with the partition's views"
+	@echo "make ci           what CI runs (tests/ci.sh): all of the above, then early sign-off and own checks"
+	@echo "make signoff      the full sign-off of both levels"
+
+# Test cases and model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+unit:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) -m pytest -q tests/unit/test_model.py
+	$(PYTHON) tests/unit/fft_bank_map_check.py
+
+bench:
+	bash tb/run_bench.sh
+
+# Sign-off groups that need only the sources
+function:
+	signoff run signoff/kimono_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/kimono_acq-function
+	signoff run signoff/acq_refine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/acq_refine-function
+
+# Both levels through the flow, the partition first
+flow:
+	$(MAKE) synth-acq_refine place-acq_refine views-acq_refine
+	$(MAKE) synth-kimono_acq place-kimono_acq
+
+# Last netlist of each level's flow
+netlists:
+	$(foreach level,$(LEVELS),STAGE_ODB=$(call results,$(level))/$(LAST_STAGE).odb \
+	  STAGE_NETLIST=$(FLOW_BUILD)/$(level)/$(level)_last.v $(LAYOUT_RUN) flow/write_netlist.tcl &&) true
+
+ci:
+	bash tests/ci.sh
+
+signoff:
+	signoff run signoff/acq_refine.toml --out $(SIGNOFF_OUT)/acq_refine
+	signoff run signoff/kimono_acq.toml --out $(SIGNOFF_OUT)/kimono_acq

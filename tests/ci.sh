@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Steps of continuous integration
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: === $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+step "model and unit checks" make unit
+step "function sign-off" make function
+step "four-state simulation" make fourstate
+step "flow through placement" make flow
+step "floorplan and scan check" make check-floorplan
+step "floorplan check on its bad case" make check-floorplan-case
+step "early sign-off, partition" make early-acq_refine
+step "early sign-off, top" make early-kimono_acq
+step "last netlists" make netlists
+step "equivalence, partition" make equivalence-acq_refine
+step "equivalence, top" make equivalence-kimono_acq
+
+for name in "${failures[@]}"; do
+  echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

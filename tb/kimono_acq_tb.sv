@@ -1253,6 +1253,21 @@ module kimono_acq_tb;
     reg_expect(REG_STATUS, STATUS_BURST_VALID, "after the capture");
     expect_no_more_records(2000, "rejected SEARCH");
     check_shadow("at the end");
+
+    // Reset the register domain through the test-mode bypass
+    // test_mode stays high until the pulse has left the synchronizer, so only the bypass can clear the register.
+    progress("register-domain reset through the test-mode bypass");
+    reg_write(REG_CODE_START, 32'hA5);
+    axi.expect_irq = 2;
+    to_axi_drive();
+    test_mode = 1'b1;
+    rst_axi_n = 1'b0;
+    to_axi_drive();
+    rst_axi_n = 1'b1;
+    repeat (6) to_axi_drive();
+    test_mode = 1'b0;
+    repeat (2) to_axi_drive();
+    reg_expect(REG_CODE_START, 32'h0, "CODE_START after a reset through the test-mode bypass");
   endtask
 
   // DROPPED

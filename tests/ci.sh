@@ -28,7 +28,8 @@ step "function sign-off" make function
 step "four-state simulation" make fourstate
 step "flow through placement" make flow
 step "floorplan and scan check" make check-floorplan
-step "floorplan check on its bad case" make check-floorplan-case
+step "floorplan check on its bad case" bash -c \
+  'make check-floorplan-case > build/floorplan_bad_case.log 2>&1 && echo "the bad case was rejected; see build/floorplan_bad_case.log"'
 step "early sign-off, partition" make early-acq_refine
 step "early sign-off, top" make early-kimono_acq
 step "last netlists" make netlists

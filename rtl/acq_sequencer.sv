@@ -91,6 +91,7 @@ module acq_sequencer
     REFINE_DRAIN,
     REFINE_PRIME,
     REFINE_PASS,
+    REFINE_CENTRE,
     REFINE_WAIT,
     REFINE_TAPS
   } state_t;
@@ -105,6 +106,7 @@ module acq_sequencer
   logic [31:0] dopp_step_q;
   logic [3:0]  passes_q;
   logic [3:0]  pass_number;
+  logic [6:0]  best_tap_q;
   logic [4:0]  chips_back;
   logic [12:0] next_centre;
 
@@ -147,7 +149,8 @@ module acq_sequencer
   assign tap_take = tap_valid && tap_ready;
 
   // Centre the next pass on the best tap
-  assign chips_back = 5'(({1'b0, best_tap} + 8'd4) >> 3);
+  // The partition's best tap arrives late in its cycle, so it is registered before the adders.
+  assign chips_back = 5'(({1'b0, best_tap_q} + 8'd4) >> 3);
   assign next_centre = refine_centre + 13'(HALF_GROUPS) - 13'(chips_back);
 
   // Hold a tap until the link takes it
@@ -199,6 +202,7 @@ module acq_sequencer
       search_bin <= '0;
       feed_prime <= 1'b0;
       refine_centre <= '0;
+      best_tap_q <= '0;
       pass_start <= 1'b0;
       refine_nco_step <= '0;
       last_bin_q <= '0;
@@ -367,14 +371,23 @@ module acq_sequencer
             // The previous PASS record always left before its taps were read, so the register is free
             record_valid <= 1'b1;
             record_data <= {REC_PASS, pass_number, best_tap, refine_centre, 15'd0, best_metric};
+            best_tap_q <= best_tap;
             if (pass_number == passes_q) begin
               state <= REFINE_TAPS;
             end else begin
               pass_number <= pass_number + 4'd1;
-              refine_centre <= next_centre;
-              if (feed_ready) pass_start <= 1'b1;
-              else state <= REFINE_WAIT;
+              state <= REFINE_CENTRE;
             end
+          end
+        end
+
+        REFINE_CENTRE: begin
+          refine_centre <= next_centre;
+          if (feed_ready) begin
+            pass_start <= 1'b1;
+            state <= REFINE_PASS;
+          end else begin
+            state <= REFINE_WAIT;
           end
         end
 

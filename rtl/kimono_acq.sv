@@ -485,8 +485,10 @@ module kimono_acq
   end
 
   // Check that writes come only while their unit holds the port
+  // The pin qualifies the check too, so that a random power-up state cannot trip it before the reset has
+  // passed the synchronizer.
   always_ff @(posedge clk_core)
-    if (core_rst_n) begin
+    if (core_rst_n && rst_core_n) begin
       if (capture_wr_en) assert (!burst_to_fft && !burst_to_feed);
       if (code_wr_en) assert (!code_to_fft && !code_to_feed);
     end

@@ -85,7 +85,8 @@
       "+test=axi_reset +seed=2",
       "+test=backpressure +seed=3",
       "+test=errors +seed=4",
-      "+test=drops +seed=5"
+      "+test=drops +seed=5",
+      "+test=taps"
     ]
   },
   "spec": "doc/specification.rst",

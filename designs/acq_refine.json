@@ -75,7 +75,8 @@
       "+test=axi_reset +seed=2",
       "+test=backpressure +seed=3",
       "+test=errors +seed=4",
-      "+test=drops +seed=5"
+      "+test=drops +seed=5",
+      "+test=taps"
     ],
     "instance": "dut.u_refine"
   },

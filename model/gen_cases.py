@@ -24,6 +24,7 @@ class Signal:
     start_chip: int
     step: int
     amplitude: float
+    sample_offset: int = 0
 
 
 @dataclass
@@ -40,6 +41,8 @@ class Case:
     ref_centre: int = None
     ref_nco: int = None
     sigma: float = 1.0
+    code_pattern: tuple = None
+    best_taps: list = None
 
 
 def read_taps():
@@ -62,7 +65,8 @@ def make_burst(code, signals, sigma, rng):
     total = np.zeros(model.SAMPLES, dtype=complex)
     power = sigma ** 2
     for signal in signals:
-        chip = code[(signal.start_chip + sample // 8) % model.CODE_CHIPS] ^ model.SUBCARRIER[sample % 8]
+        position = 8 * signal.start_chip + signal.sample_offset + sample
+        chip = code[(position // 8) % model.CODE_CHIPS] ^ model.SUBCARRIER[position % 8]
         theta = ((sample * signal.step) & MASK) / 2 ** 32
         start_phase = rng.uniform(0, 2 * np.pi)
         total += signal.amplitude * (1 - 2 * chip) * np.exp(1j * (2 * np.pi * theta + start_phase))
@@ -83,9 +87,77 @@ def make_burst(code, signals, sigma, rng):
     return [int(word) for word in words], threshold
 
 
+# Refine tap cases
+
+def tap_chain(name, seed, purpose, centre, first_taps, amplitudes, step, taps, code_pattern=None):
+    # Place signal p so that pass p peaks at first_taps[p], each one outside the windows before it
+    half = taps // 8 // 2
+    period = 8 * len(code_pattern) if code_pattern else 0
+    signals = []
+    best_taps = []
+    ref_centre = centre
+    for tap, amplitude in zip(first_taps, amplitudes):
+        offset = -tap % 8
+        chip = (centre + half - (tap + offset) // 8) % model.CODE_CHIPS
+        signals.append(Signal(chip, step, amplitude, offset))
+        best_taps.append(tap)
+        centre = model.next_centre(centre, tap, taps)
+    last = signals[-1]
+    best_taps.append((8 * (centre + half - last.start_chip) - last.sample_offset) % (8 * model.CODE_CHIPS))
+
+    # A periodic code repeats every tap sum at whole periods, and the lowest tap must win
+    expected = []
+    for tap in best_taps:
+        if period:
+            expected.append(tuple(t for t in range(taps) if (t - tap) % period == 0))
+        else:
+            expected.append((tap,))
+    return Case(name, seed, purpose, srch_offset=(last.start_chip + 100) % model.CODE_CHIPS, dopp_start=step,
+                dopp_step=131072, bins=0, ref_passes=len(first_taps), signals=signals, ref_centre=ref_centre,
+                ref_nco=step, code_pattern=code_pattern, best_taps=expected)
+
+
+def tap_cases(taps):
+    rising = [0.13, 0.2, 0.3, 0.45]
+    return [
+        tap_chain("taps0", 1101,
+                  "Four signals of rising strength, each one chip or more above the window of the pass "
+                  "before, so passes 0 to 3 peak in groups 3, 0, 2 and 1.",
+                  1500, [26, 7, 21, 8], rising, 131072, taps),
+        tap_chain("taps1", 1102,
+                  "Four signals of rising strength above the window, so passes 0 to 3 peak in groups 2, 1, 0 "
+                  "and 3 with the other low tap bits.",
+                  2700, [18, 15, 0, 29], rising, 262144, taps),
+        tap_chain("taps2", 1103,
+                  "Four signals of rising strength below the window, so passes 0 to 3 peak in groups 6, 9, 7 "
+                  "and 8, each time above a weaker signal in group 4 or 5.",
+                  4100, [53, 72, 58, 71], rising, -131072 & MASK, taps),
+        tap_chain("taps3", 1104,
+                  "Four signals of rising strength below the window, so passes 0 to 3 peak in groups 7, 8, 9 "
+                  "and 6 with the other low tap bits.",
+                  6000, [61, 64, 79, 50], rising, 393216, taps),
+        tap_chain("taps4", 1105,
+                  "One signal on a chip boundary at tap 32, the lowest tap of group 4.",
+                  7000, [32], [0.3], 0, taps),
+        tap_chain("taps5", 1106,
+                  "One weak signal at tap 47, the highest tap of group 5, with a best metric below 16384.",
+                  300, [47], [0.12], -262144 & MASK, taps),
+        tap_chain("taps6", 1117,
+                  "A code that repeats every four chips, so taps 32 apart have equal sums. The lowest of "
+                  "the equal taps must win, in groups 1, 5 and 9 and then in groups 0, 4 and 8.",
+                  800, [12], [0.25], 131072, taps, code_pattern=(0, 0, 0, 1)),
+        tap_chain("taps7", 1108, "One signal at tap 54 of group 6 and then tap 38 of group 4.",
+                  1900, [54], [0.2], 262144, taps),
+        tap_chain("taps8", 1109, "One signal at tap 57 of group 7 and then tap 41 of group 5.",
+                  3300, [57], [0.35], -393216 & MASK, taps),
+        tap_chain("taps9", 1110, "One signal at tap 35 of group 4 and then tap 43 of group 5.",
+                  5200, [35], [0.16], 0, taps),
+    ]
+
+
 # Case list
 
-def case_list():
+def case_list(taps):
     return [
         Case("workload", 1001,
              "BOC(10,5) signal at chip 1248 and the Doppler of bin 2 in noise. "
@@ -114,7 +186,7 @@ def case_list():
              "cross chip address 8191 to 0. The first pass is centred one chip early on 8190.",
              srch_offset=8150, dopp_start=-300000 & MASK, dopp_step=131072, bins=0, ref_passes=1,
              signals=[Signal(8191, -300000 & MASK, 0.25)], ref_centre=8190, ref_nco=-300000 & MASK),
-    ]
+    ] + tap_cases(taps)
 
 
 # File writers
@@ -164,6 +236,10 @@ def summary_text(case, settings, threshold, result, refine_records):
         lines.append(f"  signal {number}: start chip {signal.start_chip}, NCO step {signal.step} "
                      f"({hertz(signal.step):.1f} Hz), amplitude {signal.amplitude} "
                      f"(expected phase {phase})")
+        if case.best_taps:
+            lines.append(f"    starts {signal.sample_offset} samples into its chip")
+    if case.code_pattern:
+        lines.append(f"  code repeats chips {' '.join(str(chip) for chip in case.code_pattern)}")
     lines.append(f"  noise sigma {case.sigma} a component, quantizer threshold {threshold:.4f}")
     lines.append("")
 
@@ -202,7 +278,36 @@ def summary_text(case, settings, threshold, result, refine_records):
         fields = model.decode_record(record)
         if fields["type"] == "PASS":
             lines.append(f"  {fields['pass']:<5} {fields['centre']:<7} {fields['best_tap']:<9} {fields['metric']}")
+    if case.best_taps:
+        lines.append("")
+        lines.append("Best taps")
+        lines.append("  pass  tap  group  bits  metric  equal taps  next best clear of them  ratio")
+        for pass_index, metrics in enumerate(pass_metrics(refine_records)):
+            best, equal, other = tap_margin(metrics)
+            lines.append(f"  {pass_index:<5} {best:<4} {best // 8:<6} {best % 8:03b}  {metrics[best]:<7} "
+                         f"{' '.join(str(tap) for tap in equal):<11} {metrics[other]:>6} at tap {other:<7} "
+                         f"{metrics[best] / metrics[other]:.2f}")
     return "\n".join(lines) + "\n"
+
+
+def pass_metrics(refine_records):
+    passes = []
+    for record in refine_records:
+        fields = model.decode_record(record)
+        if fields["type"] == "PASS":
+            passes.append([])
+        else:
+            passes[-1].append(abs(fields["i"]) + abs(fields["q"]))
+    return passes
+
+
+def tap_margin(metrics):
+    # Best tap, every tap equal to it, and the largest tap more than a chip from all of them
+    best = max(range(len(metrics)), key=lambda tap: (metrics[tap], -tap))
+    equal = [tap for tap in range(len(metrics)) if metrics[tap] == metrics[best]]
+    clear = [tap for tap in range(len(metrics)) if all(abs(tap - peak) > 7 for peak in equal)]
+    other = max(clear, key=lambda tap: metrics[tap])
+    return best, equal, other
 
 
 # Case build
@@ -216,6 +321,8 @@ def build_case(case, taps):
     # Use the legacy generator because its streams are frozen across numpy releases, so --check keeps working
     rng = np.random.RandomState(case.seed)
     code = rng.randint(0, 2, model.CODE_CHIPS).astype(np.int64)
+    if case.code_pattern:
+        code = np.resize(np.array(case.code_pattern, dtype=np.int64), model.CODE_CHIPS)
     burst, threshold = make_burst(code, case.signals, case.sigma, rng)
 
     # Search first, because the noise case refines at the PEAK it finds
@@ -241,10 +348,10 @@ def build_case(case, taps):
         "refine.hex": hex_file(refine_records, 16),
         "summary.txt": summary_text(case, settings, threshold, result, refine_records),
     }
-    return files, result, centres
+    return files, result, centres, refine_records
 
 
-def check_expectations(case, result, centres, taps):
+def check_expectations(case, result, centres, refine_records, taps):
     half = taps // 8 // 2
     if case.name == "workload":
         expect(result.peak.phase == 1800 and result.peak.bin == 2, case, f"PEAK at {result.peak}")
@@ -260,6 +367,13 @@ def check_expectations(case, result, centres, taps):
     elif case.name == "wrap":
         expect(result.peak[1:] == (2007, 0), case, f"PEAK at {result.peak}")
         expect(centres == [8190, 8191], case, f"refine centres {centres}")
+    if case.best_taps:
+        for pass_index, metrics in enumerate(pass_metrics(refine_records)):
+            best, equal, other = tap_margin(metrics)
+            planned = case.best_taps[pass_index]
+            expect(tuple(equal) == planned, case, f"pass {pass_index} peaks at taps {equal}, planned {planned}")
+            expect(metrics[best] >= 1.3 * metrics[other], case,
+                   f"pass {pass_index} tap {best} ({metrics[best]}) is not clear of tap {other} ({metrics[other]})")
 
 
 def main():
@@ -272,13 +386,13 @@ def main():
     print(f"TAPS {taps} from {PACKAGE.relative_to(ROOT)}")
     start = time.time()
     differences = 0
-    for case in case_list():
+    for case in case_list(taps):
         case_start = time.time()
         print(f"{case.name}: building", flush=True)
-        files, result, centres = build_case(case, taps)
+        files, result, centres, refine_records = build_case(case, taps)
         print(f"{case.name}: PEAK {cell_text(result.peak)}, RUNNER {cell_text(result.runner)}, "
               f"refine centres {' '.join(str(centre) for centre in centres)}", flush=True)
-        check_expectations(case, result, centres, taps)
+        check_expectations(case, result, centres, refine_records, taps)
 
         folder = arguments.cases / case.name
         if arguments.check:

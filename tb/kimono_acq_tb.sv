@@ -731,6 +731,27 @@ module kimono_acq_tb;
     run_refine(0, "refine", pass_cycles);
   endtask
 
+  // refine tap cases: the best tap in every group and at every low tap index
+  task automatic test_taps();
+    string names [$];
+    int bin_cycles;
+    int pass_cycles;
+
+    names = '{"taps0", "taps1", "taps2", "taps3", "taps4", "taps5", "taps6", "taps7", "taps8", "taps9"};
+    power_on();
+    foreach (names[i]) begin
+      load_case(names[i]);
+      load_code(0, 0, random_range(0, 10));
+      capture(random_range(0, 10));
+
+      // One search is enough, as these cases differ only in the refine
+      if (i == 0) run_search(0, {names[i], " search"}, bin_cycles);
+      run_refine(0, {names[i], " refine"}, pass_cycles);
+      if (pass_cycles > PASS_CYCLES_LIMIT)
+        fail($sformatf("%s: pass_cycles %0d above the limit of %0d", names[i], pass_cycles, PASS_CYCLES_LIMIT));
+    end
+  endtask
+
   // Start a command with result_ready low, reset the core once records wait,
   // and check that none of them, nor the command, survives the reset.
   task automatic reset_with_records_held(input logic [31:0] bits, input string what);
@@ -1335,7 +1356,8 @@ module kimono_acq_tb;
 
   // main
   typedef enum int {
-    TEST_NONE, TEST_WORKLOAD, TEST_CASE, TEST_CORE_RESET, TEST_AXI_RESET, TEST_BACKPRESSURE, TEST_ERRORS, TEST_DROPS
+    TEST_NONE, TEST_WORKLOAD, TEST_CASE, TEST_CORE_RESET, TEST_AXI_RESET, TEST_BACKPRESSURE, TEST_ERRORS, TEST_DROPS,
+    TEST_TAPS
   } test_kind_t;
 
   test_kind_t selected_test = TEST_NONE;
@@ -1362,6 +1384,7 @@ module kimono_acq_tb;
       "backpressure":                   selected_test = TEST_BACKPRESSURE;
       "errors":                         selected_test = TEST_ERRORS;
       "drops":                          selected_test = TEST_DROPS;
+      "taps":                           selected_test = TEST_TAPS;
       default:                          fatal($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1406,6 +1429,12 @@ module kimono_acq_tb;
   initial begin
     wait (selected_test == TEST_DROPS);
     test_drops(case_option == "" ? "workload" : case_option);
+    finish_run();
+  end
+
+  initial begin
+    wait (selected_test == TEST_TAPS);
+    test_taps();
     finish_run();
   end
 

@@ -35,11 +35,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FLOW_RO
 # Macros that synthesis reads, with the partition's slow view once the partition is placed
 SYNTH_MACRO_LIBS_acq_refine :=
 SYNTH_MACRO_LIBS_kimono_acq = $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
-                              $(wildcard $(call results,$(PARTITION))/$(PARTITION)_slow.lib)
+                              $(call results,$(PARTITION))/$(PARTITION)_slow.lib
 SYNTH_BLACKBOXES_acq_refine :=
 SYNTH_BLACKBOXES_kimono_acq := $(PARTITION)
 
-# Partition views from its placed database, one corner a session
+# Partition views from its routed database, one corner a session
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_LIB_slow = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ABSTRACT_LIB_typ = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ABSTRACT_LIB_fast = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -51,23 +52,37 @@ views-$(PARTITION):
 
 define abstract_corner
 	ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
-	ABSTRACT_ODB=$(call results,$(PARTITION))/3_6_place_repair_timing.odb ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc \
-	ABSTRACT_DIR=$(call results,$(PARTITION)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl
+	ABSTRACT_ODB=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).odb ABSTRACT_SPEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).spef \
+	ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc ABSTRACT_DIR=$(call results,$(PARTITION)) \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl > $(FLOW_BUILD)/$(PARTITION)/views_$(1).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(PARTITION)/views_$(1).log; exit 1)
+	grep -h '^views:' $(FLOW_BUILD)/$(PARTITION)/views_$(1).log
 
 endef
 
 .PHONY: partition-views-ready
 partition-views-ready:
 	@test -f $(call results,$(PARTITION))/$(PARTITION).lef -a -f $(call results,$(PARTITION))/$(PARTITION)_slow.lib \
-	  || (echo "flow: the top needs the partition's views; make place-$(PARTITION) views-$(PARTITION) first"; exit 1)
+	  || (echo "flow: the top needs the partition's views; make route-$(PARTITION) views-$(PARTITION) first"; exit 1)
 
 # Pictures, drawn by OpenROAD from a DEF of the router
-PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-               $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lef) $(call results,$(PARTITION))/$(PARTITION).lef
+PICTURE_LEFS_acq_refine = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                          $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PICTURE_LEFS_kimono_acq = $(PICTURE_LEFS_acq_refine) $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lef) \
+                          $(call results,$(PARTITION))/$(PARTITION).lef
 PICTURE_RESOLUTION_kimono_acq = 3.0
 PICTURE_RESOLUTION_acq_refine = 2.0
+
+# Libraries of the repair on the routed level
+FILL_CELL_LIST = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+ECO_SLOW_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_FAST_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_SLOW_LIBS_kimono_acq = $(ECO_SLOW_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
+                           $(call results,$(PARTITION))/$(PARTITION)_slow.lib
+ECO_FAST_LIBS_kimono_acq = $(ECO_FAST_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
+                           $(call results,$(PARTITION))/$(PARTITION)_fast.lib
+ECO_MAX_TRANSITION_acq_refine =
+ECO_MAX_TRANSITION_kimono_acq = 0.55
 
 # Slow libraries for path reports
 REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -77,8 +92,9 @@ REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(
 # Synthesis
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-routed-$(1)
 
-synth-$(1): views
+synth-$(1): views $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 	mkdir -p $(FLOW_BUILD)/$(1)
 	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(FLOW_BUILD)/$(1)/synth SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_CELL_LIB=$(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -99,13 +115,44 @@ floorplan-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 	rm -f $(call results,$(1))/2_1_floorplan.odb
 	$(call ORFS,$(1)) floorplan
 
+# The flow's own 3_place.odb is the placement before repair, so copy the repaired one over it for the clock tree
 place-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 	$(call ORFS,$(1)) place_repair_timing
+	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 	STAGE_ODB=$(call results,$(1))/3_6_place_repair_timing.odb STAGE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl
 
+cts-$(1):
+	$(call ORFS,$(1)) cts
+
+route-$(1): synth-$(1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-$(1)
+	$(call ORFS,$(1)) route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$(1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-$(1)
+
+eco-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/eco
+	ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" FILL_CELLS="$(FILL_CELL_LIST)" \
+	ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1)
+	grep -h '^eco:' $(FLOW_BUILD)/$(1)/eco/eco.log
+
+gds-$(1):
+	$(call ORFS,$(1)) finish
+	$(if $(filter $(1),$(PARTITION)),python3 $(FLOW_ROOT)/flow/pin_shapes.py $(call results,$(1))/6_final.gds)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) picture-routed-$(1)
+
+picture-routed-$(1):
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_DEF=$(call results,$(1))/6_final.def \
+	PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_routed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture_routed.tcl
+
 picture-$(1):
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
 	PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl
 

@@ -204,3 +204,48 @@ foreach port_index $chain_ports chain $chains {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan: $chain_count chains of $shortest to $longest flops, $latches lockup latches, [dict size $first_stage] synchronizers kept in order"
+
+# Put a buffer beside every scan port of this level that has none. The scan ports had no loads when the flow
+# buffered the ports, so a chain's first flop would load the pin directly and its last flop would drive the
+# pin and the wire beyond it alone.
+proc buffer_scan_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  set buffered [lmap iterm $iterms {
+    if {![regexp $::scan_buffers [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {[llength $iterms] == 1 && [llength $buffered] == 1} { return 0 }
+  set name [regsub -all {\W+} $port _]
+  set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_port_buffer_$name"]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + round(5.0 * $scale)}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_port_net_$name"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # Keep the input port on its own net, which the netlist names after the port, and move the loads
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm A] connect $net
+  }
+  return 1
+}
+
+set port_buffers 0
+foreach port_index $chain_ports {
+  foreach port [list "scan_in\[$port_index\]" "scan_out\[$port_index\]"] {
+    incr port_buffers [buffer_scan_port $port]
+  }
+}
+puts "scan: $port_buffers buffers added beside the scan ports"

@@ -20,3 +20,8 @@ P13,acq_refine,TAPS 80,placed and repaired,0.643,0.000,0.379,35,not routed,47166
 T11,kimono_acq,TAPS 80,placed and repaired,0.269,0.000,0.277,10166,not routed,5494639,27049,macro gaps 130.18 um; 3.8% of the area over capacity; hot spots at the FFT banks' write pins
 T12,kimono_acq,TAPS 80,placed and repaired,0.321,0.000,0.272,7427,not routed,5494908,26955,clean rebuild of both levels from the committed files; top synthesized against the P13 views; 3.2% of the area over capacity
 P13-cts,acq_refine,TAPS 80,clock tree (trial in a scratch folder),0.238,0.000,0.102,,not routed,477308,34536,post-tree hook read the constraints again and repaired 1261 setup and 41 hold endpoints; the step report shows the slack from before the hook
+P14,acq_refine,TAPS 80,routed and signed off,0.352,0.000,0.109,30,0,490418,34536,clock tree of 3.29 ns and 0.12 ns of skew; antenna repair after global route; GDS with pin shapes drawn; sign-off timing and layout pass
+T13,kimono_acq,TAPS 80 partition,routed,-0.639,-0.659,0.090,8384,0,5531330,26847,first route against the routed partition views; clk_axi tree 2.7 ns ahead of clk_core; 7 slew misses at antenna diodes
+T14,kimono_acq,TAPS 80 partition,routed and repaired,-0.058,-0.058,0.093,7881,0,5526080,26847,clk_axi delayed at its root by 17 buffers to clk_core's mean arrival; routed repair for the last antenna net; full sign-off FAIL on slack, slew, clock slew at tt and configuration; DRC and LVS clean
+P15,acq_refine,TAPS 80,clean rebuild routed,0.684,0.000,0.103,80,0,495627,34536,final scripts from a clean folder; buffers at the scan ports; clock tree of 2.38 ns and 0.09 ns of skew; sign-off timing passes
+T15,kimono_acq,TAPS 80 partition,clean rebuild routed and repaired,0.017,0.000,0.077,6844,0,5536730,27059,final scripts from a clean folder; routed repair aims at 0.55 ns of slew and mends 321 nets; sign-off timing and slew pass; mean clock arrival 5.02 ns

@@ -8,6 +8,9 @@ synth = "build/flow/acq_refine/results/sky130hd/acq_refine/base/1_2_yosys.v"
 def = "build/flow/acq_refine/results/sky130hd/acq_refine/base/6_final.def"
 gds = "build/flow/acq_refine/results/sky130hd/acq_refine/base/6_final.gds"
 
+# The sign-off feeds both supplies over their met4 pins, the straps that the top's met5 straps join, so no
+# [power] sources are given
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_refine_func.sdc", "constraints/func_case.sdc"]
@@ -30,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flops and chains are added in the layout."
+
+[[allow]]
+what = "unread_input"
+names = ["chip_valid"]
+reason = "The chips of a pass arrive without gaps, as the words do, so the partition takes them in step with the words and never reads their valid."

@@ -48,6 +48,22 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
+# Bound the skew, since the tree builder would otherwise spend up to a tenth of the period on timing, and the
+# registers of both levels must stay within 0.6 ns of each other
+export CTS_ARGS = -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# Finish
+# Leave static drop to the sign-off, which feeds the grid at its real pins
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_checks.tcl

@@ -20,6 +20,9 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                          $(PARTITION_VIEWS)/acq_refine.lef
 export SRAM_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
                    $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                        $(PARTITION_VIEWS)/6_final.gds
 
 # Corners
 export PDK_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -59,6 +62,23 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
+# Bound the skew, since the tree builder would otherwise spend up to a tenth of the period on timing, and the
+# registers of both levels must stay within 0.6 ns of each other. The partition's clock pin counts with the
+# insertion delay of its timing view.
+export CTS_ARGS = -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/post_cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# Finish
+# Leave static drop to the sign-off, which feeds the grid at the ends of the met5 straps
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_checks.tcl

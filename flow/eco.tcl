@@ -1,0 +1,64 @@
+# Repair of the routed level
+
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Aim below the constraints' slew limit where the level has one, because the sign-off's extraction reads long
+# wires up to a third slower than this one
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+
+# Count what the routed level breaks
+proc limit_misses {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set report [open $file]
+  set count [llength [regexp -all -inline -line {\(VIOLATED\)} [read $report]]]
+  close $report
+  return $count
+}
+extract_parasitics -for_timing -ext_model_file $rules
+set antennas [check_antennas -report_file $::env(ECO_DIR)/antennas_before.log]
+set limits [limit_misses $::env(ECO_DIR)/limits_before.log]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %d antenna violations, %d slew or load misses, setup %.3f ns, hold %.3f ns" $antennas $limits $setup $hold]
+if {$antennas == 0 && $limits == 0 && $setup >= 0 && $hold >= 0} {
+  puts "eco: nothing to repair, $::env(ECO_ODB) left as it is"
+  exit
+}
+remove_fillers
+
+# Route the nets that break antenna rules again over other layers. Diodes need rows near the wire, and a long
+# wire into a block pin has none, so the repair takes bridges alone, with the margin that the estimated gate
+# area of a block pin needs.
+if {$antennas > 0} {
+  repair_antennas -jumper_only -ratio_margin 15
+  detailed_route -output_drc $::env(ECO_DIR)/antenna_route_drc.rpt -verbose 1
+}
+
+# Repair setup, hold, slew and load on extracted wires, routing each round again
+repair_routed_timing -setup_margin 0.02 -hold_margin 0.02 -extract_args [list -ext_model_file $rules] \
+  -design_args {-slew_margin 10 -cap_margin 10} -route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt]
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Write the result over the routed database before extraction, which drops the router's patches, then check it
+write_db $::env(ECO_ODB)
+set antennas [check_antennas -report_file $::env(ECO_DIR)/antennas_after.log]
+extract_parasitics -for_timing -ext_model_file $rules
+set limits [limit_misses $::env(ECO_DIR)/limits_after.log]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: left %d antenna violations, %d slew or load misses, setup %.3f ns, hold %.3f ns" $antennas $limits $setup $hold]
+puts "eco: wrote $::env(ECO_ODB)"

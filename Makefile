@@ -7,7 +7,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 PYTHON ?= python3
-LAST_STAGE ?= 3_6_place_repair_timing
+LAST_STAGE ?= 6_final
 
 .PHONY: help cases unit bench function flow netlists ci signoff
 
@@ -16,7 +16,7 @@ help:
 	@echo "make unit         model self-tests and the FFT bank mapping check"
 	@echo "make bench        every testbench run on the RTL"
 	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
-	@echo "make flow         both levels from synthesis through placement, with the partition's views"
+	@echo "make flow         both levels from synthesis through routing and GDS, with the partition's views"
 	@echo "make ci           what CI runs (tests/ci.sh): all of the above, then early sign-off and own checks"
 	@echo "make signoff      the full sign-off of both levels"
 
@@ -39,8 +39,22 @@ function:
 
 # Both levels through the flow, the partition first
 flow:
-	$(MAKE) synth-acq_refine place-acq_refine views-acq_refine
-	$(MAKE) synth-kimono_acq place-kimono_acq
+	$(MAKE) route-acq_refine views-acq_refine
+	$(MAKE) route-kimono_acq
+
+# Flow gate of each routed level, and of the bad case that it must reject
+.PHONY: check-flow-case $(foreach level,$(LEVELS),check-flow-$(level))
+$(foreach level,$(LEVELS),check-flow-$(level)): check-flow-%:
+	$(PYTHON) tests/check_flow.py $* $(FLOW_BUILD)/$* --pending signoff/pending
+
+check-flow-case:
+	mkdir -p build/flowcheck
+	! $(PYTHON) tests/check_flow.py acq_refine tests/cases/flow_bad --pending tests/cases/flow_bad/pending \
+	  > build/flowcheck/flow_bad.log 2>&1
+	grep -q '^FAIL acq_refine:routing:Short ' build/flowcheck/flow_bad.log
+	grep -q '^FAIL acq_refine:slack:setup ' build/flowcheck/flow_bad.log
+	grep -q '^waived acq_refine:slack:hold ' build/flowcheck/flow_bad.log
+	@echo "the flow gate rejected its bad case; see build/flowcheck/flow_bad.log"
 
 # Last netlist of each level's flow
 netlists:

@@ -26,12 +26,15 @@ step() {
 step "model and unit checks" make unit
 step "function sign-off" make function
 step "four-state simulation" make fourstate
-step "flow through placement" make flow
+step "flow through routing and GDS" make flow
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on its bad case" bash -c \
   'make check-floorplan-case > build/floorplan_bad_case.log 2>&1 && echo "the bad case was rejected; see build/floorplan_bad_case.log"'
 step "early sign-off, partition" make early-acq_refine
 step "early sign-off, top" make early-kimono_acq
+step "flow gate, partition" make check-flow-acq_refine
+step "flow gate, top" make check-flow-kimono_acq
+step "flow gate on its bad case" make check-flow-case
 step "last netlists" make netlists
 step "equivalence, partition" make equivalence-acq_refine
 step "equivalence, top" make equivalence-kimono_acq

@@ -59,7 +59,7 @@ Every pin is on the south edge. From west to east they are the AXI4-Lite port wi
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``. The static IR-drop limit of 3% per rail is shared out as 2% for the top level and 1% for the refine bank, measured with 6 mW for each active SRAM. The chip's own drop comes on top of these.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The static IR-drop limit of 3% per rail is shared out as 2% for the top level and 1% for the refine bank, measured with 6 mW for each active SRAM. The chip's own drop comes on top of these.
 
 Test
 ----

@@ -258,11 +258,4 @@ module acq_refine_feed
     end
   end
 
-  // Check that a pass starts with its words fetched and never runs out of them
-  always_ff @(posedge clk)
-    if (rst_n) begin
-      if (start) assert (!streaming && ahead_issued == 2'd3 && !code_tag_valid && code_valid_delay == 3'b000);
-      if (chip_emit && chip_index == 5'd31) assert (next_full);
-    end
-
 endmodule

@@ -49,12 +49,16 @@ $(foreach level,$(LEVELS),check-flow-$(level)): check-flow-%:
 
 check-flow-case:
 	mkdir -p build/flowcheck
-	! $(PYTHON) tests/check_flow.py acq_refine tests/cases/flow_bad --pending tests/cases/flow_bad/pending \
+	! $(PYTHON) tests/check_flow.py acq_refine tests/cases/flow_bad --pending tests/cases/flow_bad/pending --timing \
 	  > build/flowcheck/flow_bad.log 2>&1
 	grep -q '^FAIL acq_refine:routing:Short ' build/flowcheck/flow_bad.log
 	grep -q '^FAIL acq_refine:slack:setup ' build/flowcheck/flow_bad.log
 	grep -q '^waived acq_refine:slack:hold ' build/flowcheck/flow_bad.log
 	@echo "the flow gate rejected its bad case; see build/flowcheck/flow_bad.log"
+
+# Sign-off's own timing checks on each routed level
+$(foreach level,$(LEVELS),timing-$(level)): timing-%:
+	signoff run signoff/$*.toml --only lock,constrained,slack --out $(SIGNOFF_OUT)/$*-timing
 
 # Last netlist of each level's flow
 netlists:

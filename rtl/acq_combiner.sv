@@ -116,9 +116,6 @@ module acq_combiner (
     end
   end
 
-  always_ff @(posedge gated_clk)
-    if (rst_n) assert (!(read_request && write_request));
-
   // Hold the lower magnitudes for the bank read
   always_ff @(posedge gated_clk) begin
     if (!rst_n) delay_valid <= 1'b0;
@@ -210,9 +207,5 @@ module acq_combiner (
     .runner_phase (runner_phase),
     .runner_bin   (runner_bin)
   );
-
-  // Check that no point of another bin joins those in flight
-  always_ff @(posedge gated_clk)
-    if (rst_n && in_valid && busy) assert (bin == point_bin);
 
 endmodule

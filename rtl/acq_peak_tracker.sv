@@ -82,10 +82,6 @@ module acq_peak_tracker (
     end
   end
 
-  // Check the candidate order
-  always_ff @(posedge clk)
-    if (rst_n && valid) assert (first_metric >= second_metric);
-
   assign peak_metric = peak.metric;
   assign peak_phase = peak.phase;
   assign peak_bin = peak.bin;

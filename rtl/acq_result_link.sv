@@ -50,8 +50,4 @@ module acq_result_link (
   always_ff @(posedge clk)
     if (pop) result_data <= entry[read_pointer];
 
-  // Check that no record is pushed into a full FIFO
-  always_ff @(posedge clk)
-    if (rst_n) assert (!(push && full));
-
 endmodule

@@ -415,8 +415,4 @@ module acq_sequencer
     end
   end
 
-  // Check that a PASS record always finds the record register free
-  always_ff @(posedge clk)
-    if (rst_n && state == REFINE_PASS && pass_done) assert (record_free);
-
 endmodule

@@ -25,3 +25,5 @@ T13,kimono_acq,TAPS 80 partition,routed,-0.639,-0.659,0.090,8384,0,5531330,26847
 T14,kimono_acq,TAPS 80 partition,routed and repaired,-0.058,-0.058,0.093,7881,0,5526080,26847,clk_axi delayed at its root by 17 buffers to clk_core's mean arrival; routed repair for the last antenna net; full sign-off FAIL on slack, slew, clock slew at tt and configuration; DRC and LVS clean
 P15,acq_refine,TAPS 80,clean rebuild routed,0.684,0.000,0.103,80,0,495627,34536,final scripts from a clean folder; buffers at the scan ports; clock tree of 2.38 ns and 0.09 ns of skew; sign-off timing passes
 T15,kimono_acq,TAPS 80 partition,clean rebuild routed and repaired,0.017,0.000,0.077,6844,0,5536730,27059,final scripts from a clean folder; routed repair aims at 0.55 ns of slew and mends 321 nets; sign-off timing and slew pass; mean clock arrival 5.02 ns
+P16,acq_refine,TAPS 80,CI build routed and signed off,0.775,0.000,0.101,,0,472214,34536,CI build at commit af26c46; full sign-off passes all but gate simulation (two top RTL assertions tripped by a random power-up state) and the run record; DRC and LVS clean
+T16,kimono_acq,TAPS 80 partition,CI build routed and repaired,0.193,0.000,0.062,,0,476934,27336,CI build at commit af26c46 with the best tap registered before the re-centring adders; sign-off slack passes in every mode and corner; full sign-off not run

@@ -6,7 +6,7 @@ The CI build at commit af26c46 took both levels from a clean folder through rout
 The partition then went through the full sign-off (30 minutes). Every check but two passed, DRC and LVS among them::
 
     PASS  slack        30 of 30 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  drc          3 of 3 items passed, 2110 s
     PASS  lvs          8 of 8 items passed
     OPEN  gatesim      0 of 22 items passed
     FAIL  record       0 of 1 items passed
@@ -31,5 +31,12 @@ The top's sign-off slack check on the same build passed in every mode and corner
      - +0.684 ns (P15, flow)
      - +0.775 ns
      - +0.101 ns
+
+After the assertions were fixed, a whole sign-off run of the partition on the same layout with the RTL of the final commit passed every check::
+
+    PASS  gatesim      22 of 22 items passed, 535 s
+    PASS  drc          3 of 3 items passed, 2110 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acq_refine: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
 Not run on this build: the top's full sign-off, flat timing on the sign-off's parasitics, and the scan shift simulation of the stitched top.

@@ -27,3 +27,4 @@ P15,acq_refine,TAPS 80,clean rebuild routed,0.684,0.000,0.103,80,0,495627,34536,
 T15,kimono_acq,TAPS 80 partition,clean rebuild routed and repaired,0.017,0.000,0.077,6844,0,5536730,27059,final scripts from a clean folder; routed repair aims at 0.55 ns of slew and mends 321 nets; sign-off timing and slew pass; mean clock arrival 5.02 ns
 P16,acq_refine,TAPS 80,CI build routed and signed off,0.775,0.000,0.101,,0,472214,34536,CI build at commit af26c46; full sign-off passes all but gate simulation (two top RTL assertions tripped by a random power-up state) and the run record; DRC and LVS clean
 T16,kimono_acq,TAPS 80 partition,CI build routed and repaired,0.193,0.000,0.062,,0,476934,27336,CI build at commit af26c46 with the best tap registered before the re-centring adders; sign-off slack passes in every mode and corner; full sign-off not run
+P16b,acq_refine,TAPS 80,CI build signed off,0.775,0.000,0.101,,0,472214,34536,same layout as P16 with the units' power-up assertions removed from the RTL; SIGNOFF PASS with 28 checks

@@ -13,7 +13,7 @@ LAST_STAGE ?= 6_final
 
 help:
 	@echo "make cases        regenerate the test cases from the reference model"
-	@echo "make unit         model self-tests and the FFT bank mapping check"
+	@echo "make unit         model self-tests, the FFT bank mapping check and the FFT unit bench"
 	@echo "make bench        every testbench run on the RTL"
 	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
 	@echo "make flow         both levels from synthesis through routing and GDS, with the partition's views"
@@ -28,6 +28,7 @@ unit:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) -m pytest -q tests/unit/test_model.py
 	$(PYTHON) tests/unit/fft_bank_map_check.py
+	bash tests/unit/acq_fft_unit.sh
 
 bench:
 	bash tb/run_bench.sh

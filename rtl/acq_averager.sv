@@ -6,8 +6,8 @@ module acq_averager
   input  logic                     clk,
   input  logic [3:0][31:0]         burst_rd_data,
   input  logic [3:0][7:0][2:0]     phase,
-  output logic [3:0][7:0]          point_re,
-  output logic [3:0][7:0]          point_im
+  input  logic                     enable,
+  output logic [3:0][7:0][4:0]     pair
 );
 
   // Tabulate the wipe of every sample and phase, which synthesizes far smaller than the arithmetic
@@ -22,18 +22,16 @@ module acq_averager
   localparam logic [127:0][9:0] WIPE = wipe_table();
 
   logic [3:0][31:0]              word;
-  logic [3:0][3:0][4:0]          pair_re;
-  logic [3:0][3:0][4:0]          pair_im;
-  logic [3:0][6:0]               half_re;
-  logic [3:0][6:0]               half_im;
 
   // Capture the burst words
   always_ff @(posedge clk) begin
     word <= burst_rd_data;
   end
 
-  // Wipe each sample and add them in pairs. Every wiped part is odd, so each pair sum is even and is kept
-  // halved.
+  // Wipe each sample and add them in pairs, real parts in entries 0 to 3 and imaginary parts in 4 to 7.
+  // Every wiped part is odd, so each pair sum is even and is kept halved. The butterfly adds the four pairs
+  // of a word. The pairs are cleared outside the averaged stage, because they are ORed into the bank
+  // operands; clearing them here keeps that gate off the butterfly's path.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       for (int p = 0; p < 4; p++) begin
@@ -45,26 +43,9 @@ module acq_averager
         odd = WIPE[{phase[j][2*p+1], word[j][8*p+4+:4]}];
         sum_re = 6'(signed'(even[9:5])) + 6'(signed'(odd[9:5]));
         sum_im = 6'(signed'(even[4:0])) + 6'(signed'(odd[4:0]));
-        pair_re[j][p] <= 5'(sum_re >>> 1);
-        pair_im[j][p] <= 5'(sum_im >>> 1);
+        pair[j][p] <= enable ? 5'(sum_re >>> 1) : 5'd0;
+        pair[j][4+p] <= enable ? 5'(sum_im >>> 1) : 5'd0;
       end
-    end
-  end
-
-  // Sum the four pairs of each word
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      half_re[j] <= 7'(signed'(pair_re[j][0])) + 7'(signed'(pair_re[j][1]))
-                  + 7'(signed'(pair_re[j][2])) + 7'(signed'(pair_re[j][3]));
-      half_im[j] <= 7'(signed'(pair_im[j][0])) + 7'(signed'(pair_im[j][1]))
-                  + 7'(signed'(pair_im[j][2])) + 7'(signed'(pair_im[j][3]));
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      point_re[j] = {half_re[j], 1'b0};
-      point_im[j] = {half_im[j], 1'b0};
     end
   end
 

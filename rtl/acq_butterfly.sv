@@ -22,11 +22,20 @@ module acq_butterfly (
   logic [7:0][2:0]  cos_digits;
   logic [7:0][2:0]  sin_digits;
   logic [7:0][2:0]  sin_digits_negated;
+  logic             average;
+  logic [95:0]      pairs;
+  logic [1:0][7:0]  difference_re;
+  logic [1:0][7:0]  difference_im;
+  logic [1:0][7:0]  total_re;
+  logic [1:0][7:0]  total_im;
   logic [2:0]       forward_stage;
   logic [2:0]       inverse_stage;
+  logic [2:0]       average_stage;
   logic [1:0]       rounding;
   logic [33:0]      product_re;
   logic [33:0]      product_im;
+  logic [31:0]      first_result;
+  logic [31:0]      second_result;
 
   function automatic logic [16:0] widen(input logic [15:0] part);
     return {part[15], part};
@@ -54,16 +63,83 @@ module acq_butterfly (
     return value[33] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Carry-save sum of the four pairs of one word plus or minus the four pairs of the other, modulo 256.
+  // Each pair enters with its sign bit inverted, or all bits inverted when it is taken off, and one
+  // constant takes the offsets back.
+  function automatic logic [1:0][7:0] pair_sum(input logic [3:0][4:0] kept, input logic [3:0][4:0] other,
+                                               input logic subtract);
+    logic [8:0][7:0] rows;
+    logic [1:0][7:0] result;
+    int count;
+    for (int p = 0; p < 4; p++) begin
+      rows[p] = 8'(kept[p] ^ 5'b10000);
+      rows[4+p] = 8'(other[p] ^ (subtract ? 5'b01111 : 5'b10000));
+    end
+    rows[8] = subtract ? 8'd132 : 8'd128;
+
+    // Reduce nine rows to two in four levels of full adders on consecutive triples
+    count = 9;
+    for (int level = 0; level < 4; level++) begin
+      logic [8:0][7:0] next;
+      int groups;
+      groups = count / 3;
+      next = '0;
+      for (int g = 0; g < groups; g++) begin
+        next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        next[r-groups] = rows[r];
+      end
+      rows = next;
+      count = 2 * groups + count % 3;
+    end
+    result[0] = rows[0];
+    result[1] = rows[1];
+    return result;
+  endfunction
+
+  // Both mode inputs high select the first forward stage of a sideband. Its operands, read as one 96-bit
+  // word from operand_u up, then carry the averager's halved pair sums: 40 bits of word u, then 40 of word v.
+  assign average = forward && inverse;
+  assign pairs = {operand_v, operand_m, operand_u};
+
+  // Sum the pairs of both words. A word holds 512 times the sum of its halved pairs, so the eight low bits
+  // stay 0 and the 17-bit adders below only resolve the carry-save halves.
+  assign difference_re = pair_sum(pairs[19:0], pairs[59:40], 1'b1);
+  assign difference_im = pair_sum(pairs[39:20], pairs[79:60], 1'b1);
+  assign total_re = pair_sum(pairs[19:0], pairs[59:40], 1'b0);
+  assign total_im = pair_sum(pairs[39:20], pairs[79:60], 1'b0);
+
   // Form the multiplicand and the butterfly sum
   always_ff @(posedge clk) begin
-    multiplicand_re <= widen(operand_m[15:0]) - (forward ? widen(operand_v[15:0]) : 17'd0);
-    multiplicand_im <= widen(operand_m[31:16]) - (forward ? widen(operand_v[31:16]) : 17'd0);
-    sum_re[0] <= widen(operand_u[15:0]) + (forward ? widen(operand_v[15:0]) : 17'd0) + 17'd1;
-    sum_im[0] <= widen(operand_u[31:16]) + (forward ? widen(operand_v[31:16]) : 17'd0) + 17'd1;
+    logic [16:0] minuend_re;
+    logic [16:0] minuend_im;
+    logic [16:0] subtrahend_re;
+    logic [16:0] subtrahend_im;
+    logic [16:0] augend_re;
+    logic [16:0] augend_im;
+    logic [16:0] addend_re;
+    logic [16:0] addend_im;
+    logic        carry;
+    minuend_re = average ? {difference_re[0], 9'd0} : widen(operand_m[15:0]);
+    minuend_im = average ? {difference_im[0], 9'd0} : widen(operand_m[31:16]);
+    subtrahend_re = average ? {difference_re[1], 9'd0} : forward ? ~widen(operand_v[15:0]) : 17'd0;
+    subtrahend_im = average ? {difference_im[1], 9'd0} : forward ? ~widen(operand_v[31:16]) : 17'd0;
+    augend_re = average ? {total_re[0], 9'd0} : widen(operand_u[15:0]);
+    augend_im = average ? {total_im[0], 9'd0} : widen(operand_u[31:16]);
+    addend_re = average ? {total_re[1], 9'd0} : forward ? widen(operand_v[15:0]) : 17'd0;
+    addend_im = average ? {total_im[1], 9'd0} : forward ? widen(operand_v[31:16]) : 17'd0;
+    carry = forward && !average;
+    multiplicand_re <= minuend_re + subtrahend_re + 17'(carry);
+    multiplicand_im <= minuend_im + subtrahend_im + 17'(carry);
+    sum_re[0] <= augend_re + addend_re + 17'd1;
+    sum_im[0] <= augend_im + addend_im + 17'd1;
     cos_digits <= booth(cos_value, negate_cos);
     sin_digits <= booth(sin_value, negate_sin);
     forward_stage[0] <= forward;
-    inverse_stage[0] <= inverse;
+    inverse_stage[0] <= inverse && !forward;
+    average_stage[0] <= average;
   end
 
   // Carry the sum and the mode beside the products
@@ -74,6 +150,7 @@ module acq_butterfly (
     sum_im[2] <= sum_im[1];
     forward_stage[2:1] <= forward_stage[1:0];
     inverse_stage[2:1] <= inverse_stage[1:0];
+    average_stage[2:1] <= average_stage[1:0];
   end
 
   // Round the forward difference at bit 14 and the replica product at bit 3. The inverse stage rounds
@@ -117,17 +194,23 @@ module acq_butterfly (
     minus_re = {{4{sum_re[2][16]}}, sum_re[2]} + ~{product_re[33], product_re[33:14]} + 21'(product_re[13:0] == 14'd0);
     minus_im = {{4{sum_im[2][16]}}, sum_im[2]} + ~{product_im[33], product_im[33:14]} + 21'(product_im[13:0] == 14'd0);
     if (forward_stage[2]) begin
-      first <= {sum_im[2][16:1], sum_re[2][16:1]};
+      first_result <= {sum_im[2][16:1], sum_re[2][16:1]};
     end else if (inverse_stage[2]) begin
-      first <= {saturate(34'(signed'(plus_im)) >>> 1), saturate(34'(signed'(plus_re)) >>> 1)};
+      first_result <= {saturate(34'(signed'(plus_im)) >>> 1), saturate(34'(signed'(plus_re)) >>> 1)};
     end else begin
-      first <= {saturate(34'(signed'(product_im[33:4]))), saturate(34'(signed'(product_re[33:4])))};
+      first_result <= {saturate(34'(signed'(product_im[33:4]))), saturate(34'(signed'(product_re[33:4])))};
     end
     if (inverse_stage[2]) begin
-      second <= {saturate(34'(signed'(minus_im)) >>> 1), saturate(34'(signed'(minus_re)) >>> 1)};
+      second_result <= {saturate(34'(signed'(minus_im)) >>> 1), saturate(34'(signed'(minus_re)) >>> 1)};
     end else begin
-      second <= {saturate(34'(signed'(product_im[33:15]))), saturate(34'(signed'(product_re[33:15])))};
+      second_result <= {saturate(34'(signed'(product_im[33:15]))), saturate(34'(signed'(product_re[33:15])))};
     end
   end
+
+  // Pass the first forward stage of a sideband on a cycle early, from the sum and product registers. Its
+  // points are below 144 * 256 in each part, so neither output can saturate: the product is at most
+  // 144 * 256 * sqrt(2) / 2 after the shift.
+  assign first = average_stage[2] ? {sum_im[2][16:1], sum_re[2][16:1]} : first_result;
+  assign second = average_stage[2] ? {product_im[30:15], product_re[30:15]} : second_result;
 
 endmodule

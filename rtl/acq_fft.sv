@@ -59,8 +59,7 @@ module acq_fft (
   logic                 nco_load_multiples;
   logic                 nco_advance;
   logic [3:0][7:0][2:0] phase;
-  logic [3:0][7:0]      point_re;
-  logic [3:0][7:0]      point_im;
+  logic [3:0][7:0][4:0] pair;
   logic [3:0][3:0]      write_select;
   logic                 write_chips;
   logic [9:0]           twiddle_index;
@@ -81,7 +80,7 @@ module acq_fft (
   logic                 store_pair;
   logic [3:0][31:0]     bank_data;
   logic [1:0][31:0]     replica_data;
-  logic [3:0][31:0]     averaged;
+  logic [1:0][95:0]     averaged;
   logic [1:0][31:0]     operand_u;
   logic [1:0][31:0]     operand_v;
   logic [1:0][31:0]     operand_m;
@@ -187,8 +186,8 @@ module acq_fft (
     .clk(datapath_clk),
     .burst_rd_data(burst_rd_data),
     .phase(phase),
-    .point_re(point_re),
-    .point_im(point_im)
+    .enable(use_average),
+    .pair(pair)
   );
 
   acq_twiddle_rom u_twiddle_rom (
@@ -198,21 +197,15 @@ module acq_fft (
     .sin_value(twiddle_sin)
   );
 
-  // Select the butterfly operands: bank words, or averaged points scaled by 256
+  // Select the butterfly operands: bank words, or the pair sums of burst words f and f + 2 across all three
+  // operands. The selects are all 0 in the averaged stage and the pairs are 0 outside it, so one AND-OR
+  // level picks either.
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      averaged[j] = {point_im[j], 8'h00, point_re[j], 8'h00};
-    end
     for (int f = 0; f < 2; f++) begin
-      if (use_average) begin
-        operand_u[f] = averaged[f];
-        operand_v[f] = averaged[f+2];
-        operand_m[f] = averaged[f];
-      end else begin
-        operand_u[f] = pick(select_u[f], bank_data);
-        operand_v[f] = pick(select_v[f], bank_data);
-        operand_m[f] = pick(select_m[f], bank_data);
-      end
+      averaged[f] = {16'd0, pair[f+2], pair[f]};
+      operand_u[f] = pick(select_u[f], bank_data) | averaged[f][31:0];
+      operand_m[f] = pick(select_m[f], bank_data) | averaged[f][63:32];
+      operand_v[f] = pick(select_v[f], bank_data) | averaged[f][95:64];
     end
   end
 

@@ -202,18 +202,20 @@ module acq_fft_ctrl (
     issue.bin_half = bin == 10'd512;
   end
 
-  assign last_issue = count == (kind == KIND_MULTIPLY ? 11'd1023 : kind == KIND_AVERAGE ? 11'd513 : 11'd511);
+  assign last_issue = count == (kind == KIND_MULTIPLY ? 11'd1023 : kind == KIND_AVERAGE ? 11'd512 : 11'd511);
   assign final_pass = kind == KIND_STORE || (kind == KIND_INVERSE && stage == 4'd10);
   assign issue_load = state == STATE_ISSUE && kind == KIND_LOAD;
 
   // Wait after each pass until its last write has been presented, so that the next pass reads only finished
-  // words. A load writes one cycle after its issue, a butterfly eight cycles and a store five. The last pass
-  // of a command also waits for its last output.
+  // words. A load writes one cycle after its issue, a butterfly eight cycles, an averaged butterfly seven and
+  // a store five. The last pass of a command also waits for its last output.
   always_comb begin
     if (kind == KIND_LOAD) begin
       drain_cycles = 4'd0;
     end else if (kind == KIND_STORE) begin
       drain_cycles = 4'd5;
+    end else if (kind == KIND_AVERAGE) begin
+      drain_cycles = 4'd6;
     end else if (final_pass) begin
       drain_cycles = 4'd8;
     end else begin
@@ -301,7 +303,7 @@ module acq_fft_ctrl (
             kind <= KIND_AVERAGE;
             stage <= 4'd10;
             count <= 11'd0;
-            index <= 11'h7fe;
+            index <= 11'h7ff;
           end
         end
         STATE_ISSUE: begin
@@ -372,7 +374,8 @@ module acq_fft_ctrl (
   assign window_shift = fetch_pending[1] && state == STATE_PROLOGUE;
   assign window_load = fetch_pending[1] && state != STATE_PROLOGUE;
 
-  // Read four burst words a cycle, two cycles ahead of the averaged stage's operations
+  // Read four burst words a cycle, one cycle ahead of the averaged stage's operations, whose pair stage
+  // stands in front of the butterfly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_rd_en <= 1'b0;
@@ -444,6 +447,9 @@ module acq_fft_ctrl (
       for (int k = 2; k <= 7; k++) begin
         pipe[k] <= pipe[k-1];
       end
+
+      // Averaged writes leave from stage 6, since the butterfly passes their results on a cycle early
+      pipe[7].valid <= pipe[6].valid && pipe[6].kind != KIND_AVERAGE;
     end
   end
 
@@ -470,9 +476,12 @@ module acq_fft_ctrl (
       logic [1:0] second_offset;
       first_offset = pipe[3].stage[0] ? 2'd2 : 2'd3;
       second_offset = pipe[3].stage[0] ? 2'd3 : 2'd2;
-      use_average <= pipe[3].kind == KIND_AVERAGE;
+      // Let the averager's pairs through one cycle ahead of the other selects, into its pair stage
+      use_average <= pipe[2].kind == KIND_AVERAGE;
+
+      // Mark the averaged stage by both modes at once
       forward <= pipe[3].kind == KIND_FORWARD || pipe[3].kind == KIND_AVERAGE;
-      inverse <= pipe[3].kind == KIND_INVERSE;
+      inverse <= pipe[3].kind == KIND_INVERSE || pipe[3].kind == KIND_AVERAGE;
       store_select_low <= one_hot(pipe[3].base);
       store_select_high <= one_hot(pipe[3].base ^ 2'd2);
       store_pair <= pipe[3].index[8:0] == 9'd0;
@@ -511,6 +520,13 @@ module acq_fft_ctrl (
         end else begin
           select_m[0] <= one_hot(pipe[3].base);
           select_m[1] <= one_hot(pipe[3].base ^ second_offset);
+        end
+
+        // Leave the bank words out of the averaged stage's operands
+        if (pipe[3].kind == KIND_AVERAGE) begin
+          select_u <= '0;
+          select_v <= '0;
+          select_m <= '0;
         end
 
         // The second butterfly of span 1,024 takes twiddle k + 512, which is -j times twiddle k
@@ -560,7 +576,8 @@ module acq_fft_ctrl (
     end
   end
 
-  // Write requests: from the issue stage for the load, after the butterfly pipeline otherwise
+  // Write requests: from the issue stage for the load, from stage 6 for the averaged stage, after the
+  // butterfly pipeline otherwise
   always_comb begin
     if (issue_load) begin
       write_valid = issue.valid;
@@ -568,6 +585,12 @@ module acq_fft_ctrl (
       write_stage = issue.stage;
       write_index = issue.index;
       write_base = issue.base;
+    end else if (pipe[6].kind == KIND_AVERAGE) begin
+      write_valid = pipe[6].valid;
+      write_kind = pipe[6].kind;
+      write_stage = pipe[6].stage;
+      write_index = pipe[6].index;
+      write_base = pipe[6].base;
     end else begin
       write_valid = pipe[7].valid;
       write_kind = pipe[7].kind;

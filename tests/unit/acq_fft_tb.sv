@@ -159,6 +159,47 @@ module acq_fft_tb;
     end
   end
 
+  // Measure each pass from the macro edge of its first read to that of its first write to the FFT banks. The
+  // first forward stage of a sideband reads the burst banks; a load writes without reading and is skipped.
+  localparam int LATENCY_LIMIT = 7;
+
+  logic read_before = 1'b0;
+  logic write_before = 1'b0;
+  logic read_pending = 1'b0;
+  logic burst_pass = 1'b0;
+  int   read_edge = 0;
+  int   first_stage_latency [$];
+  int   stage_latency [$];
+
+  always @(posedge clk) begin
+    logic reads;
+    logic writes;
+    reads = burst_w_en || |fft_w1_en;
+    writes = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      writes = writes || (fft_w0_en[b] && fft_w0_we[b]);
+    end
+    read_before <= reads;
+    write_before <= writes;
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      if (reads && !read_before) begin
+        read_edge <= cycle;
+        read_pending <= 1'b1;
+        burst_pass <= burst_w_en;
+      end
+      if (writes && !write_before && read_pending) begin
+        read_pending <= 1'b0;
+        if (burst_pass) begin
+          first_stage_latency.push_back(cycle - read_edge);
+        end else begin
+          stage_latency.push_back(cycle - read_edge);
+        end
+      end
+    end
+  end
+
   // Port rules: each store is granted only to its command, and nothing moves while idle
   typedef enum logic [1:0] {COMMAND_NONE, COMMAND_REPLICA, COMMAND_SIDEBAND} command_t;
   command_t command = COMMAND_NONE;
@@ -365,6 +406,37 @@ module acq_fft_tb;
     $display("upper sideband after reset: %0d cycles, %0d points out, %0d errors", again_cycles, out_count, out_errors);
     if (out_count != 512) errors++;
     errors += out_errors;
+
+    // Check the pipeline from bank read to bank write against the specification's limit
+    begin
+      int slowest_first;
+      int slowest;
+      int fastest;
+      slowest_first = 0;
+      slowest = 0;
+      fastest = 1000;
+      foreach (first_stage_latency[n]) begin
+        slowest_first = first_stage_latency[n] > slowest_first ? first_stage_latency[n] : slowest_first;
+      end
+      foreach (stage_latency[n]) begin
+        slowest = stage_latency[n] > slowest ? stage_latency[n] : slowest;
+        fastest = stage_latency[n] < fastest ? stage_latency[n] : fastest;
+      end
+      $display("latency: first forward stage %0d cycles from burst read to FFT write in %0d sidebands",
+               slowest_first, first_stage_latency.size());
+      $display("latency: other stages %0d to %0d cycles from FFT read to FFT write in %0d passes",
+               fastest, slowest, stage_latency.size());
+      if (first_stage_latency.size() == 0 || slowest_first > LATENCY_LIMIT) begin
+        errors++;
+        $display("latency: the first forward stage exceeds %0d cycles", LATENCY_LIMIT);
+      end
+      if (stage_latency.size() == 0 || slowest > LATENCY_LIMIT) begin
+        errors++;
+        $display("latency: a stage exceeds %0d cycles", LATENCY_LIMIT);
+      end
+      $display("FIGURE first_stage_latency %0d", slowest_first);
+      $display("FIGURE stage_latency %0d", slowest);
+    end
 
     errors += replica_errors + conflicts + misuse;
     $display("memory conflicts %0d, port misuse %0d, datapath clock edges while idle %0d",

@@ -62,7 +62,7 @@ for spec in "random 1" "random 2" "signal 5" "wrap 6" "extreme 7"; do
   python3 "$root/tests/unit/fft_reference.py" --kind "$1" --seed "$2" --out "$folder"
   "$build/acq_fft_tb/acq_fft_tb" +case="$folder" > "$folder/sim.log" 2>&1
   status=$?
-  grep -E "replica:|sideband:|conflicts|FIGURE|PASSED|FAILED" "$folder/sim.log"
+  grep -E "replica:|sideband:|latency:|conflicts|FIGURE|PASSED|FAILED" "$folder/sim.log"
   record "correlator case $1 seed $2" $status
 done
 

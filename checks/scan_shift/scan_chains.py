@@ -12,7 +12,7 @@ BALANCE_LIMIT = 1.10
 TOKEN = re.compile(r"\s*(?:(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.=:#])|(\S))")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 PASS_THROUGH = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 LOCKUP_LATCH = re.compile(r"__dlx(tn|tp|bn|bp)_\d+$")
 TIE = re.compile(r"__conb_\d+$")
 PLAIN_FLOP = re.compile(r"__e?df\w*_\d+$")

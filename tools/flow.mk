@@ -15,6 +15,8 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
 LAYPNR ?= $(shell command -v laypnr)
 LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit -threads $(TOOL_THREADS)
+# Repair on the routed database, sourced by flow/eco.tcl
+ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/routed_repair.tcl
 
 # Checks that run the team's simulator and equivalence checker
 .PHONY: fourstate

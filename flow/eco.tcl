@@ -9,6 +9,10 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
+# Every mode of the sign-off holds test_mode constant (0 in the functional mode, 1 in the test modes), so no
+# path from that port is timed there. Left free, its paths into the reset bypass and the clock gates read
+# about -1.6 ns, and the repair stops on them before it reaches the real misses.
+set_case_analysis 0 [get_ports test_mode]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -47,9 +51,8 @@ if {$antennas > 0} {
   detailed_route -output_drc $::env(ECO_DIR)/antenna_route_drc.rpt -verbose 1
 }
 
-# Repair setup, hold, slew and load on extracted wires, routing each round again
-repair_routed_timing -setup_margin 0.02 -hold_margin 0.02 -extract_args [list -ext_model_file $rules] \
-  -design_args {-slew_margin 10 -cap_margin 10} -route_args [list -output_drc $::env(ECO_DIR)/route_drc.rpt]
+# Repair setup, hold, slew and load on extracted wires, routing each round again, by the router's own step
+source $::env(ECO_REPAIR_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect
 

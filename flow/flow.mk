@@ -133,7 +133,7 @@ route-$(1): synth-$(1)
 
 eco-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/eco
-	ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
+	ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" FILL_CELLS="$(FILL_CELL_LIST)" \
 	ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \

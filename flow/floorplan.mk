@@ -1,8 +1,8 @@
 # Main sizes of the floorplan, in um
 
-# Top core: 7,804 sites by 879 rows, a 3:2 rectangle
-export TOP_CORE_WIDTH = 3589.84
-export TOP_CORE_HEIGHT = 2390.88
+# Top core: 7,690 sites by 867 rows, a 3:2 rectangle
+export TOP_CORE_WIDTH = 3537.40
+export TOP_CORE_HEIGHT = 2358.24
 export TOP_MARGIN_X = 10.12
 export TOP_MARGIN_Y = 10.88
 
@@ -14,7 +14,7 @@ export MACRO_GAP = 130.18
 
 # Partition beside the code store at the north edge
 export PARTITION_GAP = 60.26
-export PARTITION_HEIGHT = 473.28
-export PARTITION_WIDTH = 3049.80
+export PARTITION_HEIGHT = 435.20
+export PARTITION_WIDTH = 2997.36
 export PARTITION_MARGIN_X = 2.76
 export PARTITION_MARGIN_Y = 2.72

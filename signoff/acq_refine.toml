@@ -3,10 +3,14 @@
 include = "signoff/acq_refine.limits.toml"
 design = "designs/acq_refine.json"
 
+# Flow folder of the layouts judged; another can be given with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/acq_refine/results/sky130hd/acq_refine/base/1_2_yosys.v"
-def = "build/flow/acq_refine/results/sky130hd/acq_refine/base/6_final.def"
-gds = "build/flow/acq_refine/results/sky130hd/acq_refine/base/6_final.gds"
+synth = "$flow/acq_refine/results/sky130hd/acq_refine/base/1_2_yosys.v"
+def = "$flow/acq_refine/results/sky130hd/acq_refine/base/6_final.def"
+gds = "$flow/acq_refine/results/sky130hd/acq_refine/base/6_final.gds"
 
 # The sign-off feeds both supplies over their met4 pins, the straps that the top's met5 straps join, so no
 # [power] sources are given

@@ -18,6 +18,9 @@ help:
 	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
 	@echo "make flow         both levels from synthesis through routing and GDS, with the partition's views"
 	@echo "make ci           what CI runs (tests/ci.sh): all of the above, then early sign-off and own checks"
+	@echo "make scan-shift   shift every scan chain of the final netlists"
+	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
+	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
 	@echo "make signoff      the full sign-off of both levels"
 
 # Test cases and model
@@ -60,6 +63,24 @@ check-flow-case:
 # Sign-off's own timing checks on each routed level
 $(foreach level,$(LEVELS),timing-$(level)): timing-%:
 	signoff run signoff/$*.toml --only lock,constrained,slack --out $(SIGNOFF_OUT)/$*-timing
+
+# Own checks on the routed levels: scan shift of every chain on the final netlists, and the clock trees and
+# timing flat across both levels
+PARTITION_RESULTS = $(call results,acq_refine)
+TOP_RESULTS = $(call results,kimono_acq)
+.PHONY: scan-shift clock-tree flat-timing
+scan-shift:
+	STITCH_LOG=$(FLOW_BUILD)/acq_refine/logs/sky130hd/acq_refine/base/3_3_place_gp.log \
+	  bash checks/scan_shift/run.sh acq_refine $(PARTITION_RESULTS)/6_final.v
+	PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v \
+	STITCH_LOG=$(FLOW_BUILD)/kimono_acq/logs/sky130hd/kimono_acq/base/3_3_place_gp.log \
+	  bash checks/scan_shift/run.sh kimono_acq $(TOP_RESULTS)/6_final.v
+
+clock-tree:
+	bash checks/clock_tree.sh $(PARTITION_RESULTS) $(TOP_RESULTS)
+
+flat-timing:
+	bash checks/flat_timing.sh $(PARTITION_RESULTS) $(TOP_RESULTS)
 
 # Last netlist of each level's flow
 netlists:

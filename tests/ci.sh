@@ -37,6 +37,9 @@ step "flow gate, top" make check-flow-kimono_acq
 step "flow gate on its bad case" make check-flow-case
 step "sign-off timing, partition" make timing-acq_refine
 step "sign-off timing, top" make timing-kimono_acq
+step "scan shift on the final netlists" make scan-shift
+step "clock trees, flat" make clock-tree
+step "flat timing" make flat-timing
 step "last netlists" make netlists
 step "equivalence, partition" make equivalence-acq_refine
 step "equivalence, top" make equivalence-kimono_acq

@@ -30,7 +30,7 @@ for file in "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" "$kit/sky130_fd_sc_hd__
   [ -f "$file" ] || fail "no cell model $file"
 done
 
-work=$root/build/scan_shift/$(basename "$netlist" .v)
+work=$root/build/scan_shift/${level}_$(basename "$netlist" .v)
 mkdir -p "$work"
 echo "scan: level $level, work folder $work"
 

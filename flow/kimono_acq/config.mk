@@ -65,10 +65,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # The partition's clock pin counts with the insertion delay of its timing view, so the top's registers are
 # balanced against the partition's. A skew limit of 0.15 ns left the builder no room beside its reserve for
 # routing (its report asked for about 0.52 ns), and it padded every branch to 4.2 ns at the slow corner; with
-# 0.52 the tree comes 0.5 ns earlier. Buffers at most 1.5 mm apart and a 0.2 ns slew at the registers keep
-# the trunk's stages fast, and a non-default rule on every level above the registers keeps routing from
-# spreading the branches (0.66 ns of skew without it, 0.36 ns with it, flat at the slow corner).
-export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.20 -apply_ndr full
+# 0.52 the tree comes 0.5 ns earlier. Buffers at most 1.5 mm apart keep the trunk's stages fast, and a
+# non-default rule on every level above the registers keeps routing from spreading the branches (0.66 ns of
+# skew without it, 0.36 ns with it, flat at the slow corner). The slew aim of 0.18 ns at the slow corner keeps
+# the registers' clock slew within the sign-off's 150 ps at the typical one, which 0.20 ns missed (158 ps).
+export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/post_cts.tcl

@@ -265,14 +265,14 @@ For pass ``p`` the top sends chips ``c_p + H - G`` to ``c_p + H + 2047``: the fi
 Floorplan
 ---------
 
-The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes below are as built in run T12 (top) and run P13 (partition). Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
+The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes below are as built in run T17 (top) and run P17 (partition), the build of the RTL freeze. Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
 
 Outline
 ~~~~~~~
 
-The core is 7,804 sites of 0.46 um wide and 879 rows of 2.72 um high, 3,589.84 by 2,390.88 um or 8.583 mm2, which is 3:2 within 0.1%. A margin of 22 sites east and west and 4 rows north and south makes the die 3,610.08 by 2,412.64 um.
+The outline is set at the RTL freeze from the placed area of both levels: the cells, taps included, and the SRAMs, at 55% utilization of a 3:2 core. The partition counts with its cells, not its outline. Runs T16 and P16, the last full build before the freeze, placed 4,588,900 um2: 488,100 of top cells and taps, 495,600 of partition cells and taps and 3,605,175 of SRAMs. At 55% that asks for 8.344 mm2, so the core is 7,690 sites of 0.46 um wide and 867 rows of 2.72 um high, 3,537.40 by 2,358.24 um or 8.342 mm2, which is 3:2 within 0.01%. A margin of 22 sites east and west and 4 rows north and south makes the die 3,557.64 by 2,380.00 um. The partition's outline is 2,997.36 by 435.20 um (160 rows).
 
-Utilization is counted over the top's core as the cells of both levels, taps included, and the SRAMs. The partition counts with its cells, not its outline. The target is 55%, which leaves 1.115 mm2 for the cells of both levels once the clock trees and the repairs after them are in. The placed levels come to 52.7%:
+On the frozen build the placed area came out 1.3% smaller than in run T16, because placement and repair on the new outline differ slightly, so the core holds 54.3%:
 
 .. list-table::
    :header-rows: 1
@@ -286,17 +286,19 @@ Utilization is counted over the top's core as the cells of both levels, taps inc
    * - 1 macro ``sky130_sram_1kbyte_1rw1r_32x256_8``, 479.78 x 397.50 um
      - 190,713
      - kit LEF
-   * - top cells, with 46,626 taps of 58,338 um2
-     - 446,324
-     - run T12
-   * - partition cells, with 19,140 taps of 23,948 um2
-     - 471,662
-     - run P13
-   * - total, over a core of 8,582,877 um2
-     - 4,523,161 (52.7%)
+   * - top cells, with 45,192 taps of 56,544 um2
+     - 457,230
+     - run T17, placed
+   * - partition cells, with 17,280 taps of 21,621 um2
+     - 468,860
+     - run P17, placed
+   * - total, over a core of 8,342,038 um2
+     - 4,531,264 (54.3%)
      -
 
-The 0.197 mm2 between the placed cells and 55% is 21.5% of the placed cell area. It is meant for the clock trees, hold buffers and the repairs after the tree and after routing. The partition's trial tree (run P13-cts) took 5,646 um2 of it. The floorplan check holds the count to 55 +- 5%.
+The 45% left over is for the clock trees, the hold buffers and the repairs after the tree and after routing, and for routing between the SRAMs. The floorplan check holds the count to 55 +- 5%.
+
+The sections below, from the bands and gaps to the crossings, still give the coordinates of runs T12 and P13, which were built on the earlier outline of 3,589.84 by 2,390.88 um with a partition of 3,049.80 by 473.28 um. The arrangement is the same on the frozen outline, and the scripts in ``flow/`` derive every position from ``flow/floorplan.mk``; the figures in those sections have not been re-measured on it.
 
 Bands and gaps
 ~~~~~~~~~~~~~~
@@ -505,14 +507,30 @@ The SRAM clock pins are balanced to the flops' latency with no early offset. The
 
 Over every register of both levels, the insertion delay must be at most 4.0 ns and the skew at most 0.6 ns. Both are measured flat, in one timing run of the top with the partition's own netlist and parasitics in place of its timing views.
 
-The top allows for the partition's own tree. In the trial tree of run P13-cts, 924 buffers in 8 to 10 levels reach the partition's registers 2.890 to 2.938 ns after its clock pin, with 48 ps of skew, as the tree step estimates it at placement. If the top takes ``T`` from the ``clk_core`` pin to the partition's clock pin, the 4.0 ns limit allows ``T`` up to 1.06 ns. The 0.6 ns skew then puts every top register, SRAM clock pin and ``clk_axi`` register between ``T`` + 2.34 and ``T`` + 3.49 ns. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
+The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
 
-The following is not yet measured:
+The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns. Measured flat by ``checks/clock_tree.sh`` on the routed levels of runs T18 and P17:
 
-- The top has no clock tree yet, and every slack of runs T1 to T12 rests on ideal clocks.
-- No flat timing run exists yet, and neither limit has been checked.
-- The partition's tree exists only as the trial of run P13-cts with placement parasitics. Its repair after the tree touched 1,261 setup and 41 hold endpoints and ended at +0.238 ns setup and +0.102 ns hold. The views of run P13 were written before any tree and carry 0 ns at the clock pin.
-- Shift at 25 MHz has not been timed with propagated clocks.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Registers' mean
+     - SRAM clock pins against the mean
+   * - ``ss_100C_1v60``
+     - 3.561 ns
+     - 0.499 ns
+     - 3.323 ns
+     - -0.221 to +0.212 ns
+   * - ``ff_n40C_1v95``
+     - 1.434 ns
+     - 0.234 ns
+     - 1.345 ns
+     - -0.095 to +0.068 ns
+
+The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 
 Power grid
 ----------
@@ -627,6 +645,29 @@ straps that cross it, which the top's sign-off includes. The first routed layout
      - 0.13 mV (0.01%)
      - 0.12 mV (0.01%)
      - 18 mV (1%)
+
+On the frozen outline the met5 straps are 3,557.64 um long, 1.5% shorter than in the model above, which
+changes its figures by as much. The frozen build (runs T18 and P17) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload power
+     - Worst drop on ``VDD``
+     - Worst rise on ``VSS``
+     - Limit
+   * - ``kimono_acq``
+     - 245 mW
+     - 14.8 mV (0.82%)
+     - 13.8 mV (0.76%)
+     - 36 mV (2%)
+   * - ``acq_refine``
+     - 9.3 mW
+     - 0.126 mV (0.007%)
+     - 0.122 mV (0.007%)
+     - 18 mV (1%)
+
 
 Clocks, resets and test
 -----------------------

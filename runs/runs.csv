@@ -28,3 +28,10 @@ T15,kimono_acq,TAPS 80 partition,clean rebuild routed and repaired,0.017,0.000,0
 P16,acq_refine,TAPS 80,CI build routed and signed off,0.775,0.000,0.101,,0,472214,34536,CI build at commit af26c46; full sign-off passes all but gate simulation (two top RTL assertions tripped by a random power-up state) and the run record; DRC and LVS clean
 T16,kimono_acq,TAPS 80 partition,CI build routed and repaired,0.193,0.000,0.062,,0,476934,27336,CI build at commit af26c46 with the best tap registered before the re-centring adders; sign-off slack passes in every mode and corner; full sign-off not run
 P16b,acq_refine,TAPS 80,CI build signed off,0.775,0.000,0.101,,0,472214,34536,same layout as P16 with the units' power-up assertions removed from the RTL; SIGNOFF PASS with 28 checks
+P17,acq_refine,TAPS 80 frozen,routed and signed off,0.564,0.000,0.109,,0,470400,34536,"frozen RTL on the frozen outline (2,997.36 x 435.20 um); SIGNOFF PASS with 27 checks; IR drop 0.007%"
+T17-0,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27728,frozen outline; tree with -max_skew 0.15; flat clock insertion 4.624 ns and skew 0.734 ns at ss; routed repair stopped on the free test_mode port's paths
+T17a,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27728,"tree with -max_skew 0.52; flat clock insertion 4.041 ns, skew 0.661 ns at ss"
+T17b,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27728,"tree with -apply_ndr full; flat clock insertion 4.428 ns, skew 0.537 ns at ss"
+T17,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.037,0.000,0.072,,0,445921,27728,both tree settings and test_mode held in the routed ECO; flat clock 3.728 ns and 0.365 ns; full sign-off 28 of 30: clock slew 158 ps at tt over 150
+T18,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.049,0.000,0.087,,0,437590,27728,slew aim 0.18 ns; SIGNOFF PASS with 30 checks; flat clock 3.561 ns and 0.499 ns; flat setup +0.175 hold +0.095; IR drop 0.82%; flow gate fails on five met4-met5 overlaps without a via under the code store
+T19,kimono_acq,TAPS 80 frozen,routed and repaired,-0.230,-0.506,0.072,,0,,27728,"grid trial: core straps 5.06 um from the code store's south edge; no overlap without a via, but the routed repair undid both its rounds and left setup -0.230 ns (flow's figure) and 529 slew or load misses; not adopted"

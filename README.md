@@ -2,53 +2,59 @@
 
 Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank).
 
-![Routed top level, CI build at commit af26c46](doc/images/kimono_acq_routed.png)
+![Routed top level, run T18](doc/images/kimono_acq_routed.png)
 
-The top level as routed: the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in run T18: the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed at full size with no router DRC violation and a GDS each. The partition `acq_refine` gives **SIGNOFF PASS** (28 checks, run P16 with the RTL of this commit). The top's full sign-off has not been run on the current layout, and its clock insertion delay misses the specification's limit.
+The RTL is frozen, and both levels are routed on the frozen outline. The partition `acq_refine` gives **SIGNOFF PASS** (27 checks, run P17). The top `kimono_acq` gives **SIGNOFF PASS** (30 checks, run T18). Both levels are therefore signed off on this layout. Revision B, the ECO, has not started.
+
+Runs P17 and T18 are the builds of this commit's layout files on 8 threads (the files of commit afa5bce; the later commits change the flow gate and documents only). `runs/runs.csv` lists every run, and the run records in `runs/` give the decisive ones.
 
 | Target (from the specification) | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.775 ns, top +0.193 ns (sign-off, routed, every mode and corner) | runs P16, T16 |
-| hold at ff and ss, 50 ps uncertainty | hold slack ≥ 0 | partition +0.101 ns, top +0.062 ns (sign-off, routed) | runs P16, T16 |
-| clk_axi 50 MHz, scan shift 25 MHz | met | in the sign-off's slack check above (functional and shift modes) | runs P16, T16 |
-| one Doppler bin, both sidebands (`bin_cycles`) | ≤ 28,000 cycles | 24,919 | bench run workload |
-| one refine pass (`pass_cycles`) | ≤ 2,100 cycles | 2,090 at 80 taps | bench run workload |
-| FFT bank read to bank write | ≤ 7 cycles | 7 for every stage that reads the FFT banks; **9** for the first forward stage, which reads the burst banks through the averager | FFT unit test |
-| insertion delay, skew | ≤ 4.0 ns, ≤ 0.6 ns | **about 5.0 ns**, 0.55 to 0.63 ns at ss (1.6 to 2.0 ns at ff) | run T15, `checks/clock_tree.sh` |
-| scan | 16 chains, within 10% | 16 chains of 934 to 987 flops (5.7% apart); the partition's 10 chains shift clean | runs T12, P13, `checks/scan_shift` |
-| outline | 3:2 at 55% | 3,589.84 × 2,390.88 um core, 52.7% at placement | run T12 |
-| area as placed | about 4.3 mm² | 4.58 mm²: 3.605 mm² of SRAM and 0.97 mm² of cells and taps of both levels | runs P16, T16 |
-| pins, layers | south edge in order; met1 to met4 | floorplan check passes 13 of 13; sign-off routing passes on met1 to met4 | CI |
-| static IR drop | ≤ 2% top, ≤ 1% partition | top 0.83%, partition 0.01% | runs T14, P16 |
-| size | about 88,000 cells | 61,872 synthesized (27,336 top, 34,536 partition) at 80 taps, the largest tap count accepted | runs T16, P16 |
+| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.564 ns, top +0.049 ns (sign-off, routed, every mode and corner); flat over both levels +0.175 ns | runs P17, T18 |
+| hold at ff and ss, 50 ps uncertainty | hold slack ≥ 0 | partition +0.109 ns, top +0.087 ns (sign-off); flat +0.095 ns | runs P17, T18 |
+| clk_axi 50 MHz, scan shift 25 MHz | met | in the sign-off's slack check above (functional and shift modes) | runs P17, T18 |
+| one Doppler bin, both sidebands (`bin_cycles`) | ≤ 28,000 cycles | 24,915 | bench run workload, commit 419bf52 |
+| one refine pass (`pass_cycles`) | ≤ 2,100 cycles | 2,090 at 80 taps | bench run workload, commit 419bf52 |
+| FFT bank read to bank write | ≤ 7 cycles | 7 for every stage, the first forward stage included | FFT unit bench, commit 419bf52 |
+| insertion delay, skew, flat over both levels | ≤ 4.0 ns, ≤ 0.6 ns | 3.561 ns and 0.499 ns at ss; 1.434 ns and 0.234 ns at ff | run T18, `checks/clock_tree.sh` |
+| clock slew at the registers | ≤ 150 ps at tt (sign-off) | passes in every mode and corner | runs P17, T18 |
+| scan | 16 chains, within 10% | 16 chains of 934 to 979 flops (4.8% apart) shift clean on the final netlists of both levels | run T18, `checks/scan_shift` |
+| outline | 3:2 at 55% | 3,537.40 × 2,358.24 um core (55% of the placed area of runs P16 and T16); 54.3% on the frozen build | runs T16, T17 |
+| area as placed | about 4.3 mm² | 4.53 mm²: 3.605 mm² of SRAM and 0.926 mm² of cells and taps of both levels | runs P17, T17 |
+| pins, layers | south edge in order; met1 to met4 | floorplan check passes; sign-off routing passes on met1 to met4 | CI |
+| static IR drop | ≤ 2% top, ≤ 1% partition | top 0.82% (VDD) and 0.76% (VSS), fed at both ends of the met5 straps; partition 0.007% | runs T18, P17 |
+| coverage | lines and branches ≥ 90% | 99.6% of lines, 99.2% of branches | function sign-off, commit 419bf52 |
+| size | about 88,000 cells | 62,264 synthesized (27,728 top, 34,536 partition) at 80 taps, the largest tap count accepted | runs T18, P17 |
 
-Runs P16 and T16 are the CI build of both levels at commit af26c46, taken through the full sign-off (partition) and the sign-off's slack check (top). The bench figures come from the function sign-off at the same commit. `runs/runs.csv` lists every run.
+### RTL freeze
+
+The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the last change that the runs called for. The placed area of both levels together in runs P16 and T16, cells, taps and SRAMs, was 4.589 mm²; at 55% utilization that gives a 3:2 core of 3,537.40 × 2,358.24 um (7,690 sites by 867 rows), and the floorplan has moved to it. The frozen build placed 4.531 mm² on it, 54.3%. The specification's Floorplan section gives the breakdown.
 
 ### Closed
 
 - Specification, interface document, integration notes, design review and reference model, with generated test cases.
-- Full-size RTL of both levels at TAPS = 80, with every SRAM behind its wrapper, clock gates and reset synchronizers.
-- A self-checking top-level testbench of eleven runs, written from the interface document, passing in Verilator and in the team simulator; coverage and mutants pass at both levels.
-- Constraints by mode for both levels; synthesis, floorplan, pins, power grid, taps, scan, placement, clock trees, routing, routed repair and GDS at full size.
-- The partition's full sign-off gives SIGNOFF PASS: DRC, LVS, routing, antenna, IR drop, power, every timing check, gate simulation, equivalence, structure, crossings, coverage, mutants and the run record (run P16, excerpt in `runs/ci_build.rst`).
-- Four-state reset simulation, equivalence of each level's routed netlist to its RTL, the floorplan and scan check, the scan shift simulation of the partition, flat timing and clock tree measurement across both levels.
+- Full-size RTL of both levels at TAPS = 80, frozen; every SRAM behind its wrapper, clock gates and reset synchronizers.
+- A self-checking top-level testbench of eleven runs, written from the interface document, passing in Verilator and in the team simulator; the FFT unit bench, which checks the 7-cycle limit and fails on the 9 cycles of the earlier RTL; coverage and mutants pass at both levels.
+- Constraints by mode for both levels; synthesis, floorplan, pins, power grid, taps, scan, placement, clock trees, routing, routed repair and GDS at full size, on the frozen outline.
+- Full sign-off of both levels: SIGNOFF PASS for the partition (run P17) and for the top (run T18), DRC, LVS, routing, antenna, IR drop, power, every timing check, gate simulation, equivalence, structure, crossings, coverage, mutants and levels included. Excerpts are in the run record *Full sign-off of both levels*.
+- Clock trees within 4.0 ns and 0.6 ns flat over both levels, as the run record *Clock tree of the top* shows; scan shift of all 16 chains on the final netlists; flat timing of both levels in each mode at the slow and fast corners; four-state reset simulation and equivalence of each level's last netlist, all in CI.
 
 ### Open
 
-- Clock insertion delay of about 5.0 ns against 4.0 ns at the slow corner: the top's gated trees are 4.4 to 5.1 ns deep. This needs a planned trunk and fewer levels of gating.
-- The top's full sign-off on the current layout, the flat timing on the final parasitics, and the scan shift simulation of the stitched top.
-- RTL freeze, with the outline moved to 55% of the measured placed area.
-- The first forward FFT stage takes 9 cycles from bank read to bank write against the 7 that the specification fixes.
-- The synthesized size is 61,872 cells against an estimate of about 88,000, at the largest tap count that the specification accepts; the design is not padded.
+- Five met4 straps of the top's grid under the code store end 1.34 um into a met5 strap, too little for a via, so the grid step leaves those five overlaps without one. The straps reach met5 at their other crossings, and the sign-off's grid and IR checks pass; the flow gate reports the overlaps without judging them. Keeping the straps 5.06 um from the code store (run T19) removed them, but the routed repair then failed on that layout.
+- The specification's sections on bands, gaps, pins and crossings still give the coordinates of the earlier outline (runs T12 and P13); the arrangement is unchanged, and those figures have not been re-measured on the frozen outline.
+- The synthesized size is 62,264 cells against an estimate of about 88,000, at the largest tap count that the specification accepts; the design is not padded.
 - The partition's `chip_valid` input drives no logic, since its chip stream has no gaps by protocol; it is listed with that reason.
 - Two mutants survive at the top, both in logic that no input can reach: the peak tracker's test of the second candidate against the peak's neighbourhood (the two candidates of a cycle lie 512 phases apart), and the register domain's reset of `axi_awready`, which the early fall of the ready has already cleared. Two survive at the partition: an inverted clock gate test enable, which only keeps a gate open, and an inverted reset term of a group's clock enable.
+- The butterfly's first forward stage does not saturate; that it cannot overflow rests on a bound (each averaged point is below 144 × 256 in each part), which the FFT unit bench's extreme case exercises but which is not proved.
+- CI runs the flow on 4 threads and the figures above come from 8-thread builds, so CI's layout differs slightly from the one signed off; CI judges its own build by the sign-off's slack check and the own checks.
 - Revision B (the ECO) has not started.
 
-`signoff/pending` lists every miss with its figure.
+`signoff/pending` lists every miss of the sign-off with its figure; it is empty at this commit.
 
 ## Building
 
@@ -56,7 +62,8 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks, the function sign-off of both levels, the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate, the sign-off's slack check on the routed levels and equivalence; ends with a line `N passed, M failed` (about 50 minutes) |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed` (about 30 minutes on this machine) |
+| `make scan-shift`, `make clock-tree`, `make flat-timing` | the project's own checks on the routed levels, described in the document *Checks* in `checks/` |
 | `make bench` | every testbench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |

@@ -1,7 +1,7 @@
 # Tool commands of the flow
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # Synthesis reads its settings from the environment that flow/flow.mk sets
 GATESYN ?= gatesyn

@@ -1,7 +1,7 @@
 # Kimono-ACQ refine bank partition: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 80000                  # twice the partition's own estimate of 40,000 cells at 64 taps
+cells = 70000                  # twice the partition's own size at 80 taps, 34,536 cells at RTL freeze
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% per rail; the top holds the other 2%

@@ -1,7 +1,7 @@
 # Kimono-ACQ top level: limits from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 96000                  # twice the top level's own estimate of 48,000 cells
+cells = 56000                  # twice the top level's own size at 80 taps, 27,728 cells at RTL freeze
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail; the refine bank holds the other 1%
@@ -73,3 +73,8 @@ max = 28000
 [[goal]]
 figure = "bench_pass_cycles"   # FIGURE pass_cycles: longest refine replay pass
 max = 2100
+
+[[goal]]
+figure = "die_area_um2"        # 3:2 outline at 55% utilization, fixed at RTL freeze: 3,557.64 x 2,380.00 um die
+min = 8460000
+max = 8470000

@@ -37,9 +37,11 @@ bench:
 	bash tb/run_bench.sh
 
 # Sign-off groups that need only the sources
-function:
-	signoff run signoff/kimono_acq.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/kimono_acq-function
-	signoff run signoff/acq_refine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/acq_refine-function
+.PHONY: $(foreach level,$(LEVELS),function-$(level))
+function: $(foreach level,$(LEVELS),function-$(level))
+
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*-function
 
 # Both levels through the flow, the partition first
 flow:
@@ -57,6 +59,7 @@ check-flow-case:
 	  > build/flowcheck/flow_bad.log 2>&1
 	grep -q '^FAIL acq_refine:routing:Short ' build/flowcheck/flow_bad.log
 	grep -q '^FAIL acq_refine:slack:setup ' build/flowcheck/flow_bad.log
+	grep -q '^FAIL acq_refine:grid:PDN-0110 ' build/flowcheck/flow_bad.log
 	grep -q '^waived acq_refine:slack:hold ' build/flowcheck/flow_bad.log
 	@echo "the flow gate rejected its bad case; see build/flowcheck/flow_bad.log"
 

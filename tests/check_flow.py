@@ -243,22 +243,14 @@ class Gate:
         return f"{macros} macros, check_placement violations: {', '.join(counts)}", findings
 
     # Supply pins from the messages of pdngen and every global_connect. The flow runs no check_power_grid.
-    # PDN-0110, an overlap of two straps that got no via, is reported apart: the strap still reaches the layer
-    # above at its other crossings, and the sign-off's grid check judges the connection of every strap.
-    def grid_findings(self):
+    # An overlap of two straps that got no via (PDN-0110) fails like any other grid message, because a strap
+    # end that can't take a via is a fault of the grid's construction.
+    def check_grid(self):
         patterns = self.patterns("grid", GRID_MESSAGES)
         findings = []
         for stage in STAGES:
             findings += self.scan("grid", self.stage_log(stage), patterns)
-        return findings
-
-    def check_grid(self):
-        findings = [finding for finding in self.grid_findings() if finding.item != "PDN-0110"]
         return "grid step and global_connect messages of every stage", findings
-
-    def check_grid_vias(self):
-        findings = [finding for finding in self.grid_findings() if finding.item == "PDN-0110"]
-        return f"{len(findings)} strap overlaps without a via (PDN-0110)", findings
 
     # Count from the route metrics; the report names the violations
     def check_drc(self):
@@ -427,7 +419,6 @@ def main():
     gate.run("sdc", "constraints that match nothing", gate.check_sdc)
     gate.run("macros", "macros and placement checks", gate.check_macros)
     gate.run("grid", "supply pins", gate.check_grid)
-    gate.run("grid", "strap overlaps without a via", gate.check_grid_vias, judged=False)
     gate.run("drc", "router DRC", gate.check_drc)
     gate.run("unrouted", "unrouted nets", gate.check_unrouted)
     gate.run("antenna", "antennas after repair", gate.check_antenna)

@@ -23,10 +23,43 @@ step() {
   fi
 }
 
+# Start a step in the background, its output in a log of its own
+background() {
+  local name=$1
+  local log=$2
+  shift 2
+  echo "ci: === $name (in the background, log $log)"
+  "$@" > "$log" 2>&1 &
+  background_pid=$!
+  background_name=$name
+  background_log=$log
+  background_start=$SECONDS
+}
+
+# Wait for the background step and count it
+collect() {
+  echo "ci: === $background_name (waiting)"
+  if wait "$background_pid"; then
+    passed=$((passed + 1))
+    tail -5 "$background_log"
+    echo "ci: $background_name passed in $((SECONDS - background_start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$background_name")
+    tail -40 "$background_log"
+    echo "ci: $background_name FAILED after $((SECONDS - background_start)) s"
+  fi
+}
+
+mkdir -p build
 step "model and unit checks" make unit
-step "function sign-off" make function
+step "function sign-off, top" make function-kimono_acq
 step "four-state simulation" make fourstate
+
+# The partition's function sign-off runs beside the flow, so that its mutants cost no time
+background "function sign-off, partition" build/function_acq_refine.log make function-acq_refine
 step "flow through routing and GDS" make flow
+collect
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on its bad case" bash -c \
   'make check-floorplan-case > build/floorplan_bad_case.log 2>&1 && echo "the bad case was rejected; see build/floorplan_bad_case.log"'

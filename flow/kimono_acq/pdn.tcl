@@ -21,7 +21,20 @@ add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 54.4 -offset 27.2 -exten
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# Join the met4 supply pins of the SRAMs and the partition to the met5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8
-  sky130_sram_1kbyte_1rw1r_32x256_8 acq_refine} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+# Stop the met4 straps 1 um short of the code store, not 2. Its bottom edge lies 0.14 um above a met5 strap,
+# so a 2 um halo ends the straps below it 1.34 um into that strap, too little for a via (PDN-0110). At 1 um
+# they overlap it by 2.34 um and take their via.
+set code_store [[ord::get_db_block] findInst u_code_store.u_macro]
+if {$code_store eq "NULL"} { error "pdn: code store u_code_store.u_macro not found" }
+define_pdn_grid -name code_store -voltage_domains CORE -macro -instances [$code_store getName] \
+  -halo {2.0 1.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid code_store -layers {met4 met5}
+
+# Join the met4 supply pins of the other SRAMs and the partition to the met5 straps that cross them
+set macros [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || $inst eq $code_store} continue
+  $inst getName
+}]
+define_pdn_grid -name macros -voltage_domains CORE -macro -instances $macros -halo {2.0 2.0 2.0 2.0} \
+  -grid_over_boundary
 add_pdn_connect -grid macros -layers {met4 met5}

@@ -21,7 +21,7 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
-	@echo "make signoff      the full sign-off of both levels"
+	@echo "make signoff      both levels built from their sources, the full sign-off of each and every own check"
 
 # Test cases and model
 cases:
@@ -93,6 +93,7 @@ netlists:
 ci:
 	bash tests/ci.sh
 
+# Both levels from their sources to GDS, the sign-off of each, and the project's own checks, with one verdict
+# line for each (SIGNOFF_FLAGS passes --record or --release to every sign-off run)
 signoff:
-	signoff run signoff/acq_refine.toml --out $(SIGNOFF_OUT)/acq_refine
-	signoff run signoff/kimono_acq.toml --out $(SIGNOFF_OUT)/kimono_acq
+	bash tests/signoff.sh

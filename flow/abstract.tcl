@@ -1,23 +1,26 @@
-# Partition views for one corner
+# Block views for one corner
 
-read_liberty $::env(ABSTRACT_LIB)
+foreach lib $::env(ABSTRACT_LIB) {
+  read_liberty $lib
+}
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
 read_spef $::env(ABSTRACT_SPEF)
 set_propagated_clock [all_clocks]
 
-# Write the arcs from the pins with no source latency, since the top's tree drives the clock pin. The clock
-# tree path arcs then hold the partition's own insertion delay, which the top's tree allows for.
+# Write the arcs from the pins with no source latency, since the parent's tree drives the clock pin. The clock
+# tree path arcs then hold the block's own insertion delay, which the parent's tree allows for.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name acq_refine_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_DIR)/acq_refine_$::env(ABSTRACT_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/acq_refine.lef
+set view_name $::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER)
+write_timing_model -library_name $view_name $::env(ABSTRACT_DIR)/$view_name.lib
+set lef_path $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef_path
 
 # Report the insertion delay that the view carries
 report_clock_latency
 report_clock_min_period
 
-# Give every input pin a gate area, so that antenna repair at the top sees the nets into the partition
-set lef_path $::env(ABSTRACT_DIR)/acq_refine.lef
+# Give every input pin a gate area, so that antenna repair in the parent sees the nets into the block
 set lef_file [open $lef_path]
 set lines [split [read $lef_file] "\n"]
 close $lef_file
@@ -32,4 +35,4 @@ foreach line $lines {
 }
 close $lef_file
 if {$marked == 0} { error "views: no input pin found in $lef_path" }
-puts "views: acq_refine_$::env(ABSTRACT_CORNER).lib and acq_refine.lef, gate area on $marked inputs"
+puts "views: $view_name.lib and [file tail $lef_path], gate area on $marked inputs"

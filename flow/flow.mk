@@ -51,7 +51,7 @@ views-$(PARTITION):
 	$(foreach corner,slow typ fast,$(call abstract_corner,$(corner)))
 
 define abstract_corner
-	ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
+	ABSTRACT_NAME=$(PARTITION) ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
 	ABSTRACT_ODB=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).odb ABSTRACT_SPEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).spef \
 	ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc ABSTRACT_DIR=$(call results,$(PARTITION)) \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl > $(FLOW_BUILD)/$(PARTITION)/views_$(1).log 2>&1 \

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
+include flow/handoff.mk
 PYTHON ?= python3
 LAST_STAGE ?= 6_final
 
@@ -22,6 +23,7 @@ help:
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
 	@echo "make signoff      the full sign-off of both levels"
+	@echo "make handoff      hand-off views of every level from its routed database and sign-off run"
 
 # Test cases and model
 cases:

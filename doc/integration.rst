@@ -69,4 +69,100 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with `
 Hand-off views
 --------------
 
-Each revision is handed over as its GDS, LEF abstract, Liberty for the slow, typical and fast corners, gate-level netlist, SPEF and the SDC of each mode. They are built from the committed sources and are not committed. The make target that collects them is not written yet, so take them from the flow's results folder of each level for now.
+Each level is handed over as a set of views that ``make handoff`` builds from the level's routed database and its sign-off run. The views are build outputs and are not committed. Run the full sign-off first, then collect the views:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff
+
+Each level gets its own folder, ``build/handoff/acq_refine/`` and ``build/handoff/kimono_acq/``, and every file in it is named after the level (``LEVEL`` below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+     - Use
+   * - Layout
+     - ``LEVEL.gds``
+     - the final GDS of the flow, with the SRAMs and, at the top, the partition merged in
+     - chip assembly, DRC and LVS
+   * - Abstract
+     - ``LEVEL.lef``
+     - the abstract of the routed database, with a gate area of 0.06 um2 on every input pin
+     - placement and routing of the block in its parent, and antenna repair of the nets into it
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the routed database, one corner a session, in functional mode without the ``set_driving_cell`` lines
+     - timing of the block in its parent
+   * - Netlist
+     - ``LEVEL.v``
+     - the final database, without taps, fill, decap or antenna diodes
+     - gate-level simulation, equivalence and flat timing
+   * - Netlist with supplies
+     - ``LEVEL_power.v``
+     - the final database, every cell with its supply pins
+     - LVS and power analysis
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the sign-off's extraction of the final layout
+     - flat timing of the netlist at each corner
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the files that the level's sign-off configuration lists for the mode, in their order
+     - timing of the block in each mode
+   * - Timing reports
+     - ``timing/MODE/CORNER/*.rpt`` and ``timing/signoff_report.json``
+     - the sign-off run, with its verdict and figures in the JSON file
+     - the record of the slack that was signed off
+   * - Manifest
+     - ``MANIFEST.txt``
+     - every other file of the folder with its size in bytes and its sha256 sum
+     - checking a copy of the set
+
+The three corners are those of the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Process, temperature, supply
+     - Extraction rules
+   * - ``slow``
+     - ss, 100 C, 1.60 V
+     - maximum
+   * - ``typ``
+     - tt, 25 C, 1.80 V
+     - nominal
+   * - ``fast``
+     - ff, -40 C, 1.95 V
+     - minimum
+
+The partition's LEF and Liberty files are the views that the top was built with, copied unchanged. The top's netlist instantiates ``acq_refine`` as a cell, so read the partition's netlist and SPEF beside the top's for a flat analysis. The timing models carry no source latency, and their clock tree path arcs hold the block's own insertion delay, which the chip's clock tree must allow for. Paths through the SRAMs are estimates, because the SRAM views are typical only.
+
+Note that the constraints source ``/opt/signoff/sdc.tcl``, the sign-off's helper that counts each port budget from the mean clock arrival at the port registers. Read them where that file is installed, or replace those lines with your own reference.
+
+``make handoff`` checks every input before it writes anything and stops with a message that names the first missing file: the sign-off folder, a corner's parasitics, a setup or hold report, the routed database or GDS, or a library that the views need. A level's set is written to ``build/handoff/LEVEL.partial/`` and renamed only when every view is in place, so a folder without that suffix is always complete. The logs of the router's sessions are kept in ``build/handoff/logs/LEVEL/``.
+
+The make variables below select the inputs, so you can collect the views of another build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``FLOW_BUILD``
+     - ``build/flow``
+     - flow folder that holds each level's routed results
+   * - ``SIGNOFF_OUT``
+     - ``build/signoff``
+     - folder that holds one sign-off output folder for each level, named after the level
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - where the views are written
+   * - ``TOOL_THREADS``
+     - 8
+     - threads of each session of the router

@@ -68,6 +68,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make signoff` | the full sign-off of both levels |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC and timing reports) into `build/handoff/`, from the routed build and the sign-off run; see *Integration notes*, section *Hand-off views* |
 
 `build/` is never committed. Make it a link to a folder with room for the flow's databases before you start.
 

@@ -576,10 +576,13 @@ module kimono_acq_tb;
     do_expect_no_more_records(200, what);
   endtask
 
+  real refine_command_ns = 0.0;
+
   // Run a refine of the loaded case and return its longest PASS spacing.
   task automatic do_run_refine(input int rotation, input string what, output int pass_cycles);
     write_refine_settings(rotation);
     do_expect_no_more_records(0, {what, " start"});
+    refine_command_ns = $realtime;
     do_command(CMD_REFINE, what);
     fork
       watch_code_ready(int'(case_ref_passes) * (taps + 1) + 1);
@@ -696,6 +699,8 @@ module kimono_acq_tb;
     int bin_cycles;
     int second_bin_cycles;
     int pass_cycles;
+    int last_pass_index;
+    int last_pass_edge;
 
     power_on();
     load_case(name);
@@ -703,6 +708,14 @@ module kimono_acq_tb;
     capture(0);
     run_search(0, "search", bin_cycles);
     run_refine(0, "refine", pass_cycles);
+
+    // Mark the refine passes for power, from the command to the last PASS record. That record's edge is
+    // counted back from the latest edge, since the records keep only their edge numbers.
+    last_pass_index = record_base + int'(case_ref_passes) * (taps + 1);
+    if (last_pass_index >= results.record_edges.size()) fatal("workload: the last PASS record is missing");
+    last_pass_edge = results.record_edges[last_pass_index];
+    $display("FIGURE refine_start_ns %0d", $rtoi(refine_command_ns));
+    $display("FIGURE refine_end_ns %0d", $rtoi(core_edge_ns - (core_edge - last_pass_edge) * period_ns) + 1);
 
     // A second search builds a new replica spectrum, which must stay out of the figure.
     run_search(0, "second search", second_bin_cycles);

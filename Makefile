@@ -21,6 +21,7 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
+	@echo "make power-sources  supply feed points of both levels' sign-off, from the routed top"
 	@echo "make signoff      the full sign-off of both levels"
 
 # Test cases and model

@@ -65,6 +65,28 @@ partition-views-ready:
 	@test -f $(call results,$(PARTITION))/$(PARTITION).lef -a -f $(call results,$(PARTITION))/$(PARTITION)_slow.lib \
 	  || (echo "flow: the top needs the partition's views; make route-$(PARTITION) views-$(PARTITION) first"; exit 1)
 
+# Supply feed points of both sign-off configurations, from the top's routed DEF. The partition is fed where the
+# top's met5 straps cross its met4 pins, so its block follows the top's layout and the partition's LEF.
+TOP_FINAL_DEF = $(call results,kimono_acq)/6_final.def
+.PHONY: power-sources check-power-sources-case
+power-sources:
+	python3 $(FLOW_ROOT)/flow/power_sources.py $(TOP_FINAL_DEF) $(FLOW_ROOT)/signoff/kimono_acq.toml
+	python3 $(FLOW_ROOT)/flow/power_sources.py $(TOP_FINAL_DEF) $(FLOW_ROOT)/signoff/$(PARTITION).toml \
+	  --partition $(call results,$(PARTITION))/$(PARTITION).lef
+
+POWER_SOURCES_CASE = $(FLOW_ROOT)/tests/cases/power_sources_bad
+POWER_SOURCES_OUT = $(FLOW_ROOT)/build/power_sources
+check-power-sources-case:
+	mkdir -p $(POWER_SOURCES_OUT)
+	cp $(FLOW_ROOT)/signoff/$(PARTITION).toml $(POWER_SOURCES_OUT)/$(PARTITION).toml
+	$(foreach case,unparsed missed,! python3 $(FLOW_ROOT)/flow/power_sources.py $(POWER_SOURCES_CASE)/$(case).def \
+	  $(POWER_SOURCES_OUT)/$(PARTITION).toml --partition $(POWER_SOURCES_CASE)/$(PARTITION).lef \
+	  > $(POWER_SOURCES_OUT)/$(case).log 2>&1 &&) true
+	grep -q 'unparsed.def:16: unparsed line' $(POWER_SOURCES_OUT)/unparsed.log
+	grep -q 'no met5 strap of VDD crosses a met4 pin of u_refine at a via' $(POWER_SOURCES_OUT)/missed.log
+	cmp -s $(FLOW_ROOT)/signoff/$(PARTITION).toml $(POWER_SOURCES_OUT)/$(PARTITION).toml
+	@echo "the feed script rejected both bad cases; see $(POWER_SOURCES_OUT)"
+
 # Pictures, drawn by OpenROAD from a DEF of the router
 PICTURE_LEFS_acq_refine = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                           $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef

@@ -35,6 +35,7 @@ step "early sign-off, top" make early-kimono_acq
 step "flow gate, partition" make check-flow-acq_refine
 step "flow gate, top" make check-flow-kimono_acq
 step "flow gate on its bad case" make check-flow-case
+step "supply feed script on its bad cases" make check-power-sources-case
 step "sign-off timing, partition" make timing-acq_refine
 step "sign-off timing, top" make timing-kimono_acq
 step "scan shift on the final netlists" make scan-shift

@@ -612,20 +612,35 @@ signals, so they can be widened if the power grows. Straps of half the width wou
 Refine bank
 ~~~~~~~~~~~
 
-The partition has no met5. Its met4 straps are its supply pins, and the top's met5 straps cross them about
-every 27 um of its height, so its grid is fed along the whole length of every met4 strap. The drop inside it
-is then set by the met1 rails and the via stacks between neighbouring met4 straps. A rail segment is 27.14 um
-long and has 7.1 ohm, and with 172 rows and about 110 segments a rail, it carries only microamperes. The
-drop grows in proportion to the power, so the 0.13 mV that the sign-off finds at 9.2 mW would still be under
-3 mV at 200 mW, far inside the 18 mV.
+The partition has no met5. Its met4 straps are its supply pins, 110 of each net. The top's met5 straps of
+one net cross the partition every 54.4 um of its 435.2 um height, and a via joins strap and pin at each
+crossing, so each net is fed at 880 points and nowhere else. Between two of these points a met4 strap is
+54.4 um long and has 1.6 ohm, and it is fed from both ends with the current of a strip of cells 27.14 um
+wide, so it adds microvolts. The drop inside the partition is then set by the met1 rails and the via stacks
+between neighbouring met4 straps. A rail segment is 27.14 um long and has 7.1 ohm, and with 172 rows and
+about 110 segments a rail, it carries only microamperes.
+
+The partition is busiest in a refine pass, when every tap group runs. Its power is therefore taken over the
+refine passes of the testbench's workload run, from the refine command to the last PASS record, which the
+run marks with ``FIGURE refine_start_ns`` and ``FIGURE refine_end_ns``. Over those 62.9 us it draws 71 mW,
+against 9.3 mW averaged over the whole run, most of which is spent in searches with the tap groups gated.
+The drop grows at most in proportion to the power, so the 0.17 mV that the sign-off finds at 71 mW would
+still be about 1 mV at 400 mW, far inside the 18 mV.
 
 Checking the drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off computes the static drop of each level at the power of its workload. The top is fed at the
-west and east ends of every met5 strap (``[power]`` in ``signoff/kimono_acq.toml``), and the partition over
-its met4 supply pins. The model above leaves out the current that the partition draws through the met5
-straps that cross it, which the top's sign-off includes. The first routed layouts (runs P14 and T14) gave:
+The sign-off computes the static drop of each level at the power of its workload, the partition's over its
+refine passes. The top is fed at the west and east ends of every met5 strap, and the partition at the
+crossings described above. Both feed blocks (``[power]`` in ``signoff/kimono_acq.toml`` and
+``signoff/acq_refine.toml``) are generated from the top's routed DEF and the partition's LEF by
+``make power-sources``, which you must run again after a change of either layout. Each level takes its feed
+points as ideal supplies, so the drops of the two levels add, and their sum is held to 3% per rail. The top's
+sign-off counts the partition at the power of the partition's own run under ``build/signoff/acq_refine``, so
+the partition is signed off first. The resistive model of the top above leaves out the partition's current.
+
+Up to run P17 the partition was fed along the whole length of its met4 pins at the power of the whole
+workload run, which gave too low a drop. The first routed layouts (runs P14 and T14) gave:
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +682,44 @@ changes its figures by as much. The frozen build (runs T18 and P17) gave:
      - 0.126 mV (0.007%)
      - 0.122 mV (0.007%)
      - 18 mV (1%)
+
+Run P18 judged the revision A build with the sign-off configurations of commit a6aadc3, the partition fed at
+its crossings and taken over its refine passes. Fed as before, this partition gives the figures of run P17.
+The top's figures rest on the SRAMs' typical Liberty and are estimates. That run's top sign-off found no
+partition run under ``build/signoff/acq_refine`` and counted the partition at 0 mW, so the top was run again
+with the partition's 71.0 mW added (``power.macro_mw``), which gives the second row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Worst drop on ``VDD``
+     - Worst rise on ``VSS``
+     - Limit
+   * - ``kimono_acq``, partition at 0 mW
+     - 236.1 mW
+     - 14.8 mV (0.822%)
+     - 13.7 mV (0.764%)
+     - 36 mV (2%)
+   * - ``kimono_acq``, partition at 71.0 mW
+     - 307.0 mW
+     - 14.9 mV (0.827%)
+     - 13.8 mV (0.768%)
+     - 36 mV (2%)
+   * - ``acq_refine``, refine passes
+     - 71.0 mW
+     - 0.172 mV (0.0096%)
+     - 0.148 mV (0.0082%)
+     - 18 mV (1%)
+   * - sum, partition counted at the top
+     -
+     - 0.836%
+     - 0.777%
+     - 3%
+
+The top's worst points lie in channel 2, about 460 um south of the partition, and at the partition's own
+supply node the top's drop is 5.0 mV on ``VDD`` and 5.1 mV on ``VSS``.
 
 
 Clocks, resets and test

@@ -35,3 +35,4 @@ T17b,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27728,"tree with -appl
 T17,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.037,0.000,0.072,,0,445921,27728,both tree settings and test_mode held in the routed ECO; flat clock 3.728 ns and 0.365 ns; full sign-off 28 of 30: clock slew 158 ps at tt over 150
 T18,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.049,0.000,0.087,,0,437590,27728,slew aim 0.18 ns; SIGNOFF PASS with 30 checks; flat clock 3.561 ns and 0.499 ns; flat setup +0.175 hold +0.095; IR drop 0.82%; flow gate fails on five met4-met5 overlaps without a via under the code store
 T19,kimono_acq,TAPS 80 frozen,routed and repaired,-0.230,-0.506,0.072,,0,,27728,"grid trial: core straps 5.06 um from the code store's south edge; no overlap without a via, but the routed repair undid both its rounds and left setup -0.230 ns (flow's figure) and 529 slew or load misses; not adopted"
+P18,acq_refine,TAPS 80 frozen,power and IR sign-off (revision A build),,,,,,,,"commit a6aadc3; fed at the 880 crossings of each net with the top's met5 straps and taken over the refine passes (62.9 us): 70.96 mW, 0.0096% on VDD and 0.0082% on VSS, against 0.007% fed along the pins over the whole run; top 0.827% and 0.768% with the partition counted"

@@ -26,7 +26,7 @@ Runs P17 and T18 are the builds of this commit's layout files on 8 threads (the 
 | outline | 3:2 at 55% | 3,537.40 × 2,358.24 um core (55% of the placed area of runs P16 and T16); 54.3% on the frozen build | runs T16, T17 |
 | area as placed | about 4.3 mm² | 4.53 mm²: 3.605 mm² of SRAM and 0.926 mm² of cells and taps of both levels | runs P17, T17 |
 | pins, layers | south edge in order; met1 to met4 | floorplan check passes; sign-off routing passes on met1 to met4 | CI |
-| static IR drop | ≤ 2% top, ≤ 1% partition | top 0.82% (VDD) and 0.76% (VSS), fed at both ends of the met5 straps; partition 0.007% | runs T18, P17 |
+| static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.83% (VDD) and 0.77% (VSS), fed at both ends of the met5 straps; partition 0.0096% and 0.0082% over its refine passes, fed where the top's straps cross its pins; 0.84% and 0.78% together | run P18 (revision A build) |
 | coverage | lines and branches ≥ 90% | 99.6% of lines, 99.2% of branches | function sign-off, commit 419bf52 |
 | size | about 88,000 cells | 62,264 synthesized (27,728 top, 34,536 partition) at 80 taps, the largest tap count accepted | runs T18, P17 |
 

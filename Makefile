@@ -22,6 +22,7 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
+	@echo "make power-sources  supply feed points of both levels' sign-off, from the routed top"
 	@echo "make signoff      both levels built from their sources, the full sign-off of each and every own check"
 	@echo "make handoff      hand-off views of every level from its routed database and sign-off run"
 

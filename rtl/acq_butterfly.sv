@@ -2,6 +2,7 @@
 
 module acq_butterfly (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        forward,
   input  logic        inverse,
   input  logic [31:0] operand_u,
@@ -208,9 +209,29 @@ module acq_butterfly (
   end
 
   // Pass the first forward stage of a sideband on a cycle early, from the sum and product registers. Its
-  // points are below 144 * 256 in each part, so neither output can saturate: the product is at most
-  // 144 * 256 * sqrt(2) / 2 after the shift.
+  // sums and differences are at most 144 * 256 in each part, so neither output can saturate: the product
+  // is at most 26,067 after the shift.
   assign first = average_stage[2] ? {sum_im[2][16:1], sum_re[2][16:1]} : first_result;
   assign second = average_stage[2] ? {product_im[30:15], product_re[30:15]} : second_result;
+
+  // Judge from the fourth edge of released reset on, because a random power-up state holds any mode, pair
+  // and product until reset has acted.
+  property after_reset(check);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) |-> check;
+  endproperty
+
+  // Check that every halved pair of a sideband's first stage is within +-9. Unknown values are left to the
+  // testbench, because the four-state simulator reads unknown burst words on the first and last edges of a pass.
+  for (genvar p = 0; p < 16; p++) begin : g_pair_check
+    assert property (after_reset(!average || $isunknown(pairs[5*p+:5])
+                                 || ($signed(pairs[5*p+:5]) >= -5'sd9 && $signed(pairs[5*p+:5]) <= 5'sd9)))
+      else $error("halved pair %0d of the first forward stage is %0d, outside +-9", p, $signed(pairs[5*p+:5]));
+  end
+
+  // Check that the unsaturated second output holds the whole product
+  assert property (after_reset(!average_stage[2] || $isunknown({product_re, product_im})
+                               || (product_re[33:31] == {3{product_re[30]}}
+                                   && product_im[33:31] == {3{product_im[30]}})))
+    else $error("first forward stage product %h %h overflows the second output", product_re, product_im);
 
 endmodule

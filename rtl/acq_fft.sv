@@ -226,6 +226,7 @@ module acq_fft (
 
   acq_butterfly u_butterfly0 (
     .clk(datapath_clk),
+    .rst_n(rst_n),
     .forward(forward),
     .inverse(inverse),
     .operand_u(operand_u[0]),
@@ -241,6 +242,7 @@ module acq_fft (
 
   acq_butterfly u_butterfly1 (
     .clk(datapath_clk),
+    .rst_n(rst_n),
     .forward(forward),
     .inverse(inverse),
     .operand_u(operand_u[1]),

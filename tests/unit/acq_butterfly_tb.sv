@@ -8,6 +8,7 @@ module acq_butterfly_tb;
   localparam int MAX_VECTORS = 65536;
 
   logic clk = 1'b0;
+  logic rst_n = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -50,6 +51,10 @@ module acq_butterfly_tb;
     if (count == 0) begin
       $fatal(1, "no vectors read");
     end
+
+    // Release reset before the first vector
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
 
     // Drive one vector a cycle and compare the outputs LATENCY cycles later
     errors = 0;

@@ -77,6 +77,61 @@ The inverse transform is a radix-2 decimation in time on the bit-reversed array.
 
 Afterwards ``x[tau]`` is the circular correlation at code phase ``tau``. A burst that starts at chip ``c0`` peaks at ``tau = (SRCH_OFFSET - c0) mod 2048``.
 
+Word widths of a sideband's first stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first forward stage of a sideband is fused with the averager, and ``acq_butterfly`` passes both of its outputs on a cycle early without saturation. The table follows one part of a point from the sample to those outputs. Each bound is the largest magnitude that any burst and NCO step can give, and it is reached unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Register and width
+     - Largest magnitude
+     - Register limit
+   * - sample part ``I`` or ``Q``
+     - burst word, 2 bits
+     - 3
+     - 3
+   * - wiped part ``I*C + Q*S`` or ``Q*C - I*S``
+     - wipe table entry, 5 bits
+     - 9
+     - 15
+   * - halved pair, half the sum of two wiped parts
+     - ``pair``, 5 bits
+     - 9
+     - 15
+   * - ``(P_u + P_v) / 2`` and ``(P_u - P_v) / 2`` over eight pairs
+     - carry-save halves, 8 bits modulo 256
+     - 72
+     - 127
+   * - ``u + v`` and ``d = u - v``, at 512 times the above
+     - ``sum_re``, ``multiplicand_re``, 17 bits
+     - 36,864 (144 * 256)
+     - 65,535
+   * - first output ``(u + v + 1) >> 1``
+     - ``sum_re[16:1]``, 16 bits
+     - 18,432
+     - 32,767
+   * - ``d.re * C_k + d.im * S_k + 2**14``
+     - ``product_re``, 34 bits
+     - 854,192,128
+     - 2**30 for the output slice
+   * - second output, the product ``>> 15``
+     - ``product_re[30:15]``, 16 bits
+     - 26,067
+     - 32,767
+
+The NCO keeps only the top three bits of its 32-bit phase, so one of ``C`` and ``S`` is 1 or -1 and the other is 2 or -2. A wiped part is therefore at most 3 * 2 + 3 * 1 = 9. The sideband rotation turns the phase index by two steps, which maps the wipe table onto itself and leaves the bound as it is. Both wiped parts of a pair are odd, so the averager halves their sum exactly. A point ``P_n`` is twice the sum of its word's four halved pairs, at most 72, and ``x_n = 256 * P_n`` is at most 18,432 in each part.
+
+The butterfly adds the four pairs of word ``f`` and plus or minus the four pairs of word ``f + 2`` modulo 256. The true result lies within 72, so the modulo never wraps, and placing it at bit 9 gives ``u + v`` and ``u - v`` exactly. The largest ``|C_k| + |S_k|`` of the twiddle table is 23,171 (``k`` = 255 and 257), which bounds the product at 36,864 * 23,171 + 16,384. This figure takes both parts of ``d`` at 36,864 together, which the wipe does not allow (a wiped part of 9 leaves 3 for the other part), so the last two rows are safe bounds rather than reached values. The 16-bit slice of the second output holds any product below 2**30, which allows a difference of up to 46,339 (181 * 256) in each part. The margin over 144 * 256 is 26%.
+
+The bound is an upper bound that is reached, not a strict one. In the upper sideband of the FFT unit testbench's extreme case, every point is ``72 + 24j``, so ``u + v`` is exactly 36,864. That case has equal words ``f`` and ``f + 2``, so its difference is 0, and no unit case drives the difference to its bound of 36,864. The product figures above rest on the derivation and on the simulation checks below.
+
+From the second forward stage on, the butterfly reads its operands from the banks and saturates its second output as the forward transform states. Its first output ``(u + v + 1) >> 1`` of two 16-bit parts cannot overflow. For sideband data, the saturation is never reached. A point's complex magnitude is at most 8 * sqrt(90) * 256, about 19,430, because a wiped sample is at most sqrt(90) in magnitude. A stage raises the larger magnitude of its two inputs by no more than the twiddle's 1.00004 and one rounding step, so every part stays below 19,500 through all eleven stages.
+
+``acq_butterfly`` checks the two figures it relies on in every simulation. Each halved pair of the stage must lie within +-9, and bits 33 to 30 of each product must be equal while the stage's second output is passed on. The checks start on the fourth edge after reset is released, because a random power-up state holds any mode and pair until reset has acted. Unknown values are left to the testbench, because a four-state simulator reads unknown burst words on the first and last edges of a pass. A copy of the FFT unit testbench that forces one halved pair of butterfly 0 to +12 stops on the pair check, and one that forces the pairs of words ``f`` and ``f + 2`` to +15 and -16 also trips the product check.
+
 Sideband combiner
 ~~~~~~~~~~~~~~~~~
 

@@ -208,4 +208,10 @@ module acq_combiner (
     .runner_bin   (runner_bin)
   );
 
+  // Check that the gate is open in reset and test mode and otherwise passes only cycles with a point in flight
+  // The checks sample at the falling edge, where the gated clock is high only if the gate passed the rising edge.
+  combiner_open: assert property (@(negedge clk) !rst_n || test_mode |=> gated_clk);
+  combiner_clock: assert property (@(negedge clk) rst_n && !test_mode
+                                   |=> gated_clk == $past(in_valid || search_start || busy));
+
 endmodule

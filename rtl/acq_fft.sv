@@ -291,4 +291,9 @@ module acq_fft (
     out_im[3] = second[1][31:16];
   end
 
+  // Check that the datapath gate is open in reset and test mode and otherwise follows the controller's busy cycles
+  // The checks sample at the falling edge, where the gated clock is high only if the gate passed the rising edge.
+  datapath_open: assert property (@(negedge clk) !rst_n || test_mode |=> datapath_clk);
+  datapath_clock: assert property (@(negedge clk) rst_n && !test_mode |=> datapath_clk == $past(gate_enable));
+
 endmodule

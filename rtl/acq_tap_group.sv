@@ -119,4 +119,12 @@ module acq_tap_group (
     end
   end
 
+  // Check that each gate is open in reset and test mode and otherwise passes exactly the edges its enable allows
+  // The checks sample at the falling edge, where a gated clock is high only if its gate passed the rising edge.
+  gates_open: assert property (@(negedge clk) !rst_n || test_mode |=> gated_clk && accumulate_clk && shadow_clk);
+  chain_clock: assert property (@(negedge clk) rst_n && !test_mode |=> gated_clk == $past(enable));
+  accumulate_clock: assert property (@(negedge clk) rst_n && !test_mode
+                                     |=> accumulate_clk == $past(clear || sums_valid_out));
+  shadow_clock: assert property (@(negedge clk) rst_n && !test_mode |=> shadow_clk == $past(copy || rotate));
+
 endmodule

@@ -82,6 +82,12 @@ module acq_peak_tracker (
     end
   end
 
+  // Check that the second candidate's test against the peak never decides
+  // It could only decide with both candidates near the peak, which their 512-phase spacing rules out.
+  always_ff @(posedge clk)
+    if (rst_n && valid && !first_over_peak && !(first_over_runner && !first_near))
+      assert (!(second_over_runner && second_near));
+
   assign peak_metric = peak.metric;
   assign peak_phase = peak.phase;
   assign peak_bin = peak.bin;

@@ -197,12 +197,6 @@ module kimono_acq_tb;
     if (axi_edge != edge_number) fail($sformatf("testbench missed clk_axi edge %0d", edge_number));
   endtask
 
-  task automatic to_axi_sample_before(input int edge_number);
-    to_axi_sample();
-    while (axi_edge + 1 < edge_number) to_axi_sample();
-    if (axi_edge + 1 != edge_number) fail($sformatf("testbench missed clk_axi edge %0d", edge_number));
-  endtask
-
   // run end
   // The simulator ends the run only after the current time step, so the
   // caller is held here and later messages are dropped.
@@ -953,8 +947,8 @@ module kimono_acq_tb;
     axi.expect_irq = 0;
     progress("register-domain reset released");
 
-    // The first access is offered after edge 4, so that edge 5 can take it.
-    to_axi_sample_before(release_edge + 3);
+    // Offer the first access from edge 2, while the logic is still in reset. No ready may rise before edge 5,
+    // which the monitor checks up to edge 4.
   endtask
 
   task automatic test_axi_reset(input string name);

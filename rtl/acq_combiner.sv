@@ -209,9 +209,11 @@ module acq_combiner (
   );
 
   // Check that the gate is open in reset and test mode and otherwise passes only cycles with a point in flight
-  // The checks sample at the falling edge, where the gated clock is high only if the gate passed the rising edge.
-  combiner_open: assert property (@(negedge clk) !rst_n || test_mode |=> gated_clk);
-  combiner_clock: assert property (@(negedge clk) rst_n && !test_mode
-                                   |=> gated_clk == $past(in_valid || search_start || busy));
+  // Sample on both clock edges, so that the enable is taken just before a rising edge, as the gate's latch
+  // takes it, and the gated clock in the high phase after it. The '!clk ||' skips the one check that follows
+  // the clock's first assignment at time zero.
+  combiner_open: assert property (@(clk) !clk && (!rst_n || test_mode) |=> !clk || gated_clk);
+  combiner_clock: assert property (@(clk) !clk && rst_n && !test_mode
+                                   |=> !clk || gated_clk == $past(in_valid || search_start || busy));
 
 endmodule

@@ -292,8 +292,11 @@ module acq_fft (
   end
 
   // Check that the datapath gate is open in reset and test mode and otherwise follows the controller's busy cycles
-  // The checks sample at the falling edge, where the gated clock is high only if the gate passed the rising edge.
-  datapath_open: assert property (@(negedge clk) !rst_n || test_mode |=> datapath_clk);
-  datapath_clock: assert property (@(negedge clk) rst_n && !test_mode |=> datapath_clk == $past(gate_enable));
+  // Sample on both clock edges, so that the enable is taken just before a rising edge, as the gate's latch
+  // takes it, and the gated clock in the high phase after it. The '!clk ||' skips the one check that follows
+  // the clock's first assignment at time zero.
+  datapath_open: assert property (@(clk) !clk && (!rst_n || test_mode) |=> !clk || datapath_clk);
+  datapath_clock: assert property (@(clk) !clk && rst_n && !test_mode
+                                   |=> !clk || datapath_clk == $past(gate_enable));
 
 endmodule

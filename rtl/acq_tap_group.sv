@@ -120,11 +120,15 @@ module acq_tap_group (
   end
 
   // Check that each gate is open in reset and test mode and otherwise passes exactly the edges its enable allows
-  // The checks sample at the falling edge, where a gated clock is high only if its gate passed the rising edge.
-  gates_open: assert property (@(negedge clk) !rst_n || test_mode |=> gated_clk && accumulate_clk && shadow_clk);
-  chain_clock: assert property (@(negedge clk) rst_n && !test_mode |=> gated_clk == $past(enable));
-  accumulate_clock: assert property (@(negedge clk) rst_n && !test_mode
-                                     |=> accumulate_clk == $past(clear || sums_valid_out));
-  shadow_clock: assert property (@(negedge clk) rst_n && !test_mode |=> shadow_clk == $past(copy || rotate));
+  // Sample on both clock edges, so that the enable is taken just before a rising edge, as the gate's latch
+  // takes it, and the gated clock in the high phase after it. The '!clk ||' skips the one check that follows
+  // the clock's first assignment at time zero.
+  gates_open: assert property (@(clk) !clk && (!rst_n || test_mode)
+                               |=> !clk || gated_clk && accumulate_clk && shadow_clk);
+  chain_clock: assert property (@(clk) !clk && rst_n && !test_mode |=> !clk || gated_clk == $past(enable));
+  accumulate_clock: assert property (@(clk) !clk && rst_n && !test_mode
+                                     |=> !clk || accumulate_clk == $past(clear || sums_valid_out));
+  shadow_clock: assert property (@(clk) !clk && rst_n && !test_mode
+                                 |=> !clk || shadow_clk == $past(copy || rotate));
 
 endmodule

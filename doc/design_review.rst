@@ -16,7 +16,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - The last inverse stage gives phases a, a + 512, a + 1,024 and a + 1,536 in one cycle. With a peak at phase 100 and a second signal at 612 in the same bin, a tournament that passes only the best of four drops the second signal, and the runner-up is noise.
      - high
      - The tournament passes the best two of each cycle, larger first, and the tracker takes both in one cycle.
-     - bench run ``twin``; combiner unit test
+     - bench run ``twin``; combiner unit test; peak tracker assertion
    * - R2
      - Metrics 900 at phase 10, 950 at 12 and 1,000 at 14 in three bins leave no valid runner-up under a neighbourhood rule, although 900 lies outside the final peak's neighbourhood. A running pair cannot give the exact best cell outside the final peak's neighbourhood.
      - medium
@@ -61,7 +61,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - The plan stated both asynchronous and synchronous reset assertion. With the asynchronous version, a core reset during a status read clears core registers inside the setup window of ``clk_axi`` flops, and clear-to-output paths are often not timed.
      - high
      - Both reset edges are synchronized, and every register takes its reset through its D input, so ordinary setup and hold checks cover every crossing and port output. Clock gates are open during reset.
-     - bench runs ``core_reset`` and ``axi_reset``; placed timing
+     - bench runs ``core_reset`` and ``axi_reset``; clock gate assertions; placed timing
    * - S3
      - With 64 taps and an 8-entry FIFO, a long ``result_ready`` stall lets the copy at the end of the next pass overwrite taps that are still only in the shadow registers.
      - high

@@ -38,7 +38,7 @@ The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the las
 
 - Specification, interface document, integration notes, design review and reference model, with generated test cases.
 - Full-size RTL of both levels at TAPS = 80, frozen; every SRAM behind its wrapper, clock gates and reset synchronizers.
-- A self-checking top-level testbench of eleven runs, written from the interface document, passing in Verilator and in the team simulator; the FFT unit bench, which checks the 7-cycle limit and fails on the 9 cycles of the earlier RTL; coverage and mutants pass at both levels.
+- A self-checking top-level testbench of eleven runs, written from the interface document, passing in Verilator and in the team simulator, with assertions in the RTL on every clock gate and on the peak tracker; the FFT unit bench, which checks the 7-cycle limit and fails on the 9 cycles of the earlier RTL; coverage and mutants pass at both levels.
 - Constraints by mode for both levels; synthesis, floorplan, pins, power grid, taps, scan, placement, clock trees, routing, routed repair and GDS at full size, on the frozen outline.
 - Full sign-off of both levels: SIGNOFF PASS for the partition (run P17) and for the top (run T18), DRC, LVS, routing, antenna, IR drop, power, every timing check, gate simulation, equivalence, structure, crossings, coverage, mutants and levels included. Excerpts are in the run record *Full sign-off of both levels*.
 - Clock trees within 4.0 ns and 0.6 ns flat over both levels, as the run record *Clock tree of the top* shows; scan shift of all 16 chains on the final netlists; flat timing of both levels in each mode at the slow and fast corners; four-state reset simulation and equivalence of each level's last netlist, all in CI.
@@ -49,7 +49,7 @@ The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the las
 - The specification's sections on bands, gaps, pins and crossings still give the coordinates of the earlier outline (runs T12 and P13); the arrangement is unchanged, and those figures have not been re-measured on the frozen outline.
 - The synthesized size is 62,264 cells against an estimate of about 88,000, at the largest tap count that the specification accepts; the design is not padded.
 - The partition's `chip_valid` input drives no logic, since its chip stream has no gaps by protocol; it is listed with that reason.
-- Two mutants survive at the top, both in logic that no input can reach: the peak tracker's test of the second candidate against the peak's neighbourhood (the two candidates of a cycle lie 512 phases apart), and the register domain's reset of `axi_awready`, which the early fall of the ready has already cleared. Two survive at the partition: an inverted clock gate test enable, which only keeps a gate open, and an inverted reset term of a group's clock enable.
+- Three mutants survive the function sign-off, and `tb/README.rst` gives each one's reason. At the partition (28 of 30 and 20 of 20 caught) they are an inverted test enable of one group's chain gate and an inverted reset term of the pass enable. Both only keep a chain clock running, which no pin shows. The clock gate assertions in the RTL fail on both, but the sign-off simulates its mutants without assertions. At the top (29 of 30 and 20 of 20 caught) the peak tracker's test of the second candidate against the peak's neighbourhood survives, since no input reaches it, and an assertion now checks that in every run. The register domain's lost reset of `axi_awready` is caught since the register-domain reset run offers its first transfer from edge 2 after the release.
 - The butterfly's first forward stage does not saturate; that it cannot overflow rests on a bound (each averaged point is below 144 × 256 in each part), which the FFT unit bench's extreme case exercises but which is not proved.
 - CI runs the flow on 4 threads and the figures above come from 8-thread builds, so CI's layout differs slightly from the one signed off; CI judges its own build by the sign-off's slack check and the own checks.
 - Revision B (the ECO) has not started.

@@ -52,6 +52,7 @@ The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the las
 - Three mutants survive the function sign-off, and `tb/README.rst` gives each one's reason. At the partition (28 of 30 and 20 of 20 caught) they are an inverted test enable of one group's chain gate and an inverted reset term of the pass enable. Both only keep a chain clock running, which no pin shows. The clock gate assertions in the RTL fail on both, but the sign-off simulates its mutants without assertions. At the top (29 of 30 and 20 of 20 caught) the peak tracker's test of the second candidate against the peak's neighbourhood survives, since no input reaches it, and an assertion now checks that in every run. The register domain's lost reset of `axi_awready` is caught since the register-domain reset run offers its first transfer from edge 2 after the release.
 - The butterfly's first forward stage does not saturate; that it cannot overflow rests on a bound (each averaged point is below 144 × 256 in each part), which the FFT unit bench's extreme case exercises but which is not proved.
 - CI runs the flow on 4 threads and the figures above come from 8-thread builds, so CI's layout differs slightly from the one signed off; CI judges its own build by the sign-off's slack check and the own checks.
+- The RTL has gained assertions since runs P17 and T18, with no change to its logic. The full sign-off of both levels has not been repeated on it, and the top's levels check asks for a whole run of the partition on the current RTL, so the partition must pass a whole sign-off again before the top. Only the function sign-off of both levels (design, bench, coverage and mutants) has run on it.
 - Revision B (the ECO) has not started.
 
 `signoff/pending` lists every miss of the sign-off with its figure; it is empty at this commit.

@@ -32,6 +32,14 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -unit_per_file {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Count the sign-off's on-chip variation in the layout estimate of the top, whose clock tree is 3.5 ns deep
+# at the slow corner. Without it the estimate leaves 0.02 ns to spare, and the 5% on the data path and on
+# the branches of the tree then cost the deepest paths 0.8 ns after routing (run T18: the NCO's septuple,
+# 9.9 ns of cells). A skew of 0.3 of the estimated tree stands for the branches.
+if {$top eq "kimono_acq"} {
+  set_layout_estimate -figures {derate 0.05 skew 0.3}
+}
+
 # Build
 synthesize -effort high
 report_results

@@ -11,8 +11,11 @@ read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
 # Every mode of the sign-off holds test_mode constant (0 in the functional mode, 1 in the test modes), so no
 # path from that port is timed there. Left free, its paths into the reset bypass and the clock gates read
-# about -1.6 ns, and the repair stops on them before it reaches the real misses.
+# about -1.6 ns, and the repair stops on them before it reaches the real misses. Hold scan_en at 0 too, as
+# the functional mode does: its path to the partition's scan enable read -0.9 ns in run T22, and the repair
+# set it apart and undid its rounds. The shift mode times that path at 40 ns.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules

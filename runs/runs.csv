@@ -36,3 +36,8 @@ T17,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.037,0.000,0.07
 T18,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.049,0.000,0.087,,0,437590,27728,slew aim 0.18 ns; SIGNOFF PASS with 30 checks; flat clock 3.561 ns and 0.499 ns; flat setup +0.175 hold +0.095; IR drop 0.82%; flow gate fails on five met4-met5 overlaps without a via under the code store
 T19,kimono_acq,TAPS 80 frozen,routed and repaired,-0.230,-0.506,0.072,,0,,27728,"grid trial: core straps 5.06 um from the code store's south edge; no overlap without a via, but the routed repair undid both its rounds and left setup -0.230 ns (flow's figure) and 529 slew or load misses; not adopted"
 P18,acq_refine,TAPS 80 frozen,power and IR sign-off (revision A build),,,,,,,,"commit a6aadc3; fed at the 880 crossings of each net with the top's met5 straps and taken over the refine passes (62.9 us): 70.96 mW, 0.0096% on VDD and 0.0082% on VSS, against 0.007% fed along the pins over the whole run; top 0.827% and 0.768% with the partition counted"
+T20,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",-0.124,,0.026,,0,,27742,"code store grid with a 1 um halo at the bottom: no PDN-0110; before the routed repair -0.110 ns (repair's extraction), after +0.011 ns; sign-off 0.135 ns worse; worst path averager pair to butterfly 0 over a 3.4 mm detour"
+T21,kimono_acq,TAPS 80 frozen,routed and repaired,-0.458,,0.058,,0,,27886,"T20 with synthesis counting the 5% derate: NCO and sequencer no longer fail; scan_en to the partition -0.716 ns set apart, repair rounds undone, 260 slew misses left (repair's figures)"
+T22,kimono_acq,TAPS 80 frozen,routed and repaired,-0.896,,0.081,,0,,27886,"T21 with slew and load margins of 30% and repair margins 0.2 and 0.08 ns: 506 slew misses before the repair all the same; rounds undone on scan_en (repair's figures)"
+T23,kimono_acq,TAPS 80 frozen,global route failed,,,,,,,27886,"T22 with the averaged points held in the FFT row's gaps: 1090 nets through two gap mouths, 156% at (2056, 800); not adopted"
+T24,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",0.042,0.000,0.067,,0,,27886,"T21 layout with scan_en held in the routed repair and margins 0.2 and 0.08 ns: repair +0.213 ns, no slew miss; sign-off worst u_sequencer.refine_nco_step[14] to the partition"

@@ -13,7 +13,7 @@ You use the engine in four steps. Load the code through the code link (a CODE co
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``TAPS`` is a multiple of 8 from 8 to 80 and is set in ``acq_pkg``. The taps form ``G = TAPS / 8`` groups of eight. The first synthesis, at the planned 64, gave about 55,600 cells for both levels together (runs P1 and T1), so ``TAPS`` is set to 80, the largest value accepted, which comes nearest the estimate of 88,000 cells.
+``TAPS`` is a multiple of 8 from 8 to 80 and is set in ``acq_pkg``. The taps form ``G = TAPS / 8`` groups of eight. The first synthesis, at the planned 64, gave about 55,600 cells for both levels together (runs P1 and T1), so ``TAPS`` is set to 80, the largest value accepted, which comes nearest the first estimate of 88,000 cells. With every unit at its full function the design then has about 62,300 cells (27,728 at the top and 34,536 in the partition at the RTL freeze), and that is its planned size. The design is neither padded nor cut to reach another figure. The limit on each level's cell count is twice its size at the freeze. Synthesis of the top later counted the sign-off's on-chip variation in its estimate, which gives 27,886 cells (run T24).
 
 Carrier wipe
 ------------

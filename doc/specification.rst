@@ -320,14 +320,14 @@ For pass ``p`` the top sends chips ``c_p + H - G`` to ``c_p + H + 2047``: the fi
 Floorplan
 ---------
 
-The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes below are as built in run T17 (top) and run P17 (partition), the build of the RTL freeze. Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
+The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes and positions below are measured on run T24, the layout of both levels that the release is built from. Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
 
 Outline
 ~~~~~~~
 
 The outline is set at the RTL freeze from the placed area of both levels: the cells, taps included, and the SRAMs, at 55% utilization of a 3:2 core. The partition counts with its cells, not its outline. Runs T16 and P16, the last full build before the freeze, placed 4,588,900 um2: 488,100 of top cells and taps, 495,600 of partition cells and taps and 3,605,175 of SRAMs. At 55% that asks for 8.344 mm2, so the core is 7,690 sites of 0.46 um wide and 867 rows of 2.72 um high, 3,537.40 by 2,358.24 um or 8.342 mm2, which is 3:2 within 0.01%. A margin of 22 sites east and west and 4 rows north and south makes the die 3,557.64 by 2,380.00 um. The partition's outline is 2,997.36 by 435.20 um (160 rows).
 
-On the frozen build the placed area came out 1.3% smaller than in run T16, because placement and repair on the new outline differ slightly, so the core holds 54.3%:
+In run T24 the placed area came out 1.4% smaller than in run T16, because placement and repair on the new outline differ slightly, so the core holds 54.2%:
 
 .. list-table::
    :header-rows: 1
@@ -342,18 +342,16 @@ On the frozen build the placed area came out 1.3% smaller than in run T16, becau
      - 190,713
      - kit LEF
    * - top cells, with 45,192 taps of 56,544 um2
-     - 457,230
-     - run T17, placed
+     - 451,424
+     - run T24, placed
    * - partition cells, with 17,280 taps of 21,621 um2
      - 468,860
-     - run P17, placed
+     - run T24, placed
    * - total, over a core of 8,342,038 um2
-     - 4,531,264 (54.3%)
+     - 4,525,458 (54.2%)
      -
 
-The 45% left over is for the clock trees, the hold buffers and the repairs after the tree and after routing, and for routing between the SRAMs. The floorplan check holds the count to 55 +- 5%.
-
-The sections below, from the bands and gaps to the crossings, still give the coordinates of runs T12 and P13, which were built on the earlier outline of 3,589.84 by 2,390.88 um with a partition of 3,049.80 by 473.28 um. The arrangement is the same on the frozen outline, and the scripts in ``flow/`` derive every position from ``flow/floorplan.mk``; the figures in those sections have not been re-measured on it.
+The 46% left over is for the clock trees, the hold buffers and the repairs after the tree and after routing, and for routing between the SRAMs. The floorplan check holds the count to 55 +- 5%.
 
 Bands and gaps
 ~~~~~~~~~~~~~~

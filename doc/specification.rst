@@ -356,20 +356,20 @@ The 46% left over is for the clock trees, the hold buffers and the repairs after
 Bands and gaps
 ~~~~~~~~~~~~~~
 
-The floorplan as built in run T12, with y in um and south at the bottom::
+The floorplan as built in run T24, with y in um and south at the bottom::
 
-     2390.88 +----------+-+-------------------------------------------------------------+
-             |  code    | |                 u_refine, 3,049.80 x 473.28                 |
+     2358.24 +----------+-+-------------------------------------------------------------+
+             |  code    | |                 u_refine, 2,997.36 x 435.20                 |
              |  store   | |                            clk          feed | records      |
-     1993.38 +----------+ |                                                             |
-     1917.60 |            +-----------------------------o-------------------------------+
+     1960.74 +----------+ |                                                             |
+     1923.04 |            +-----------------------------o-------------------------------+
      1879.90 |          +------------+///+------------+/:/+------------+///+------------+
              |          |   u_rep0   |///|   u_rep1   |/:/|   u_cmb0   |///|   u_cmb1   |
      1463.36 |          +------------+///+------------+/:/+------------+///+------------+
              |             channel 2, 252.58            :                               |
      1210.78 |   west   +------------+reg+------------+r:r+------------+reg+------------+
              |   strip  |   u_fft0   |reg|   u_fft1   |r:r|   u_fft2   |reg|   u_fft3   |
-      794.24 |   466.90 +------------+reg+------------+r:r+------------+reg+------------+
+      794.24 |   414.46 +------------+reg+------------+r:r+------------+reg+------------+
              |             channel 1, 176.42            :                               |
       617.82 |          +------------+///+------------+/:/+------------+///+------------+
              |          | u_bst0 MX  |///| u_bst1 MX  |/:/| u_bst2 MX  |///| u_bst3 MX  |
@@ -386,11 +386,11 @@ The floorplan as built in run T12, with y in um and south at the bottom::
    * - Band, south to north
      - Height (um)
      - Contents
-     - Cells in run T12
+     - Cells in run T24
    * - port band
      - 201.28
      - port registers in pin order
-     - 1.6%
+     - 1.7%
    * - burst row
      - 416.54
      - ``u_bst0`` to ``u_bst3``, mirrored (MX) so that port 0 faces channel 1
@@ -398,35 +398,35 @@ The floorplan as built in run T12, with y in um and south at the bottom::
    * - channel 1
      - 176.42
      - averager, NCO, FFT write side, refine feed
-     - 25.8%
+     - 24.0%
    * - FFT row
      - 416.54
      - ``u_fft0`` to ``u_fft3``, upright, writes on port 0 from the south, reads on port 1 to the north
-     - 19% to 27% in the gaps
+     - 18% to 31% in the gaps
    * - channel 2
      - 252.58
      - butterflies, twiddles, multiply, magnitudes, combiner
-     - 23.9%
+     - 25.7%
    * - replica row
      - 416.54
      - ``u_rep0``, ``u_rep1``, ``u_cmb0``, ``u_cmb1``, upright, port 0 facing channel 2
      -
    * - strip
-     - 37.70
+     - 43.14
      - the tied port 1 pins of the replica row, wires up to the partition
-     - 2.3%
+     - 1.8%
    * - north row
-     - 473.28
+     - 435.20
      - ``u_code_store`` at the west end, ``u_refine`` east of it
-     - 33% of the partition's core (run P13)
+     - 34.8% of the partition's core
 
 The last column is the area of cells other than taps as a share of the band over the bank columns, counted on the placed DEF. The flow asks for a port band of 201.28 um and channels of 174.08 and 250.24 um, and puts each bank row on the next row boundary, which adds 2.34 um to each channel. The strip is what remains under the partition. If you make a band taller, the strip or the partition must give up the same height.
 
-Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.94 um, which leaves a west strip of 466.90 um beside the bank rows. It was left for the sequencer and the register file, but in run T12 the placer put almost nothing there (0.3% of its area). Channel 1 grew from 130.56 to 174.08 um after run T1, whose estimate peaked at 480% of routing capacity there. The gaps grew from 80.04 um (T1) over 100.05 um (T5) to 130.18 um (T11), because the SRAMs block met1 to met4 over their whole area and every wire between the channels passes through a gap. In run T12 the global route estimate overflows by 7,427 tracks, with 3.2% of the die above capacity and the tightest spot at 137% on the read pins of ``u_bst1``.
+Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.94 um, which leaves a west strip of 414.46 um beside the bank rows. It was left for the sequencer and the register file, but in run T24 the placer put almost nothing there (0.2% of its area). Channel 1 grew from 130.56 to 174.08 um after run T1, whose estimate peaked at 480% of routing capacity there. The gaps grew from 80.04 um (T1) over 100.05 um (T5) to 130.18 um (T11), because the SRAMs block met1 to met4 over their whole area and every wire between the channels passes through a gap. In run T24 the global route estimate overflows by 23,068 tracks on 14,497 gcell edges, with 6.2% of the die above capacity and the tightest spot at 139% in channel 2, on the port 0 read pins of ``u_rep0`` at (804, 1,424). After the repairs of the same stage the tightest spot is 144% in channel 1 between ``u_bst1`` and ``u_fft1``, at (1,522, 721).
 
-Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T12 these gaps hold 181 to 239 flops each, while cells other than taps cover 0.6% to 1.6% of each blocked gap.
+Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T24 these gaps hold 154 to 307 flops each, while cells other than taps cover 0.4% to 1.6% of each blocked gap.
 
-The 879 rows are cut round the macros into 2,283 pieces (run T12), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 37.70 um.
+The 867 rows are cut round the macros into 2,271 pieces (run T24), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 43.14 um.
 
 Pins
 ~~~~

@@ -431,7 +431,7 @@ The 867 rows are cut round the macros into 2,271 pieces (run T24), and a tap is 
 Pins
 ~~~~
 
-The 278 pins lie on met2 along the south edge. They take 278 of 344 positions spread over the core's width, at a pitch of 3,589.84 / 344 = 10.44 um. The 66 positions between the AXI4-Lite group and the code link are left free for revision B.
+The 278 pins lie on met2 along the south edge. They take 278 of 344 positions spread over the core's width, at a pitch of 3,537.40 / 344 = 10.28 um. The 66 positions between the AXI4-Lite group and the code link are left free for revision B.
 
 .. list-table::
    :header-rows: 1
@@ -451,26 +451,26 @@ The 278 pins lie on met2 along the south edge. They take 278 of 344 positions sp
    * - code link
      - 34
      - 175 to 208
-     - 1,831.49
+     - 1,804.81
    * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 36
      - 209 to 244
-     - 2,186.15
+     - 2,154.41
    * - sample link
      - 33
      - 245 to 277
-     - 2,561.97
+     - 2,524.71
    * - result link
      - 66
      - 278 to 343
-     - 2,906.51
+     - 2,863.73
 
-The router's track grid moves some pins by a fraction of a track, so the narrowest spacing in run T12 is 10.12 um, and the floorplan check, which counts in that spacing, finds 68 free positions between ``axi_irq`` (x 1,132.29) and ``code_data[0]``.
+The router's track grid moves some pins by a fraction of a track, so the narrowest spacing in run T24 is 10.12 um, and the floorplan check, which counts in that spacing, finds 67 free positions between ``axi_irq`` (x 1,115.73) and ``code_data[0]``.
 
 Refine partition
 ~~~~~~~~~~~~~~~~
 
-``u_refine`` is 3,049.80 by 473.28 um and stands at (540.04, 1,917.60). Its width, 3,589.84 - 479.78 - 60.26 = 3,049.80 um, is what the north row leaves beside the code store and a gap of 60.26 um (131 sites). Its core is 6,618 sites by 172 rows, inside margins of 2.76 and 2.72 um.
+``u_refine`` is 2,997.36 by 435.20 um and stands at (540.04, 1,923.04). Its width, 3,537.40 - 479.78 - 60.26 = 2,997.36 um, is what the north row leaves beside the code store and a gap of 60.26 um (131 sites). Its core is 6,504 sites by 158 rows, inside margins of 2.76 and 2.72 um.
 
 The height is set by routing, not by area. The taps, the group chain and the shadow ring all run east to west, and with signals kept to met4 only met1 and met3 carry horizontal wires. The height was raised until the global route estimate fitted:
 
@@ -512,25 +512,30 @@ The height is set by routing, not by area. The taps, the group chain and the sha
      - 80
      - 35
      - 0.3%
+   * - T24
+     - 435.20
+     - 80
+     - 100
+     - 1.3%
 
-At 473.28 um the partition takes all the height that the top's bands leave. The last 76.16 um came from the port band (48.96 um) and channel 2 (27.20 um) in run T10. In run P13 its 34,536 cells cover 471,662 um2, 33% of its core, and this low density is the price of its horizontal tracks.
+At 473.28 um the partition took all the height that the top's bands left on the earlier outline of 3,589.84 by 2,390.88 um. The last 76.16 um came from the port band (48.96 um) and channel 2 (27.20 um) in run T10. The frozen outline gives it 435.20 um, 38.08 um less, and the estimate of run T24 still overflows by only 100 tracks, with the tightest spot at 111% within 41 um of its south edge. Its 37,927 cells other than taps cover 447,239 um2, 34.8% of its core, and this low density is the price of its horizontal tracks.
 
-The partition's 170 pins lie on met2 along its south edge at a pitch of 2.76 um. The clock pin is at x 2,028.37, in line with the middle gap, and the 23 reset and test pins lie west of it. The 68 feed pins end just west of the centre line of the east gap (x 2,841.65) and the 78 record pins start just east of it.
+The partition's 170 pins lie on met2 along its south edge at a pitch of 2.76 um. The clock pin is at x 1,975.93, on the centre line of the middle gap, and the 23 reset and test pins lie west of it (x 1,906.93 to 1,967.65). The 68 feed pins (x 2,598.77 to 2,783.69) end just west of the centre line of the east gap (x 2,789.21) and the 78 record pins (x 2,791.97 to 3,004.49) start just east of it.
 
 Crossings
 ~~~~~~~~~
 
-Two wide buses cross the block, and both pass through the east gap between bank columns 2 and 3. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read, and climbs about 1.30 mm to the partition's feed pins. The tap records (78 signals) come back down about 1.72 mm to the result link's registers at the east end of the port band. The gap offers 283 met2 tracks and 141 met4 tracks, less the grid's met4 straps, for these 146 signals.
+Two wide buses cross the block between channel 1 and the partition. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read. In run T24, 55 of its 68 registers sit in channel 1 and 37 lie west of the middle gap, so the feed climbs about 1.21 mm to the partition's feed pins over routes of 2.54 mm at the median (0.34 to 5.02 mm). Its wires cross the replica row in all three gaps, about 29 in the east gap, 27 in the middle gap and 10 in the west gap. The tap records (78 signals) come back down about 1.02 mm through the east gap between bank columns 2 and 3 to registers of the sequencer, 72 of 90 in the FFT row's east gap and the rest in channel 1, over routes of 1.11 mm at the median and 1.72 mm at most. The result link's registers are placed at the east end of channel 1 (543 of 587) and the port band (20). The east gap offers 283 met2 tracks and 141 met4 tracks, less the grid's 10 met4 straps, for the records and about 29 feed signals.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B moves the result link's 66 pins into the free positions, 169 positions (1,763.6 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.76 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.76 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.6% in run T12), which leaves room on its 296 met3 tracks for these nets. The sample link's registers already sit in the port band (run T12), and its 5.0 ns budget costs nothing there.
+Revision B moves the result link's 66 pins into the free positions, 169 positions (1,737.8 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.74 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.74 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.7% in run T24), which leaves room on its 296 met3 tracks for these nets. The sample link's data registers already sit in the port band (32 of its 33 input registers in run T24), and its 5.0 ns budget costs nothing there.
 
 Clock tree
 ----------
 
-``clk_core`` enters at x 2,186.15 um on the south edge, 157.78 um east of the centre line of the middle gap, between bank columns 1 and 2. The trunk crosses the port band to the gap and climbs it through both channels to the partition's clock pin at (2,028.37, 1,917.60). Branches feed the port band, channel 1, channel 2 with the FFT row's gaps, and the 26 SRAM clock pins. The partition builds its own tree from its clock pin, and the top sees it as one sink with a known insertion delay. ``clk_axi`` enters at the west end (x 5.29 um) and clocks only the AXI4-Lite slave and its register file. It is balanced to ``clk_core``, because the paths between the two clocks are timed as related clocks.
+``clk_core`` enters at x 2,154.41 um on the south edge, 178.48 um east of the centre line of the middle gap, between bank columns 1 and 2. The trunk crosses the port band to the gap and climbs it through both channels to the partition's clock pin at (1,975.93, 1,923.04). In run T24 its root stands in the port band at x 2,134, the next two levels in the middle gap (x 2,028) of the burst row and the FFT row, two more in channel 2, and the leaf that feeds the partition in the strip below it. Branches feed the port band, channel 1, channel 2 with the FFT row's gaps, and the 26 SRAM clock pins. The partition builds its own tree from its clock pin, and the top sees it as one sink with a known insertion delay. ``clk_axi`` enters at the west end (x 5.29 um) and clocks only the AXI4-Lite slave and its register file. It is balanced to ``clk_core``, because the paths between the two clocks are timed as related clocks.
 
 .. list-table::
    :header-rows: 1

@@ -675,7 +675,7 @@ one net cross the partition every 54.4 um of its 435.2 um height, and a via join
 crossing, so each net is fed at 880 points and nowhere else. Between two of these points a met4 strap is
 54.4 um long and has 1.6 ohm, and it is fed from both ends with the current of a strip of cells 27.14 um
 wide, so it adds microvolts. The drop inside the partition is then set by the met1 rails and the via stacks
-between neighbouring met4 straps. A rail segment is 27.14 um long and has 7.1 ohm, and with 172 rows and
+between neighbouring met4 straps. A rail segment is 27.14 um long and has 7.1 ohm, and with 158 rows and
 about 110 segments a rail, it carries only microamperes.
 
 The partition is busiest in a refine pass, when every tap group runs. Its power is therefore taken over the

@@ -320,14 +320,14 @@ For pass ``p`` the top sends chips ``c_p + H - G`` to ``c_p + H + 2047``: the fi
 Floorplan
 ---------
 
-The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes below are as built in run T17 (top) and run P17 (partition), the build of the RTL freeze. Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
+The block is one rectangle with every pin on its south edge. The twelve 512x32 banks stand in three rows of four, flush with the east core edge. The port band lies south of them, the code store and the refine partition along the north edge. Sizes and positions below are measured on run T24, the layout of both levels that the release is built from. Coordinates are in um from the south-west corner of the top's core. Add 10.12 um to x and 10.88 um to y for die coordinates.
 
 Outline
 ~~~~~~~
 
 The outline is set at the RTL freeze from the placed area of both levels: the cells, taps included, and the SRAMs, at 55% utilization of a 3:2 core. The partition counts with its cells, not its outline. Runs T16 and P16, the last full build before the freeze, placed 4,588,900 um2: 488,100 of top cells and taps, 495,600 of partition cells and taps and 3,605,175 of SRAMs. At 55% that asks for 8.344 mm2, so the core is 7,690 sites of 0.46 um wide and 867 rows of 2.72 um high, 3,537.40 by 2,358.24 um or 8.342 mm2, which is 3:2 within 0.01%. A margin of 22 sites east and west and 4 rows north and south makes the die 3,557.64 by 2,380.00 um. The partition's outline is 2,997.36 by 435.20 um (160 rows).
 
-On the frozen build the placed area came out 1.3% smaller than in run T16, because placement and repair on the new outline differ slightly, so the core holds 54.3%:
+In run T24 the placed area came out 1.4% smaller than in run T16, because placement and repair on the new outline differ slightly, so the core holds 54.2%:
 
 .. list-table::
    :header-rows: 1
@@ -342,36 +342,34 @@ On the frozen build the placed area came out 1.3% smaller than in run T16, becau
      - 190,713
      - kit LEF
    * - top cells, with 45,192 taps of 56,544 um2
-     - 457,230
-     - run T17, placed
+     - 451,424
+     - run T24, placed
    * - partition cells, with 17,280 taps of 21,621 um2
      - 468,860
-     - run P17, placed
+     - run T24, placed
    * - total, over a core of 8,342,038 um2
-     - 4,531,264 (54.3%)
+     - 4,525,458 (54.2%)
      -
 
-The 45% left over is for the clock trees, the hold buffers and the repairs after the tree and after routing, and for routing between the SRAMs. The floorplan check holds the count to 55 +- 5%.
-
-The sections below, from the bands and gaps to the crossings, still give the coordinates of runs T12 and P13, which were built on the earlier outline of 3,589.84 by 2,390.88 um with a partition of 3,049.80 by 473.28 um. The arrangement is the same on the frozen outline, and the scripts in ``flow/`` derive every position from ``flow/floorplan.mk``; the figures in those sections have not been re-measured on it.
+The 46% left over is for the clock trees, the hold buffers and the repairs after the tree and after routing, and for routing between the SRAMs. The floorplan check holds the count to 55 +- 5%.
 
 Bands and gaps
 ~~~~~~~~~~~~~~
 
-The floorplan as built in run T12, with y in um and south at the bottom::
+The floorplan as built in run T24, with y in um and south at the bottom::
 
-     2390.88 +----------+-+-------------------------------------------------------------+
-             |  code    | |                 u_refine, 3,049.80 x 473.28                 |
+     2358.24 +----------+-+-------------------------------------------------------------+
+             |  code    | |                 u_refine, 2,997.36 x 435.20                 |
              |  store   | |                            clk          feed | records      |
-     1993.38 +----------+ |                                                             |
-     1917.60 |            +-----------------------------o-------------------------------+
+     1960.74 +----------+ |                                                             |
+     1923.04 |            +-----------------------------o-------------------------------+
      1879.90 |          +------------+///+------------+/:/+------------+///+------------+
              |          |   u_rep0   |///|   u_rep1   |/:/|   u_cmb0   |///|   u_cmb1   |
      1463.36 |          +------------+///+------------+/:/+------------+///+------------+
              |             channel 2, 252.58            :                               |
      1210.78 |   west   +------------+reg+------------+r:r+------------+reg+------------+
              |   strip  |   u_fft0   |reg|   u_fft1   |r:r|   u_fft2   |reg|   u_fft3   |
-      794.24 |   466.90 +------------+reg+------------+r:r+------------+reg+------------+
+      794.24 |   414.46 +------------+reg+------------+r:r+------------+reg+------------+
              |             channel 1, 176.42            :                               |
       617.82 |          +------------+///+------------+/:/+------------+///+------------+
              |          | u_bst0 MX  |///| u_bst1 MX  |/:/| u_bst2 MX  |///| u_bst3 MX  |
@@ -388,11 +386,11 @@ The floorplan as built in run T12, with y in um and south at the bottom::
    * - Band, south to north
      - Height (um)
      - Contents
-     - Cells in run T12
+     - Cells in run T24
    * - port band
      - 201.28
      - port registers in pin order
-     - 1.6%
+     - 1.7%
    * - burst row
      - 416.54
      - ``u_bst0`` to ``u_bst3``, mirrored (MX) so that port 0 faces channel 1
@@ -400,40 +398,40 @@ The floorplan as built in run T12, with y in um and south at the bottom::
    * - channel 1
      - 176.42
      - averager, NCO, FFT write side, refine feed
-     - 25.8%
+     - 24.0%
    * - FFT row
      - 416.54
      - ``u_fft0`` to ``u_fft3``, upright, writes on port 0 from the south, reads on port 1 to the north
-     - 19% to 27% in the gaps
+     - 18% to 31% in the gaps
    * - channel 2
      - 252.58
      - butterflies, twiddles, multiply, magnitudes, combiner
-     - 23.9%
+     - 25.7%
    * - replica row
      - 416.54
      - ``u_rep0``, ``u_rep1``, ``u_cmb0``, ``u_cmb1``, upright, port 0 facing channel 2
      -
    * - strip
-     - 37.70
+     - 43.14
      - the tied port 1 pins of the replica row, wires up to the partition
-     - 2.3%
+     - 1.8%
    * - north row
-     - 473.28
+     - 435.20
      - ``u_code_store`` at the west end, ``u_refine`` east of it
-     - 33% of the partition's core (run P13)
+     - 34.8% of the partition's core
 
 The last column is the area of cells other than taps as a share of the band over the bank columns, counted on the placed DEF. The flow asks for a port band of 201.28 um and channels of 174.08 and 250.24 um, and puts each bank row on the next row boundary, which adds 2.34 um to each channel. The strip is what remains under the partition. If you make a band taller, the strip or the partition must give up the same height.
 
-Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.94 um, which leaves a west strip of 466.90 um beside the bank rows. It was left for the sequencer and the register file, but in run T12 the placer put almost nothing there (0.3% of its area). Channel 1 grew from 130.56 to 174.08 um after run T1, whose estimate peaked at 480% of routing capacity there. The gaps grew from 80.04 um (T1) over 100.05 um (T5) to 130.18 um (T11), because the SRAMs block met1 to met4 over their whole area and every wire between the channels passes through a gap. In run T12 the global route estimate overflows by 7,427 tracks, with 3.2% of the die above capacity and the tightest spot at 137% on the read pins of ``u_bst1``.
+Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.94 um, which leaves a west strip of 414.46 um beside the bank rows. It was left for the sequencer and the register file, but in run T24 the placer put almost nothing there (0.2% of its area). Channel 1 grew from 130.56 to 174.08 um after run T1, whose estimate peaked at 480% of routing capacity there. The gaps grew from 80.04 um (T1) over 100.05 um (T5) to 130.18 um (T11), because the SRAMs block met1 to met4 over their whole area and every wire between the channels passes through a gap. In run T24 the global route estimate overflows by 23,068 tracks on 14,497 gcell edges, with 6.2% of the die above capacity and the tightest spot at 139% in channel 2, on the port 0 read pins of ``u_rep0`` at (804, 1,424). After the repairs of the same stage the tightest spot is 144% in channel 1 between ``u_bst1`` and ``u_fft1``, at (1,522, 721).
 
-Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T12 these gaps hold 181 to 239 flops each, while cells other than taps cover 0.6% to 1.6% of each blocked gap.
+Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T24 these gaps hold 154 to 307 flops each, while cells other than taps cover 0.4% to 1.6% of each blocked gap.
 
-The 879 rows are cut round the macros into 2,283 pieces (run T12), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 37.70 um.
+The 867 rows are cut round the macros into 2,271 pieces (run T24), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 43.14 um.
 
 Pins
 ~~~~
 
-The 278 pins lie on met2 along the south edge. They take 278 of 344 positions spread over the core's width, at a pitch of 3,589.84 / 344 = 10.44 um. The 66 positions between the AXI4-Lite group and the code link are left free for revision B.
+The 278 pins lie on met2 along the south edge. They take 278 of 344 positions spread over the core's width, at a pitch of 3,537.40 / 344 = 10.28 um. The 66 positions between the AXI4-Lite group and the code link are left free for revision B.
 
 .. list-table::
    :header-rows: 1
@@ -453,26 +451,26 @@ The 278 pins lie on met2 along the south edge. They take 278 of 344 positions sp
    * - code link
      - 34
      - 175 to 208
-     - 1,831.49
+     - 1,804.81
    * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 36
      - 209 to 244
-     - 2,186.15
+     - 2,154.41
    * - sample link
      - 33
      - 245 to 277
-     - 2,561.97
+     - 2,524.71
    * - result link
      - 66
      - 278 to 343
-     - 2,906.51
+     - 2,863.73
 
-The router's track grid moves some pins by a fraction of a track, so the narrowest spacing in run T12 is 10.12 um, and the floorplan check, which counts in that spacing, finds 68 free positions between ``axi_irq`` (x 1,132.29) and ``code_data[0]``.
+The router's track grid moves some pins by a fraction of a track, so the narrowest spacing in run T24 is 10.12 um, and the floorplan check, which counts in that spacing, finds 67 free positions between ``axi_irq`` (x 1,115.73) and ``code_data[0]``.
 
 Refine partition
 ~~~~~~~~~~~~~~~~
 
-``u_refine`` is 3,049.80 by 473.28 um and stands at (540.04, 1,917.60). Its width, 3,589.84 - 479.78 - 60.26 = 3,049.80 um, is what the north row leaves beside the code store and a gap of 60.26 um (131 sites). Its core is 6,618 sites by 172 rows, inside margins of 2.76 and 2.72 um.
+``u_refine`` is 2,997.36 by 435.20 um and stands at (540.04, 1,923.04). Its width, 3,537.40 - 479.78 - 60.26 = 2,997.36 um, is what the north row leaves beside the code store and a gap of 60.26 um (131 sites). Its core is 6,504 sites by 158 rows, inside margins of 2.76 and 2.72 um.
 
 The height is set by routing, not by area. The taps, the group chain and the shadow ring all run east to west, and with signals kept to met4 only met1 and met3 carry horizontal wires. The height was raised until the global route estimate fitted:
 
@@ -514,25 +512,30 @@ The height is set by routing, not by area. The taps, the group chain and the sha
      - 80
      - 35
      - 0.3%
+   * - T24
+     - 435.20
+     - 80
+     - 100
+     - 1.3%
 
-At 473.28 um the partition takes all the height that the top's bands leave. The last 76.16 um came from the port band (48.96 um) and channel 2 (27.20 um) in run T10. In run P13 its 34,536 cells cover 471,662 um2, 33% of its core, and this low density is the price of its horizontal tracks.
+At 473.28 um the partition took all the height that the top's bands left on the earlier outline of 3,589.84 by 2,390.88 um. The last 76.16 um came from the port band (48.96 um) and channel 2 (27.20 um) in run T10. The frozen outline gives it 435.20 um, 38.08 um less, and the estimate of run T24 still overflows by only 100 tracks, with the tightest spot at 111% within 41 um of its south edge. Its 37,927 cells other than taps cover 447,239 um2, 34.8% of its core, and this low density is the price of its horizontal tracks.
 
-The partition's 170 pins lie on met2 along its south edge at a pitch of 2.76 um. The clock pin is at x 2,028.37, in line with the middle gap, and the 23 reset and test pins lie west of it. The 68 feed pins end just west of the centre line of the east gap (x 2,841.65) and the 78 record pins start just east of it.
+The partition's 170 pins lie on met2 along its south edge at a pitch of 2.76 um. The clock pin is at x 1,975.93, on the centre line of the middle gap, and the 23 reset and test pins lie west of it (x 1,906.93 to 1,967.65). The 68 feed pins (x 2,598.77 to 2,783.69) end just west of the centre line of the east gap (x 2,789.21) and the 78 record pins (x 2,791.97 to 3,004.49) start just east of it.
 
 Crossings
 ~~~~~~~~~
 
-Two wide buses cross the block, and both pass through the east gap between bank columns 2 and 3. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read, and climbs about 1.30 mm to the partition's feed pins. The tap records (78 signals) come back down about 1.72 mm to the result link's registers at the east end of the port band. The gap offers 283 met2 tracks and 141 met4 tracks, less the grid's met4 straps, for these 146 signals.
+Two wide buses cross the block between channel 1 and the partition. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read. In run T24, 55 of its 68 registers sit in channel 1 and 37 lie west of the middle gap, so the feed climbs about 1.21 mm to the partition's feed pins over routes of 2.54 mm at the median (0.34 to 5.02 mm). Its wires cross the replica row in all three gaps, about 29 in the east gap, 27 in the middle gap and 10 in the west gap. The tap records (78 signals) come back down about 1.02 mm through the east gap between bank columns 2 and 3 to registers of the sequencer, 72 of 90 in the FFT row's east gap and the rest in channel 1, over routes of 1.11 mm at the median and 1.72 mm at most. The result link's registers are placed at the east end of channel 1 (543 of 587) and the port band (20). The east gap offers 283 met2 tracks and 141 met4 tracks, less the grid's 10 met4 straps, for the records and about 29 feed signals.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B moves the result link's 66 pins into the free positions, 169 positions (1,763.6 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.76 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.76 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.6% in run T12), which leaves room on its 296 met3 tracks for these nets. The sample link's registers already sit in the port band (run T12), and its 5.0 ns budget costs nothing there.
+Revision B moves the result link's 66 pins into the free positions, 169 positions (1,737.8 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.74 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.74 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.7% in run T24), which leaves room on its 296 met3 tracks for these nets. The sample link's data registers already sit in the port band (32 of its 33 input registers in run T24), and its 5.0 ns budget costs nothing there.
 
 Clock tree
 ----------
 
-``clk_core`` enters at x 2,186.15 um on the south edge, 157.78 um east of the centre line of the middle gap, between bank columns 1 and 2. The trunk crosses the port band to the gap and climbs it through both channels to the partition's clock pin at (2,028.37, 1,917.60). Branches feed the port band, channel 1, channel 2 with the FFT row's gaps, and the 26 SRAM clock pins. The partition builds its own tree from its clock pin, and the top sees it as one sink with a known insertion delay. ``clk_axi`` enters at the west end (x 5.29 um) and clocks only the AXI4-Lite slave and its register file. It is balanced to ``clk_core``, because the paths between the two clocks are timed as related clocks.
+``clk_core`` enters at x 2,154.41 um on the south edge, 178.48 um east of the centre line of the middle gap, between bank columns 1 and 2. The trunk crosses the port band to the gap and climbs it through both channels to the partition's clock pin at (1,975.93, 1,923.04). In run T24 its root stands in the port band at x 2,134, the next two levels in the middle gap (x 2,028) of the burst row and the FFT row, two more in channel 2, and the leaf that feeds the partition in the strip below it. Branches feed the port band, channel 1, channel 2 with the FFT row's gaps, and the 26 SRAM clock pins. The partition builds its own tree from its clock pin, and the top sees it as one sink with a known insertion delay. ``clk_axi`` enters at the west end (x 5.29 um) and clocks only the AXI4-Lite slave and its register file. It is balanced to ``clk_core``, because the paths between the two clocks are timed as related clocks.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +675,7 @@ one net cross the partition every 54.4 um of its 435.2 um height, and a via join
 crossing, so each net is fed at 880 points and nowhere else. Between two of these points a met4 strap is
 54.4 um long and has 1.6 ohm, and it is fed from both ends with the current of a strip of cells 27.14 um
 wide, so it adds microvolts. The drop inside the partition is then set by the met1 rails and the via stacks
-between neighbouring met4 straps. A rail segment is 27.14 um long and has 7.1 ohm, and with 172 rows and
+between neighbouring met4 straps. A rail segment is 27.14 um long and has 7.1 ohm, and with 158 rows and
 about 110 segments a rail, it carries only microamperes.
 
 The partition is busiest in a refine pass, when every tap group runs. Its power is therefore taken over the

@@ -41,3 +41,4 @@ T21,kimono_acq,TAPS 80 frozen,routed and repaired,-0.458,,0.058,,0,,27886,"T20 w
 T22,kimono_acq,TAPS 80 frozen,routed and repaired,-0.896,,0.081,,0,,27886,"T21 with slew and load margins of 30% and repair margins 0.2 and 0.08 ns: 506 slew misses before the repair all the same; rounds undone on scan_en (repair's figures)"
 T23,kimono_acq,TAPS 80 frozen,global route failed,,,,,,,27886,"T22 with the averaged points held in the FFT row's gaps: 1090 nets through two gap mouths, 156% at (2056, 800); not adopted"
 T24,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",0.042,0.000,0.067,,0,,27886,"T21 layout with scan_en held in the routed repair and margins 0.2 and 0.08 ns: repair +0.213 ns, no slew miss; sign-off worst u_sequencer.refine_nco_step[14] to the partition"
+T25,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",0.010,0.000,0.088,,0,,27886,"T24 with every flow stage's estimates following the extraction rules: 484 slew misses before the routed repair (504 in T24), repair +0.224 ns, sign-off +0.010 ns; not adopted"

@@ -71,6 +71,11 @@ All figures before the repair are from the router's own extraction of the routed
      - -0.583 ns, 7 ends, 504 misses
      - +0.213 ns, no miss
      - +0.042, +0.067 ns
+   * - T25
+     - T24, every flow stage's estimates follow the extraction rules
+     - -0.611 ns, 484 misses
+     - +0.224 ns, no miss
+     - +0.010, +0.088 ns
 
 Three things made the top fragile.
 
@@ -114,4 +119,5 @@ Every routed layout still has about 500 nets above the repair's slew aim of 0.55
 because the global route leaves 6% of the die above capacity (139% near (814, 1,435) in T24) and the detailed
 routes come out longer than the estimates that placement repaired against. The repair mends them on this
 layout, but the sign-off margin of the top is 0.042 ns. Slew and load margins of 30% in the flow (T22) did not
-reduce the count.
+reduce the count, and estimates that follow the extraction rules in every stage (T25) took it only from 504 to
+484 and left the sign-off at +0.010 ns, so neither was adopted.

@@ -24,53 +24,60 @@ step() {
 }
 
 # Start a step in the background, its output in a log of its own
+declare -A background_pid background_log background_start
 background() {
   local name=$1
   local log=$2
   shift 2
   echo "ci: === $name (in the background, log $log)"
   "$@" > "$log" 2>&1 &
-  background_pid=$!
-  background_name=$name
-  background_log=$log
-  background_start=$SECONDS
+  background_pid[$name]=$!
+  background_log[$name]=$log
+  background_start[$name]=$SECONDS
 }
 
-# Wait for the background step and count it
+# Wait for a background step and count it
 collect() {
-  echo "ci: === $background_name (waiting)"
-  if wait "$background_pid"; then
+  local name=$1
+  echo "ci: === $name (waiting)"
+  if wait "${background_pid[$name]}"; then
     passed=$((passed + 1))
-    tail -5 "$background_log"
-    echo "ci: $background_name passed in $((SECONDS - background_start)) s"
+    tail -5 "${background_log[$name]}"
+    echo "ci: $name passed in $((SECONDS - background_start[$name])) s"
   else
     failed=$((failed + 1))
-    failures+=("$background_name")
-    tail -40 "$background_log"
-    echo "ci: $background_name FAILED after $((SECONDS - background_start)) s"
+    failures+=("$name")
+    tail -40 "${background_log[$name]}"
+    echo "ci: $name FAILED after $((SECONDS - background_start[$name])) s"
   fi
 }
 
-mkdir -p build
+mkdir -p build/ci
 step "model and unit checks" make unit
 step "function sign-off, top" make function-kimono_acq
 step "four-state simulation" make fourstate
 
-# The partition's function sign-off runs beside the flow, so that its mutants cost no time
-background "function sign-off, partition" build/function_acq_refine.log make function-acq_refine
-step "flow through routing and GDS" make flow
-collect
+# Judge the partition while the top is built: its function sign-off beside the whole flow, and its early
+# sign-off, flow gate and sign-off timing once it is routed
+background "function sign-off, partition" build/ci/function_acq_refine.log make function-acq_refine
+step "flow of the partition through routing, GDS and views" make route-acq_refine views-acq_refine
+background "early sign-off, partition" build/ci/early_acq_refine.log make early-acq_refine
+background "flow gate, partition" build/ci/flow_gate_acq_refine.log make check-flow-acq_refine
+step "flow of the top through routing and GDS" make route-kimono_acq
+background "sign-off timing, partition" build/ci/timing_acq_refine.log make timing-acq_refine
+collect "function sign-off, partition"
+collect "early sign-off, partition"
+collect "flow gate, partition"
+
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on its bad case" bash -c \
   'make check-floorplan-case > build/floorplan_bad_case.log 2>&1 && echo "the bad case was rejected; see build/floorplan_bad_case.log"'
-step "early sign-off, partition" make early-acq_refine
 step "early sign-off, top" make early-kimono_acq
-step "flow gate, partition" make check-flow-acq_refine
 step "flow gate, top" make check-flow-kimono_acq
 step "flow gate on its bad case" make check-flow-case
 step "supply feed script on its bad cases" make check-power-sources-case
-step "sign-off timing, partition" make timing-acq_refine
 step "sign-off timing, top" make timing-kimono_acq
+collect "sign-off timing, partition"
 step "scan shift on the final netlists" make scan-shift
 step "clock trees, flat" make clock-tree
 step "flat timing" make flat-timing

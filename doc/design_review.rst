@@ -35,7 +35,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - R5
      - Moving the 131 result-link flops onto the code link's clock leaves in revision B raises a leaf's load from about 0.15 to 0.55 pF, which slows it by about 0.8 ns at ss and breaks the 0.6 ns skew limit. The ECO may not resize leaf buffers.
      - high
-     - The result registers stay on their revision-A leaves. The ECO moves the pins and rebuffers the 66 nets along the port band, which revision A keeps routable.
+     - The result registers stay on their revision-A leaves, and no flop is added. The ECO moves the pins and rebuffers the 66 nets along the port band, which revision A keeps routable. Because ``result_ready`` cannot take a register, its cone is repaired by sizing and buffering only.
      - revision B run record (not yet run)
    * - R6
      - Sample words that arrive during a core reset cannot be counted, because the counter is held in reset.

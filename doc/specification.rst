@@ -469,11 +469,6 @@ Crossings
 
 Two wide buses cross the block, and both pass through the east gap between bank columns 2 and 3. The refine feed (68 signals for burst words, chips and the NCO step) starts in channel 1, where burst port 0 is read, and climbs about 1.30 mm to the partition's feed pins. The tap records (78 signals) come back down about 1.72 mm to the result link's registers at the east end of the port band. The gap offers 283 met2 tracks and 141 met4 tracks, less the grid's met4 straps, for these 146 signals.
 
-Revision B
-~~~~~~~~~~
-
-Revision B moves the result link's 66 pins into the free positions, 169 positions (1,763.6 um) west of where they stand in revision A, and tightens the sample and result budgets to 5.0 ns. The other pins, the SRAMs and every clock-tree cell keep their place and size, and at most 1,200 cells are added or moved. New flops must join existing clock leaves. The result link's registers therefore stay at the east end on their revision-A leaves, because moving them onto the code link's leaves would overload leaf buffers that revision B may not resize. Instead the 66 nets are buffered again along the port band, each about 1.76 mm. Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns for clock-to-output and buffered wire. Note that ``result_ready`` drives the load enable of the output register and the FIFO pointers directly, so its 1.76 mm of wire falls into the same 4.7 ns. Revision A keeps the port band sparsely filled (1.6% in run T12), which leaves room on its 296 met3 tracks for these nets. The sample link's registers already sit in the port band (run T12), and its 5.0 ns budget costs nothing there.
-
 Clock tree
 ----------
 
@@ -703,3 +698,258 @@ The partition takes ``REFINE_CHAINS`` = 10 of the chains and the top the other s
      - P13
 
 The longest chain is 5.7% longer than the shortest. With nine partition chains the lengths would be 1,039 and 845, 23% apart. The chains are stitched after global placement in strips by location, ``clk_core`` flops first. The top's chains pass once from ``clk_core`` to ``clk_axi`` flops, through one lockup latch (``sky130_fd_sc_hd__dlxtn_1``), and each synchronizer's second flop follows its first in the chain.
+
+Revision B
+----------
+
+Revision B moves the result link's 66 pins from the east end of the south edge into the 66 free positions between the AXI4-Lite group and the code link, and tightens the sample and result budgets from 4.0 to 5.0 ns. It is an ECO script on the routed revision-A database. The RTL does not change, and the routed netlist must stay equivalent to it. The ECO must stay within these limits:
+
+- Every clock-tree cell keeps its place and size.
+- The SRAMs, the partition and every other pin stay where they are.
+- At most 1,200 cells are added or moved.
+- A new flop joins an existing clock leaf and an existing scan chain.
+
+The figures in this section come from the routed revision-A layout that ``make flow`` builds from this commit's layout files, those of run T18. A rebuild can differ slightly from run T18 itself. Where a figure is an estimate, the text says so and names its source. Coordinates in this section are die coordinates, as in the DEF.
+
+Pins
+~~~~
+
+The pins keep the pitch and the placement rule of revision A: position ``k`` lies at x = 10.12 + (``k`` + 0.5) x 3,537.40 / 344 um in die coordinates, snapped to the nearest met2 track. Every result pin keeps its met2 shape (0.14 by 0.49 um on the die edge) and its order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Revision A positions
+     - Revision A x (um)
+     - Revision B positions
+     - Revision B x (um)
+   * - ``result_data[0]`` to ``result_data[63]``
+     - 278 to 341
+     - 2,873.85 to 3,521.99
+     - 109 to 172
+     - 1,135.97 to 1,784.11
+   * - ``result_valid``
+     - 342
+     - 3,532.11
+     - 173
+     - 1,794.23
+   * - ``result_ready``
+     - 343
+     - 3,542.23
+     - 174
+     - 1,804.35
+
+Each pin moves 1,737.88 um west. The slot lies between ``axi_irq`` (x 1,125.85) and ``code_data[0]`` (x 1,814.93). After the move, positions 278 to 343 are free. ``result_ready`` takes the east end of the slot, which is the position nearest its logic.
+
+Registers at the pins
+~~~~~~~~~~~~~~~~~~~~~
+
+Every output comes straight from a flop of ``u_result_link``, and ``result_ready`` feeds the load and pop logic of the same unit without a register. No register moves, changes its clock leaf or leaves its scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Registers (RTL, routed)
+     - Place in revision A
+     - Clock leaves
+     - Scan chain
+   * - ``result_data[63:0]``
+     - ``result_data``, ``u_result_link.result_data[i]$_DFFE_PP_`` (57 ``sdfxtp_1``, 7 ``sdfxtp_2``)
+     - 34 in the port band (y 176.80 to 206.72 um), 30 in channel 1 (y 636.48 to 658.24 um), all at x 2,843.26 to 3,063.14 um
+     - ``clkbuf_leaf_291`` to ``_312`` in channel 1, ``_323`` to ``_329`` in the port band
+     - 5 (``scan_in[5]``)
+   * - ``result_valid``
+     - ``result_valid``, ``u_result_link.result_valid$_DFFE_PP_`` (``sdfxtp_2``)
+     - port band, (3,026.80, 182.24)
+     - ``clkbuf_leaf_328``
+     - 5
+   * - ``result_ready`` (loads)
+     - ``result_valid``, ``result_data`` (enable), ``count``, ``read_pointer``: 72 flops
+     - port band and channel 1 beside the east gap
+     - unchanged
+     - 5
+
+``result_ready`` reaches those flops through ``_26032_`` (``nand2b_1``, the load term ``!result_valid || result_ready``), ``_26033_`` (``and2_4``, the pop term) and a buffer tree of 71 loads.
+
+Route along the port band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port band is 201.28 um high. Cells other than taps, fill and decap cover 0.1% to 7.0% of it in every 250 um of its width, so the new buffers and their met3 tracks fit anywhere along it. From each output flop to its new pin, the route is 1,321 to 2,421 um long (1,870 um on average, measured as the Manhattan distance in the routed DEF). The 30 flops in channel 1 reach the band through the east gap, as in revision A.
+
+Revision A drives the 65 outputs through 211 buffers and inverters. Of these, 166 serve only a port and are removed, and the other 45 also drive a scan input and stay as they are. Each output then gets a new chain of ``sky130_fd_sc_hd__buf_8`` cells: one beside the flop, and one at least every 800 um of route, on met3 along the band. That gives 182 buffers for the 65 outputs. ``result_ready`` gets a ``buf_8`` beside its pin and one repeater, and ``_26032_`` moves beside ``_26033_`` at (2,957, 204) um, so the 1,350 um wire is buffered and the gate sees a short input wire. The three cells of the old input path (``input347``, ``rebuffer4124``, ``rebuffer14393``) are removed.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns, counted from the mean clock arrival at the port registers. The buffer chain figures are estimates: a static timing run at ss_100C_1v60 of a flop, the chain and a 20 fF load, with the platform's met3 resistance and capacitance and the 5% late derate. The clock and slack figures are measured on the revision-A layout at ss with the sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output path, longest route (2,421 um)
+     - ns
+     - Source
+   * - budget after uncertainty
+     - 4.70
+     -
+   * - latest output flop's clock against the early mean arrival (3.605 against 3.219)
+     - 0.39
+     - revision A, measured
+   * - clock to output of ``sdfxtp_1`` and four ``buf_8`` over 2,421 um
+     - 2.73
+     - chain estimate
+   * - margin
+     - 1.58
+     -
+
+Revision A's worst output slack is 2.545 ns at 4.0 ns, so every output keeps more than 1.5 ns at 5.0 ns.
+
+``result_ready`` is the critical path of revision B. In revision A its worst path, through the pop term to ``count[3]``, meets 4.0 ns by only 0.415 ns. The pin-to-pop wire in revision A is about 500 um and takes 0.79 ns. In revision B the wire is 1,350 um and takes an estimated 1.17 ns, with two ``buf_8`` and an upsized ``_26032_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint of ``result_ready``
+     - Slack at 4.0 ns (revision A, measured)
+     - Slack at 5.0 ns (estimate)
+   * - ``u_result_link.count[3]``
+     - 0.415
+     - -0.97
+   * - ``u_result_link.result_data[26]``
+     - 0.527
+     - -0.85
+   * - ``u_result_link.count[2]``
+     - 0.989
+     - -0.39
+   * - ``u_result_link.result_data[63]``
+     - 1.211
+     - -0.17
+   * - every other endpoint
+     - 1.593 or more
+     - 0.21 or more
+
+The ECO recovers these four paths by sizing and buffering only, which the frozen logic allows. The path to ``result_data[26]`` crosses from channel 1 to the port band through four inverters in series (1.2 ns). The path to ``count[3]`` passes through ``xor2_1``, ``a221o_1``, ``a221oi_1`` and a ``clkbuf_1`` (1.9 ns). The repair needs at least 1.0 ns on these paths.
+
+A retiming flop cannot serve here. A register on ``result_ready`` or on the outputs would add a cycle to the handshake, so the netlist would no longer match the frozen RTL. The outputs do not need one, so revision B adds no flop.
+
+The sample link's registers sit at its pins. Its worst path meets 4.0 ns by 3.254 ns in revision A, so it keeps 2.25 ns at 5.0 ns without any change to the layout.
+
+Port budgets by mode
+~~~~~~~~~~~~~~~~~~~~
+
+The shift mode is timed exactly as in revision A. In the functional mode only the sample and result budgets change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, revision A (ns)
+     - ``func``, revision B (ns)
+     - ``shift`` (ns)
+   * - ``axi_*``
+     - 9.0
+     - 9.0
+     - 9.0
+   * - ``code_*``
+     - 4.5
+     - 4.5
+     - 4.5
+   * - ``sample_*``
+     - 4.0
+     - 5.0
+     - 4.0
+   * - ``result_*``
+     - 4.0
+     - 5.0
+     - 4.0
+   * - ``scan_in``, ``scan_out``
+     - 4.0 (left free in the flow, tied off in sign-off)
+     - 4.0
+     - 10.0
+
+Every minimum delay stays at 0.0 ns.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+No flop is added, removed or moved, so every leaf keeps its sinks. The leaves of the 65 output flops carry these loads in revision A (pins and wire at ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Cell
+     - Sinks
+     - Load (pF)
+   * - ``clkbuf_leaf_291``, ``_299``, ``_302``, ``_303``, ``_306``, ``_308``, ``_310``, ``_312`` (channel 1)
+     - ``clkbuf_4``
+     - 8 to 10
+     - 0.029 to 0.038
+   * - ``clkbuf_leaf_323`` to ``_328`` (port band)
+     - ``clkbuf_4``
+     - 7 or 8
+     - 0.024 to 0.027
+   * - ``clkbuf_leaf_329`` (port band)
+     - ``clkbuf_16``
+     - 2
+     - 0.062
+
+These loads must be the same after the ECO. The detailed router may move clock wires near the new nets, so the run record compares every clock-tree cell and every leaf load before and after. The scan chains keep their order, and no scan input is rewired. The 72 result link flops stay on chain 5.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The sign-off configuration of revision B compares its layout with the routed revision-A DEF. It keeps the outline, the ports, the pin shapes, the logic and the clock tree. The 66 result pins are excepted, because they are the pins that revision B moves. The removal of the 166 port buffers and 3 input cells, and the added buffers, are allowed by the logic kind (buffers and sizes may differ). The placement kind is added when the ECO script has fixed the list of removed and moved cells, which it must except by name.
+
+Cell budget
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Added
+     - Moved
+     - Removed
+   * - output chains
+     - 182
+     -
+     - 166
+   * - ``result_ready`` path
+     - 2
+     - 1 (``_26032_``)
+     - 3
+   * - sizing in the ``result_ready`` cone, neighbours pushed aside
+     -
+     - up to 50
+     -
+   * - repair after routing (reserve)
+     - up to 200
+     - up to 50
+     -
+   * - total
+     - up to 384
+     - up to 101
+     - 169
+
+The total of 485 leaves more than half of the 1,200 cells unused. The sign-off configuration holds it as two goals: at most 900 cells added and 300 moved. Fill cells that make room for a new cell are not in this table.
+
+ECO steps
+~~~~~~~~~
+
+The script works in one session of the router on the routed revision-A database:
+
+1. Read the database, the slow and fast views, the revision-B constraints and the sign-off's parasitics of revision A.
+2. Move the 66 result pins to positions 109 to 174.
+3. Remove the 166 port buffers of the outputs and the 3 cells of the old ``result_ready`` path.
+4. Insert the buffer chains and the ``result_ready`` buffers, and move ``_26032_``.
+5. Size and buffer the ``result_ready`` cone.
+6. Remove the fill cells under the new and moved cells, and lock every other cell, then legalize only the new, moved or resized cells.
+7. Run an incremental global route.
+8. Destroy the wires of every net whose pins were added or moved.
+9. Run the detailed route, and repair antennas again if the new long nets need it.
+10. Insert fill in the gaps that remain.
+11. Repair setup, hold, slew and load on extracted wires.
+12. Write the DEF, GDS and netlist of revision B.

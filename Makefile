@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/eco_report.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 PYTHON ?= python3

@@ -35,7 +35,7 @@ done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 # Work in the real folder, because the checker refuses paths through a symbolic link
-work=$(realpath "$root/build")/verify/eqcheck/$level
+work=$(realpath "$root/build")/verify/eqcheck/${EQCHECK_NAME:-$level}
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "checking $level: $netlist"

@@ -17,6 +17,9 @@ LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit -threads $(TOOL_THREADS)
 # Repair on the routed database, sourced by flow/eco.tcl
 ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/routed_repair.tcl
+# Repair of revision B on global routes, sourced by flow/revb_eco.tcl
+GLOBAL_REPAIR_TCL = $(abspath $(TOOLS_DIR))/global_repair.tcl
+REVB_ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/revb_routed_repair.tcl
 
 # Checks that run the team's simulator and equivalence checker
 .PHONY: fourstate
@@ -29,3 +32,8 @@ equivalence-$(1):
 	bash $(TOOLS_DIR)eqcheck_level.sh $(1) $(FLOW_BUILD)/$(1)/$(1)_last.v
 endef
 $(foreach level,acq_refine kimono_acq,$(eval $(call equivalence_rule,$(level))))
+
+# Revision B's final netlist against the frozen RTL
+.PHONY: equivalence-revb
+equivalence-revb:
+	EQCHECK_NAME=kimono_acq_revb bash $(TOOLS_DIR)eqcheck_level.sh kimono_acq $(REVB_WORK)/results/6_final.v

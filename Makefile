@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/eco_report.mk
+include flow/revb.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 PYTHON ?= python3

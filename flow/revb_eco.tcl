@@ -466,6 +466,9 @@ proc destroy_touched_wires {} {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $::signatures $name] && [dict get $::signatures $name] eq [net_signature $net]} continue
+    if {[dict exists $::clock_nets $name]} {
+      error "revb: the pins of clock net $name changed"
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -480,7 +483,9 @@ estimate_parasitics -global_routing
 report_figures "pins moved, global routes"
 report_checks -path_delay max -from [get_ports result_ready] -fields {cap slew fanout} -digits 3 > $out/result_ready_moved.rpt
 
-# Hold every cell but the result link's cones and the new chains, so that the repairs change nothing else
+# Hold every cell but the gates of the result link's cones and the new chains, so that the repairs change
+# nothing else. The registers are held too, because a resized flop changes its leaf's load and a moved one
+# its clock wire.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
@@ -489,7 +494,7 @@ set free 0
 foreach cell [get_fanin -to $endpoints -only_cells] {
   if {[get_full_name $cell] eq ""} continue
   set inst [sta::sta_to_db_inst $cell]
-  if {![dict exists $clock_cells [$inst getName]]} {
+  if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isSequential]} {
     $inst setDoNotTouch 0
     incr free
   }

@@ -778,7 +778,9 @@ Route along the port band
 
 The port band is 201.28 um high. Cells other than taps, fill and decap cover 0.1% to 7.0% of it in every 250 um of its width, so the new buffers and their met3 tracks fit anywhere along it. From each output flop to its new pin, the route is 1,321 to 2,421 um long (1,870 um on average, measured as the Manhattan distance in the routed DEF). The 30 flops in channel 1 reach the band through the east gap, as in revision A.
 
-Revision A drives the 65 outputs through 211 buffers and inverters. Of these, 166 serve only a port and are removed, and the other 45 also drive a scan input and stay as they are. Each output then gets a new chain of ``sky130_fd_sc_hd__buf_8`` cells: one beside the flop, and one at least every 800 um of route, on met3 along the band. That gives 182 buffers for the 65 outputs. ``result_ready`` gets a ``buf_8`` beside its pin and one repeater, and ``_26032_`` moves beside ``_26033_`` at (2,957, 204) um, so the 1,350 um wire is buffered and the gate sees a short input wire. The three cells of the old input path (``input347``, ``rebuffer4124``, ``rebuffer14393``) are removed.
+Revision A drives the 65 outputs through 211 buffers and inverters. Of these, 166 serve only a port and are removed, and the other 45 also drive a scan input and stay as they are. Each output is traced back from its pin through buffers and inverters to the flop of the same name in ``u_result_link``, and its new chain starts at that flop's Q net, never at the output of a kept inverter. The chain is a row of ``sky130_fd_sc_hd__buf_8`` cells spaced evenly along an L-shaped route from the flop down to the middle of the port band, along the band and down to the pin, with one beside the flop and at most 650 um between two (``REVB_SEGMENT`` in ``flow/revb.mk``). The router then sizes or replaces them as timing needs.
+
+``result_ready`` loses its input buffer and the diodes at its old pin, and gets a chain of its own from the new pin. Its load-term gate (``_26032_`` in revision A, found as the first gate behind the pin) moves to the centre of the logic that it feeds, and the inverter pair that carried its output back from the east end is taken out.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -798,15 +800,15 @@ Of the 10.0 ns period, the 5.0 ns budget and 0.3 ns of uncertainty leave 4.7 ns,
      - 0.39
      - revision A, measured
    * - clock to output of ``sdfxtp_1`` and four ``buf_8`` over 2,421 um
-     - 2.73
+     - 2.84 to 3.02
      - chain estimate
    * - margin
-     - 1.58
+     - 1.29 to 1.47
      -
 
-Revision A's worst output slack is 2.545 ns at 4.0 ns, so every output keeps more than 1.5 ns at 5.0 ns.
+The routed outputs of revision B meet 5.0 ns with the margin given in its run record.
 
-``result_ready`` is the critical path of revision B. In revision A its worst path, through the pop term to ``count[3]``, meets 4.0 ns by only 0.415 ns. The pin-to-pop wire in revision A is about 500 um and takes 0.79 ns. In revision B the wire is 1,350 um and takes an estimated 1.17 ns, with two ``buf_8`` and an upsized ``_26032_``.
+``result_ready`` is the critical path of revision B. In revision A its worst path, through the pop term to ``count[3]``, meets 4.0 ns by only 0.415 ns. In revision B the pin lies about 1,150 um further from that logic.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +832,7 @@ Revision A's worst output slack is 2.545 ns at 4.0 ns, so every output keeps mor
      - 1.593 or more
      - 0.21 or more
 
-The ECO recovers these four paths by sizing and buffering only, which the frozen logic allows. The path to ``result_data[26]`` crosses from channel 1 to the port band through four inverters in series (1.2 ns). The path to ``count[3]`` passes through ``xor2_1``, ``a221o_1``, ``a221oi_1`` and a ``clkbuf_1`` (1.9 ns). The repair needs at least 1.0 ns on these paths.
+The path to ``result_data[26]`` crosses from channel 1 to the port band through four inverters in series (1.2 ns). The path to ``count[3]`` passes through ``xor2_1``, ``a221o_1``, ``a221oi_1`` and a ``clkbuf_1`` (1.9 ns). The repair needs at least 1.0 ns on these paths, and sizing alone gains only about 0.5 ns. The cone is therefore timed on global routes after the pins move, and the router's repair may rebuild its logic, for example with the late pop term as the select of the last gate before each register. A rebuilt cone keeps every register and is proved equivalent to the RTL.
 
 A retiming flop cannot serve here. A register on ``result_ready`` or on the outputs would add a cycle to the handshake, so the netlist would no longer match the frozen RTL. The outputs do not need one, so revision B adds no flop.
 
@@ -896,12 +898,12 @@ No flop is added, removed or moved, so every leaf keeps its sinks. The leaves of
      - 2
      - 0.062
 
-These loads must be the same after the ECO. The detailed router may move clock wires near the new nets, so the run record compares every clock-tree cell and every leaf load before and after. The scan chains keep their order, and no scan input is rewired. The 72 result link flops stay on chain 5.
+The ECO holds every register and every clock-tree cell and net, so no flop is moved or resized and no clock wire is routed again. A leaf load can still change through the coupling of new or removed wires beside it. It may change by at most 10 fF, which moves a ``clkbuf_4`` leaf by about 15 ps at ss. The run record compares every clock-tree cell and every leaf load before and after. The scan chains keep their order, and no scan input is rewired. The 72 result link flops stay on chain 5.
 
 Frozen layout
 ~~~~~~~~~~~~~
 
-The sign-off configuration of revision B compares its layout with the routed revision-A DEF. It keeps the outline, the ports, the pin shapes, the logic and the clock tree. The 66 result pins are excepted, because they are the pins that revision B moves. The removal of the 166 port buffers and 3 input cells, and the added buffers, are allowed by the logic kind (buffers and sizes may differ). The placement kind is added when the ECO script has fixed the list of removed and moved cells, which it must except by name.
+The sign-off configuration of revision B compares its layout with the routed revision-A DEF. It keeps the outline, the ports, the pin shapes, the logic and the clock tree. The 66 result pins are excepted, because they are the pins that revision B moves. The 72 registers behind ``result_ready`` are excepted from the logic kind, because the repair may rebuild the logic in front of them. The removal of the port buffers and the added buffers are allowed by the logic kind (buffers and sizes may differ). The placement kind is not kept, because the cells that the repair sizes or removes change from run to run. The ECO report counts them against the limit on the same DEF.
 
 Cell budget
 ~~~~~~~~~~~
@@ -934,22 +936,21 @@ Cell budget
      - up to 101
      - 169
 
-The total of 485 leaves more than half of the 1,200 cells unused. The sign-off configuration holds it as two goals: at most 900 cells added and 300 moved. Fill cells that make room for a new cell are not in this table.
+The total of 485 leaves more than half of the 1,200 cells unused. The sign-off configuration holds it as two goals: at most 900 cells added and 300 moved. Fill, tap and decap cells are not counted against the limit. The ECO report gives the counts without them and with them. The script takes out every fill cell and inserts fill again at the end, and fill names follow row and site, so only the gaps that changed get new fill.
 
 ECO steps
 ~~~~~~~~~
 
-The script works in one session of the router on the routed revision-A database:
+The script (``flow/revb_eco.tcl``, run by ``make revb``) works in one session of the router on a copy of the routed revision-A database:
 
-1. Read the database, the slow and fast views, the revision-B constraints and the sign-off's parasitics of revision A.
-2. Move the 66 result pins to positions 109 to 174.
-3. Remove the 166 port buffers of the outputs and the 3 cells of the old ``result_ready`` path.
-4. Insert the buffer chains and the ``result_ready`` buffers, and move ``_26032_``.
-5. Size and buffer the ``result_ready`` cone.
-6. Remove the fill cells under the new and moved cells, and lock every other cell, then legalize only the new, moved or resized cells.
-7. Run an incremental global route.
-8. Destroy the wires of every net whose pins were added or moved.
-9. Run the detailed route, and repair antennas again if the new long nets need it.
-10. Insert fill in the gaps that remain.
-11. Repair setup, hold, slew and load on extracted wires.
-12. Write the DEF, GDS and netlist of revision B.
+1. Read the database, the slow and fast views and the revision-B constraints, and extract revision A's leaf loads.
+2. Hold every clock-tree cell and net, and take out the fill.
+3. Find the slot from the pin order, and move the 66 result pins into it on the same layer, in the same order.
+4. Remove the port buffers that serve only the outputs, and the input buffer and diodes of ``result_ready``. Move the load-term gate.
+5. Insert the output chains from each flop's Q net, and the ``result_ready`` chain.
+6. Legalize the new and moved cells with every other cell locked.
+7. Destroy the wires of every net whose pins, cells or places changed, and route globally.
+8. Hold every cell outside the result link's cones, and every register. Repair the cones on global routes, legalize, and route the touched nets globally and in detail.
+9. Repair setup, hold, slew and load on extracted wires in rounds that route again, each round with its own antenna repair.
+10. Repair any antenna violation left, then fill the gaps, connect the supplies and write the database.
+11. Write the DEF, netlist and GDS by the flow's finish steps.

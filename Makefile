@@ -23,7 +23,8 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
-	@echo "make signoff      the full sign-off of both levels"
+	@echo "make revb         revision B, the ECO on the routed top, with its DEF, GDS, netlist and pictures"
+	@echo "make signoff      the full sign-off of both levels, then revision B and its sign-off"
 
 # Test cases and model
 cases:
@@ -95,3 +96,5 @@ ci:
 signoff:
 	signoff run signoff/acq_refine.toml --out $(SIGNOFF_OUT)/acq_refine
 	signoff run signoff/kimono_acq.toml --out $(SIGNOFF_OUT)/kimono_acq
+	$(MAKE) revb
+	signoff run signoff/kimono_acq_revb.toml -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT)/kimono_acq_revb

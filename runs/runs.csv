@@ -35,3 +35,7 @@ T17b,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27728,"tree with -appl
 T17,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.037,0.000,0.072,,0,445921,27728,both tree settings and test_mode held in the routed ECO; flat clock 3.728 ns and 0.365 ns; full sign-off 28 of 30: clock slew 158 ps at tt over 150
 T18,kimono_acq,TAPS 80 frozen,"routed, repaired and signed off",0.049,0.000,0.087,,0,437590,27728,slew aim 0.18 ns; SIGNOFF PASS with 30 checks; flat clock 3.561 ns and 0.499 ns; flat setup +0.175 hold +0.095; IR drop 0.82%; flow gate fails on five met4-met5 overlaps without a via under the code store
 T19,kimono_acq,TAPS 80 frozen,routed and repaired,-0.230,-0.506,0.072,,0,,27728,"grid trial: core straps 5.06 um from the code store's south edge; no overlap without a via, but the routed repair undid both its rounds and left setup -0.230 ns (flow's figure) and 529 slew or load misses; not adopted"
+B1,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.166,-0.976,0.087,,0,,,"revision B on T18's routed top; result_ready +0.041 ns in the router, 8 result link endpoints miss at sign-off; 312 added, 63 moved"
+B2,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,,,,,0,,,"repair aims 0.4 and 0.3 ns; sign-off slack passes; frozen logic fails on two rebuilt cones; a resized flop's leaf rerouted, -7.4 fF"
+B3,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.009,-0.009,,,0,,,"registers and clock wires held; leaves within 3.2 fF; count[3] misses at sign-off; frozen except names match nothing"
+B4,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,0.045,0.000,0.087,,0,,,"global repair aim 0.5 ns; result_ready +0.552 ns in the router; 322 added, 57 moved; clock tree same; leaves within 1.7 fF; equivalent; sign-off lock,constrained,slack,frozen pass"

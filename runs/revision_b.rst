@@ -180,11 +180,42 @@ Own checks
    * - Equivalence of the final netlist to the RTL (``make equivalence-revb``)
      - PASS on runs B1, B3 and B4, about 15 s each
    * - Scan shift (``make revb-scan-shift``)
-     - PASS on run B3's netlist: 16 chains of 934 to 979 flops. Run B4 changes no flop or scan connection, and was not shifted.
+     - PASS on runs B3 and B4: 16 chains of 934 to 979 flops (4.8% apart), every scan flop on a traced chain
    * - Clock trees, flat (``make revb-clock-tree``)
-     - PASS on run B4
+     - PASS on run B4, figures above
    * - Timing, flat (``make revb-timing``)
-     - see below
+     - PASS on run B4, table below
+
+Flat timing of run B4 over both levels, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Boundary setup
+     - Boundary hold
+   * - ``func``, ``ss_100C_1v60``
+     - +0.173
+     - +0.355
+     - +0.740
+     - +1.230
+   * - ``func``, ``ff_n40C_1v95``
+     - +2.838
+     - +0.095
+     - +3.839
+     - +0.362
+   * - ``shift``, ``ss_100C_1v60``
+     - +16.492
+     - +0.355
+     - +24.851
+     - +1.230
+   * - ``shift``, ``ff_n40C_1v95``
+     - +17.838
+     - +0.095
+     - +27.839
+     - +0.362
 
 Port band
 ---------

@@ -231,4 +231,20 @@ Run B4, with the pins in the slot and the east end cleared:
 Sign-off
 --------
 
-Runs B1 to B4 were signed off with ``--only lock,constrained,slack,frozen``. The lock check is not applicable in this tree.
+Runs B1 to B4 were signed off with ``--only lock,constrained,slack,frozen``. The lock check is not applicable in this tree. Run B4 then went through the full sign-off once (44 minutes, DRC 2,655 s of it)::
+
+    PASS  equiv        6 of 6 items passed, 126 s
+    PASS  slack        36 of 36 items passed, 286 s
+    PASS  frozen       6 of 6 items passed, 373 s
+    PASS  ir           2 of 2 items passed, 575 s
+    ERROR lvs          12 of 13 items passed, 1099 s
+            error inside/acq_refine: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    PASS  drc          3 of 3 items passed, 2655 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail acq_refine: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: ... power_mw=236.1 period_ns=10 setup_slack_ns=0.044798 hold_slack_ns=0.087076 ...
+    SIGNOFF FAIL kimono_acq_revb (not signed off): 28 passed; failed: lvs, levels, record; not applicable: lock, rebuilt, faults
+
+Revision B is therefore not signed off. The three misses have one cause besides the layout. The partition of revision A was taken from its build without a sign-off of its own in the same tree, so neither LVS nor the levels check could find a run that had judged its GDS. ``make signoff`` signs the partition off first and should clear both. The record check needs a row in ``runs/signoff.csv``, written by a passing full run with ``--record``. DRC, antennas, routing, IR drop, every timing check, equivalence, gate simulation and the frozen comparison passed. The three misses stand in ``signoff/pending``.

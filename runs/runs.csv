@@ -38,4 +38,4 @@ T19,kimono_acq,TAPS 80 frozen,routed and repaired,-0.230,-0.506,0.072,,0,,27728,
 B1,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.166,-0.976,0.087,,0,,,"revision B on T18's routed top; result_ready +0.041 ns in the router, 8 result link endpoints miss at sign-off; 312 added, 63 moved"
 B2,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,,,,,0,,,"repair aims 0.4 and 0.3 ns; sign-off slack passes; frozen logic fails on two rebuilt cones; a resized flop's leaf rerouted, -7.4 fF"
 B3,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.009,-0.009,,,0,,,"registers and clock wires held; leaves within 3.2 fF; count[3] misses at sign-off; frozen except names match nothing"
-B4,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,0.045,0.000,0.087,,0,,,"global repair aim 0.5 ns; result_ready +0.552 ns in the router; 322 added, 57 moved; clock tree same; leaves within 1.7 fF; equivalent; sign-off lock,constrained,slack,frozen pass"
+B4,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, full sign-off run",0.045,0.000,0.087,,0,440500,,"global repair aim 0.5 ns; result_ready +0.552 ns in the router; 322 added, 57 moved; clock tree same; leaves within 1.7 fF; equivalent; full sign-off 28 passed, DRC clean; fails lvs and levels (partition not signed off in the same build) and record"

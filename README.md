@@ -8,7 +8,7 @@ The top level as routed in run T18: the partition across the north edge with the
 
 ## Status
 
-The RTL is frozen, and both levels are routed on the frozen outline. The partition `acq_refine` gives **SIGNOFF PASS** (27 checks, run P17). The top `kimono_acq` gives **SIGNOFF PASS** (30 checks, run T18). Both levels are therefore signed off on this layout. The plan of revision B, the ECO, is in the specification, with its constraints and sign-off configuration; its script is not written yet.
+The RTL is frozen, and both levels are routed on the frozen outline. The partition `acq_refine` gives **SIGNOFF PASS** (27 checks, run P17). The top `kimono_acq` gives **SIGNOFF PASS** (30 checks, run T18). Both levels are therefore signed off on this layout. Revision B, the ECO that moves the result link's pins and tightens the sample and result budgets to 5.0 ns, is built by `make revb` on the routed top (run B4, in the run record *Revision B*). It passes the ECO report (379 cells added or moved of 1,200, clock tree unchanged), equivalence and 28 checks of its full sign-off, DRC and every timing check among them, but is **not signed off**: LVS and the levels check found no sign-off of the partition's GDS in the same build, and its record row is missing (`signoff/pending`).
 
 Runs P17 and T18 are the builds of this commit's layout files on 8 threads (the files of commit afa5bce; the later commits change the flow gate and documents only). `runs/runs.csv` lists every run, and the run records in `runs/` give the decisive ones.
 
@@ -52,9 +52,9 @@ The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the las
 - Two mutants survive at the top, both in logic that no input can reach: the peak tracker's test of the second candidate against the peak's neighbourhood (the two candidates of a cycle lie 512 phases apart), and the register domain's reset of `axi_awready`, which the early fall of the ready has already cleared. Two survive at the partition: an inverted clock gate test enable, which only keeps a gate open, and an inverted reset term of a group's clock enable.
 - The butterfly's first forward stage does not saturate; that it cannot overflow rests on a bound (each averaged point is below 144 × 256 in each part), which the FFT unit bench's extreme case exercises but which is not proved.
 - CI runs the flow on 4 threads and the figures above come from 8-thread builds, so CI's layout differs slightly from the one signed off; CI judges its own build by the sign-off's slack check and the own checks.
-- Revision B (the ECO) is planned but not built. Its plan estimates that `result_ready` misses the 5.0 ns budget by about 1.0 ns before the ECO's sizing, which must recover it without a new flop.
+- Revision B's frozen configuration excepts `u_result_link.*` from the logic comparison, because the router's repair rebuilds some of the cones behind `result_ready` to meet 5.0 ns. Those cones rest on the equivalence checks, not on the frozen one.
 
-`signoff/pending` lists every miss of the sign-off with its figure; it is empty at this commit.
+`signoff/pending` lists every miss of the sign-off with its figure; at this commit it holds the three misses of revision B.
 
 ## Building
 
@@ -67,7 +67,8 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make bench` | every testbench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
-| `make signoff` | the full sign-off of both levels |
+| `make revb` | revision B from the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
+| `make signoff` | the full sign-off of both levels, then revision B and its sign-off |
 
 `build/` is never committed. Make it a link to a folder with room for the flow's databases before you start.
 

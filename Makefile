@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/eco_report.mk
+include flow/revb.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 include flow/handoff.mk
@@ -23,6 +25,7 @@ help:
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
 	@echo "make power-sources  supply feed points of both levels' sign-off, from the routed top"
+	@echo "make revb         revision B, the ECO on the routed top, with its DEF, GDS, netlist and pictures"
 	@echo "make signoff      both levels built from their sources, the full sign-off of each and every own check"
 	@echo "make handoff      hand-off views of every level from its routed database and sign-off run"
 

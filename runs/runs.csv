@@ -42,3 +42,7 @@ T22,kimono_acq,TAPS 80 frozen,routed and repaired,-0.896,,0.081,,0,,27886,"T21 w
 T23,kimono_acq,TAPS 80 frozen,global route failed,,,,,,,27886,"T22 with the averaged points held in the FFT row's gaps: 1090 nets through two gap mouths, 156% at (2056, 800); not adopted"
 T24,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",0.042,0.000,0.067,,0,,27886,"T21 layout with scan_en held in the routed repair and margins 0.2 and 0.08 ns: repair +0.213 ns, no slew miss; sign-off worst u_sequencer.refine_nco_step[14] to the partition"
 T25,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",0.010,0.000,0.088,,0,,27886,"T24 with every flow stage's estimates following the extraction rules: 484 slew misses before the routed repair (504 in T24), repair +0.224 ns, sign-off +0.010 ns; not adopted"
+B1,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.166,-0.976,0.087,,0,,,"revision B on T18's routed top; result_ready +0.041 ns in the router, 8 result link endpoints miss at sign-off; 312 added, 63 moved"
+B2,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,,,,,0,,,"repair aims 0.4 and 0.3 ns; sign-off slack passes; frozen logic fails on two rebuilt cones; a resized flop's leaf rerouted, -7.4 fF"
+B3,kimono_acq_revb,TAPS 80 frozen,ECO routed and repaired,-0.009,-0.009,,,0,,,"registers and clock wires held; leaves within 3.2 fF; count[3] misses at sign-off; frozen except names match nothing"
+B4,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, full sign-off run",0.045,0.000,0.087,,0,440500,,"global repair aim 0.5 ns; result_ready +0.552 ns in the router; 322 added, 57 moved; clock tree same; leaves within 1.7 fF; equivalent; full sign-off 28 passed, DRC clean; fails lvs and levels (partition not signed off in the same build) and record"

@@ -8,7 +8,7 @@ The top level as routed in run T18: the partition across the north edge with the
 
 ## Status
 
-The RTL is frozen, and both levels are routed on the frozen outline. The partition `acq_refine` gives **SIGNOFF PASS** (27 checks, run P17). The top `kimono_acq` gives **SIGNOFF PASS** (30 checks, run T18). Both levels are therefore signed off on this layout. Revision B, the ECO, has not started.
+The RTL is frozen, and both levels are routed on the frozen outline. The partition `acq_refine` gives **SIGNOFF PASS** (27 checks, run P17). The top `kimono_acq` gives **SIGNOFF PASS** (30 checks, run T18). Both levels are therefore signed off on this layout. Revision B, the ECO that moves the result link's pins and tightens the sample and result budgets to 5.0 ns, is built by `make revb` on the routed top (run B4, in the run record *Revision B*). It passes the ECO report (379 cells added or moved of 1,200, clock tree unchanged), equivalence and 28 checks of its full sign-off, DRC and every timing check among them, but is **not signed off**: LVS and the levels check found no sign-off of the partition's GDS in the same build, and its record row is missing (`signoff/pending`).
 
 Runs P17 and T18 are the builds of this commit's layout files on 8 threads (the files of commit afa5bce; the later commits change the flow gate and documents only). `runs/runs.csv` lists every run, and the run records in `runs/` give the decisive ones.
 
@@ -54,8 +54,9 @@ The RTL is frozen at commit 419bf52, the FFT's 7-cycle first stage being the las
 - CI runs the flow on 4 threads and the figures above come from 8-thread builds, so CI's layout differs slightly from the one signed off; CI judges its own build by the sign-off's slack check and the own checks.
 - The RTL has gained assertions since runs P17 and T18, with no change to its logic. The full sign-off of both levels has not been repeated on it, and the top's levels check asks for a whole run of the partition on the current RTL, so the partition must pass a whole sign-off again before the top. Only the function sign-off of both levels (design, bench, coverage and mutants) has run on it.
 - Revision B (the ECO) has not started.
+- Revision B's frozen configuration excepts `u_result_link.*` from the logic comparison, because the router's repair rebuilds some of the cones behind `result_ready` to meet 5.0 ns. Those cones rest on the equivalence checks, not on the frozen one.
 
-`signoff/pending` lists every miss of the sign-off with its figure; it is empty at this commit.
+`signoff/pending` lists every miss of the sign-off with its figure; at this commit it holds the three misses of revision B.
 
 ## Building
 
@@ -70,6 +71,8 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make signoff` | the full sign-off of both levels |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC and timing reports) into `build/handoff/`, from the routed build and the sign-off run; see *Integration notes*, section *Hand-off views* |
+| `make revb` | revision B from the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
+| `make signoff` | the full sign-off of both levels, then revision B and its sign-off |
 
 `build/` is never committed. Make it a link to a folder with room for the flow's databases before you start.
 

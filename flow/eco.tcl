@@ -11,14 +11,21 @@ read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
 # Every mode of the sign-off holds test_mode constant (0 in the functional mode, 1 in the test modes), so no
 # path from that port is timed there. Left free, its paths into the reset bypass and the clock gates read
-# about -1.6 ns, and the repair stops on them before it reaches the real misses. Hold scan_en at 0 too, as
-# the functional mode does: its path to the partition's scan enable read -0.9 ns in run T22, and the repair
-# set it apart and undid its rounds. The shift mode times that path at 40 ns.
+# about -1.6 ns, and the repair stops on them before it reaches the real misses.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# Leave the setup of scan_en's paths out of the repair. The functional mode holds scan_en at 0 and the shift
+# mode times it at 40 ns, but timed at 100 MHz its path to the partition's scan enable read -0.9 ns (run T22),
+# and the repair set it apart and undid its rounds. It stays a signal here, not a constant, so that the repair
+# still mends the slew of its tree, which the sign-off judges in every mode: held at 0 (run T24), one net of it
+# was left at 1.05 ns.
+set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extract with the kit's rules for the slow corner, as the sign-off does. With the platform's pattern rules
+# the sign-off read setup 0.17 ns worse than this repair (run T24); with the kit's they agree within 0.01 ns
+# (run T28).
+set rules $::env(ECO_RC_RULES)
 
 # Aim below the constraints' slew limit where the level has one, because the sign-off's extraction reads long
 # wires up to a third slower than this one

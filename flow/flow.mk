@@ -103,6 +103,7 @@ ECO_SLOW_LIBS_kimono_acq = $(ECO_SLOW_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS
                            $(call results,$(PARTITION))/$(PARTITION)_slow.lib
 ECO_FAST_LIBS_kimono_acq = $(ECO_FAST_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
                            $(call results,$(PARTITION))/$(PARTITION)_fast.lib
+ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_MAX_TRANSITION_acq_refine =
 ECO_MAX_TRANSITION_kimono_acq = 0.55
 
@@ -157,7 +158,7 @@ eco-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/eco
 	ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" FILL_CELLS="$(FILL_CELL_LIST)" \
-	ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" \
+	ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1)

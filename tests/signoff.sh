@@ -63,6 +63,15 @@ else
   verdict "flow kimono_acq" FAIL
   top_built=0
 fi
+# Build revision B on a copy of the routed top
+revb_built=0
+if [[ $top_built == 1 ]]; then
+  if step revision-b make revb; then
+    revb_built=1
+  else
+    verdict "flow kimono_acq_revb" FAIL
+  fi
+fi
 if [[ -n $partition_job ]]; then
   wait "$partition_job"
   # The verdict of a background job is lost with its shell, so read it again from the log
@@ -71,6 +80,7 @@ if [[ -n $partition_job ]]; then
   verdict "sign-off acq_refine" "${line%%:*}"
 fi
 [[ $top_built == 1 ]] && judge signoff/kimono_acq.toml
+[[ $revb_built == 1 ]] && judge signoff/kimono_acq_revb.toml
 
 # Run the project's own checks on the final layouts
 own() {
@@ -89,6 +99,19 @@ own flat-timing bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq"
 own last-netlists make netlists
 own equivalence-acq_refine make equivalence-acq_refine
 own equivalence-kimono_acq make equivalence-kimono_acq
+
+# Run the own checks of revision B: its ECO limits and clock tree against revision A, equivalence, scan shift,
+# and the clock trees and timing flat with its budgets
+revb_def=build/flow/kimono_acq_revb/results/6_final.def
+own revb-eco-report make eco-report ECO_REPORT_DEF_B=$revb_def ECO_REPORT_DIR=build/eco_report
+own revb-equivalence make equivalence-revb
+own revb-scan-shift make revb-scan-shift
+own revb-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_revb \
+  bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq_revb"
+own revb-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
+  FLAT_OUT_ROOT=build/checks/flat_timing_revb bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
+own revb-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revb \
+  bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
 
 # Print one verdict line for each level and each check
 echo

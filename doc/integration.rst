@@ -56,6 +56,42 @@ Pins and layers
 
 Every pin is on the south edge. From west to east they are the AXI4-Lite port with ``clk_axi`` and ``rst_axi_n``, 66 free pin positions that revision B gives to the result link, the code link, ``clk_core``, ``rst_core_n`` and the test pins, the sample link, and the result link. Signals use met1 to met4. The power grid uses met4 and met5 and is meant to be joined by the chip's grid at the east and west ends of the block's met5 straps.
 
+Revision B at the pins
+----------------------
+
+Revision B changes only the result link's 66 pins and the budgets of two links. Every other pin, the block's
+outline, its SRAMs and its clock tree are those of revision A, so a chip floorplan built for one revision takes
+the other once the result link's route is moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``result_data[63:0]``, ``result_valid``, ``result_ready``
+     - positions 278 to 343, x 2,873.85 to 3,542.23 um, the east end of the south edge
+     - positions 109 to 174, x 1,135.97 to 1,804.35 um, between ``axi_irq`` and ``code_data[0]``
+   * - layer, shape and order of those pins
+     - met2, 0.14 by 0.49 um on the die edge, ``result_data[0]`` westmost
+     - the same
+   * - positions 109 to 174
+     - free
+     - the result link
+   * - positions 278 to 343
+     - the result link
+     - free
+   * - sample link budget (input delay) and result link budget (input and output delay)
+     - 4.0 ns
+     - 5.0 ns
+   * - every other budget, the clocks and the test pins
+     - as in the table above
+     - the same
+
+The x figures are die coordinates of the pins' centres, as the specification's section on revision B gives them.
+The views of both revisions are built side by side (section *Hand-off views*), and revision B's file names carry
+``kimono_acq_revb``. Its Liberty and LEF keep the cell name ``kimono_acq``.
+
 Power
 -----
 
@@ -76,7 +112,7 @@ Each level is handed over as a set of views that ``make handoff`` builds from th
    make signoff
    make handoff
 
-Each level gets its own folder, ``build/handoff/acq_refine/`` and ``build/handoff/kimono_acq/``, and every file in it is named after the level (``LEVEL`` below):
+Each level gets its own folder, ``build/handoff/acq_refine/`` and ``build/handoff/kimono_acq/``, and revision B of the top gets ``build/handoff/kimono_acq_revb/``, built from its own routed database and sign-off run. Every file in a folder is named after it (``LEVEL`` below):
 
 .. list-table::
    :header-rows: 1

@@ -113,6 +113,9 @@ own revb-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_r
 own revb-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revb \
   bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
 
+# Write the hand-off views of every level and revision from their layouts and sign-off runs
+own handoff-views make handoff
+
 # Print one verdict line for each level and each check
 echo
 echo "signoff: verdicts (logs in $logs, reports in $out)"

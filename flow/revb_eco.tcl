@@ -42,7 +42,7 @@ proc inst_center {inst} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
 }
 
 proc is_inverter {inst} {

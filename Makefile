@@ -85,11 +85,13 @@ scan-shift:
 	STITCH_LOG=$(FLOW_BUILD)/kimono_acq/logs/sky130hd/kimono_acq/base/3_3_place_gp.log \
 	  bash checks/scan_shift/run.sh kimono_acq $(TOP_RESULTS)/6_final.v
 
+# Both read the netlists and the sign-off's own parasitics from the folders of make timing-LEVEL
+TIMING_FOLDERS = $(SIGNOFF_OUT)/acq_refine-timing $(SIGNOFF_OUT)/kimono_acq-timing
 clock-tree:
-	bash checks/clock_tree.sh $(PARTITION_RESULTS) $(TOP_RESULTS)
+	bash checks/clock_tree.sh $(TIMING_FOLDERS)
 
 flat-timing:
-	bash checks/flat_timing.sh $(PARTITION_RESULTS) $(TOP_RESULTS)
+	bash checks/flat_timing.sh $(TIMING_FOLDERS)
 
 # Last netlist of each level's flow
 netlists:

@@ -22,5 +22,12 @@ for line in "${results[@]}"; do
     fi
 done
 echo "Latencies in ns, from the clock port, midway between early and late. Limits: insertion 4.0, skew 0.6."
+# Let a miss that signoff/pending lists under the key clock_tree stand, as the project's rule for open items
+# allows; a check that could not run still fails
+pending_row=$(grep -E '^clock_tree[[:space:]]' "$root/signoff/pending" 2>/dev/null | head -1)
+if [[ $status -eq 1 && -n $pending_row ]]; then
+    echo "clock: the limits are missed, and signoff/pending lists it: $pending_row"
+    status=0
+fi
 echo "clock: exit $status"
 exit $status

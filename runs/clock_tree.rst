@@ -69,3 +69,55 @@ gives about 158 ps at the typical one; run T18 aims at 0.18 ns.
 The SRAM clock pins sit -0.18 to +0.06 ns from the registers' mean in run T17, and -0.22 to +0.21 ns in run T18.
 At the fast corner (``ff_n40C_1v95``) run T17 reads 1.52 ns of insertion and 0.19 ns of skew, run T18 1.43 ns
 and 0.23 ns.
+
+Measured on the sign-off's parasitics (runs T18 to T29)
+-------------------------------------------------------
+
+The figures above were measured on the flow's own extraction (``6_final.spef``), which uses the platform's pattern
+rules. The sign-off extracts the slow corner with the kit's rules (``rules.openrcx.sky130A.max.calibre``), and
+``checks/clock_tree.sh`` now reads the sign-off's parasitics. On them the top's tree misses both limits at the slow
+corner, run T18's as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow's extraction: insertion, skew (ns)
+     - Sign-off's extraction: insertion, skew (ns)
+   * - T18
+     - as signed off
+     - 3.561, 0.499
+     - 3.996, 0.780
+   * - T24
+     - synthesis counts on-chip variation; routed repair changed
+     - 3.569, 0.674
+     - 4.001, 0.878
+   * - T28
+     - T24, routed repair on the kit's rules
+     - same tree as T24
+     - 3.998, 0.874
+   * - T25
+     - every stage's estimates follow the platform's extraction rules
+     - 3.935, 0.288
+     - not measured
+   * - T27
+     - T26 with ``-max_skew 0.35``
+     - 3.566, 0.671
+     - not measured
+   * - T29
+     - every stage's estimates and the flow's extraction on the kit's rules
+     - 4.827, 0.517 (the flow's extraction is the kit's here)
+     - not measured
+
+On T24's sign-off parasitics the partition's registers sit at 3.32 to 3.45 ns, ``clk_axi``'s at 3.09 to 3.22 ns
+and the top's own ``clk_core`` registers at 3.25 to 3.97 ns, most of them at 3.5 to 3.8 ns. The latest are the
+refine feed's registers by the east gap, the NCO, the averager and the FFT banks' clock pins. The tree builder
+balances with the platform's wire values, so the top's long branches come out 0.3 to 0.4 ns later than it
+expected, while the partition's own tree and the delay chain at the root of ``clk_axi`` are made of short wires
+and do not. A tighter skew limit (T27) leaves the tree as it was, because the builder already meets 0.35 ns by its
+own estimate. With estimates that follow the extraction rules the builder sees the branches as they will be and
+balances them (T25, T29), but on the kit's rules the tree then takes 4.827 ns. No run meets both limits, and
+``signoff/pending`` lists the miss under ``clock_tree`` with run T28's figures. At the fast corner every run passes
+(T28: 1.476 ns and 0.323 ns). The sign-off's own clock checks (clock slew at the registers, and setup and hold with
+the real latencies) passed in the full sign-off of T24, whose tree T28 keeps.

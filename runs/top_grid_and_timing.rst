@@ -72,10 +72,20 @@ All figures before the repair are from the router's own extraction of the routed
      - +0.213 ns, no miss
      - +0.042, +0.067 ns
    * - T25
-     - T24, every flow stage's estimates follow the extraction rules
+     - T24, every flow stage's estimates follow the platform's extraction rules
      - -0.611 ns, 484 misses
      - +0.224 ns, no miss
      - +0.010, +0.088 ns
+   * - T26
+     - T24 layout, routed repair extracts with the kit's rules of the slow corner
+     - -0.906 ns, 512 misses
+     - +0.202 ns, no miss
+     - +0.220, +0.067 ns; one net at 1.05 ns of slew
+   * - T28
+     - T26, ``scan_en`` out of the repair's setup by a false path, not held at 0
+     - -0.906 ns, 516 misses
+     - +0.222 ns, no miss
+     - +0.220, +0.067 ns; slew, load and fanout pass
 
 Three things made the top fragile.
 
@@ -104,10 +114,21 @@ round the replica row to (1,785, 1,240). No wire can cross an SRAM on met1 to me
 in the FFT row's gaps (T23) drew 1,090 nets through the mouths of two gaps, and the global route failed, so the
 averager stays where the placer puts it.
 
+The sign-off extracts the slow corner with the kit's own rules (``rules.openrcx.sky130A.max.calibre``), and the
+routed repair extracted with the platform's pattern rules. On the layout of T24 the sign-off read setup 0.17 ns
+worse than the repair (+0.042 against +0.213). With the kit's rules in the repair (T26) the two agree within
+0.01 ns, and the sign-off reads +0.220 ns.
+
+Holding ``scan_en`` at 0 in the repair hid its tree from the repair's slew check. In T24 and T26 one net of that
+tree, a clkinv_16 in channel 1 driving three buffers 610 um north, was routed round the middle gap for 3.4 mm
+(0.632 pF), and the sign-off read 1.05 ns of slew against 0.75. With a false path on ``scan_en``'s setup instead
+(T28), the repair mends the tree's slew and still ignores its timing at 100 MHz.
+
 Result
 ------
 
-T24 passes the sign-off's slack check in every mode and corner. Its worst path is from
+T28 passes the sign-off's slack, constrained and electrical checks in every mode and corner, at +0.220 ns of
+setup and +0.067 ns of hold. On T24, before the repair's extraction changed, the worst path was from
 ``u_sequencer.refine_nco_step[14]`` to the partition's input pin, +0.042 ns. The flop stands in channel 1 at (1,202, 770), so the wire climbs at least 1.16 mm through a gap of
 the FFT row and the replica row to the partition's south edge, through a chain of repair buffers. The next are ``u_fft.u_averager.word[116]`` to ``pair[133]`` at +0.186 ns and
 ``u_fft.u_averager.pair[78]`` to ``u_fft.u_butterfly1.sum_im[0][16]`` at +0.232 ns.

@@ -49,5 +49,5 @@ B4,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, full sign-off run",0
 T26,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack and electrical",0.220,0.000,0.067,,0,,27886,"T24 before its routed repair, repaired on the kit's extraction rules: repair +0.202 ns, sign-off +0.220 ns; one net of scan_en's tree at 1.05 ns of slew (limit 0.75), since scan_en was held at 0 in the repair"
 T27,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27886,"T26 with a tree skew limit of 0.35 ns: nearly the same tree (3.566 and 0.671 ns on the flow's extraction), repair figures as T26; not adopted"
 T28,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack and electrical",0.220,0.000,0.067,,0,,27886,"T26 with a false path on scan_en's setup in the repair in place of holding it: slew, load and fanout pass; clock tree 3.998 and 0.874 ns at ss on the sign-off's parasitics (limits 4.0 and 0.6), listed in signoff/pending"
-T29,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack",,,,,0,,27886,"every stage's estimates and the flow's extraction on the kit's rules: clock skew 0.517 ns but insertion 4.827 ns at ss; not adopted"
+T29,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack and electrical",0.318,0.000,0.056,,0,,27886,"every stage's estimates and the flow's extraction on the kit's rules: 368 slew misses before the routed repair; clock skew 0.517 ns but insertion 4.827 ns at ss; not adopted"
 B5,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, sign-off slack, electrical and frozen",0.220,0.000,0.067,,0,,,"revision B on T28's routed top: 292 added, 40 moved, 197 removed, 73 resized (332 against 1,200); clock tree the same, 417 cells and 299 leaves; result_ready +0.422 ns and outputs +0.781 ns in the router"

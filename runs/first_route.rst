@@ -121,7 +121,7 @@ under the long met3 wire that climbs to ``u_refine/word[5]``::
 
 The new routed repair (``flow/eco.tcl``, run by ``make eco-LEVEL`` as part of ``route-LEVEL``) routes such
 nets again with bridges alone (``repair_antennas -jumper_only -ratio_margin 15``), and then repairs setup,
-hold, slew and load on extracted wires with ``repair_routed_timing``. It cleared the antenna net and the
+hold, slew and load on extracted wires with the router's own routed repair step. It cleared the antenna net and the
 slew misses on the top's own nets. Three pins stay at 0.822 ns: ``u_refine/scan_out[0]`` and its two loads.
 The partition drives that pin straight from its last scan flop, so the top cannot mend it.
 ``flow/scan_stitch.tcl`` now puts a buffer beside every scan port of a level that has none, which also gives

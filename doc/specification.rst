@@ -562,7 +562,7 @@ Over every register of both levels, the insertion delay must be at most 4.0 ns a
 
 The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
 
-The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns. Measured flat by ``checks/clock_tree.sh`` on the routed levels of runs T18 and P17:
+The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns. Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T28 (the kit's extraction rules of each corner), the tree misses both limits at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +573,17 @@ The top's tree is built with a skew limit of 0.52 ns, which the tree builder nee
      - Registers' mean
      - SRAM clock pins against the mean
    * - ``ss_100C_1v60``
-     - 3.561 ns
-     - 0.499 ns
-     - 3.323 ns
-     - -0.221 to +0.212 ns
+     - 3.998 ns
+     - 0.874 ns
+     - 3.452 ns
+     - -0.204 to +0.546 ns
    * - ``ff_n40C_1v95``
-     - 1.434 ns
-     - 0.234 ns
-     - 1.345 ns
-     - -0.095 to +0.068 ns
+     - 1.476 ns
+     - 0.323 ns
+     - 1.314 ns
+     - -0.112 to +0.142 ns
+
+The tree builder estimates the top's clock wires by the platform's values, which the kit's rules read slower on long branches. At the slow corner the partition's registers arrive at 3.32 to 3.45 ns, ``clk_axi``'s at 3.09 to 3.22 ns and most of the top's own at 3.5 to 3.8 ns. The flow's own extraction, with the platform's rules, read 3.569 ns and 0.674 ns on the same tree, and 3.561 ns and 0.499 ns on the tree of run T18, which the sign-off's parasitics read at 3.996 ns and 0.780 ns. With the builder's estimates on the kit's rules (run T29) the skew is 0.517 ns, but the tree then takes 4.827 ns. The miss stands in ``signoff/pending``. The sign-off's timing checks use the real latencies, so setup and hold are judged with this tree as it is.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 

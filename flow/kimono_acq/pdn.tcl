@@ -30,10 +30,12 @@ define_pdn_grid -name code_store -voltage_domains CORE -macro -instances [$code_
   -halo {2.0 1.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid code_store -layers {met4 met5}
 
-# Join the met4 supply pins of the other SRAMs and the partition to the met5 straps that cross them
+# Join the met4 supply pins of the other SRAMs and the partition to the met5 straps that cross them. The grid
+# takes each name as a pattern, so anchor it and escape its dots and brackets: as a bare name, u_refine also
+# matched the 477 registers of u_refine_feed, which the grid then reported and skipped (PDN-1050).
 set macros [lmap inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || $inst eq $code_store} continue
-  $inst getName
+  format {^%s$} [string map {. \\. [ \\[ ] \\]} [$inst getName]]
 }]
 define_pdn_grid -name macros -voltage_domains CORE -macro -instances $macros -halo {2.0 2.0 2.0 2.0} \
   -grid_over_boundary

@@ -107,6 +107,37 @@ ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 ECO_MAX_TRANSITION_acq_refine =
 ECO_MAX_TRANSITION_kimono_acq = 0.55
 
+# Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), before the routed repair. The
+# plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's; the router's own extraction
+# read the clk_axi registers 0.17 ns later against the top's earliest (run T30), and the router applies the plan.
+# The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair; the SRAM pins stay below the 4.0 ns limit.
+BALANCE_kimono_acq = 1
+BALANCE_SKEW_AIM = 0.45
+BALANCE_INSERTION_LIMIT = 3.97
+BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 \
+                  clkdlybuf4s25_1 clkdlybuf4s50_1,sky130_fd_sc_hd__$(c))
+BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
+              BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
+              BAL_BLOCK_FILE=$(FLOW_BUILD)/kimono_acq/eco/balance/block.txt \
+              openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
+
+define clock_balance
+	mkdir -p $(FLOW_BUILD)/kimono_acq/eco/balance
+	STAGE_ODB=$(call results,kimono_acq)/5_route.odb STAGE_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/kimono_acq/eco/balance/def.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/def.log; exit 1)
+	BAL_MODE=block BAL_LEFS="$(PICTURE_LEFS_acq_refine)" BAL_LIBS="$(ECO_SLOW_LIBS_acq_refine)" \
+	BAL_DEF=$(call results,$(PARTITION))/6_final.def BAL_SDC=$(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc \
+	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/block.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/block.log; exit 1)
+	BAL_MODE=top BAL_LEFS="$(PICTURE_LEFS_kimono_acq)" BAL_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" \
+	BAL_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def BAL_SDC=$(call results,kimono_acq)/5_route.sdc \
+	BAL_PARTITION_PIN=u_refine/clk_core BAL_PLAN=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
+	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/top.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/top.log; exit 1)
+	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/block.log $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
+endef
+
 # Slow libraries for path reports
 REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
@@ -154,15 +185,22 @@ route-$(1): synth-$(1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$(1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-$(1)
 
+# The repair runs once more, in a session of its own on the database that the first wrote, where the first round
+# leaves slew or load misses: on the balanced top (run T30) it left one net at 1.07 ns, and a second round mended it
 eco-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/eco
-	ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
-	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" FILL_CELLS="$(FILL_CELL_LIST)" \
-	ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1)
-	grep -h '^eco:' $(FLOW_BUILD)/$(1)/eco/eco.log
+	$(if $(BALANCE_$(1)),$(clock_balance))
+	for round in 1 2; do \
+	  plan=$(if $(BALANCE_$(1)),$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl); [ $$$$round = 1 ] || plan=; \
+	  log=$(FLOW_BUILD)/$(1)/eco/eco_$$$$round.log; \
+	  ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
+	  ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" \
+	  FILL_CELLS="$(FILL_CELL_LIST)" ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
+	  ECO_CLOCK_PLAN=$$$$plan PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  grep -h '^eco:' $$$$log; \
+	  grep -qE '^eco: left [0-9]+ antenna violations, [1-9][0-9]* slew or load misses' $$$$log || break; \
+	done
 
 gds-$(1):
 	$(call ORFS,$(1)) finish

@@ -69,6 +69,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # non-default rule on every level above the registers keeps routing from spreading the branches (0.66 ns of
 # skew without it, 0.36 ns with it, flat at the slow corner). The slew aim of 0.18 ns at the slow corner keeps
 # the registers' clock slew within the sign-off's 150 ps at the typical one, which 0.20 ns missed (158 ps).
+# The builder balances by the platform's wire values, and the sign-off's extraction reads its long branches
+# 0.3 to 0.4 ns slower, so the routed top is balanced again on that extraction before its repair
+# (flow/clock_balance.tcl, run T30).
 export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl

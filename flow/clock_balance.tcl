@@ -1,0 +1,314 @@
+# Balance the top's clock tree on the sign-off's extraction
+#
+# The tree builder balances the top's branches by the platform's wire estimates, and the kit's extraction rules,
+# which the sign-off uses, read the long branches 0.3 to 0.4 ns slower than the short ones near the clock ports
+# (runs T18 to T29 in the run record of the clock tree). This step reads the routed top as the sign-off does:
+# extracted with the kit's rules of the slow corner, in OpenROAD, timed at the slow corner with clocks
+# propagated. It measures every register and SRAM clock pin, finds the branches that reach their registers
+# early, and plans delay cells in front of them, as high in the tree as the latest register allows. The router
+# applies the plan in flow/eco.tcl before the routed repair.
+#
+# BAL_MODE=block measures the partition on its own, from its clock pin, and writes the earliest and latest
+# arrival at its registers. BAL_MODE=top reads that file, counts the partition's registers at the arrival of its
+# clock pin plus that range, and writes the plan.
+
+set mode $::env(BAL_MODE)
+set out_dir $::env(BAL_DIR)
+file mkdir $out_dir
+set skew_aim $::env(BAL_SKEW_AIM)
+set insertion_limit $::env(BAL_INSERTION_LIMIT)
+# Delay cells the plan may use, in the order tried
+set candidates $::env(BAL_CELLS)
+
+proc say {text} {
+  puts "balance: $text"
+  flush stdout
+}
+
+foreach lef $::env(BAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(BAL_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(BAL_DEF)
+read_sdc $::env(BAL_SDC)
+if {[llength [get_ports -quiet test_mode]]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+set_propagated_clock [all_clocks]
+
+# Extract as the sign-off does, and time with the result
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(BAL_RULES)
+set spef [file join $out_dir $mode.spef]
+write_spef $spef
+read_spef $spef
+worst_slack -max
+say "extracted $::env(BAL_DEF) with [file tail $::env(BAL_RULES)]"
+
+# The edge at a register's clock pin that launches it, or nothing for a clock gate
+proc active_edge {cell pin_name} {
+  foreach arcs [$cell timing_arc_sets] {
+    set from [$arcs from]
+    if {$from eq "NULL"} continue
+    if {[$from name] eq $pin_name && [$arcs role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      return [[lindex [$arcs timing_arcs] 0] from_edge_name]
+    }
+  }
+  return ""
+}
+
+# Clock latency of a pin, midway between early and late, in ns from the clock's edge at its port
+proc latency {pin edge} {
+  set vertex [lindex [$pin vertices] 0]
+  set values {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+      return {}
+    }
+    set source [lindex [get_clocks $clock] 0]
+    lappend values [expr {[$path arrival] - [$source time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+  }
+  list $clock [sta::time_sta_ui [expr {([lindex $values 0] + [lindex $values 1]) / 2}]]
+}
+
+# Every register and SRAM clock pin with its edge and kind
+proc sinks {{skip ""}} {
+  set result {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name [$pin instance]] eq $skip} continue
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL"} { error "balance: [get_full_name $pin] has no Liberty cell" }
+    if {[string match sky130_sram_* [$cell name]]} {
+      lappend result [list $pin rise memory]
+      continue
+    }
+    set edge [active_edge $cell [get_property $pin lib_pin_name]]
+    if {$edge ne ""} { lappend result [list $pin $edge register] }
+  }
+  return $result
+}
+
+if {$mode eq "block"} {
+  set low ""
+  set high ""
+  set count 0
+  foreach sink [sinks] {
+    lassign $sink pin edge kind
+    set measured [latency $pin $edge]
+    if {![llength $measured]} { error "balance: no propagated clock at [get_full_name $pin]" }
+    set value [lindex $measured 1]
+    if {$low eq "" || $value < $low} { set low $value }
+    if {$high eq "" || $value > $high} { set high $value }
+    incr count
+  }
+  if {!$count} { error "balance: no register found" }
+  set stream [open [file join $out_dir block.txt] w]
+  puts $stream "$low $high"
+  close $stream
+  say [format "%d registers of the block at %.3f to %.3f ns from its clock pin" $count $low $high]
+  exit
+}
+
+# The top: the partition counts as its clock pin's latency plus the block's own range
+lassign [split [string trim [read [open $::env(BAL_BLOCK_FILE)]]]] block_low block_high
+set partition_pin [get_pins $::env(BAL_PARTITION_PIN)]
+
+# The clock input of a tree cell: a clock gate's CLK, a buffer's or inverter's A
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin]} { return $pin }
+  }
+  error "balance: [get_full_name $inst] has no clock input"
+}
+
+# The tree cell that drives a pin's net, or nothing where a port drives it
+proc tree_parent {pin} {
+  set net [$pin net]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [$driver instance]
+  }
+  return ""
+}
+
+# Record each sink's latency on every tree cell above it
+array set low {}
+array set high {}
+array set memory_high {}
+array set children {}
+array set parent {}
+array set cell_of {}
+set roots {}
+proc note {name value kind} {
+  if {$kind eq "memory"} {
+    if {![info exists ::memory_high($name)] || $value > $::memory_high($name)} { set ::memory_high($name) $value }
+    return
+  }
+  if {![info exists ::low($name)] || $value < $::low($name)} { set ::low($name) $value }
+  if {![info exists ::high($name)] || $value > $::high($name)} { set ::high($name) $value }
+}
+proc climb {pin values kind} {
+  set child ""
+  set inst [tree_parent $pin]
+  while {$inst ne ""} {
+    set name [get_full_name $inst]
+    set ::cell_of($name) $inst
+    foreach value $values { note $name $value $kind }
+    if {$child ne ""} {
+      set ::parent($child) $name
+      if {$child ni [lindex [array get ::children $name] 1]} { lappend ::children($name) $child }
+    }
+    set child $name
+    set inst [tree_parent [clock_input $inst]]
+  }
+  if {$child ne "" && $child ni $::roots} { lappend ::roots $child }
+}
+
+set sink_list [sinks [get_full_name [$partition_pin instance]]]
+lappend sink_list [list $partition_pin rise partition]
+
+# Measure every sink: return the registers' earliest and latest latency and the latest SRAM pin. With climb set,
+# note each latency on the tree cells above its sink.
+proc measure {sink_list {climb 0}} {
+  set register_min ""
+  set register_max ""
+  set memory_max ""
+  foreach sink $sink_list {
+    lassign $sink pin edge kind
+    set measured [latency $pin $edge]
+    if {![llength $measured]} { error "balance: no propagated clock at [get_full_name $pin]" }
+    set value [lindex $measured 1]
+    set values [list $value]
+    if {$kind eq "partition"} {
+      set values [list [expr {$value + $::block_low}] [expr {$value + $::block_high}]]
+      set kind register
+    }
+    foreach v $values {
+      if {$kind eq "memory"} {
+        if {$memory_max eq "" || $v > $memory_max} { set memory_max $v }
+      } else {
+        if {$register_max eq "" || $v > $register_max} { set register_max $v }
+        if {$register_min eq "" || $v < $register_min} { set register_min $v }
+      }
+    }
+    if {$climb} { climb $pin $values $kind }
+  }
+  list $register_min $register_max $memory_max
+}
+lassign [measure $sink_list 1] register_min register_max memory_max
+set measured_sinks [llength $sink_list]
+say [format "%d clock pins on %d tree cells; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       $measured_sinks [array size cell_of] $register_min $register_max [expr {$register_max - $register_min}] $memory_max]
+
+# Plan: delay each subtree whose earliest register is below the floor, at the highest cell where the delay keeps
+# its latest register within the latest of all, and its SRAM pins within the insertion limit
+set floor [expr {$register_max - $skew_aim}]
+set plan {}
+proc room {name} {
+  set room [expr {$::register_max - [lindex [array get ::high $name] 1]}]
+  if {[info exists ::memory_high($name)]} {
+    set room [expr {min($room, $::insertion_limit - $::memory_high($name))}]
+  }
+  return $room
+}
+proc visit {name} {
+  if {![info exists ::low($name)]} return
+  set need [expr {$::floor - $::low($name)}]
+  if {$need <= 0.01} return
+  set room [room $name]
+  set kids [lindex [array get ::children $name] 1]
+  if {$room >= $need || ![llength $kids]} {
+    if {$room > 0.05} { lappend ::plan [list $name $need $room] }
+    return
+  }
+  foreach kid $kids { visit $kid }
+}
+foreach root $roots { visit $root }
+say [format "floor %.3f ns: %d branches to delay" $floor [llength $plan]]
+
+# Latency at a tree cell's clock input, after the edits so far
+proc input_latency {name} {
+  worst_slack -max
+  set pin [clock_input $::cell_of($name)]
+  set value [latency $pin rise]
+  if {![llength $value]} { set value [latency $pin fall] }
+  return [lindex $value 1]
+}
+
+# Put a buffer in front of a pin, or take it out again
+proc insert_before {pin master serial} {
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name clkbal_$serial -net_name clkbal_$serial
+  return [get_cells clkbal_$serial*]
+}
+proc take_out {buffer pin} {
+  set name [get_full_name $buffer]
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set output_net [get_nets -of_objects [get_pins $name/X]]
+  disconnect_pin $output_net $pin
+  delete_instance $name
+  delete_net $output_net
+  connect_pin $input_net $pin
+}
+
+# Realize each delay with up to three cells in a chain. Each cell is the candidate whose delay, measured here on
+# the branch, comes nearest the remainder without passing the room that the latest register leaves.
+set stream [open $::env(BAL_PLAN) w]
+puts $stream "# Clock balance plan, written by flow/clock_balance.tcl from [file tail $::env(BAL_DEF)]"
+puts $stream "# load pin, delay cells from the load back, location of the load's cell, wanted and planned delay (ns)"
+set total_cells 0
+set serial 0
+foreach entry $plan {
+  lassign $entry name need room
+  set location [[[ord::get_db_block] findInst $name] getLocation]
+  set pin [clock_input $cell_of($name)]
+  set start [input_latency $name]
+  set chain {}
+  set remaining $need
+  while {$remaining > 0.03 && [llength $chain] < 3} {
+    set base [input_latency $name]
+    incr serial
+    set buffer [insert_before $pin [lindex $candidates 0] $serial]
+    set best ""
+    set best_error ""
+    foreach master $candidates {
+      replace_cell [get_full_name $buffer] $master
+      set shift [expr {[input_latency $name] - $base}]
+      if {$shift > $room - ($base - $start) + 0.005} continue
+      set error [expr {abs($remaining - $shift)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      take_out $buffer $pin
+      break
+    }
+    replace_cell [get_full_name $buffer] $best
+    set shift [expr {[input_latency $name] - $base}]
+    if {$shift <= 0.0 || abs($remaining - $shift) >= $remaining} {
+      take_out $buffer $pin
+      break
+    }
+    lappend chain $best
+    set remaining [expr {$remaining - $shift}]
+    set pin [get_pins [get_full_name $buffer]/A]
+  }
+  set planned [expr {[input_latency $name] - $start}]
+  say [format "%-40s wanted %.3f, room %.3f, planned %.3f ns with %s" $name $need $room $planned [join $chain ", "]]
+  if {[llength $chain]} {
+    puts $stream [list [get_full_name [clock_input $cell_of($name)]] $chain {*}$location [format %.3f $need] [format %.3f $planned]]
+    incr total_cells [llength $chain]
+  }
+}
+close $stream
+
+# Measure again with the planned cells in place. Their own short wires are not extracted here.
+worst_slack -max
+lassign [measure $sink_list] register_min2 register_max2 memory_max2
+say [format "planned %d cells on %d branches: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       $total_cells [llength $plan] $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
+say "wrote $::env(BAL_PLAN)"

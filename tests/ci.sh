@@ -72,18 +72,24 @@ collect "flow gate, partition"
 step "floorplan and scan check" make check-floorplan
 step "floorplan check on its bad case" bash -c \
   'make check-floorplan-case > build/floorplan_bad_case.log 2>&1 && echo "the bad case was rejected; see build/floorplan_bad_case.log"'
-step "early sign-off, top" make early-kimono_acq
+# The top's early sign-off and the scan shift need only its layout: run them beside the steps below
+background "early sign-off, top" build/ci/early_kimono_acq.log make early-kimono_acq
+background "scan shift on the final netlists" build/ci/scan_shift.log make scan-shift
 step "flow gate, top" make check-flow-kimono_acq
 step "flow gate on its bad case" make check-flow-case
 step "supply feed script on its bad cases" make check-power-sources-case
 step "sign-off timing, top" make timing-kimono_acq
 collect "sign-off timing, partition"
-step "scan shift on the final netlists" make scan-shift
-step "clock trees, flat" make clock-tree
-step "flat timing" make flat-timing
+# Both flat checks read the sign-off timing folders, each in a session of its own
+background "clock trees, flat" build/ci/clock_tree.log make clock-tree
+background "flat timing" build/ci/flat_timing.log make flat-timing
 step "last netlists" make netlists
 step "equivalence, partition" make equivalence-acq_refine
 step "equivalence, top" make equivalence-kimono_acq
+collect "early sign-off, top"
+collect "scan shift on the final netlists"
+collect "clock trees, flat"
+collect "flat timing"
 
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"

@@ -10,7 +10,8 @@ import time
 import traceback
 
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(fill_\w+|tapvpwrvgnd_1|decap_\w+)$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf_|buf_)\w+$")
+# Delay cells count as buffers: the clock balance puts one at the root of clk_axi (run T30)
+BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf_|buf_|clkdlybuf4s\d+_|dlygate4sd\d+_|dlymetal6s\d+s_)\w*$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(clkinv\w*|inv_\w+)$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\w+$")
 SRAM = re.compile(r"sky130_sram_\w+$")

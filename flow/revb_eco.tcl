@@ -21,6 +21,9 @@ foreach sdc $::env(REVB_SDC) {
   read_sdc $sdc
 }
 set_case_analysis 0 [get_ports test_mode]
+# Leave the setup of scan_en's paths out, as the routed repair of revision A does: no sign-off mode times them at
+# 100 MHz, and timed so they read about -4 ns (run B6), which weighed on every repair round's total slack
+set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -87,9 +90,10 @@ proc report_figures {label} {
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set result_slack [get_property [lindex [find_timing_paths -from [get_ports result_ready] -path_delay max] 0] slack]
   set output_slack [get_property [lindex [find_timing_paths -to [get_ports {result_data* result_valid}] -path_delay max] 0] slack]
+  set sample_slack [get_property [lindex [find_timing_paths -from [get_ports {sample_data* sample_valid}] -path_delay max] 0] slack]
   report_checks -path_delay max -group_path_count 10 -format end >> $::out/figures.rpt
-  puts [format "revb: %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, result_ready %.3f ns, result outputs %.3f ns" \
-    $label $setup $tns $hold $result_slack $output_slack]
+  puts [format "revb: %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, result_ready %.3f ns, result outputs %.3f ns, sample inputs %.3f ns" \
+    $label $setup $tns $hold $result_slack $output_slack $sample_slack]
 }
 
 # Trace the clock trees from the clock ports through repeaters and clock gates
@@ -483,13 +487,15 @@ estimate_parasitics -global_routing
 report_figures "pins moved, global routes"
 report_checks -path_delay max -from [get_ports result_ready] -fields {cap slew fanout} -digits 3 > $out/result_ready_moved.rpt
 
-# Hold every cell but the gates of the result link's cones and the new chains, so that the repairs change
-# nothing else. The registers are held too, because a resized flop changes its leaf's load and a moved one
+# Hold every cell but the gates of the cones behind result_ready and the sample inputs, and the new chains, so
+# that the repairs change nothing else. The sample inputs' budget tightens to 5.0 ns as well: on the layout of
+# run T30, revision A's repair had left sample_valid 4.6 ns of buffers to its register, 0.39 ns over that
+# budget (run B6). The registers are held too, because a resized flop changes its leaf's load and a moved one
 # its clock wire.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
-set endpoints [get_fanout -from [get_ports result_ready] -endpoints_only]
+set endpoints [get_fanout -from [get_ports {result_ready sample_data* sample_valid}] -endpoints_only]
 set free 0
 foreach cell [get_fanin -to $endpoints -only_cells] {
   if {[get_full_name $cell] eq ""} continue
@@ -516,7 +522,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "revb: $free cells free for repair, [llength [get_pins $endpoints]] endpoints behind result_ready"
+puts "revb: $free cells free for repair, [llength [get_pins $endpoints]] endpoints behind result_ready and the sample inputs"
 
 # Repair the result link on global routes before anything is routed in detail
 global_route -start_incremental

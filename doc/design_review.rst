@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9. The last column names the test or run that covers each case.
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - Moving the 131 result-link flops onto the code link's clock leaves in revision B raises a leaf's load from about 0.15 to 0.55 pF, which slows it by about 0.8 ns at ss and breaks the 0.6 ns skew limit. The ECO may not resize leaf buffers.
      - high
      - The result registers stay on their revision-A leaves, and no flop is added. The ECO moves the pins and rebuffers the 66 nets along the port band, which revision A keeps routable. Because ``result_ready`` cannot take a register, its cone is repaired by sizing and buffering only.
-     - run B4 in *Revision B*, among the run records: every leaf keeps its sinks, and the clock-tree comparison of the ECO report passes
+     - runs B4 and B7 in *Revision B*, among the run records: every leaf keeps its sinks, and the clock-tree comparison of the ECO report passes
    * - R6
      - Sample words that arrive during a core reset cannot be counted, because the counter is held in reset.
      - medium
@@ -76,44 +76,50 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - The ECO steps repaired timing after detailed routing and fill, and nothing routed after that repair. Antenna diodes were to be inserted while the rows were still full of fill.
      - high
      - The steps now size on global routes, legalize, route, extract and repair in rounds that route again, then repair antennas, and fill last.
-     - run B4
+     - runs B4 and B7
    * - E2
      - Fill that is taken out and put back around every new buffer could bring the cells added plus moved to about 1,380 if fill counted.
      - high
      - The limit counts cells without fill, tap and decap cells, and the ECO report gives both counts. Fill is inserted again only in the gaps that changed, because fill names follow row and site.
-     - ``make eco-report`` on run B4
+     - ``make eco-report`` on runs B4 and B7
    * - E3
      - Sizing alone gains about 0.49 ns on the path from ``result_ready`` to ``count[3]``, which needs about 0.97 ns, and the plan sized against revision A's parasitics.
      - medium
      - The cone is timed on global routes after the pins move. The repair may rebuild its logic, and the load-term gate moves beside the logic that it feeds. The netlist is proved equivalent to the RTL.
-     - run B4, equivalence of its final netlist
+     - runs B4 and B7, equivalence of their final netlists
    * - E4
      - Destroying only the wires of nets whose pins were added or moved misses the nets of removed and resized cells.
      - medium
      - Every net whose pins, masters or cell places differ from revision A loses its wires before the incremental route.
-     - run B4 (no open net in the routing check)
+     - runs B4 and B7 (no open net in the routing check)
    * - E5
      - The frozen comparison of the logic would flag the removed buffers and the rebuilt cones.
      - medium
      - The sign-off's frozen check is run on the final layout. It passes with only the 66 pins excepted, and the ECO report checks the 1,200 limit on the same DEF.
-     - runs B1 to B4, sign-off frozen check
+     - runs B1 to B4 and B7, sign-off frozen check
    * - E6
      - New met3 wires beside port-band leaves change their loads by a few fF through coupling.
      - low
      - Clock nets keep their wires during the ECO, and a leaf may change by at most 10 fF, which moves its delay by under 10 ps.
-     - leaf loads of run B4
+     - leaf loads of runs B4 and B7
    * - E7
      - The output margin was stated as 1.58 ns, but the longest chain takes 2.84 to 3.02 ns, which leaves 1.29 to 1.47 ns.
      - low
      - Repeaters are spaced evenly along each route, and the margin is taken from the routed run.
-     - run B4
+     - runs B4 and B7
    * - E8
      - Revision A's ``result_ready`` wire was given as about 500 um, but it cannot be shorter than 789 um.
      - low
      - The figure is dropped, and the routed paths of revision B are reported instead.
-     - run B4
+     - runs B4 and B7
    * - E9
      - The plan did not say where each new output chain starts.
      - low
      - Each chain starts at the Q net of its flop, found by tracing back from the pin, never at the output of a kept inverter.
-     - run B4
+     - runs B4 and B7
+   * - E10
+     - The plan took the sample inputs' 5.0 ns budget as met by revision A's layout and repaired only the cones behind ``result_ready``. On the top whose tree was balanced after routing (run T30), revision A's repair had left ``sample_valid`` 4.6 ns of buffers to its register, and run B6's sign-off missed setup there by 0.397 ns. Found by the sign-off of run B6, not by the review.
+     - high
+     - The ECO frees the sample inputs' cones for repair beside those of ``result_ready``, and leaves ``scan_en``'s setup out of the repair as revision A does.
+     - run B7: sample inputs +2.016 ns in the router, and the sign-off's slack check
+

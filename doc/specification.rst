@@ -562,7 +562,11 @@ Over every register of both levels, the insertion delay must be at most 4.0 ns a
 
 The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
 
-The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns. Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T28 (the kit's extraction rules of each corner), the tree misses both limits at the slow corner:
+The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns.
+
+The tree builder estimates the top's clock wires by the platform's values, and the kit's extraction rules, which the sign-off uses, read its long branches 0.3 to 0.4 ns slower than the short ones near the clock ports. Built so, the tree measured 3.998 ns of insertion and 0.874 ns of skew at the slow corner (run T28). The routed top is therefore balanced again on the sign-off's extraction before its repair (``flow/clock_balance.tcl``): every clock pin is measured at the slow corner, and a delay cell goes in front of each branch whose earliest register lies more than 0.45 ns before the latest register of all, as high in the tree as that latest register and the SRAM pins allow. In run T30 this took four cells: one at the root of ``clk_axi``, and three in front of trunk branches of ``clk_core`` that feed the south-east of channel 1 and the port band, the partition's clock pin, and the middle of channel 2. The ECO of revision B holds them like every other tree cell.
+
+Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T30 (the kit's extraction rules of each corner), the tree meets both limits:
 
 .. list-table::
    :header-rows: 1
@@ -573,17 +577,17 @@ The top's tree is built with a skew limit of 0.52 ns, which the tree builder nee
      - Registers' mean
      - SRAM clock pins against the mean
    * - ``ss_100C_1v60``
-     - 3.998 ns
-     - 0.874 ns
-     - 3.452 ns
-     - -0.204 to +0.546 ns
+     - 3.980 ns
+     - 0.456 ns
+     - 3.624 ns
+     - -0.148 to +0.356 ns
    * - ``ff_n40C_1v95``
-     - 1.476 ns
-     - 0.323 ns
-     - 1.314 ns
-     - -0.112 to +0.142 ns
+     - 1.465 ns
+     - 0.185 ns
+     - 1.379 ns
+     - -0.102 to +0.067 ns
 
-The tree builder estimates the top's clock wires by the platform's values, which the kit's rules read slower on long branches. At the slow corner the partition's registers arrive at 3.32 to 3.45 ns, ``clk_axi``'s at 3.09 to 3.22 ns and most of the top's own at 3.5 to 3.8 ns. The flow's own extraction, with the platform's rules, read 3.569 ns and 0.674 ns on the same tree, and 3.561 ns and 0.499 ns on the tree of run T18, which the sign-off's parasitics read at 3.996 ns and 0.780 ns. With the builder's estimates on the kit's rules (run T29) the skew is 0.517 ns, but the tree then takes 4.827 ns. The miss stands in ``signoff/pending``. The sign-off's timing checks use the real latencies, so setup and hold are judged with this tree as it is.
+At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 
@@ -949,7 +953,7 @@ The path to ``result_data[26]`` crosses from channel 1 to the port band through 
 
 A retiming flop cannot serve here. A register on ``result_ready`` or on the outputs would add a cycle to the handshake, so the netlist would no longer match the frozen RTL. The outputs do not need one, so revision B adds no flop.
 
-The sample link's registers sit at its pins. Its worst path meets 4.0 ns by 3.254 ns in revision A, so it keeps 2.25 ns at 5.0 ns without any change to the layout.
+The sample link's registers sit at its pins. Its worst path met 4.0 ns by 3.254 ns in revision A of run T18, so it kept 2.25 ns at 5.0 ns without any change to the layout. That margin is not a property of the RTL but of revision A's repair, which has no reason to keep these paths short under their own 4.0 ns: on the top balanced after routing (run T30) it left ``sample_valid`` 4.6 ns of buffers to its register, 0.397 ns over 5.0 ns (run B6). The ECO therefore repairs the cones behind the sample inputs together with those behind ``result_ready``.
 
 Port budgets by mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -1063,7 +1067,7 @@ The script (``flow/revb_eco.tcl``, run by ``make revb``) works in one session of
 5. Insert the output chains from each flop's Q net, and the ``result_ready`` chain.
 6. Legalize the new and moved cells with every other cell locked.
 7. Destroy the wires of every net whose pins, cells or places changed, and route globally.
-8. Hold every cell outside the result link's cones, and every register. Repair the cones on global routes, legalize, and route the touched nets globally and in detail.
+8. Hold every cell outside the cones behind ``result_ready`` and the sample inputs, and every register. Repair the cones on global routes, legalize, and route the touched nets globally and in detail. The setup of ``scan_en``'s paths is left out, as in revision A's repair, because no sign-off mode times them at 100 MHz.
 9. Repair setup, hold, slew and load on extracted wires in rounds that route again, each round with its own antenna repair.
 10. Repair any antenna violation left, then fill the gaps, connect the supplies and write the database.
 11. Write the DEF, netlist and GDS by the flow's finish steps.

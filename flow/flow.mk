@@ -108,8 +108,9 @@ ECO_MAX_TRANSITION_acq_refine =
 ECO_MAX_TRANSITION_kimono_acq = 0.55
 
 # Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), before the routed repair. The
-# plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's; the router's own extraction
-# read the clk_axi registers 0.17 ns later against the top's earliest (run T30), and the router applies the plan.
+# plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
+# router's own extraction put the clk_axi registers 0.07 ns after the top's earliest, where the sign-off's puts
+# them 0.16 ns before. The router applies the plan.
 # The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair; the SRAM pins stay below the 4.0 ns limit.
 BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45

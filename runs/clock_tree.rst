@@ -121,3 +121,87 @@ balances them (T25, T29), but on the kit's rules the tree then takes 4.827 ns. N
 ``signoff/pending`` lists the miss under ``clock_tree`` with run T28's figures. At the fast corner every run passes
 (T28: 1.476 ns and 0.323 ns). The sign-off's own clock checks (clock slew at the registers, and setup and hold with
 the real latencies) passed in the full sign-off of T24, whose tree T28 keeps.
+
+Balanced on the sign-off's extraction (run T30)
+-----------------------------------------------
+
+Run T30 keeps the tree of T28 and balances it again after routing, on the extraction that the sign-off uses.
+``flow/clock_balance.tcl`` reads the routed top as DEF in OpenROAD, extracts it with the kit's rules of the slow
+corner, and measures every register and SRAM clock pin at ``ss_100C_1v60``. The partition counts as the latency
+of its clock pin plus its own registers' range, measured the same way on its routed layout (2.201 to 2.324 ns).
+Every tree cell gets the earliest and latest register below it. From the root down, a branch whose earliest
+register lies more than 0.45 ns before the latest register of all gets a delay cell in front of it, at the
+highest cell where the delay keeps its own latest register within that latest register and its SRAM pins within
+3.97 ns. The cell is chosen among clock buffers and delay cells by its delay measured on that branch. The router
+applies the plan in ``flow/eco.tcl`` before the routed repair: it places each cell where the cell that it feeds
+stands, legalises the new cells alone, routes the split nets again and holds the new cells from the repair.
+
+The router's own extraction could not serve for the plan. On run T28's routed top it put the ``clk_axi``
+registers 0.07 ns after the top's earliest register, where the kit's rules in OpenROAD, as the sign-off extracts,
+put them 0.16 ns before it.
+
+The plan of T30 has four cells (the branches' registers counted on T28's routed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers under it
+     - Wanted (ns)
+     - Cell
+     - Planned (ns)
+   * - ``axi_clock_delay21387``, the root of ``clk_axi``
+     - all 254 ``clk_axi`` registers (register file and its reset)
+     - 0.404
+     - ``clkdlybuf4s25_1``
+     - 0.432
+   * - ``clkbuf_4_3_0_clk_core``, south-east
+     - 765: the result link (517), sequencer (104), sample capture (64), burst banks 2 and 3 (64) and a few FFT
+       registers
+     - 0.247
+     - ``clkbuf_2``
+     - 0.266
+   * - ``clkbuf_3_1_0_clk_core``, channel 2
+     - the partition's clock pin and 19 registers of combiner bank 1 and FFT bank 3
+     - 0.247
+     - ``clkbuf_16``
+     - 0.289
+   * - ``clkbuf_3_0_0_clk_core``, channel 2
+     - 533: the refine feed (232), FFT control (163), replica banks (107), code store (22) and FFT bank wrappers
+     - 0.145
+     - ``clkbuf_16``
+     - 0.285
+
+The plan expected the registers at 3.448 to 3.903 ns (0.455 ns of skew) and the SRAM pins up to 3.934 ns, without
+the new cells' own short wires. Before the repair the router read setup at -0.902 ns with 506 slew or load misses,
+as in T28. Its first round left one net over the slew aim: an ``inv_4`` of the repair drove one gate 0.48 mm north
+through a detour (0.24 pF), which the sign-off read at 1.07 ns against 0.75. A second round, in a session of its
+own on the database that the first wrote, mended it (setup +0.207 ns, hold +0.083 ns, no miss).
+
+Measured flat by ``checks/clock_tree.sh`` on the sign-off's parasitics of run T30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Registers' mean (ns)
+     - SRAM pins against the mean (ns)
+   * - ``ss_100C_1v60``
+     - 3.980 (limit 4.0)
+     - 0.456 (limit 0.6)
+     - 3.624
+     - -0.148 to +0.356
+   * - ``ff_n40C_1v95``
+     - 1.465
+     - 0.185
+     - 1.379
+     - -0.102 to +0.067
+
+At the slow corner the ``clk_axi`` registers now arrive at 3.56 to 3.70 ns, the partition's at 3.56 to 3.68 ns and
+the top's own at 3.49 to 3.94 ns. The latest register is still ``u_refine_feed.burst_data_q[100]`` by the east gap,
+and the insertion delay is set by ``u_fft1.u_macro/clk1``. The sign-off's slack check read +0.247 ns of setup and
++0.050 ns of hold, and its electrical and clock checks pass. Both limits are met, and ``signoff/pending`` no longer
+lists the tree.
+

@@ -51,3 +51,6 @@ T27,kimono_acq,TAPS 80 frozen,routed and repaired,,,,,0,,27886,"T26 with a tree 
 T28,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack and electrical",0.220,0.000,0.067,,0,,27886,"T26 with a false path on scan_en's setup in the repair in place of holding it: slew, load and fanout pass; clock tree 3.998 and 0.874 ns at ss on the sign-off's parasitics (limits 4.0 and 0.6), listed in signoff/pending"
 T29,kimono_acq,TAPS 80 frozen,"routed, repaired, sign-off slack and electrical",0.318,0.000,0.056,,0,,27886,"every stage's estimates and the flow's extraction on the kit's rules: 368 slew misses before the routed repair; clock skew 0.517 ns but insertion 4.827 ns at ss; not adopted"
 B5,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, sign-off slack, electrical and frozen",0.220,0.000,0.067,,0,,,"revision B on T28's routed top: 292 added, 40 moved, 197 removed, 73 resized (332 against 1,200); clock tree the same, 417 cells and 299 leaves; result_ready +0.422 ns and outputs +0.781 ns in the router"
+T30,kimono_acq,TAPS 80 frozen,"routed, balanced, repaired, sign-off slack, electrical and clocks",0.247,0.000,0.050,,0,,27886,"T28 with the routed tree balanced on the sign-off's extraction before the repair (4 delay cells) and a second repair round: clock tree 3.980 and 0.456 ns at ss, 1.465 and 0.185 ns at ff, on the sign-off's parasitics (limits 4.0 and 0.6)"
+B6,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, full sign-off run",-0.397,-0.397,,,0,,,"revision B on T30's routed top in the make signoff of commit 7dce279: the sign-off's slack failed on sample_valid to u_capture.valid_pin (-0.397 ns at revision B's 5.0 ns budget); scan_en read -4 ns in the router and its repair undid rounds 2 and 3"
+B7,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, sign-off slack, electrical, frozen and clocks",0.237,0.000,0.048,,0,,,"B6 with the sample inputs' cones freed for repair and scan_en's setup left out: 358 added, 43 moved, 203 removed, 80 resized (401 against 1,200); clock tree the same, 421 cells and 299 leaves; leaves within 2.71 fF; result_ready +0.817, outputs +0.653, sample inputs +2.016 ns in the router"

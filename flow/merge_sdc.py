@@ -1,9 +1,33 @@
 #!/usr/bin/env python3
 # Constraints of each sign-off mode in one file
 
+import re
 import sys
 import tomllib
 from pathlib import Path
+
+# A constraints file that reads another beside it, as revision B's reads revision A's
+SOURCE_BESIDE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
+
+
+def inline(path, depth=0):
+    """Return a constraints file's text with each file that it sources from its own folder written in place,
+    since the merged file stands in another folder."""
+    if depth > 8:
+        sys.exit(f"sdc: {path} sources files more than 8 deep")
+    lines = []
+    for line in path.read_text().splitlines(keepends=True):
+        match = SOURCE_BESIDE.match(line)
+        if not match:
+            lines.append(line)
+            continue
+        sourced = path.parent / match.group(1)
+        if not sourced.is_file():
+            sys.exit(f"sdc: {path} sources {sourced}, which is missing")
+        lines.append(f"# From {sourced.name}, which {path.name} sources\n")
+        lines.append(inline(sourced, depth + 1))
+        lines.append(f"# End of {sourced.name}\n")
+    return "".join(lines)
 
 
 def main():
@@ -26,7 +50,7 @@ def main():
             if not sdc_path.is_file():
                 sys.exit(f"sdc: {sdc_path}, listed for mode {mode['name']}, is missing")
             parts.append(f"\n# From {sdc}\n")
-            parts.append(sdc_path.read_text())
+            parts.append(inline(sdc_path))
         out_path.write_text("".join(parts))
         print(f"sdc: wrote {out_path} from {len(mode['sdc'])} files")
 

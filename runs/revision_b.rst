@@ -220,11 +220,11 @@ Flat timing of run B4 over both levels, in ns:
 Port band
 ---------
 
-Revision A, with the result pins at the east end:
+Revision A of run T30, with the result pins at the east end:
 
 .. image:: ../doc/images/kimono_acq_revb_port_band_a.png
 
-Run B4, with the pins in the slot and the east end cleared:
+Run B7, with the pins in the slot and the east end cleared:
 
 .. image:: ../doc/images/kimono_acq_revb_port_band_b.png
 
@@ -248,3 +248,82 @@ Runs B1 to B4 were signed off with ``--only lock,constrained,slack,frozen``. The
     SIGNOFF FAIL kimono_acq_revb (not signed off): 28 passed; failed: lvs, levels, record; not applicable: lock, rebuilt, faults
 
 Revision B is therefore not signed off. The three misses have one cause besides the layout. The partition of revision A was taken from its build without a sign-off of its own in the same tree, so neither LVS nor the levels check could find a run that had judged its GDS. ``make signoff`` signs the partition off first and should clear both. The record check needs a row in ``runs/signoff.csv``, written by a passing full run with ``--record``. DRC, antennas, routing, IR drop, every timing check, equivalence, gate simulation and the frozen comparison passed. The three misses stand in ``signoff/pending``.
+
+Runs on the balanced top (B5 to B7)
+-----------------------------------
+
+Run B5 was the ECO of run B4 on run T28's routed top: 292 cells added, 40 moved, 197 removed and 73 resized (332
+against 1,200), the clock tree the same, and the sign-off's slack, electrical and frozen checks passed (+0.220 ns).
+
+Run T30 then balanced revision A's clock tree on the sign-off's extraction (see *Clock tree of the top*). Run B6
+was the same ECO on that layout, in the full ``make signoff`` of commit 7dce279. Its sign-off failed one slack
+item:
+
+::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/ss_100C_1v60: -0.39664 ns (at least 0), sample_valid to u_capture.valid_pin$_SDFF_PP0_/D; 1 of 12433 endpoints miss, by 0.3966 ns in all
+
+Revision B tightens the sample inputs' budget to 5.0 ns as well as the result link's, but the ECO repaired only
+the cones behind ``result_ready``. Revision A's repair had no reason to keep ``sample_valid`` short under its own
+budget, and on T30 it had left 4.6 ns of buffers between the pin and its register, where T28 had 2.5 ns. In the
+router the ECO also timed ``scan_en``'s setup at 100 MHz, which read about -4 ns and weighed on the total slack by
+which every repair round is kept or undone (rounds 2 and 3 of B6 were undone). Run B7 frees the cells of the
+sample inputs' cones for repair beside those of ``result_ready`` (1,031 cells, 106 endpoints), and leaves
+``scan_en``'s setup out, as revision A's repair does. The ECO report's clock tracing also passes through delay
+cells now: in B6 it stopped at the delay cell that T30 put at the root of ``clk_axi`` and compared 377 tree
+cells; it now compares all 421.
+
+In the router, at the slow corner with the revision-B budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run B7
+     - Worst setup (ns)
+     - ``result_ready`` (ns)
+     - Result outputs (ns)
+     - Sample inputs (ns)
+   * - revision A as routed
+     - -0.500
+     - +0.246
+     - +1.282
+     - -0.500
+   * - pins moved, new chains, global routes
+     - -2.136
+     - -2.136
+     - +1.295
+     - -0.535
+   * - repaired on global routes
+     - -0.140
+     - +0.861
+     - +0.758
+     - +1.816
+   * - routed in detail
+     - +0.204
+     - +0.823
+     - +0.656
+     - +2.015
+   * - final, after fill
+     - +0.203
+     - +0.817
+     - +0.653
+     - +2.016
+
+The output routes are up to 2,534 um long and ``result_ready``'s chain has four buffers over 1,733 um. The ECO
+removed 192 cells that served only the result ports and placed 232 buffers before the repair.
+
+``make eco-report`` on run B7::
+
+    cells: 358 added, 203 removed, 43 moved, 80 resized without fill/tap/decap (1809, 1896, 43, 386 with them); PASS: 401 cells added or moved, within the limit of 1200
+    clock tree: 421 cells and 299 leaves in A, 421 and 299 in B; PASS: the clock tree is the same in both revisions
+
+The largest change of a leaf's load is 2.71 fF over 433 leaf and tree nets, within the 10 fF allowed.
+
+Run B7 was built and judged by the release build's ``make signoff`` (commit 061a557). Its full sign-off passed
+(30 checks, and 31 with ``--release``; excerpts in *Full sign-off of both levels*), the frozen comparison with
+revision A included, with +0.237 ns of setup and +0.048 ns of hold. Its own checks passed: the ECO report above,
+equivalence of its final netlist to the RTL (20 s), the scan shift of all 16 chains, the clock trees flat (3.984 ns
+and 0.457 ns at ss, 1.466 ns and 0.185 ns at ff, against 3.980 ns and 0.456 ns in revision A), and flat timing with
+its budgets (+0.237 ns setup at ss, +0.051 ns hold at ff, and the shift mode).
+

@@ -826,7 +826,7 @@ Revision B moves the result link's 66 pins from the east end of the south edge i
 - At most 1,200 cells are added or moved.
 - A new flop joins an existing clock leaf and an existing scan chain.
 
-The figures in this section come from the routed revision-A layout that ``make flow`` builds from this commit's layout files, those of run T18. A rebuild can differ slightly from run T18 itself. Where a figure is an estimate, the text says so and names its source. Coordinates in this section are die coordinates, as in the DEF.
+The figures in this section were measured on the routed revision A of run T18, on which the plan was made. The released revision A is that of run T30, whose clock tree was balanced after routing; the run record *Revision B* gives revision B's figures on it (run B7). Where a figure is an estimate, the text says so and names its source. Coordinates in this section are die coordinates, as in the DEF.
 
 Pins
 ~~~~

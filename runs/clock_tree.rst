@@ -118,7 +118,7 @@ expected, while the partition's own tree and the delay chain at the root of ``cl
 and do not. A tighter skew limit (T27) leaves the tree as it was, because the builder already meets 0.35 ns by its
 own estimate. With estimates that follow the extraction rules the builder sees the branches as they will be and
 balances them (T25, T29), but on the kit's rules the tree then takes 4.827 ns. No run meets both limits, and
-``signoff/pending`` lists the miss under ``clock_tree`` with run T28's figures. At the fast corner every run passes
+``signoff/pending`` listed the miss under ``clock_tree`` with run T28's figures, until run T30 below. At the fast corner every run passes
 (T28: 1.476 ns and 0.323 ns). The sign-off's own clock checks (clock slew at the registers, and setup and hold with
 the real latencies) passed in the full sign-off of T24, whose tree T28 keeps.
 

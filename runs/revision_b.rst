@@ -247,7 +247,7 @@ Runs B1 to B4 were signed off with ``--only lock,constrained,slack,frozen``. The
     figures: ... power_mw=236.1 period_ns=10 setup_slack_ns=0.044798 hold_slack_ns=0.087076 ...
     SIGNOFF FAIL kimono_acq_revb (not signed off): 28 passed; failed: lvs, levels, record; not applicable: lock, rebuilt, faults
 
-Revision B is therefore not signed off. The three misses have one cause besides the layout. The partition of revision A was taken from its build without a sign-off of its own in the same tree, so neither LVS nor the levels check could find a run that had judged its GDS. ``make signoff`` signs the partition off first and should clear both. The record check needs a row in ``runs/signoff.csv``, written by a passing full run with ``--record``. DRC, antennas, routing, IR drop, every timing check, equivalence, gate simulation and the frozen comparison passed. The three misses stand in ``signoff/pending``.
+Run B4 was therefore not signed off. The three misses had one cause besides the layout. The partition of revision A was taken from its build without a sign-off of its own in the same tree, so neither LVS nor the levels check could find a run that had judged its GDS. ``make signoff`` signs the partition off first, and the record check needs a row in ``runs/signoff.csv``, written by a passing full run with ``--record``. DRC, antennas, routing, IR drop, every timing check, equivalence, gate simulation and the frozen comparison passed. The three misses stood in ``signoff/pending`` until the release build, in which run B7 passed all three.
 
 Runs on the balanced top (B5 to B7)
 -----------------------------------

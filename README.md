@@ -4,7 +4,7 @@ Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It sto
 
 ![Routed top level, run T30](doc/images/kimono_acq_routed.png)
 
-The top level as routed in run T30 (drawn by `make picture-routed-kimono_acq`): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in run T30 (drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
 
 ## Status
 
@@ -21,6 +21,16 @@ Every own check of that run passed on both revisions: the floorplan and scan che
 ### Release 1.0
 
 Release 1.0 is the design, scripts and constraints of commit 95e0db3; the commits after it add only the records and documents of the release. Its layouts are those of the release build above, since 95e0db3 changes only the hand-off step's merging of constraints. On that build, with the figures that the run recorded in `runs/signoff.csv`, `signoff run --release` passed on each configuration: `acq_refine` SIGNOFF PASS (27 checks), `kimono_acq` SIGNOFF PASS (30), `kimono_acq_revb` SIGNOFF PASS (31). `signoff/pending` is empty. The lock check is not applicable in a clone without the locked limits beside it; `signoff lock` passes in the working tree. The one departure from a single clean run is the hand-off step, which ran as `make handoff` at commit 95e0db3 on the build of commit 061a557.
+
+### Closed
+
+- Specification, interface document, integration notes, design review and reference model; full-size RTL of both levels at TAPS = 80, frozen; the self-checking testbench with assertions on every clock gate, the peak tracker and the butterfly's stage widths (whose bound the specification derives).
+- Every flow run on 8 threads, so CI and `make signoff` build the same layout; `make signoff` builds both levels and revision B from an empty `build/` and judges them.
+- The top's grid gives every met4 and met5 overlap its via, and the flow gate fails on one without (its bad case shows it).
+- The top's timing is no longer fragile: synthesis counts on-chip variation, and the routed repair extracts with the kit's rules and keeps margins (run record *Top grid under the code store, and the top's routed timing*).
+- The top's clock tree within 4.0 ns and 0.6 ns flat over both levels (run T30).
+- The partition's static drop fed where the top's straps cross its pins, over its refine passes; both levels' drops summed in the specification.
+- Revision B by ECO on a copy of the routed top, within its limits, with its report, clock-tree comparison and own checks; the hand-off views of both levels and both revisions by `make handoff`.
 
 ### Open
 

@@ -78,3 +78,7 @@ max = 2100
 figure = "die_area_um2"        # 3:2 outline at 55% utilization, fixed at RTL freeze: 3,557.64 x 2,380.00 um die
 min = 8460000
 max = 8470000
+
+[[goal]]
+figure = "power_mw"            # workload power at tt, the refine bank at its refine passes: release 1.0 gave 305.1 mW
+max = 255

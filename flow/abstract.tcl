@@ -5,7 +5,18 @@ foreach lib $::env(ABSTRACT_LIB) {
 }
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
-read_spef $::env(ABSTRACT_SPEF)
+
+# Take the given parasitics, or extract them with the kit's rules of this corner, as the sign-off does
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 $::env(ABSTRACT_CORNER)
+  extract_parasitics -ext_model_file $::env(ABSTRACT_RULES)
+  set spef_path $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER).spef
+  write_spef $spef_path
+  read_spef $spef_path
+  puts "views: extracted with [file tail $::env(ABSTRACT_RULES)] into [file tail $spef_path]"
+}
 set_propagated_clock [all_clocks]
 
 # Write the arcs from the pins with no source latency, since the parent's tree drives the clock pin. The clock

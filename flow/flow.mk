@@ -44,6 +44,13 @@ ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_LIB_slow = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ABSTRACT_LIB_typ = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ABSTRACT_LIB_fast = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# The kit's extraction rules of each corner, which the sign-off uses: maximum RC at the slow corner, minimum at
+# the fast one. The flow's own parasitics follow the platform's rules, which read the partition's tree about
+# 0.2 ns faster at the slow corner.
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+ABSTRACT_RULES_slow = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+ABSTRACT_RULES_typ = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+ABSTRACT_RULES_fast = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 .PHONY: views-$(PARTITION)
 views-$(PARTITION):
@@ -52,7 +59,7 @@ views-$(PARTITION):
 
 define abstract_corner
 	ABSTRACT_NAME=$(PARTITION) ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
-	ABSTRACT_ODB=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).odb ABSTRACT_SPEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).spef \
+	ABSTRACT_ODB=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).odb ABSTRACT_RULES=$(ABSTRACT_RULES_$(1)) \
 	ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc ABSTRACT_DIR=$(call results,$(PARTITION)) \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl > $(FLOW_BUILD)/$(PARTITION)/views_$(1).log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(PARTITION)/views_$(1).log; exit 1)
@@ -103,7 +110,7 @@ ECO_SLOW_LIBS_kimono_acq = $(ECO_SLOW_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS
                            $(call results,$(PARTITION))/$(PARTITION)_slow.lib
 ECO_FAST_LIBS_kimono_acq = $(ECO_FAST_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
                            $(call results,$(PARTITION))/$(PARTITION)_fast.lib
-ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_RC_RULES = $(ABSTRACT_RULES_slow)
 ECO_MAX_TRANSITION_acq_refine =
 ECO_MAX_TRANSITION_kimono_acq = 0.55
 

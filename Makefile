@@ -16,7 +16,7 @@ LAST_STAGE ?= 6_final
 
 help:
 	@echo "make cases        regenerate the test cases from the reference model"
-	@echo "make unit         model self-tests, the FFT bank mapping check and the FFT unit bench"
+	@echo "make unit         model self-tests, the FFT bank mapping check, the FFT and clock gating unit benches"
 	@echo "make bench        every testbench run on the RTL"
 	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
 	@echo "make flow         both levels from synthesis through routing and GDS, with the partition's views"
@@ -38,6 +38,10 @@ unit:
 	$(PYTHON) -m pytest -q tests/unit/test_model.py
 	$(PYTHON) tests/unit/fft_bank_map_check.py
 	bash tests/unit/acq_fft_unit.sh
+	bash tests/unit/acq_clock_gating.sh
+	$(foreach patch,$(wildcard tests/unit/faults/*.patch),! bash tests/unit/acq_clock_gating.sh --fault $(patch) \
+	  > build/unit/clock_gating/$(basename $(notdir $(patch))).log 2>&1 && \
+	  echo "the clock gating bench rejected $(notdir $(patch))" &&) true
 
 bench:
 	bash tb/run_bench.sh

@@ -3,6 +3,7 @@
 module acq_result_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        push,
   input  logic [63:0] push_data,
   output logic        full,
@@ -16,6 +17,7 @@ module acq_result_link (
   logic [2:0]  write_pointer, read_pointer;
   logic [3:0]  count;
   logic        write, load, pop;
+  logic [7:0]  entry_clk;
 
   assign full = count[3];
   assign empty = count == 4'd0 && !result_valid;
@@ -25,9 +27,23 @@ module acq_result_link (
   assign load = !result_valid || result_ready;
   assign pop = load && count != 4'd0;
 
-  // Store pushed records
-  always_ff @(posedge clk)
-    if (write) entry[write_pointer] <= push_data;
+  // Store pushed records, clocking each entry only when a record is written to it
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    acq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == 3'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index])
+      entry[index] <= push_data;
+
+    // Check that the gate passes exactly the edges of the writes to its entry, and is open in test mode
+    entry_clock: assert property (@(clk) !clk && rst_n && !test_mode
+                                  |=> !clk || entry_clk[index] == $past(write && write_pointer == 3'(index)));
+    entry_open: assert property (@(clk) !clk && test_mode |=> !clk || entry_clk[index]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

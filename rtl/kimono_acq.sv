@@ -373,6 +373,7 @@ module kimono_acq
   acq_result_link u_result_link (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .push         (record_push),
     .push_data    (record_data),
     .full         (record_full),
@@ -497,28 +498,28 @@ module kimono_acq
   logic [3:0][31:0] bst_p1_unused;
 
   acq_sram_512x32 u_bst0 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (bst_en[0]), .p0_we (bst_we[0]), .p0_wmask (4'hF), .p0_addr (bst_addr[0]),
     .p0_wdata (capture_wr_data), .p0_rdata (burst_rdata[0]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (bst_p1_unused[0])
   );
 
   acq_sram_512x32 u_bst1 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (bst_en[1]), .p0_we (bst_we[1]), .p0_wmask (4'hF), .p0_addr (bst_addr[1]),
     .p0_wdata (capture_wr_data), .p0_rdata (burst_rdata[1]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (bst_p1_unused[1])
   );
 
   acq_sram_512x32 u_bst2 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (bst_en[2]), .p0_we (bst_we[2]), .p0_wmask (4'hF), .p0_addr (bst_addr[2]),
     .p0_wdata (capture_wr_data), .p0_rdata (burst_rdata[2]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (bst_p1_unused[2])
   );
 
   acq_sram_512x32 u_bst3 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (bst_en[3]), .p0_we (bst_we[3]), .p0_wmask (4'hF), .p0_addr (bst_addr[3]),
     .p0_wdata (capture_wr_data), .p0_rdata (burst_rdata[3]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (bst_p1_unused[3])
@@ -528,28 +529,28 @@ module kimono_acq
   logic [3:0][31:0] fft_p0_unused;
 
   acq_sram_512x32 u_fft0 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (fft_p0_en[0]), .p0_we (fft_p0_we[0]), .p0_wmask (4'hF), .p0_addr (fft_p0_addr[0]),
     .p0_wdata (fft_p0_wdata[0]), .p0_rdata (fft_p0_unused[0]),
     .p1_en (fft_p1_en[0]), .p1_addr (fft_p1_addr[0]), .p1_rdata (fft_p1_rdata[0])
   );
 
   acq_sram_512x32 u_fft1 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (fft_p0_en[1]), .p0_we (fft_p0_we[1]), .p0_wmask (4'hF), .p0_addr (fft_p0_addr[1]),
     .p0_wdata (fft_p0_wdata[1]), .p0_rdata (fft_p0_unused[1]),
     .p1_en (fft_p1_en[1]), .p1_addr (fft_p1_addr[1]), .p1_rdata (fft_p1_rdata[1])
   );
 
   acq_sram_512x32 u_fft2 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (fft_p0_en[2]), .p0_we (fft_p0_we[2]), .p0_wmask (4'hF), .p0_addr (fft_p0_addr[2]),
     .p0_wdata (fft_p0_wdata[2]), .p0_rdata (fft_p0_unused[2]),
     .p1_en (fft_p1_en[2]), .p1_addr (fft_p1_addr[2]), .p1_rdata (fft_p1_rdata[2])
   );
 
   acq_sram_512x32 u_fft3 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (fft_p0_en[3]), .p0_we (fft_p0_we[3]), .p0_wmask (4'hF), .p0_addr (fft_p0_addr[3]),
     .p0_wdata (fft_p0_wdata[3]), .p0_rdata (fft_p0_unused[3]),
     .p1_en (fft_p1_en[3]), .p1_addr (fft_p1_addr[3]), .p1_rdata (fft_p1_rdata[3])
@@ -559,14 +560,14 @@ module kimono_acq
   logic [1:0][31:0] rep_p1_unused;
 
   acq_sram_512x32 u_rep0 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (rep_en[0]), .p0_we (rep_we[0]), .p0_wmask (4'hF), .p0_addr (rep_addr[0]),
     .p0_wdata (rep_wdata[0]), .p0_rdata (rep_rdata[0]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (rep_p1_unused[0])
   );
 
   acq_sram_512x32 u_rep1 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (rep_en[1]), .p0_we (rep_we[1]), .p0_wmask (4'hF), .p0_addr (rep_addr[1]),
     .p0_wdata (rep_wdata[1]), .p0_rdata (rep_rdata[1]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (rep_p1_unused[1])
@@ -576,14 +577,14 @@ module kimono_acq
   logic [1:0][31:0] cmb_p1_unused;
 
   acq_sram_512x32 u_cmb0 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (cmb_en[0]), .p0_we (cmb_we[0]), .p0_wmask (4'hF), .p0_addr (cmb_addr[0]),
     .p0_wdata (cmb_wdata[0]), .p0_rdata (cmb_rdata[0]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (cmb_p1_unused[0])
   );
 
   acq_sram_512x32 u_cmb1 (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (cmb_en[1]), .p0_we (cmb_we[1]), .p0_wmask (4'hF), .p0_addr (cmb_addr[1]),
     .p0_wdata (cmb_wdata[1]), .p0_rdata (cmb_rdata[1]),
     .p1_en (1'b0), .p1_addr (9'd0), .p1_rdata (cmb_p1_unused[1])
@@ -593,7 +594,7 @@ module kimono_acq
   logic [31:0] code_p1_unused;
 
   acq_sram_256x32 u_code_store (
-    .clk (clk_core),
+    .clk (clk_core), .test_mode (test_mode),
     .p0_en (code_en), .p0_we (code_we), .p0_wmask (4'hF), .p0_addr (code_addr),
     .p0_wdata (code_wr_data), .p0_rdata (code_rdata),
     .p1_en (1'b0), .p1_addr (8'd0), .p1_rdata (code_p1_unused)

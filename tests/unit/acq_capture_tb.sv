@@ -51,6 +51,7 @@ module acq_capture_tb;
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     acq_sram_512x32 u_bst (
       .clk      (clk),
+      .test_mode (1'b0),
       .p0_en    (bst_wr_en && bst_wr_word[10:9] == 2'(bank)),
       .p0_we    (1'b1),
       .p0_wmask (4'hF),

@@ -16,6 +16,7 @@ module acq_result_link_tb;
   acq_result_link dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .push        (push),
     .push_data   (push_data),
     .full        (full),

@@ -41,6 +41,7 @@ unit:
 	bash tests/unit/acq_clock_gating.sh
 	$(foreach patch,$(wildcard tests/unit/faults/*.patch),! bash tests/unit/acq_clock_gating.sh --fault $(patch) \
 	  > build/unit/clock_gating/$(basename $(notdir $(patch))).log 2>&1 && \
+	  grep -q '[1-9][0-9]* bench checks failed' build/unit/clock_gating/$(basename $(notdir $(patch))).log && \
 	  echo "the clock gating bench rejected $(notdir $(patch))" &&) true
 
 bench:

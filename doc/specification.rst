@@ -819,9 +819,9 @@ The figures below are read from the sign-off's table of instance power of the re
      - 305.1 mW
      -
 
-The SRAM views charge 13.8 pJ on every edge of each port's clock pin, whatever the chip select, so each port draws half of a bank's Liberty power as long as its clock runs. At the top, the largest groups of flops are the two butterflies (553 flops each, 3.5 mW each), the FFT control (422, 2.1 mW), the result link's eight entries (512, 2.0 mW), the averager (288, 1.6 mW) and the NCO (332, 1.3 mW). The 13 wrappers hold 713 request flops (4.1 mW together) that are clocked in every cycle.
+The SRAM views charge 13.8 pJ (9.6 pJ for the code store) on every edge of each port's clock pin, whatever the chip select, so each port draws half of a bank's Liberty power as long as its clock runs. The views are typical only and charge a deselected edge like an access, so every SRAM figure here, and the saving from stopping their clocks, is an estimate of those views and not of the silicon. At the top, the largest groups of flops are the two butterflies (553 flops each, 3.5 mW each), the FFT control (422, 2.1 mW), the result link's eight entries (512, 2.0 mW), the averager (288, 1.6 mW) and the NCO (332, 1.3 mW). The 13 wrappers hold 713 request flops (4.1 mW together) that are clocked in every cycle.
 
-The workload run takes 273,284 cycles: the code load (336 cycles), the capture (2,128), a search of six bins (131,700), a refine run of three passes (6,492) and the same search again (131,700). A bin's transforms keep the FFT banks busy, and the other banks are read or written only in short stretches. The share of cycles in which each port is selected, over the whole run, is:
+The workload run takes 273,284 cycles: the code load (336 cycles), the capture (2,128), a search of five bins after the replica spectrum (131,700), a refine run of three passes (6,492) and the same search again (131,700). A bin's transforms keep the FFT banks busy, and the other banks are read or written only in short stretches. The share of cycles in which each port is selected, over the whole run, is:
 
 .. list-table::
    :header-rows: 1
@@ -862,20 +862,18 @@ Each measure stops a clock where nothing uses it. The expected savings are compu
    * - Measure
      - Expected saving
    * - Each SRAM port's clock through its own clock gate, enabled in the cycles in which the port's registered chip select is active, and port 0's also while port 1 reads
-     - 50.2 mW: 47.3 mW of the nine banks that are idle most of the time and 2.9 mW of the FFT banks
-   * - The wrappers' request registers (address, data, mask and write enable) on a clock gate of their own, enabled by a request on either port
-     - about 3 mW: their flops and the clock tree's leaves behind them
+     - 49.5 mW: 47.3 mW of the nine banks that are idle most of the time and 2.2 mW of the FFT banks, whose port 0 runs in the 93.8% of cycles in which either port is selected
    * - Each of the result link's eight entries on its own clock gate, enabled by a write to that entry
      - about 3 mW
    * - The refine bank unchanged
      - none: its power is counted over its refine passes, in which every tap group accumulates in every cycle, and its 9,348 flops already sit behind 30 gates that stop them outside passes
 
-The savings add to about 56 mW, which gives about 249 mW against the goal of 255 mW.
+The savings add to about 52 mW, less about 0.2 mW for the gate cells themselves, which gives about 253 mW against the goal of 255 mW. A clock gate on the wrappers' request registers as well (about 3 mW more) was tried and dropped: behind 13 more gates the tree's latency grew by 0.6 ns at the slow corner (runs T31 to T34 in the run record *Power recovery*).
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-Each wrapper has three clock gates of the kind that every other gate of the design uses (``acq_clock_gate``), all with ``test_mode`` as their test enable, so that shift and capture see running clocks as before.
+Each wrapper has two clock gates of the kind that every other gate of the design uses (``acq_clock_gate``), all with ``test_mode`` as their test enable, so that shift and capture see running clocks as before.
 
 .. list-table::
    :header-rows: 1
@@ -883,9 +881,6 @@ Each wrapper has three clock gates of the kind that every other gate of the desi
    * - Gate
      - Clock of
      - Enabled in the cycle before the edge when
-   * - ``u_request_gate``
-     - ``macro_web0``, ``macro_wmask0``, ``macro_addr0``, ``macro_din0``, ``macro_addr1``
-     - ``p0_en`` or ``p1_en`` is high
    * - ``u_port_gate0``
      - the macro's ``clk0``
      - ``macro_csb0`` or ``macro_csb1`` is low
@@ -893,7 +888,7 @@ Each wrapper has three clock gates of the kind that every other gate of the desi
      - the macro's ``clk1``
      - ``macro_csb1`` is low
 
-The chip select registers stay on the free clock, so that each returns to its idle value after a request. The port gates take their enables from these registers, which stand beside them, so the gates add no logic to the request paths and the macro sees an edge in exactly the cycles in which a port is selected. Port 0 also runs while port 1 reads, because the macro's model compares a port 1 read with the request that port 0 last sampled on its own clock, and would otherwise give X for a read of the row that port 0 last wrote, however long ago. This costs nothing on the FFT banks, whose two ports work in the same cycles, and the other banks never use port 1. One request gate serves both ports, because the banks whose port 1 is tied off would otherwise have a gate with a constant enable, and registers behind it that timing analysis sees with no clock. A request register keeps its value between requests, and the macro reads it only in a cycle in which its port's chip select is low. The read data of a port stay on the macro's output until the port's clock next runs, where the model of a free-running clock gives X after the next edge. A port 1 read alone also clocks port 0 and so ends port 0's read data. No unit reads data later than the cycle after its access.
+The chip select registers stay on the free clock, so that each returns to its idle value after a request. The port gates take their enables from these registers, which stand beside them, so the gates add no logic to the request paths and the macro sees an edge in exactly the cycles in which a port is selected. Port 0 also runs while port 1 reads, because the macro's model compares a port 1 read with the request that port 0 last sampled on its own clock, and would otherwise give X for a read of the row that port 0 last wrote, however long ago. The other banks never use port 1, and on the FFT banks the rule costs 0.77 mW, since port 1 alone is selected in 6.9% of the cycles (the last inverse stage, the replica reads and the read lead of each stage). The rule serves the simulation model only, which is locked with the testbench; the macro itself needs no edge on port 0 for a port 1 read. The request registers stay on the free clock. The read data of a port stay on the macro's output until the port's clock next runs, where the model of a free-running clock gives X after the next edge. A port 1 read alone also clocks port 0 and so ends port 0's read data. No unit reads data later than the cycle after its access.
 
 The wrappers assert in every simulation that each gate passes exactly the edges that its enable allows and that every gate is open in test mode. With the gates closed, no port is selected while its clock is stopped. The gates are the first gates in the design that are not open during reset: nothing behind them is reset, and a chip select register returns to idle in the first cycle of a reset, because every unit holds its requests low in reset.
 
@@ -910,7 +905,7 @@ Clocks, resets and test
 
 A command written on ``clk_axi`` reaches the core as a pulse one ``clk_axi`` cycle long that the core detects on its rising edge. The register domain holds BUSY from the accepting write until the core reports completion, so two commands never meet in the core, and a command written while the core is in reset gets SLVERR. The core ignores the command lines while the register domain is in reset.
 
-Clock gates stop the FFT datapath, the averager, the combiner and each tap group when they are idle, and the SRAM ports, the wrappers' request registers and the result link's entries in every cycle without an access. In shift mode, ``test_mode`` holds every gate open and bypasses the reset synchronizers. The 16 scan chains are balanced within 10% and shared between the levels by flop count. A chain never ends on a synchronizer's first flop.
+Clock gates stop the FFT datapath, the averager, the combiner and each tap group when they are idle, and the SRAM ports and the result link's entries in every cycle without an access. In shift mode, ``test_mode`` holds every gate open and bypasses the reset synchronizers. The 16 scan chains are balanced within 10% and shared between the levels by flop count. A chain never ends on a synchronizer's first flop.
 
 The partition takes ``REFINE_CHAINS`` = 10 of the chains and the top the other six. Chain ``i`` of the partition runs from ``scan_in[6 + i]`` to ``scan_out[6 + i]``, and the top's own chains use ports 0 to 5. With 9,348 scan flops in the partition and 5,917 at the top, ten and six chains give the closest lengths:
 

@@ -159,7 +159,7 @@ proc climb {pin values kind} {
     foreach value $values { note $name $value $kind }
     if {$child ne ""} {
       set ::parent($child) $name
-      if {$child ni [lindex [array get ::children $name] 1]} { lappend ::children($name) $child }
+      if {![info exists ::children($name)] || $child ni $::children($name)} { lappend ::children($name) $child }
     }
     set child $name
     set inst [tree_parent [clock_input $inst]]
@@ -198,17 +198,83 @@ proc measure {sink_list {climb 0}} {
   }
   list $register_min $register_max $memory_max
 }
+lassign [measure $sink_list] register_min register_max memory_max
+say [format "%d clock pins; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" [llength $sink_list] \
+       $register_min $register_max [expr {$register_max - $register_min}] $memory_max]
+
+# Latency of one sink as the limits count it: a partition pin with the block's latest register behind it
+proc sink_value {sink} {
+  lassign $sink pin edge kind
+  set value [lindex [latency $pin $edge] 1]
+  if {$kind eq "partition"} { set value [expr {$value + $::block_high}] }
+  return $value
+}
+
+# Stronger cells of a tree cell's own kind, largest first
+proc stronger {master} {
+  if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix kind drive]} { return {} }
+  set family [dict get {buf {buf clkbuf} clkbuf {buf clkbuf} bufbuf {buf clkbuf} inv {inv clkinv} clkinv {inv clkinv}
+                        sdlclkp sdlclkp} $kind]
+  set found {}
+  foreach name $family {
+    foreach size {16 12 8 6 4 2} {
+      if {$size > $drive && [llength [get_lib_cells -quiet */$prefix${name}_$size]]} { lappend found $prefix${name}_$size }
+    }
+  }
+  return $found
+}
+
+# Bring the latest sinks within the insertion aim first. The tree builder pads branches with small cells, and the
+# kit's extraction reads some of them later than the builder estimated, most of all the SRAM clock pins behind
+# their gates. For the latest sink, each tree cell above it is tried at each stronger size of its kind, and the
+# one that brings that sink earliest is kept; this repeats until every sink lies within the aim or no size helps.
+set insertion_aim $::env(BAL_INSERTION_AIM)
+set resized {}
+array set resized_to {}
+for {set round 0} {$round < 60} {incr round} {
+  worst_slack -max
+  set latest ""
+  set latest_value ""
+  foreach sink $sink_list {
+    set value [sink_value $sink]
+    if {$latest_value eq "" || $value > $latest_value} { set latest $sink; set latest_value $value }
+  }
+  if {$latest_value <= $insertion_aim} break
+  set best ""
+  set best_value [expr {$latest_value - 0.005}]
+  set inst [tree_parent [lindex $latest 0]]
+  while {$inst ne ""} {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    foreach candidate [stronger $master] {
+      replace_cell $name $candidate
+      worst_slack -max
+      set value [sink_value $latest]
+      if {$value < $best_value} { set best [list $name $candidate]; set best_value $value }
+    }
+    if {[get_property $inst ref_name] ne $master} { replace_cell $name $master }
+    set inst [tree_parent [clock_input $inst]]
+  }
+  if {$best eq ""} {
+    say [format "no stronger cell brings %s (%.3f ns) earlier" [get_full_name [lindex $latest 0]] $latest_value]
+    break
+  }
+  replace_cell {*}$best
+  set resized_to([lindex $best 0]) [lindex $best 1]
+  say [format "%-40s to %s: %s from %.3f to %.3f ns" {*}$best [get_full_name [lindex $latest 0]] $latest_value $best_value]
+}
+worst_slack -max
 lassign [measure $sink_list 1] register_min register_max memory_max
-set measured_sinks [llength $sink_list]
-say [format "%d clock pins on %d tree cells; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
-       $measured_sinks [array size cell_of] $register_min $register_max [expr {$register_max - $register_min}] $memory_max]
+say [format "%d cells sized up; %d clock pins on %d tree cells; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       [array size resized_to] [llength $sink_list] [array size cell_of] $register_min $register_max \
+       [expr {$register_max - $register_min}] $memory_max]
 
 # Plan: delay each subtree whose earliest register is below the floor, at the highest cell where the delay keeps
 # its latest register within the latest of all, and its SRAM pins within the insertion limit
 set floor [expr {$register_max - $skew_aim}]
 set plan {}
 proc room {name} {
-  set room [expr {$::register_max - [lindex [array get ::high $name] 1]}]
+  set room [expr {$::register_max - $::high($name)}]
   if {[info exists ::memory_high($name)]} {
     set room [expr {min($room, $::insertion_limit - $::memory_high($name))}]
   }
@@ -219,7 +285,7 @@ proc visit {name} {
   set need [expr {$::floor - $::low($name)}]
   if {$need <= 0.01} return
   set room [room $name]
-  set kids [lindex [array get ::children $name] 1]
+  set kids [expr {[info exists ::children($name)] ? $::children($name) : {}}]
   if {$room >= $need || ![llength $kids]} {
     if {$room > 0.05} { lappend ::plan [list $name $need $room] }
     return
@@ -258,6 +324,9 @@ proc take_out {buffer pin} {
 set stream [open $::env(BAL_PLAN) w]
 puts $stream "# Clock balance plan, written by flow/clock_balance.tcl from [file tail $::env(BAL_DEF)]"
 puts $stream "# load pin, delay cells from the load back, location of the load's cell, wanted and planned delay (ns)"
+foreach name [lsort [array names resized_to]] {
+  puts $stream [list resize $name $resized_to($name)]
+}
 set total_cells 0
 set serial 0
 foreach entry $plan {

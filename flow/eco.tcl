@@ -33,9 +33,10 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
 
-# Delay cells in front of the clock branches that reach their registers early, as flow/clock_balance.tcl planned
-# them on the sign-off's extraction. Each goes where the cell that it feeds stands, and only the new cells move
-# in legalisation. The wires of the nets that they split are routed again.
+# Tree cells sized up on the late branches, and delay cells in front of the clock branches that reach their
+# registers early, as flow/clock_balance.tcl planned them on the sign-off's extraction. Each delay cell goes
+# where the cell that it feeds stands, and only the new and resized cells move in legalisation. The wires of the
+# nets that they split or touch are routed again.
 proc apply_clock_plan {path} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -56,6 +57,18 @@ proc apply_clock_plan {path} {
   set split_nets {}
   set new_cells {}
   foreach entry $entries {
+    # Size up a tree cell in place; it is legalised and its nets are routed again like a new cell's
+    if {[lindex $entry 0] eq "resize"} {
+      lassign $entry - name master
+      replace_cell $name $master
+      lappend new_cells $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend split_nets [[$iterm getNet] getName]
+        }
+      }
+      continue
+    }
     lassign $entry load_name chain x y
     set pin [get_pins $load_name]
     foreach master $chain {
@@ -85,7 +98,7 @@ proc apply_clock_plan {path} {
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_DIR)/clock_route_drc.rpt -verbose 1
   set_dont_touch [get_cells $new_cells]
-  puts "eco: [llength $new_cells] clock delay cells on [llength $entries] branches: [join $new_cells {, }]"
+  puts "eco: [llength $new_cells] clock cells added or sized up on [llength $entries] branches: [join $new_cells {, }]"
   return [llength $new_cells]
 }
 set clock_cells_added 0

@@ -118,14 +118,18 @@ ECO_MAX_TRANSITION_kimono_acq = 0.55
 # plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
 # router's own extraction put the clk_axi registers 0.07 ns after the top's earliest, where the sign-off's puts
 # them 0.16 ns before. The router applies the plan.
-# The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair; the SRAM pins stay below the 4.0 ns limit.
+# The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair. The plan first sizes up the tree cells
+# above the sinks that lie beyond the insertion aim, which keeps 0.1 ns of the 4.0 ns limit, and never delays an
+# SRAM pin beyond 3.97 ns.
 BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45
+BALANCE_INSERTION_AIM = 3.88
 BALANCE_INSERTION_LIMIT = 3.97
 BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 \
                   clkdlybuf4s25_1 clkdlybuf4s50_1,sky130_fd_sc_hd__$(c))
 BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
-              BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
+              BAL_INSERTION_AIM=$(BALANCE_INSERTION_AIM) BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) \
+              BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
               BAL_BLOCK_FILE=$(FLOW_BUILD)/kimono_acq/eco/balance/block.txt \
               openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
 

@@ -14,7 +14,6 @@ module acq_sram_512x32 (
   output logic [31:0] p1_rdata
 );
 
-  logic        request_clk;
   logic        macro_clk0;
   logic        macro_clk1;
   logic        macro_csb0;
@@ -25,27 +24,14 @@ module acq_sram_512x32 (
   logic        macro_csb1;
   logic [8:0]  macro_addr1;
 
-  // Clock the request registers only when a request comes
-  // One gate serves both ports, because a tied-off port 1 would leave a gate of its own with a constant enable
-  // and its registers with no clock in timing analysis.
-  acq_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (p0_en || p1_en),
-    .test_enable (test_mode),
-    .gated_clk   (request_clk)
-  );
-
   // Register the request beside the macro
   always_ff @(posedge clk) begin
-    macro_csb0 <= !p0_en;
-    macro_csb1 <= !p1_en;
-  end
-
-  always_ff @(posedge request_clk) begin
+    macro_csb0   <= !p0_en;
     macro_web0   <= !p0_we;
     macro_wmask0 <= p0_wmask;
     macro_addr0  <= p0_addr;
     macro_din0   <= p0_wdata;
+    macro_csb1   <= !p1_en;
     macro_addr1  <= p1_addr;
   end
 
@@ -88,9 +74,7 @@ module acq_sram_512x32 (
   // takes it, and the gated clock in the high phase after it. An enable that is still unknown before the
   // first reset is skipped.
   gates_open: assert property (@(clk) !clk && test_mode
-                               |=> !clk || request_clk && macro_clk0 && macro_clk1);
-  request_clock: assert property (@(clk) !clk && !test_mode && !$isunknown({p0_en, p1_en})
-                                  |=> !clk || request_clk == $past(p0_en || p1_en));
+                               |=> !clk || macro_clk0 && macro_clk1);
   port_clock0: assert property (@(clk) !clk && !test_mode && !$isunknown({macro_csb0, macro_csb1})
                                 |=> !clk || macro_clk0 == $past(!macro_csb0 || !macro_csb1));
   port_clock1: assert property (@(clk) !clk && !test_mode && !$isunknown(macro_csb1)

@@ -74,7 +74,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # (flow/clock_balance.tcl, run T30).
 export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+# The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
+# that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).
+export CTS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export PRE_CTS_TCL = $(CTS_ESTIMATES_TCL)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/post_cts.tcl
 
 # Global route

@@ -45,7 +45,6 @@ module acq_clock_gating_tb;
     .p1_en        (big_p1_en),
     .p1_addr      (big_p1_addr),
     .p1_rdata     (big_p1_rdata),
-    .request_clk  (u_sram512.request_clk),
     .macro_clk0   (u_sram512.macro_clk0),
     .macro_clk1   (u_sram512.macro_clk1),
     .passed       (big_passed),
@@ -91,7 +90,6 @@ module acq_clock_gating_tb;
     .p1_en        (small_p1_en),
     .p1_addr      (small_p1_addr),
     .p1_rdata     (small_p1_rdata),
-    .request_clk  (u_sram256.request_clk),
     .macro_clk0   (u_sram256.macro_clk0),
     .macro_clk1   (u_sram256.macro_clk1),
     .passed       (small_passed),
@@ -193,7 +191,6 @@ module acq_sram_gate_check #(
   output logic                  p1_en,
   output logic [ADDR_WIDTH-1:0] p1_addr,
   input  logic [31:0]           p1_rdata,
-  input  logic                  request_clk,
   input  logic                  macro_clk0,
   input  logic                  macro_clk1,
   output int                    passed,
@@ -202,10 +199,9 @@ module acq_sram_gate_check #(
 );
 
   localparam int WORDS = 1 << ADDR_WIDTH;
-  localparam int CLOCKS = 3;
-  localparam int REQUEST = 0;
-  localparam int PORT0 = 1;
-  localparam int PORT1 = 2;
+  localparam int CLOCKS = 2;
+  localparam int PORT0 = 0;
+  localparam int PORT1 = 1;
 
   typedef logic [ADDR_WIDTH-1:0] address_t;
 
@@ -216,7 +212,7 @@ module acq_sram_gate_check #(
     logic [3:0]  known;
   } read_t;
 
-  string clock_name [CLOCKS] = '{"request_clk", "macro_clk0", "macro_clk1"};
+  string clock_name [CLOCKS] = '{"macro_clk0", "macro_clk1"};
 
   initial begin
     passed = 0;
@@ -234,11 +230,9 @@ module acq_sram_gate_check #(
   endtask
 
   // Count edges at each gated clock
-  int request_edges = 0;
   int port_edges0 = 0;
   int port_edges1 = 0;
 
-  always @(posedge request_clk) request_edges++;
   always @(posedge macro_clk0) port_edges0++;
   always @(posedge macro_clk1) port_edges1++;
 
@@ -257,7 +251,7 @@ module acq_sram_gate_check #(
   bit          en0_before = 1'b0;
   bit          en1_before = 1'b0;
   bit          test_now = 1'b0;
-  bit [2:0]    expected_ticks = '0;
+  bit [1:0]    expected_ticks = '0;
   logic [31:0] model [WORDS];
   logic [3:0]  known [WORDS];
   read_t       reads0 [$];
@@ -276,7 +270,6 @@ module acq_sram_gate_check #(
     en0_now = p0_en;
     en1_now = p1_en;
     test_now = test_mode;
-    expected_ticks[REQUEST] = test_now || en0_now || en1_now;
     expected_ticks[PORT0] = test_now || en0_before || en1_before;
     expected_ticks[PORT1] = test_now || en1_before;
 
@@ -309,8 +302,8 @@ module acq_sram_gate_check #(
 
   // Compare gated clock edges and read data after each rising edge
   bit checking = 1'b0;
-  int seen [CLOCKS] = '{0, 0, 0};
-  int last_edge [CLOCKS] = '{0, 0, 0};
+  int seen [CLOCKS] = '{0, 0};
+  int last_edge [CLOCKS] = '{0, 0};
   int clock_errors = 0;
   int cycles_checked = 0;
   int data_errors = 0;
@@ -337,7 +330,7 @@ module acq_sram_gate_check #(
   always @(negedge clk) begin
     int count [CLOCKS];
 
-    count = '{request_edges, port_edges0, port_edges1};
+    count = '{port_edges0, port_edges1};
     for (int i = 0; i < CLOCKS; i++) begin
       int ticks;
 
@@ -451,7 +444,7 @@ module acq_sram_gate_check #(
   // Check one access in a quiet stretch
   // Each due count gives the edge at which a clock must tick, counting the request's edge as 1, or 0 for none.
   task automatic single_access(input string title, input bit read0, input bit write0, input bit read1,
-                               input int request_due, input int port0_due, input int port1_due);
+                               input int port0_due, input int port1_due);
     int request_edge;
     int due [CLOCKS];
     address_t address;
@@ -463,7 +456,7 @@ module acq_sram_gate_check #(
     address = address_t'($urandom);
     access(read0, write0, address, random_word(), 4'hf, read1, address);
     idle(6);
-    due = '{request_due, port0_due, port1_due};
+    due = '{port0_due, port1_due};
     for (int i = 0; i < CLOCKS; i++) begin
       if (due[i] == 0)
         check(edges_since(i) == 0, $sformatf("%s: %s gave %0d edges, expected none", title, clock_name[i],
@@ -477,11 +470,10 @@ module acq_sram_gate_check #(
   endtask
 
   // Check that a burst of back-to-back accesses clocks every cycle
-  task automatic check_burst(input string title, input int length, input int request, input int port0,
-                             input int port1);
+  task automatic check_burst(input string title, input int length, input int port0, input int port1);
     int expected [CLOCKS];
 
-    expected = '{request, port0, port1};
+    expected = '{port0, port1};
     for (int i = 0; i < CLOCKS; i++)
       check(edges_since(i) == expected[i], $sformatf("%s: %s gave %0d edges over a burst of %0d, expected %0d",
                                                      title, clock_name[i], edges_since(i), length,
@@ -562,14 +554,14 @@ module acq_sram_gate_check #(
     begin_scenario(title);
     for (int a = 0; a < WORDS; a++) write_word(address_t'(a), random_word());
     idle(3);
-    check_burst(title, WORDS, WORDS, WORDS, 0);
+    check_burst(title, WORDS, WORDS, 0);
     end_scenario(title, 1'b0);
 
     // Check single accesses
-    single_access("single write on port 0", 1'b0, 1'b1, 1'b0, 1, 2, 0);
-    single_access("single read on port 0", 1'b1, 1'b0, 1'b0, 1, 2, 0);
-    single_access("single read on port 1", 1'b0, 1'b0, 1'b1, 1, 2, 2);
-    single_access("single reads on both ports", 1'b1, 1'b0, 1'b1, 1, 2, 2);
+    single_access("single write on port 0", 1'b0, 1'b1, 1'b0, 2, 0);
+    single_access("single read on port 0", 1'b1, 1'b0, 1'b0, 2, 0);
+    single_access("single read on port 1", 1'b0, 1'b0, 1'b1, 2, 2);
+    single_access("single reads on both ports", 1'b1, 1'b0, 1'b1, 2, 2);
 
     // Read every word back on both ports
     title = "burst of reads on both ports after an idle stretch";
@@ -579,7 +571,7 @@ module acq_sram_gate_check #(
     for (int a = 0; a < WORDS; a++)
       access(1'b1, 1'b0, address_t'(a), '0, '0, 1'b1, address_t'(WORDS - 1 - a));
     idle(3);
-    check_burst(title, WORDS, WORDS, WORDS, WORDS);
+    check_burst(title, WORDS, WORDS, WORDS);
     end_scenario(title, 1'b1);
 
     // Read on port 1 alone the row that port 0 wrote last, however long ago

@@ -15,6 +15,8 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
 LAYPNR ?= $(shell command -v laypnr)
 LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit -threads $(TOOL_THREADS)
+# Hook of the top's clock tree stage that has the tree builder estimate its wires by the kit's extraction rules
+export CTS_ESTIMATES_TCL := $(abspath $(TOOLS_DIR))/cts_rules.tcl
 # Repair on the routed database, sourced by flow/eco.tcl
 ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/routed_repair.tcl
 # Repair of revision B on global routes, sourced by flow/revb_eco.tcl

@@ -112,7 +112,8 @@ ECO_FAST_LIBS_kimono_acq = $(ECO_FAST_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS
                            $(call results,$(PARTITION))/$(PARTITION)_fast.lib
 ECO_RC_RULES = $(ABSTRACT_RULES_slow)
 ECO_MAX_TRANSITION_acq_refine =
-ECO_MAX_TRANSITION_kimono_acq = 0.55
+# 0.5 ns, since at 0.55 one repeater's input read 0.789 ns at the sign-off against its limit of 0.75 (run T38)
+ECO_MAX_TRANSITION_kimono_acq = 0.5
 
 # Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), before the routed repair. The
 # plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the

@@ -59,7 +59,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 # Repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Keep 0.15 ns of setup in hand through placement, so that the routed repair starts near its aim. Without it the
+# FFT's long nets came to the routed repair 0.5 ns short, and each of its rounds read worse once routed and was
+# taken back (run T36).
+export SETUP_SLACK_MARGIN = 0.15
 
 # Clock tree
 # The partition's clock pin counts with the insertion delay of its timing view, so the top's registers are

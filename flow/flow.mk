@@ -267,3 +267,14 @@ check-floorplan-case:
 .PHONY: clean
 clean:
 	rm -rf $(FLOW_BUILD) $(foreach level,$(LEVELS),$(FLOW_ROOT)/build/signoff-$(level)-early $(FLOW_ROOT)/build/signoff-$(level)-design)
+
+# Gated SRAM clock branches of one bank column of the routed top, and the share of registers behind gates
+.PHONY: picture-sram-clock gated-share
+picture-sram-clock:
+	PICTURE_LEFS="$(PICTURE_LEFS_kimono_acq)" PICTURE_DEF=$(call results,kimono_acq)/6_final.def \
+	PICTURE_WRAPPERS="u_fft1" PICTURE_PNG=$(FLOW_BUILD)/kimono_acq/kimono_acq_sram_clock.png \
+	PICTURE_RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash $(FLOW_ROOT)/flow/picture_sram_clock.tcl
+
+gated-share:
+	$(foreach level,$(LEVELS),GATED_LEFS="$(PICTURE_LEFS_$(level))" GATED_DEF=$(call results,$(level))/6_final.def \
+	  openroad -exit -no_splash $(FLOW_ROOT)/flow/gated_share.tcl | grep '^gated:' &&) true

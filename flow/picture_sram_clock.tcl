@@ -7,23 +7,18 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
-# Frame the macros named, with a margin for the cells beside them
-set west ""
-set east ""
-set south ""
-set north ""
-foreach wrapper $::env(PICTURE_WRAPPERS) {
-  set macro [$block findInst $wrapper.u_macro]
-  if {$macro eq "NULL"} { error "picture: macro $wrapper.u_macro not found" }
-  set box [$macro getBBox]
-  foreach {name value pick} [list west [$box xMin] min east [$box xMax] max south [$box yMin] min north [$box yMax] max] {
-    set current [set $name]
-    set $name [expr {$current eq "" ? $value : ($pick eq "min" ? min($current, $value) : max($current, $value))}]
-  }
-}
-set margin [expr {60.0 * $scale}]
-set area [list [expr {($west - $margin) / $scale}] [expr {($south - $margin) / $scale}] \
-               [expr {($east + $margin) / $scale}] [expr {($north + $margin) / $scale}]]
+# Frame port 0's gate of the first wrapper named and the macro's clock pin that it drives, with a margin
+set wrapper [lindex $::env(PICTURE_WRAPPERS) 0]
+set gate [$block findInst $wrapper.u_port_gate0.u_cell]
+set macro [$block findInst $wrapper.u_macro]
+if {$gate eq "NULL" || $macro eq "NULL"} { error "picture: gate or macro of $wrapper not found" }
+set pin_box [[$macro findITerm clk0] getBBox]
+set gate_box [$gate getBBox]
+set margin [expr {25.0 * $scale}]
+set area [list [expr {(min([$gate_box xMin], [$pin_box xMin]) - $margin) / $scale}] \
+               [expr {(min([$gate_box yMin], [$pin_box yMin]) - $margin) / $scale}] \
+               [expr {(max([$gate_box xMax], [$pin_box xMax]) + $margin) / $scale}] \
+               [expr {(max([$gate_box yMax], [$pin_box yMax]) + $margin) / $scale}]]
 
 # Highlight the port gates and the gated nets that they drive
 set port_gates 0

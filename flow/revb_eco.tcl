@@ -48,8 +48,9 @@ proc is_repeater {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
 }
 
+# An inverting buffer (bufinv) inverts too, though its name starts as a buffer's
 proc is_inverter {inst} {
-  return [regexp {^sky130_fd_sc_hd__(inv|clkinv)} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(inv|clkinv|bufinv)} [[$inst getMaster] getName]]
 }
 
 proc signal_pin {iterms direction} {

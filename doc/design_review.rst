@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The last column names the test or run that covers each case.
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -122,4 +122,33 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - high
      - The ECO frees the sample inputs' cones for repair beside those of ``result_ready``, and leaves ``scan_en``'s setup out of the repair as revision A does.
      - run B7: sample inputs +2.016 ns in the router, and the sign-off's slack check
-
+   * - W1
+     - The plan gave the gates no place in the clock tree. On a routed top with the first gates, the SRAM clock pins arrived at 4.072 to 4.571 ns and the registers at up to 4.559 ns at ss, against 4.0 ns. The gate stage adds 0.29 to 0.37 ns, and the balance step could only add delay.
+     - high
+     - The request registers' gates were dropped, since behind them the tree's latency rose by 0.6 ns. The balance step first sizes up the tree cells above every sink beyond 3.88 ns, and the tree builder estimates its wires on the kit's rules.
+     - runs T31 to T38 in the run record *Power recovery*; ``make clock-tree`` at ss and ff
+   * - W2
+     - The gates change revision A after release 1.0: a new netlist and a new tree. Revision B may not move or resize tree cells, so a miss of revision A's tree cannot be mended there, and every figure of revision B belongs to the old revision A.
+     - medium
+     - Revision A's tree is closed before the ECO, and revision B is built again by ``make signoff`` on the new revision A and measured again.
+     - revision B of the release 1.1 build, with its ECO report, frozen comparison and clock-tree comparison
+   * - W3
+     - The FFT banks' port 0 runs whenever either port is selected, 93.8% of the cycles, not 86.9%, so their saving is 2.2 mW, not 2.9 mW, and the rule that clocks port 0 for a port 1 read costs 0.77 mW. The workload's searches have five bins, not six, and the gate cells' own 0.25 mW was not counted.
+     - low
+     - The plan's table and text were corrected.
+     - the sign-off's power figure of the release 1.1 build
+   * - W4
+     - The kit's typical-only views charge 13.8 pJ for every clock edge whatever the chip select, so 47.3 mW of the saving exists only in those views.
+     - medium
+     - Every SRAM power figure and saving is marked as an estimate of the typical views. No circuit simulation of the macro was run.
+     - the specification's section *Where the power goes*
+   * - W5
+     - The rule that port 0 runs while port 1 reads serves only the project's SRAM model, which otherwise gives X for a port 1 read of the row that port 0 last wrote; the kit's macro needs no such edge.
+     - low
+     - The rule stays, because the model is locked with the testbench, and the specification states it as a simulation rule with its cost.
+     - the clock gating unit bench (40 port 1 reads of the row that port 0 wrote last) and its bad case without the rule
+   * - W6
+     - Every new gate takes ``test_mode`` as its test enable, so in shift and capture a fault on a gate's enable logic cannot be seen by scan. A stuck-at-0 enable of ``g_entry[3]`` would pass every scan pattern and return entry 3's stale contents for every eighth record after a reset.
+     - low
+     - No change: the gates follow the design's rule that test mode holds every gate open. The enables are covered by the testbench, the gates' assertions and the clock gating unit bench, and the weakness is listed in the README.
+     - clock gating unit bench; the RTL assertions in every simulation

@@ -566,6 +566,8 @@ The top's tree is built with a skew limit of 0.52 ns, which the tree builder nee
 
 The tree builder estimates the top's clock wires by the platform's values, and the kit's extraction rules, which the sign-off uses, read its long branches 0.3 to 0.4 ns slower than the short ones near the clock ports. Built so, the tree measured 3.998 ns of insertion and 0.874 ns of skew at the slow corner (run T28). The routed top is therefore balanced again on the sign-off's extraction before its repair (``flow/clock_balance.tcl``): every clock pin is measured at the slow corner, and a delay cell goes in front of each branch whose earliest register lies more than 0.45 ns before the latest register of all, as high in the tree as that latest register and the SRAM pins allow. In run T30 this took four cells: one at the root of ``clk_axi``, and three in front of trunk branches of ``clk_core`` that feed the south-east of channel 1 and the port band, the partition's clock pin, and the middle of channel 2. The ECO of revision B holds them like every other tree cell.
 
+Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.88 ns, which leaves 0.12 ns of the limit to the routed repair. Only then does it delay the early branches as before. The sized cells are legalised and their nets routed again like the delay cells. The trials are in the run record *Power recovery*.
+
 Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T30 (the kit's extraction rules of each corner), the tree meets both limits:
 
 .. list-table::
@@ -587,7 +589,7 @@ Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of ru
      - 1.379 ns
      - -0.102 to +0.067 ns
 
-At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit.
+At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T39) measured 3.914 ns of insertion and 0.552 ns of skew at the slow corner, and 1.427 ns and 0.188 ns at the fast one; the SRAM clock pins lie 0.056 ns before to 0.246 ns after the registers' mean at the slow corner.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 

@@ -13,7 +13,7 @@ module acq_result_link (
   input  logic        result_ready
 );
 
-  logic [7:0][63:0] entry;
+  logic [63:0] entry [8];
   logic [2:0]  write_pointer, read_pointer;
   logic [3:0]  count;
   logic        write, load, pop;

@@ -54,3 +54,16 @@ B5,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, sign-off slack, elec
 T30,kimono_acq,TAPS 80 frozen,"routed, balanced, repaired, sign-off slack, electrical and clocks",0.247,0.000,0.050,,0,,27886,"T28 with the routed tree balanced on the sign-off's extraction before the repair (4 delay cells) and a second repair round: clock tree 3.980 and 0.456 ns at ss, 1.465 and 0.185 ns at ff, on the sign-off's parasitics (limits 4.0 and 0.6)"
 B6,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, full sign-off run",-0.397,-0.397,,,0,,,"revision B on T30's routed top in the make signoff of commit 7dce279: the sign-off's slack failed on sample_valid to u_capture.valid_pin (-0.397 ns at revision B's 5.0 ns budget); scan_en read -4 ns in the router and its repair undid rounds 2 and 3"
 B7,kimono_acq_revb,TAPS 80 frozen,"ECO routed and repaired, sign-off slack, electrical, frozen and clocks",0.237,0.000,0.048,,0,,,"B6 with the sample inputs' cones freed for repair and scan_en's setup left out: 358 added, 43 moved, 203 removed, 80 resized (401 against 1,200); clock tree the same, 421 cells and 299 leaves; leaves within 2.71 fF; result_ready +0.817, outputs +0.653, sample inputs +2.016 ns in the router"
+P19,acq_refine,TAPS 80 frozen,"routed, views",0.564,0.000,0.109,,0,,34536,"same layout as P18; timing views written one corner a session from parasitics extracted with the kit's rules of that corner: slow view's tree 1.93 to 2.27 ns (was 1.85 to 2.19 on the platform's rules), fast 0.72 to 0.86 ns"
+T31,kimono_acq,1.1 gating,clock tree,,,,,,,,"SRAM port gates, request gates on each port and entry gates: tree builder's mean 3.917 ns (T30 3.229); balance stopped on the unclocked request registers of tied-off port 1 gates"
+T32,kimono_acq,1.1 gating,global route failed,,,,,,,,"one request gate for both ports: 231% at (1890.6, 814.2) um between u_bst1 and u_fft1"
+T33,kimono_acq,1.1 gating,routed,,,,,0,,,"request gates dropped: registers 3.306 to 4.740 ns and SRAM pins up to 4.747 ns at ss; a 0.761 pF trunk net at 0.98 ns of slew; 105 clock nets without their non-default rule"
+T34,kimono_acq,1.1 gating,clock tree,,,,,,,,"T31's gates with the tree estimated on the kit's rules: mean 3.977 ns, 947 buffers; stopped"
+T35,kimono_acq,1.1 gating,routed,-0.478,,0.097,,0,,,"T33 with the tree estimated on the kit's rules: registers 3.363 to 4.134 ns, SRAM pins up to 4.227 ns; routed repair undid every round (router's figures)"
+T36,kimono_acq,1.1 gating,"routed, balanced, sign-off slack, clocks, power",-0.443,-1.828,0.078,,0,,,"T35 with 20 tree cells sized up by the balance step: flat 3.952 ns and 0.557 ns at ss; routed repair undid its rounds; power 176.5 mW, 247.5 mW with the partition's 71.0"
+T37,kimono_acq,1.1 gating,clock tree,,,,,,,,"T36 with 0.3 ns of setup kept through placement: tree builder's mean 3.169 ns; stopped when T38 passed"
+T38,kimono_acq,1.1 gating,"routed, balanced, repaired, sign-off slack and electrical",0.287,0.000,0.074,,0,,,"T36 with 0.15 ns of setup kept through placement: 2 tree cells sized up, plan registers 3.346 to 3.864 ns and SRAM pins up to 3.784 ns; repair kept its rounds; one repeater input at 0.789 ns of slew (limit 0.75)"
+T39,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full sign-off",0.269,0.000,0.074,,0,443980,29001,"make signoff of e8d1c81 on a clean clone beside the project: power 248.8 mW; flat clock 3.914 and 0.552 ns at ss, 1.427 and 0.188 ns at ff; SIGNOFF FAIL on rtl (the reader leaves the gated entry array as a memory) and electrical (rebuffer717/A 0.790 ns of slew); every own check passed"
+P19b,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off",0.564,0.000,0.109,,0,470400,34536,"same layout as P18 with the views of P19; SIGNOFF PASS with 27 checks, the lock judged; 70.96 mW over its refine passes"
+T40,kimono_acq,1.1 gating,global route failed,,,,,,,,"make signoff of 3842a81, the entry array packed: same netlist but for register names; global route failed at 151% near (2042.4, 814.2) um between u_bst1 and u_fft1; not built further"
+B8,kimono_acq_revb,1.1 gating,"ECO routed and repaired, full sign-off",0.039,0.000,0.075,,0,447070,,"revision B on T39 at ab5e168 (the make signoff's own step had stopped on a bufinv in an output's trace): 323 added, 33 moved (356 of 1,200); clock tree the same, 865 cells and 591 leaves; power 248.8 mW; clock 3.917 and 0.554 ns at ss; SIGNOFF FAIL on rtl, electrical (3 slew pins up to 0.816 ns) and frozen (count[1..3] cones rebuilt)"

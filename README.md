@@ -1,70 +1,93 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it.
 
-![Routed top level, run T30](doc/images/kimono_acq_routed.png)
+![Routed top level, release 1.1](doc/images/kimono_acq_routed.png)
 
-The top level as routed in run T30 (drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in the release 1.1 build (run T39, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+
+## Release 1.1: power recovery
+
+Release 1.1 lowers the top's workload power from 305.1 mW to 248.8 mW at the typical corner, against the specification's goal of at most 255 mW. It is not signed off: see *Status*. The design, scripts and constraints are those of commit ab5e168; the later commits add records and documents only, and one of them sets the result link's RTL back to the form that the build used (commit 3842a81 had changed it and was not built to the end; see *Status*). Build it from a clean clone placed beside the project, so that the sign-off judges the lock:
+
+    git clone <this repository> kimono-1.1 && cd kimono-1.1 && git checkout ab5e168
+    ln -s /var/cache/SOME_EMPTY_FOLDER build
+    SIGNOFF_FLAGS=--record make signoff
+
+What changed:
+
+- Each SRAM port's clock goes through its own clock gate beside the macro, enabled by the port's registered chip select (port 0 also while port 1 reads, which the locked SRAM model needs). Each of the result link's eight entries has its own gate, enabled by a write to it. Every gate opens in test mode. The wrappers and the link assert in every simulation that each gate passes exactly the edges of its accesses, and a unit bench (`tests/unit/acq_clock_gating.sh`, in `make unit`) shows each gated clock stopped when idle and running when needed, with two bad cases that it rejects.
+- A gate on the wrappers' request registers was tried and dropped, because behind those 13 gates the clock tree came 0.6 ns later (run record *Power recovery*).
+- The clock tree: the tree builder estimates the top's wires by the kit's extraction rules, and the balance step of the routed top first sizes up the tree cells above every sink beyond 3.88 ns, then delays the early branches as before.
+- Placement keeps 0.15 ns of setup in hand, without which the routed repair's rounds were taken back.
+- The partition's timing views are written one corner a session from parasitics extracted with the kit's rules of that corner.
+- The partition's RTL and layout are unchanged: its power is counted over its refine passes, in which every tap group works in every cycle, and 89.5% of its flops already sit behind its 30 gates.
+
+Power by part on the workload (sign-off's table of instance power; release 1.0 is runs T30 and P18, release 1.1 is the release build):
+
+| Part | Release 1.0 (mW) | Release 1.1 (mW) |
+|---|---|---|
+| 13 SRAMs by their Liberty (estimates of typical-only views) | 70.7 | 21.5 |
+| 13 SRAMs at 6 mW each, the specification's assumption | 78.0 | 78.0 |
+| refine bank over its refine passes | 71.0 | 71.0 (same layout as 1.0) |
+| top's flops | 26.6 | 23.6 |
+| top's clock tree and gates | 20.5 | 20.7 |
+| top's logic | 38.3 | 34.0 |
+| total (`power_mw`, goal at most 255) | 305.1 | 248.8 |
+
+![Port 0's clock gate of an FFT bank beside the macro's clock pin](doc/images/kimono_acq_sram_clock.png)
+
+The gate of `u_fft1`'s port 0 (highlighted) stands beside the macro's `clk0` pin on the west edge of the macro, in the release build (`make picture-sram-clock`, scaled down).
+
+At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins are behind a clock gate; in the partition 8,369 of 9,348 (89.5%).
 
 ## Status
 
-The figures below come from one `make signoff` run on a clean clone of commit 061a557 with an empty `build/` and `SIGNOFF_FLAGS=--record` (the release build; of the later commits, 95e0db3 changes the hand-off step's merging of constraints, and the rest change documents and records only). That run built the partition (its layout of run P18), the top (run T30) and revision B (run B7) to GDS and judged each.
+The figures come from one `make signoff` run (`SIGNOFF_FLAGS=--record`) on a clean clone of commit e8d1c81 placed beside the project, with an empty `build/`, so that the lock was judged. Two departures: its revision B step stopped on a fault of the ECO script (a `bufinv` cell on an output was not counted as an inversion), which commit ab5e168 fixes; `make revb`, revision B's sign-off and the remaining own checks and hand-off views then ran on the same build at ab5e168 (run B8). `signoff run --release` was not run, because items stay open. The runs are T39 (top), P19 (partition) and B8 (revision B) in `runs/runs.csv`, and the run record *Power recovery* gives the trials.
 
 | Configuration | Sign-off | Run |
 |---|---|---|
-| `acq_refine`, the partition | **SIGNOFF PASS** (26 checks; 27 with `--release`, the record check included) | P18 |
-| `kimono_acq`, revision A | **SIGNOFF PASS** (29 checks; 30 with `--release`) | T30 |
-| `kimono_acq_revb`, revision B | **SIGNOFF PASS** (30 checks; 31 with `--release`), the frozen comparison with revision A included | B7 |
+| `acq_refine`, the partition | **SIGNOFF PASS** (27 checks, the lock judged) | P19 |
+| `kimono_acq`, revision A | SIGNOFF FAIL: 28 passed; `rtl` and `electrical` open, listed in `signoff/pending` | T39 |
+| `kimono_acq_revb`, revision B | SIGNOFF FAIL: 27 passed; `rtl`, `electrical` and `frozen` open, listed in `signoff/pending` | B8 |
 
-Every own check of that run passed on both revisions: the floorplan and scan check, the scan shift of all 16 chains on the final netlists, the clock trees and timing flat across both levels, equivalence of each level's last netlist and of revision B's final netlist to the RTL, and revision B's ECO report (401 cells added or moved of 1,200, the clock tree the same in both revisions). Its last step, the hand-off views, failed: revision B's functional constraints read revision A's from their own folder, and the merged copy in the hand-off folder could not. Commit 95e0db3 writes the sourced file in place, and `make handoff` on the same build then wrote the views of all three configurations (61 files each, with their checksums). The run record *Full sign-off of both levels* gives the excerpts.
-
-### Release 1.0
-
-Release 1.0 is the design, scripts and constraints of commit 95e0db3; the commits after it add only the records and documents of the release. Its layouts are those of the release build above, since 95e0db3 changes only the hand-off step's merging of constraints. On that build, with the figures that the run recorded in `runs/signoff.csv`, `signoff run --release` passed on each configuration: `acq_refine` SIGNOFF PASS (27 checks), `kimono_acq` SIGNOFF PASS (30), `kimono_acq_revb` SIGNOFF PASS (31). `signoff/pending` is empty. The lock check is not applicable in a clone without the locked limits beside it; `signoff lock` passes in the working tree. The one departure from a single clean run is the hand-off step, which ran as `make handoff` at commit 95e0db3 on the build of commit 061a557.
-
-### Closed
-
-- Specification, interface document, integration notes, design review and reference model; full-size RTL of both levels at TAPS = 80, frozen; the self-checking testbench with assertions on every clock gate, the peak tracker and the butterfly's stage widths (whose bound the specification derives).
-- Every flow run on 8 threads, so CI and `make signoff` build the same layout; `make signoff` builds both levels and revision B from an empty `build/` and judges them.
-- The top's grid gives every met4 and met5 overlap its via, and the flow gate fails on one without (its bad case shows it).
-- The top's timing is no longer fragile: synthesis counts on-chip variation, and the routed repair extracts with the kit's rules and keeps margins (run record *Top grid under the code store, and the top's routed timing*).
-- The top's clock tree within 4.0 ns and 0.6 ns flat over both levels (run T30).
-- The partition's static drop fed where the top's straps cross its pins, over its refine passes; both levels' drops summed in the specification.
-- Revision B by ECO on a copy of the routed top, within its limits, with its report, clock-tree comparison and own checks; the hand-off views of both levels and both revisions by `make handoff`.
+Own checks of that build: floorplan and scan, scan shift of all 16 chains, clock trees flat, timing flat, last netlists, and the equivalence of both levels' last netlists to the RTL passed on revision A; on revision B, the ECO report (323 cells added and 33 moved, 356 of 1,200; clock tree the same, 865 tree cells and 591 leaves), equivalence and scan shift passed, and so did its clock trees flat (3.917 ns and 0.554 ns at ss), its timing flat with its 5.0 ns budgets and in shift mode, and the hand-off views of all three configurations.
 
 ### Open
 
-- The top's clock tree meets its limits only because the routed top is balanced again on the sign-off's extraction (`flow/clock_balance.tcl`, four delay cells in run T30). The tree builder still balances by the platform's wire values, which the kit's rules read 0.3 to 0.4 ns slower on long branches; built so, the tree missed the skew limit (0.874 ns in run T28). The insertion delay keeps 20 ps of its 4.0 ns limit, set by an FFT bank SRAM's clock pin. The run record *Clock tree of the top* gives the trials.
-- Margins are thin: the top's hold slack is +0.050 ns at ff (flat +0.050 ns) and revision B's +0.048 ns.
-- The partition's timing views are written one corner a session from the flow's own extraction (the platform's rules), so the top's flow and sign-off see the partition's tree about 0.2 ns faster than the kit's rules read it. The flat checks (`make clock-tree`, `make flat-timing`) use both levels' sign-off parasitics and pass.
-- The synthesized size is 62,408 cells against an estimate of about 88,000, at the largest tap count that the specification accepts; the design is not padded.
-- The partition's `chip_valid` input drives no logic, since its chip stream has no gaps by protocol; it is listed with that reason.
-- Three mutants survive the function sign-off, and `tb/README.rst` gives each one's reason. At the partition (28 of 30 and 20 of 20 caught) they are an inverted test enable of one group's chain gate and an inverted reset term of the pass enable; both only keep a chain clock running, which no pin shows, and the clock gate assertions in the RTL fail on both, but the sign-off simulates its mutants without assertions. At the top (29 of 30 and 20 of 20 caught) the peak tracker's test of the second candidate against the peak's neighbourhood survives, since no input reaches it, and an assertion checks that in every run.
-- Revision B is not in CI: it would take CI past 45 minutes. `make signoff` builds it, signs it off and runs its own checks.
-- Revision B's frozen configuration excepts `u_result_link.*` from the logic comparison, because the router's repair rebuilds some of the cones behind `result_ready`; those cones rest on the equivalence checks.
+- `kimono_acq:rtl` (and revision B's): the sign-off's RTL reader leaves the result link's entry array, now written on eight gated clocks, as a memory cell (`$mem_v2`) that no view maps, and stops before it compares. The last netlist is proved equal to the RTL by the project's equivalence check, which passed. A packed array, which the reader takes, gave the same netlist but for register names, yet a different placement, whose global route failed in the gap between `u_bst1` and `u_fft1` (run T40, commit 3842a81); there was no time left for another layout. The row starts with `tool:` only as far as the reader cannot read this legal RTL.
+- `kimono_acq:electrical`: one repeater input (`rebuffer717/A`) reads 0.790 ns of slew at ss against 0.75 ns. The routed repair's own extraction reads it within its 0.5 ns aim, so no repair round touches it.
+- The clock tree meets its limits flat with 0.086 ns of insertion (3.914 ns) and 0.048 ns of skew (0.552 ns) at ss, short of the aim of 0.1 ns on both. The tree builder now estimates on the kit's rules, and the balance step sizes up late branches.
+- The partition's views are now written per corner on the kit's rules, but their insertion was not compared corner by corner with the flat check within 20 ps. At ss the slow view's clock-tree arcs give 2.03 to 2.26 ns at small input slews, the partition alone on the kit's rules reads 2.20 to 2.32 ns from its pin (balance step), and flat its registers lie at 3.52 to 3.65 ns.
+- Three mutants survive at the top: two SRAM port gates' enables stuck at 1, which change only power (the gates' assertions and the clock gating unit bench catch them; the sign-off's prover could not model the design), and the peak tracker's unreachable case of 1.0. Two survive at the partition, as in 1.0. `tb/README.rst` gives the reasons.
+- The new gates take `test_mode` as their test enable, like every gate of the design, so faults on their enables are not seen by scan (design review W6).
+- The synthesized top grew to 29,001 cells (27,872 in 1.0).
+- `kimono_acq_revb:frozen`: the ECO's repair rebuilt the cones of `u_result_link.count[1]` to `count[3]`, behind `result_ready`; revision B's netlist is proved equal to the RTL. Revision B's slack is thin: +0.039 ns at ss.
+- Revision B is not in CI (time); `make signoff` runs it.
+- SRAM power figures rest on the kit's typical-only views, which charge a deselected edge like an access: they are estimates.
+
+### Release 1.0
+
+Release 1.0 is the design, scripts and constraints of commit 95e0db3, signed off from a `make signoff` run of commit 061a557 (partition P18, top T30, revision B B7): `acq_refine`, `kimono_acq` and `kimono_acq_revb` gave SIGNOFF PASS, and `signoff run --release` passed on each; the hand-off step ran as `make handoff` at 95e0db3 on that build. It drew 305.1 mW on the workload. To build it, clone the repository beside the project, `git checkout 95e0db3`, link `build/` to an empty folder and run `SIGNOFF_FLAGS=--release make signoff`. Its limits did not yet hold the power goal, which the lock of release 1.1 adds, so the lock check of that commit fails against the present locked limits.
 
 ## Targets and results
 
-Each figure names the run that made it; all are from the release build of commit 061a557 unless marked.
+Figures of the release 1.1 build (runs T39, P19, B8) unless marked; release 1.0's are in the git history of this file.
 
 | Target (from the specification) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.564 ns, top +0.247 ns (sign-off, every mode and corner) | +0.237 ns (sign-off, every mode and corner) | runs P18, T30, B7 |
-| hold at ff and ss, 50 ps uncertainty | hold slack ≥ 0 | partition +0.109 ns, top +0.050 ns | +0.048 ns | runs P18, T30, B7 |
-| timing flat over both levels | setup and hold ≥ 0 | func: setup +0.247 ns at ss, hold +0.050 ns at ff; shift: +15.997 ns and +0.050 ns | func with its budgets: setup +0.237 ns at ss, hold +0.051 ns at ff; shift passes | `checks/flat_timing.sh`, runs T30, B7 |
-| sample and result budgets | 4.0 ns (A), 5.0 ns (B) | met | met: result outputs +0.653 ns, `result_ready` +0.817 ns, sample inputs +2.016 ns in the router; sign-off slack passes | runs T30, B7 |
-| insertion delay, skew, flat over both levels | ≤ 4.0 ns, ≤ 0.6 ns | 3.980 ns and 0.456 ns at ss; 1.465 ns and 0.185 ns at ff | 3.984 ns and 0.457 ns at ss; 1.466 ns and 0.185 ns at ff | `checks/clock_tree.sh`, runs T30, B7 |
-| clock slew at the registers | ≤ 150 ps at tt | passes in every mode and corner | passes | sign-off clocks check |
+| workload power at tt (`power_mw`) | at most 255 mW | 248.8 mW (305.1 in 1.0) | 248.8 mW | sign-off power check |
+| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.564 ns, top +0.269 ns | +0.039 ns | sign-off, every mode and corner |
+| hold at ff and ss, 50 ps uncertainty | hold slack ≥ 0 | partition +0.109 ns, top +0.074 ns | +0.075 ns | sign-off |
+| timing flat over both levels | setup and hold ≥ 0 | func: setup +0.269 ns at ss, hold +0.074 ns at ff; shift: +15.344 ns and +0.074 ns | func with its budgets: setup +0.039 ns at ss, hold +0.075 ns at ff; shift passes | `checks/flat_timing.sh` |
+| insertion delay, skew, flat over both levels | ≤ 4.0 ns, ≤ 0.6 ns | 3.914 ns and 0.552 ns at ss; 1.427 ns and 0.188 ns at ff | 3.917 ns and 0.554 ns at ss; 1.428 ns and 0.188 ns at ff | `checks/clock_tree.sh` |
 | one Doppler bin, both sidebands (`bin_cycles`) | ≤ 28,000 cycles | 24,915 | same RTL | bench run workload |
 | one refine pass (`pass_cycles`) | ≤ 2,100 cycles | 2,090 at 80 taps | same RTL | bench run workload |
-| FFT bank read to bank write | ≤ 7 cycles | 7 for every stage | same RTL | FFT unit bench |
-| scan | 16 chains, within 10% | 16 chains of 934 to 979 flops (4.8% apart) shift clean on the final netlists | same 16 chains shift clean | `checks/scan_shift`, runs T30, B7 |
-| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 358 added and 43 moved (401); 203 removed and 80 resized; 421 tree cells and 299 leaves the same in both revisions; leaves within 2.71 fF | ECO report, run B7 |
-| outline | 3:2 at 55%, frozen | 3,557.64 × 2,380.00 um die, 3,537.40 × 2,358.24 um core | same | sign-off goals |
-| static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.835% (VDD) and 0.777% (VSS); partition 0.0096% and 0.0082% over its refine passes, fed where the top's straps cross its pins; 0.845% and 0.786% together | top 0.835% and 0.777%; with the partition 0.845% and 0.786% | runs P18, T30, B7 |
-| power on the workload (tt) | reported | top 305.1 mW with every SRAM, partition 70.96 mW over its refine passes | 305.1 mW | sign-off power check |
-| coverage | lines and branches ≥ 90% | top 99.6% of lines and 99.2% of branches, partition 100% of both | same RTL | sign-off coverage check |
-| size | about 88,000 cells | 62,408 synthesized (27,872 top, 34,536 partition) at 80 taps, the largest tap count accepted | +155 net (358 added, 203 removed) | sign-off size check |
+| scan | 16 chains, within 10% | 16 chains shift clean on the final netlists | shift clean | `checks/scan_shift` |
+| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 323 added and 33 moved (356); clock tree the same (865 cells, 591 leaves) | ECO report |
+| outline | 3:2 at 55%, frozen | 3,557.64 × 2,380.00 um die | same | sign-off goals |
+| static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.736%, partition as in 1.0 (0.0096%) | passes | sign-off ir |
+| size | about 88,000 cells | 63,514 over both levels (29,001 top, 34,536 partition) | | sign-off size check |
 | DRC, LVS, antennas | clean | clean at both levels | clean | sign-off |
 
 ## Building

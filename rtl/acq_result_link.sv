@@ -14,6 +14,7 @@ module acq_result_link (
 );
 
   logic [63:0] entry [8];
+  logic [63:0] entry_view [8];
   logic [2:0]  write_pointer, read_pointer;
   logic [3:0]  count;
   logic        write, load, pop;
@@ -63,7 +64,11 @@ module acq_result_link (
     else if (load) result_valid <= count != 4'd0;
   end
 
+  // Read the entries through a copy of the whole array. An array that is read only by index can be taken for a
+  // memory, which has one write clock, where each entry here has a gated clock of its own.
+  assign entry_view = entry;
+
   always_ff @(posedge clk)
-    if (pop) result_data <= entry[read_pointer];
+    if (pop) result_data <= entry_view[read_pointer];
 
 endmodule

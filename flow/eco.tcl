@@ -10,9 +10,17 @@ foreach lib $::env(ECO_FAST_LIBS) {
 read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)
 # Every mode of the sign-off holds test_mode constant (0 in the functional mode, 1 in the test modes), so no
-# path from that port is timed there. Left free, its paths into the reset bypass and the clock gates read
-# about -1.6 ns, and the repair stops on them before it reaches the real misses.
-set_case_analysis 0 [get_ports test_mode]
+# path from that port is timed there. Timed, its paths into the reset bypass and the clock gates read about
+# -1.6 ns, and the repair stops on them before it reaches the real misses. At the top its paths are left out
+# and the port stays a signal, so that the repair mends the slew of its tree, which the sign-off judges in
+# every mode: held at 0, the repair saw none of that tree, and one net of it, into the SRAM port gates' test
+# enables, was left at 0.79 ns against 0.75 (run T39). The partition keeps it held: its test_mode nets meet
+# the limit (run P19b), and its views feed the top's synthesis.
+if {$::env(ECO_HOLD_TEST_MODE)} {
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_false_path -from [get_ports test_mode]
+}
 
 # Leave the setup of scan_en's paths out of the repair. The functional mode holds scan_en at 0 and the shift
 # mode times it at 40 ns, but timed at 100 MHz its path to the partition's scan enable read -0.9 ns (run T22),

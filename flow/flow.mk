@@ -112,19 +112,26 @@ ECO_FAST_LIBS_kimono_acq = $(ECO_FAST_LIBS_acq_refine) $(foreach m,$(SRAM_MACROS
                            $(call results,$(PARTITION))/$(PARTITION)_fast.lib
 ECO_RC_RULES = $(ABSTRACT_RULES_slow)
 ECO_MAX_TRANSITION_acq_refine =
-# 0.5 ns, since at 0.55 one repeater's input read 0.789 ns at the sign-off against its limit of 0.75 (run T38)
+# 0.5 ns, set after one repeater's input read 0.789 ns at the sign-off against its limit of 0.75 (run T38). That
+# input is on test_mode's tree, which the repair did not see while it held the port at 0, and it read 0.790 ns
+# at 0.5 as well (run T39): the top now leaves the port free in the repair (ECO_HOLD_TEST_MODE).
 ECO_MAX_TRANSITION_kimono_acq = 0.5
+# Hold test_mode at 0 in the routed repair (1), or leave its paths out and the port a signal (0); see flow/eco.tcl
+ECO_HOLD_TEST_MODE_acq_refine = 1
+ECO_HOLD_TEST_MODE_kimono_acq = 0
 
 # Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), before the routed repair. The
 # plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
 # router's own extraction put the clk_axi registers 0.07 ns after the top's earliest, where the sign-off's puts
 # them 0.16 ns before. The router applies the plan.
 # The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair. The plan first sizes up the tree cells
-# above the sinks that lie beyond the insertion aim, which keeps 0.1 ns of the 4.0 ns limit, and never delays an
-# SRAM pin beyond 3.97 ns.
+# above the sinks that lie beyond the insertion aim, and never delays an SRAM pin beyond 3.97 ns. The routed repair
+# after the plan adds about 0.05 ns of insertion and 0.035 ns of skew (run T39: plan 3.864 ns and 0.518 ns, sign-off
+# 3.914 ns and 0.552 ns), so an aim of 3.80 ns keeps at least 0.1 ns of both limits after it (3.88 kept 0.086 ns
+# and 0.048 ns).
 BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45
-BALANCE_INSERTION_AIM = 3.88
+BALANCE_INSERTION_AIM = 3.80
 BALANCE_INSERTION_LIMIT = 3.97
 BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 \
                   clkdlybuf4s25_1 clkdlybuf4s50_1,sky130_fd_sc_hd__$(c))
@@ -209,6 +216,7 @@ eco-$(1):
 	  ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
 	  ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" \
 	  FILL_CELLS="$(FILL_CELL_LIST)" ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
+	  ECO_HOLD_TEST_MODE=$(ECO_HOLD_TEST_MODE_$(1)) \
 	  ECO_CLOCK_PLAN=$$$$plan PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep -h '^eco:' $$$$log; \

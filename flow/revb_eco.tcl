@@ -14,13 +14,14 @@ set scale [$block getDbUnitsPerMicron]
 set out $::env(REVB_DIR)
 
 # Read the constraints of revision B behind the built tree
-# test_mode is held at 0 as in the routed repair of revision A, because every sign-off mode holds it
-# constant and its free paths into the reset bypass would stop the repair.
+# test_mode's paths are left out as in the routed repair of revision A, because every sign-off mode holds it
+# constant and its timed paths into the reset bypass would stop the repair; it stays a signal, so that the
+# repair mends the slew of its tree (held at 0, one net of it was left at 0.82 ns, run B8).
 set ::clock_tree_built 1
 foreach sdc $::env(REVB_SDC) {
   read_sdc $sdc
 }
-set_case_analysis 0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 # Leave the setup of scan_en's paths out, as the routed repair of revision A does: no sign-off mode times them at
 # 100 MHz, and timed so they read about -4 ns (run B6), which weighed on every repair round's total slack
 set_false_path -setup -from [get_ports scan_en]

@@ -26,11 +26,11 @@ kimono_acq,core_area_um2,8.34204e+06
 kimono_acq,die_area_um2,8.46718e+06
 kimono_acq,excepted_endpoints,2650
 kimono_acq,exceptions,10
-kimono_acq,hold_slack_ns,0.074457
+kimono_acq,hold_slack_ns,0.074468
 kimono_acq,max_delays_ns,70
 kimono_acq,period_ns,10
 kimono_acq,power_mw,248.755
-kimono_acq,setup_slack_ns,0.2686
+kimono_acq,setup_slack_ns,0.277512
 kimono_acq,synth_cells,29001
 kimono_acq,timed_endpoints,25187
 kimono_acq,wire_length_um,4.42185e+06
@@ -44,11 +44,11 @@ kimono_acq_revb,core_area_um2,8.34204e+06
 kimono_acq_revb,die_area_um2,8.46718e+06
 kimono_acq_revb,excepted_endpoints,2650
 kimono_acq_revb,exceptions,10
-kimono_acq_revb,hold_slack_ns,0.074533
+kimono_acq_revb,hold_slack_ns,0.074545
 kimono_acq_revb,max_delays_ns,70
 kimono_acq_revb,period_ns,10
 kimono_acq_revb,power_mw,248.786
-kimono_acq_revb,setup_slack_ns,0.038993
+kimono_acq_revb,setup_slack_ns,0.277841
 kimono_acq_revb,synth_cells,29001
 kimono_acq_revb,timed_endpoints,25187
 kimono_acq_revb,wire_length_um,4.51305e+06

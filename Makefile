@@ -92,11 +92,26 @@ scan-shift:
 
 # Both read the netlists and the sign-off's own parasitics from the folders of make timing-LEVEL
 TIMING_FOLDERS = $(SIGNOFF_OUT)/acq_refine-timing $(SIGNOFF_OUT)/kimono_acq-timing
+VIEW_CASE_FOLDERS ?= $(TIMING_FOLDERS)
 clock-tree:
 	bash checks/clock_tree.sh $(TIMING_FOLDERS)
 
 flat-timing:
 	bash checks/flat_timing.sh $(TIMING_FOLDERS)
+
+# The partition's insertion in its timing view of each corner against the flat check, and the bad case that it
+# must reject: the slow view given for every corner
+.PHONY: view-insertion view-insertion-case
+view-insertion:
+	bash checks/view_insertion.sh $(TIMING_FOLDERS) $(PARTITION_RESULTS)
+
+view-insertion-case:
+	rm -rf build/checks/view_insertion_case && mkdir -p build/checks/view_insertion_case/views
+	$(foreach corner,slow typ fast,cp $(PARTITION_RESULTS)/acq_refine_slow.lib build/checks/view_insertion_case/views/acq_refine_$(corner).lib &&) true
+	! VIEW_OUT_ROOT=build/checks/view_insertion_case bash checks/view_insertion.sh $(VIEW_CASE_FOLDERS) \
+	  build/checks/view_insertion_case/views > build/checks/view_insertion_case/case.log 2>&1
+	grep -q '^view: RESULT ff_n40C_1v95 .* FAIL$$' build/checks/view_insertion_case/case.log
+	@echo "the view insertion check rejected the slow view at the fast corner; see build/checks/view_insertion_case/case.log"
 
 # Last netlist of each level's flow
 netlists:

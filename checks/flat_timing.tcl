@@ -335,6 +335,11 @@ foreach sdc $constraints {
 }
 set_propagated_clock [all_clocks]
 progress "read [join $constraints {, }]"
+# Nominal delays, without the constraints' derates, for a comparison with a timing view's arcs
+if {[info exists ::env(FLAT_NOMINAL)] && $::env(FLAT_NOMINAL) eq "1"} {
+    unset_timing_derate
+    progress "derates taken off: nominal delays"
+}
 
 # Stop here when the clock tree check sources this file
 if {[info exists ::flat_load_only]} return

@@ -96,6 +96,8 @@ own floorplan-and-scan make check-floorplan
 own scan-shift make scan-shift
 own clock-tree bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq"
 own flat-timing bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq"
+own view-insertion make view-insertion TIMING_FOLDERS="$out/acq_refine $out/kimono_acq"
+own view-insertion-case make view-insertion-case VIEW_CASE_FOLDERS="$out/acq_refine $out/kimono_acq"
 own last-netlists make netlists
 own equivalence-acq_refine make equivalence-acq_refine
 own equivalence-kimono_acq make equivalence-kimono_acq

@@ -52,14 +52,31 @@ ABSTRACT_RULES_slow = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 ABSTRACT_RULES_typ = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 ABSTRACT_RULES_fast = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
+# Extractor of the views' parasitics: the router's own (router), which the release 1.1 build used, or OpenROAD's
+# (openroad, flow/view_parasitics.tcl), whose parasitics equal the sign-off's. With the router's, the views put the
+# partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion); with OpenROAD's they
+# agree to 1 ps, but the top built on them (run T42) got a clock tree 0.15 ns later, which the balance step
+# brought only to 3.955 ns against its aim of 3.80 ns.
+ABSTRACT_EXTRACTOR ?= router
+define view_parasitics
+	VIEW_PX_LEFS="$(PICTURE_LEFS_$(PARTITION))" VIEW_PX_DEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).def \
+	VIEW_PX_CORNER=$(1) VIEW_PX_RULES=$(ABSTRACT_RULES_$(1)) VIEW_PX_SPEF=$(call results,$(PARTITION))/$(PARTITION)_$(1).spef \
+	openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/view_parasitics.tcl \
+	  > $(FLOW_BUILD)/$(PARTITION)/view_parasitics_$(1).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(PARTITION)/view_parasitics_$(1).log; exit 1)
+	grep -h '^view parasitics:' $(FLOW_BUILD)/$(PARTITION)/view_parasitics_$(1).log
+endef
+
 .PHONY: views-$(PARTITION)
 views-$(PARTITION):
 	sed '/^set_driving_cell/d' $(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc > $(FLOW_BUILD)/$(PARTITION)/views.sdc
 	$(foreach corner,slow typ fast,$(call abstract_corner,$(corner)))
 
 define abstract_corner
+	$(if $(filter openroad,$(ABSTRACT_EXTRACTOR)),$(call view_parasitics,$(1)))
 	ABSTRACT_NAME=$(PARTITION) ABSTRACT_CORNER=$(1) ABSTRACT_LIB=$(ABSTRACT_LIB_$(1)) \
 	ABSTRACT_ODB=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).odb ABSTRACT_RULES=$(ABSTRACT_RULES_$(1)) \
+	$(if $(filter openroad,$(ABSTRACT_EXTRACTOR)),ABSTRACT_SPEF=$(call results,$(PARTITION))/$(PARTITION)_$(1).spef) \
 	ABSTRACT_SDC=$(FLOW_BUILD)/$(PARTITION)/views.sdc ABSTRACT_DIR=$(call results,$(PARTITION)) \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/abstract.tcl > $(FLOW_BUILD)/$(PARTITION)/views_$(1).log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(PARTITION)/views_$(1).log; exit 1)

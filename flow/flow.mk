@@ -56,7 +56,8 @@ ABSTRACT_RULES_fast = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 # (openroad, flow/view_parasitics.tcl), whose parasitics equal the sign-off's. With the router's, the views put the
 # partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion); with OpenROAD's they
 # agree to 1 ps, but the top built on them (run T42) got a clock tree 0.15 ns later, which the balance step
-# brought only to 3.955 ns against its aim of 3.80 ns.
+# brought only to 3.955 ns against its aim of 3.80 ns, and flat over both levels the insertion read 4.052 ns at ss
+# against the limit of 4.0 ns. The tree has to allow for the partition's true latency before this can be the default.
 ABSTRACT_EXTRACTOR ?= router
 define view_parasitics
 	VIEW_PX_LEFS="$(PICTURE_LEFS_$(PARTITION))" VIEW_PX_DEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).def \

@@ -85,7 +85,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - E3
      - Sizing alone gains about 0.49 ns on the path from ``result_ready`` to ``count[3]``, which needs about 0.97 ns, and the plan sized against revision A's parasitics.
      - medium
-     - The cone is timed on global routes after the pins move. The repair may rebuild its logic, and the load-term gate moves beside the logic that it feeds. The netlist is proved equivalent to the RTL.
+     - The cone is timed on global routes after the pins move, and the load-term gate moves beside the logic that it feeds. Since release 1.1 the repair sizes and buffers but rebuilds no logic, which the frozen comparison flagged in run B8. The netlist is proved equivalent to the RTL.
      - runs B4 and B7, equivalence of their final netlists
    * - E4
      - Destroying only the wires of nets whose pins were added or moved misses the nets of removed and resized cells.
@@ -125,7 +125,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - W1
      - The plan gave the gates no place in the clock tree. On a routed top with the first gates, the SRAM clock pins arrived at 4.072 to 4.571 ns and the registers at up to 4.559 ns at ss, against 4.0 ns. The gate stage adds 0.29 to 0.37 ns, and the balance step could only add delay.
      - high
-     - The request registers' gates were dropped, since behind them the tree's latency rose by 0.6 ns. The balance step first sizes up the tree cells above every sink beyond 3.88 ns, and the tree builder estimates its wires on the kit's rules.
+     - The request registers' gates were dropped, since behind them the tree's latency rose by 0.6 ns. The balance step first sizes up the tree cells above every sink beyond 3.80 ns (3.88 ns in run T39), and the tree builder estimates its wires on the kit's rules.
      - runs T31 to T38 in the run record *Power recovery*; ``make clock-tree`` at ss and ff
    * - W2
      - The gates change revision A after release 1.0: a new netlist and a new tree. Revision B may not move or resize tree cells, so a miss of revision A's tree cannot be mended there, and every figure of revision B belongs to the old revision A.

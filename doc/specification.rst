@@ -566,7 +566,7 @@ The top's tree is built with a skew limit of 0.52 ns, which the tree builder nee
 
 The tree builder estimates the top's clock wires by the platform's values, and the kit's extraction rules, which the sign-off uses, read its long branches 0.3 to 0.4 ns slower than the short ones near the clock ports. Built so, the tree measured 3.998 ns of insertion and 0.874 ns of skew at the slow corner (run T28). The routed top is therefore balanced again on the sign-off's extraction before its repair (``flow/clock_balance.tcl``): every clock pin is measured at the slow corner, and a delay cell goes in front of each branch whose earliest register lies more than 0.45 ns before the latest register of all, as high in the tree as that latest register and the SRAM pins allow. In run T30 this took four cells: one at the root of ``clk_axi``, and three in front of trunk branches of ``clk_core`` that feed the south-east of channel 1 and the port band, the partition's clock pin, and the middle of channel 2. The ECO of revision B holds them like every other tree cell.
 
-Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.88 ns, which leaves 0.12 ns of the limit to the routed repair. Only then does it delay the early branches as before. The sized cells are legalised and their nets routed again like the delay cells. The trials are in the run record *Power recovery*.
+Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.80 ns; the routed repair after it adds about 0.05 ns of insertion and 0.035 ns of skew (run T39), so this keeps at least 0.1 ns of both limits. Only then does it delay the early branches as before. The sized cells are legalised and their nets routed again like the delay cells. The trials are in the run record *Power recovery*.
 
 Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T30 (the kit's extraction rules of each corner), the tree meets both limits:
 
@@ -589,7 +589,7 @@ Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of ru
      - 1.379 ns
      - -0.102 to +0.067 ns
 
-At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T39) measured 3.914 ns of insertion and 0.552 ns of skew at the slow corner, and 1.427 ns and 0.188 ns at the fast one; the SRAM clock pins lie 0.056 ns before to 0.246 ns after the registers' mean at the slow corner.
+At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 
@@ -1068,7 +1068,7 @@ The routed outputs of revision B meet 5.0 ns with the margin given in its run re
      - 1.593 or more
      - 0.21 or more
 
-The path to ``result_data[26]`` crosses from channel 1 to the port band through four inverters in series (1.2 ns). The path to ``count[3]`` passes through ``xor2_1``, ``a221o_1``, ``a221oi_1`` and a ``clkbuf_1`` (1.9 ns). The repair needs at least 1.0 ns on these paths, and sizing alone gains only about 0.5 ns. The cone is therefore timed on global routes after the pins move, and the router's repair may rebuild its logic, for example with the late pop term as the select of the last gate before each register. A rebuilt cone keeps every register and is proved equivalent to the RTL.
+The path to ``result_data[26]`` crosses from channel 1 to the port band through four inverters in series (1.2 ns). The path to ``count[3]`` passes through ``xor2_1``, ``a221o_1``, ``a221oi_1`` and a ``clkbuf_1`` (1.9 ns). The repair needs at least 1.0 ns on these paths, and sizing alone gains only about 0.5 ns. The cone is therefore timed on global routes after the pins move, and repaired there with sizes and buffers. The repair rebuilds no logic: a rebuilt cone keeps every register and is proved equivalent to the RTL, but the sign-off's comparison of the logic with revision A flags it (run B8 rebuilt the cones of ``u_result_link.count[1]`` to ``count[3]``). With sizes and buffers alone ``result_ready`` meets its budget by 0.498 ns (run B10).
 
 A retiming flop cannot serve here. A register on ``result_ready`` or on the outputs would add a cycle to the handshake, so the netlist would no longer match the frozen RTL. The outputs do not need one, so revision B adds no flop.
 
@@ -1139,7 +1139,7 @@ The ECO holds every register and every clock-tree cell and net, so no flop is mo
 Frozen layout
 ~~~~~~~~~~~~~
 
-The sign-off configuration of revision B compares its layout with the routed revision-A DEF. It keeps the outline, the ports, the pin shapes, the logic and the clock tree. The 66 result pins are excepted, because they are the pins that revision B moves. The 72 registers behind ``result_ready`` are excepted from the logic kind, because the repair may rebuild the logic in front of them. The removal of the port buffers and the added buffers are allowed by the logic kind (buffers and sizes may differ). The placement kind is not kept, because the cells that the repair sizes or removes change from run to run. The ECO report counts them against the limit on the same DEF.
+The sign-off configuration of revision B compares its layout with the routed revision-A DEF. It keeps the outline, the ports, the pin shapes, the logic and the clock tree. The 66 result pins are excepted, because they are the pins that revision B moves. The logic kind is kept whole, with no register excepted, since the repairs rebuild no logic. The removal of the port buffers and the added buffers are allowed by the logic kind (buffers and sizes may differ). The placement kind is not kept, because the cells that the repair sizes or removes change from run to run. The ECO report counts them against the limit on the same DEF.
 
 Cell budget
 ~~~~~~~~~~~

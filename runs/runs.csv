@@ -67,3 +67,9 @@ T39,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full s
 P19b,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off",0.564,0.000,0.109,,0,470400,34536,"same layout as P18 with the views of P19; SIGNOFF PASS with 27 checks, the lock judged; 70.96 mW over its refine passes"
 T40,kimono_acq,1.1 gating,global route failed,,,,,,,,"make signoff of 3842a81, the entry array packed: same netlist but for register names; global route failed at 151% near (2042.4, 814.2) um between u_bst1 and u_fft1; not built further"
 B8,kimono_acq_revb,1.1 gating,"ECO routed and repaired, full sign-off",0.039,0.000,0.075,,0,447070,,"revision B on T39 at ab5e168 (the make signoff's own step had stopped on a bufinv in an output's trace): 323 added, 33 moved (356 of 1,200); clock tree the same, 865 cells and 591 leaves; power 248.8 mW; clock 3.917 and 0.554 ns at ss; SIGNOFF FAIL on rtl, electrical (3 slew pins up to 0.816 ns) and frozen (count[1..3] cones rebuilt)"
+T41,kimono_acq,1.1 gating,"T39's route with the routed repair and balance of aeeacc0; sign-off slack, electrical and clocks",0.278,0.000,0.074,,,,,"test_mode left free in the repair (its tree had read 0.790 ns of slew, unseen while held at 0) and balance aim 3.80 ns: 3 tree cells sized up, plan registers 3.361 to 3.768 ns, SRAM pins up to 3.784 ns; electrical passes; flat clock 3.807 and 0.430 ns at ss; partition views 32 to 50 ps early against the flat check (make view-insertion)"
+B9,kimono_acq_revb,1.1 gating,"ECO on T41 with repairs that rebuild no logic; sign-off frozen, slack, electrical and clocks",0.278,0.000,0.075,,,,,"frozen passes with the logic kept whole; electrical passes; the figures that the release build's record check compares with"
+T42,kimono_acq,1.1 gating,"views from OpenROAD's extraction, top rebuilt from synthesis; sign-off slack, electrical and clocks",0.105,0.000,0.075,,,,27559,"the views agree with the flat check to 1 ps at every corner; synthesis gave another netlist (27,559 cells in its own count) and the tree came 0.15 ns later: 61 tree cells sized up, plan 3.955 ns; flat insertion 4.052 ns at ss against 4.0 (skew 0.479 ns); not adopted"
+P20,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off with --release",0.564,0.000,0.109,,0,470401,34536,"make signoff of 236e6fb on a clean clone beside the project with SIGNOFF_FLAGS=--release: SIGNOFF PASS, 28 checks, the lock judged; same layout as P18; 70.96 mW over its refine passes"
+T43,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full sign-off with --release",0.278,0.000,0.074,,0,446795,29001,"same DEF as T41, byte for byte: SIGNOFF PASS, 31 checks; power 249.1 mW; flat clock 3.807 and 0.430 ns at ss, 1.422 and 0.183 ns at ff; IR 0.737%; every own check passed; partition views 32 to 50 ps early (make view-insertion, run on this build afterwards)"
+B10,kimono_acq_revb,1.1 gating,"release 1.1 build: ECO routed and repaired, full sign-off with --release",0.278,0.000,0.075,,0,450232,,"SIGNOFF PASS, 32 checks; ECO report 371 added and 58 moved (429 of 1,200), clock tree the same (865 cells, 591 leaves); result_ready +0.498 ns in the router; power 249.1 mW; flat clock 3.809 and 0.433 ns at ss"

@@ -21,7 +21,7 @@ kimono_acq,bench_cycles,273284
 kimono_acq,bench_pass_cycles,2090
 kimono_acq,bench_refine_end_ns,1.4094e+06
 kimono_acq,bench_refine_start_ns,1.34647e+06
-kimono_acq,cell_area_um2,443980
+kimono_acq,cell_area_um2,446795
 kimono_acq,core_area_um2,8.34204e+06
 kimono_acq,die_area_um2,8.46718e+06
 kimono_acq,excepted_endpoints,2650
@@ -29,17 +29,17 @@ kimono_acq,exceptions,10
 kimono_acq,hold_slack_ns,0.074468
 kimono_acq,max_delays_ns,70
 kimono_acq,period_ns,10
-kimono_acq,power_mw,248.755
+kimono_acq,power_mw,249.117
 kimono_acq,setup_slack_ns,0.277512
 kimono_acq,synth_cells,29001
 kimono_acq,timed_endpoints,25187
-kimono_acq,wire_length_um,4.42185e+06
+kimono_acq,wire_length_um,4.41716e+06
 kimono_acq_revb,bench_bin_cycles,24915
 kimono_acq_revb,bench_cycles,273284
 kimono_acq_revb,bench_pass_cycles,2090
 kimono_acq_revb,bench_refine_end_ns,1.4094e+06
 kimono_acq_revb,bench_refine_start_ns,1.34647e+06
-kimono_acq_revb,cell_area_um2,447068
+kimono_acq_revb,cell_area_um2,450232
 kimono_acq_revb,core_area_um2,8.34204e+06
 kimono_acq_revb,die_area_um2,8.46718e+06
 kimono_acq_revb,excepted_endpoints,2650
@@ -47,8 +47,8 @@ kimono_acq_revb,exceptions,10
 kimono_acq_revb,hold_slack_ns,0.074545
 kimono_acq_revb,max_delays_ns,70
 kimono_acq_revb,period_ns,10
-kimono_acq_revb,power_mw,248.786
+kimono_acq_revb,power_mw,249.147
 kimono_acq_revb,setup_slack_ns,0.277841
 kimono_acq_revb,synth_cells,29001
 kimono_acq_revb,timed_endpoints,25187
-kimono_acq_revb,wire_length_um,4.51305e+06
+kimono_acq_revb,wire_length_um,4.5092e+06

@@ -4,26 +4,30 @@ Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It sto
 
 ![Routed top level, release 1.1](doc/images/kimono_acq_routed.png)
 
-The top level as routed in the release 1.1 build (run T39, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in the release 1.1 build (run T43, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
 
 ## Release 1.1: power recovery
 
-Release 1.1 lowers the top's workload power from 305.1 mW to 248.8 mW at the typical corner, against the specification's goal of at most 255 mW. It is not signed off: see *Status*. The design, scripts and constraints are those of commit ab5e168; the later commits add records and documents only, and one of them sets the result link's RTL back to the form that the build used (commit 3842a81 had changed it and was not built to the end; see *Status*). Build it from a clean clone placed beside the project, so that the sign-off judges the lock:
+Release 1.1 lowers the top's workload power from 305.1 mW to 249.1 mW at the typical corner, against the specification's goal of at most 255 mW, and signs off again. Its design, scripts and constraints are those of commit 236e6fb, and `make signoff` with `SIGNOFF_FLAGS=--release` on a clean clone of that commit placed beside the project gave SIGNOFF PASS for `acq_refine`, `kimono_acq` and `kimono_acq_revb`, with the lock judged and every own check passing (runs P20, T43 and B10; 5,671 s on 15 cores). The RTL freeze of 1.1 is commit a686141. Build it so:
 
-    git clone <this repository> kimono-1.1 && cd kimono-1.1 && git checkout ab5e168
+    git clone <this repository> kimono-1.1 && cd kimono-1.1 && git checkout 236e6fb
     ln -s /var/cache/SOME_EMPTY_FOLDER build
-    SIGNOFF_FLAGS=--record make signoff
+    SIGNOFF_FLAGS=--release make signoff
+
+Later commits add the own check of the partition's views (`make view-insertion`, now also in `make signoff`, where it fails: see *Open*), an optional extractor for those views that is off by default, a script for the power table, records and documents; the layouts they build are the same.
 
 What changed:
 
 - Each SRAM port's clock goes through its own clock gate beside the macro, enabled by the port's registered chip select (port 0 also while port 1 reads, which the locked SRAM model needs). Each of the result link's eight entries has its own gate, enabled by a write to it. Every gate opens in test mode. The wrappers and the link assert in every simulation that each gate passes exactly the edges of its accesses, and a unit bench (`tests/unit/acq_clock_gating.sh`, in `make unit`) shows each gated clock stopped when idle and running when needed, with two bad cases that it rejects.
+- The result link reads its entries through a copy of the whole array, so that the sign-off's RTL reader takes them for registers and not for a memory with one write clock; the synthesized netlist is the same byte for byte.
 - A gate on the wrappers' request registers was tried and dropped, because behind those 13 gates the clock tree came 0.6 ns later (run record *Power recovery*).
-- The clock tree: the tree builder estimates the top's wires by the kit's extraction rules, and the balance step of the routed top first sizes up the tree cells above every sink beyond 3.88 ns, then delays the early branches as before.
-- Placement keeps 0.15 ns of setup in hand, without which the routed repair's rounds were taken back.
+- The clock tree: the tree builder estimates the top's wires by the kit's extraction rules, and the balance step of the routed top first sizes up the tree cells above every sink beyond 3.80 ns, then delays the early branches as before.
+- Placement keeps 0.15 ns of setup in hand, without which the routed repair's rounds were taken back. The top's routed repair and revision B leave `test_mode` a signal with its paths left out, so that they see and mend the slew of its tree.
+- Revision B's repairs size and buffer but rebuild no logic, so its frozen comparison keeps the logic whole.
 - The partition's timing views are written one corner a session from parasitics extracted with the kit's rules of that corner.
 - The partition's RTL and layout are unchanged: its power is counted over its refine passes, in which every tap group works in every cycle, and 89.5% of its flops already sit behind its 30 gates.
 
-Power by part on the workload (sign-off's table of instance power; release 1.0 is runs T30 and P18, release 1.1 is the release build):
+Power by part on the workload (sign-off's table of instance power, sorted by `flow/power_parts.py`; release 1.0 is runs T30 and P18, release 1.1 is T43 and P20):
 
 | Part | Release 1.0 (mW) | Release 1.1 (mW) |
 |---|---|---|
@@ -31,40 +35,34 @@ Power by part on the workload (sign-off's table of instance power; release 1.0 i
 | 13 SRAMs at 6 mW each, the specification's assumption | 78.0 | 78.0 |
 | refine bank over its refine passes | 71.0 | 71.0 (same layout as 1.0) |
 | top's flops | 26.6 | 23.6 |
-| top's clock tree and gates | 20.5 | 20.7 |
-| top's logic | 38.3 | 34.0 |
-| total (`power_mw`, goal at most 255) | 305.1 | 248.8 |
+| top's clock tree and gates | 20.5 | 20.8 |
+| top's logic | 38.3 | 34.3 |
+| total (`power_mw`, goal at most 255) | 305.1 | 249.1 |
 
 ![Port 0's clock gate of an FFT bank beside the macro's clock pin](doc/images/kimono_acq_sram_clock.png)
 
-The gate of `u_fft1`'s port 0 (highlighted) stands beside the macro's `clk0` pin on the west edge of the macro, in the release build (`make picture-sram-clock`, scaled down).
+The gate of `u_fft1`'s port 0 (highlighted) stands beside the macro's `clk0` pin on the west edge of the macro, in the release build (`make picture-sram-clock` on run T43, scaled down).
 
-At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins are behind a clock gate; in the partition 8,369 of 9,348 (89.5%).
+At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins are behind a clock gate; in the partition 8,369 of 9,348 (89.5%) (`make gated-share` on run T43).
 
 ## Status
 
-The figures come from one `make signoff` run (`SIGNOFF_FLAGS=--record`) on a clean clone of commit e8d1c81 placed beside the project, with an empty `build/`, so that the lock was judged. Two departures: its revision B step stopped on a fault of the ECO script (a `bufinv` cell on an output was not counted as an inversion), which commit ab5e168 fixes; `make revb`, revision B's sign-off and the remaining own checks and hand-off views then ran on the same build at ab5e168 (run B8). `signoff run --release` was not run, because items stay open. The runs are T39 (top), P19 (partition) and B8 (revision B) in `runs/runs.csv`, and the run record *Power recovery* gives the trials.
-
-| Configuration | Sign-off | Run |
+| Configuration | Sign-off (`--release`, the lock judged) | Run |
 |---|---|---|
-| `acq_refine`, the partition | **SIGNOFF PASS** (27 checks, the lock judged) | P19 |
-| `kimono_acq`, revision A | SIGNOFF FAIL: 28 passed; `rtl` and `electrical` open, listed in `signoff/pending` | T39 |
-| `kimono_acq_revb`, revision B | SIGNOFF FAIL: 27 passed; `rtl`, `electrical` and `frozen` open, listed in `signoff/pending` | B8 |
+| `acq_refine`, the partition | **SIGNOFF PASS** (28 checks) | P20 |
+| `kimono_acq`, revision A | **SIGNOFF PASS** (31 checks) | T43 |
+| `kimono_acq_revb`, revision B | **SIGNOFF PASS** (32 checks) | B10 |
 
-Own checks of that build: floorplan and scan, scan shift of all 16 chains, clock trees flat, timing flat, last netlists, and the equivalence of both levels' last netlists to the RTL passed on revision A; on revision B, the ECO report (323 cells added and 33 moved, 356 of 1,200; clock tree the same, 865 tree cells and 591 leaves), equivalence and scan shift passed, and so did its clock trees flat (3.917 ns and 0.554 ns at ss), its timing flat with its 5.0 ns budgets and in shift mode, and the hand-off views of all three configurations.
+Own checks of that build, all passed: floorplan and scan, scan shift of all 16 chains, clock trees flat, timing flat, last netlists, equivalence of both levels' last netlists to the RTL; on revision B the ECO report (371 cells added and 58 moved, 429 of 1,200; clock tree the same, 865 tree cells and 591 leaves), equivalence, scan shift, its clock trees flat and its timing flat with its 5.0 ns budgets and in shift mode; and the hand-off views of all three configurations. `signoff/pending` is empty. The run record *Release 1.1 closure* gives the runs that mended the first release build (T39, B8) and the figures.
 
 ### Open
 
-- `kimono_acq:rtl` (and revision B's): the sign-off's RTL reader leaves the result link's entry array, now written on eight gated clocks, as a memory cell (`$mem_v2`) that no view maps, and stops before it compares. The last netlist is proved equal to the RTL by the project's equivalence check, which passed. A packed array, which the reader takes, gave the same netlist but for register names, yet a different placement, whose global route failed in the gap between `u_bst1` and `u_fft1` (run T40, commit 3842a81); there was no time left for another layout. The row starts with `tool:` only as far as the reader cannot read this legal RTL.
-- `kimono_acq:electrical`: one repeater input (`rebuffer717/A`) reads 0.790 ns of slew at ss against 0.75 ns. The routed repair's own extraction reads it within its 0.5 ns aim, so no repair round touches it.
-- The clock tree meets its limits flat with 0.086 ns of insertion (3.914 ns) and 0.048 ns of skew (0.552 ns) at ss, short of the aim of 0.1 ns on both. The tree builder now estimates on the kit's rules, and the balance step sizes up late branches.
-- The partition's views are now written per corner on the kit's rules, but their insertion was not compared corner by corner with the flat check within 20 ps. At ss the slow view's clock-tree arcs give 2.03 to 2.26 ns at small input slews, the partition alone on the kit's rules reads 2.20 to 2.32 ns from its pin (balance step), and flat its registers lie at 3.52 to 3.65 ns.
-- Three mutants survive at the top: two SRAM port gates' enables stuck at 1, which change only power (the gates' assertions and the clock gating unit bench catch them; the sign-off's prover could not model the design), and the peak tracker's unreachable case of 1.0. Two survive at the partition, as in 1.0. `tb/README.rst` gives the reasons.
+- The partition's timing views put its registers 32 to 50 ps earlier than the flat check on the sign-off's parasitics (ss: -0.050 and -0.048 ns for the earliest and latest register; tt: -0.041 and -0.045; ff: -0.032 and -0.032), against the aim of 20 ps. `make view-insertion` fails on the release build for this, and `make signoff` at the commits after 236e6fb therefore ends with one own check failed. The cause is the router's extraction of the partition for its views. Views from OpenROAD's extraction (`ABSTRACT_EXTRACTOR = openroad`) agree to 1 ps, but the top built on them (run T42) read 4.052 ns of insertion flat at ss, over the 4.0 ns limit, so they are not the default; the top's tree has to be built for the partition's true latency first.
+- The SRAMs' power figures rest on the kit's typical-only views, which charge a deselected edge like an access: they are estimates. Glitch power is left out, since the activity comes from a simulation without cell delays.
+- Two mutants survive at the top: an SRAM port gate's enable stuck at 1, which changes only power (the gates' assertions and the clock gating unit bench catch it), and the peak tracker's unreachable case. Two survive at the partition, as in 1.0. `tb/README.rst` gives the reasons.
 - The new gates take `test_mode` as their test enable, like every gate of the design, so faults on their enables are not seen by scan (design review W6).
-- The synthesized top grew to 29,001 cells (27,872 in 1.0).
-- `kimono_acq_revb:frozen`: the ECO's repair rebuilt the cones of `u_result_link.count[1]` to `count[3]`, behind `result_ready`; revision B's netlist is proved equal to the RTL. Revision B's slack is thin: +0.039 ns at ss.
+- The synthesized top has 29,001 cells (27,872 in 1.0); both levels 63,514 against the first estimate of about 88,000, not padded.
 - Revision B is not in CI (time); `make signoff` runs it.
-- SRAM power figures rest on the kit's typical-only views, which charge a deselected edge like an access: they are estimates.
 
 ### Release 1.0
 
@@ -72,21 +70,21 @@ Release 1.0 is the design, scripts and constraints of commit 95e0db3, signed off
 
 ## Targets and results
 
-Figures of the release 1.1 build (runs T39, P19, B8) unless marked; release 1.0's are in the git history of this file.
+Figures of the release 1.1 build (runs P20, T43, B10, commit 236e6fb) unless marked; release 1.0's are in the git history of this file.
 
 | Target (from the specification) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| workload power at tt (`power_mw`) | at most 255 mW | 248.8 mW (305.1 in 1.0) | 248.8 mW | sign-off power check |
-| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.564 ns, top +0.269 ns | +0.039 ns | sign-off, every mode and corner |
+| workload power at tt (`power_mw`) | at most 255 mW | 249.1 mW (305.1 in 1.0) | 249.1 mW | sign-off power check |
+| clk_core 100 MHz at ss 1.60 V 100 C, 5% OCV, 0.3 ns uncertainty | setup slack ≥ 0 | partition +0.564 ns, top +0.278 ns | +0.278 ns | sign-off, every mode and corner |
 | hold at ff and ss, 50 ps uncertainty | hold slack ≥ 0 | partition +0.109 ns, top +0.074 ns | +0.075 ns | sign-off |
-| timing flat over both levels | setup and hold ≥ 0 | func: setup +0.269 ns at ss, hold +0.074 ns at ff; shift: +15.344 ns and +0.074 ns | func with its budgets: setup +0.039 ns at ss, hold +0.075 ns at ff; shift passes | `checks/flat_timing.sh` |
-| insertion delay, skew, flat over both levels | ≤ 4.0 ns, ≤ 0.6 ns | 3.914 ns and 0.552 ns at ss; 1.427 ns and 0.188 ns at ff | 3.917 ns and 0.554 ns at ss; 1.428 ns and 0.188 ns at ff | `checks/clock_tree.sh` |
+| timing flat over both levels | setup and hold ≥ 0 | func: setup +0.278 ns at ss, hold +0.074 ns at ff; shift: +15.621 ns and +0.074 ns | func with its budgets: setup +0.278 ns at ss, hold +0.075 ns at ff; shift: +15.616 ns and +0.075 ns | `checks/flat_timing.sh` |
+| insertion delay, skew, flat over both levels | ≤ 4.0 ns, ≤ 0.6 ns | 3.807 ns and 0.430 ns at ss; 1.422 ns and 0.183 ns at ff | 3.809 ns and 0.433 ns at ss; 1.423 ns and 0.183 ns at ff | `checks/clock_tree.sh` |
 | one Doppler bin, both sidebands (`bin_cycles`) | ≤ 28,000 cycles | 24,915 | same RTL | bench run workload |
 | one refine pass (`pass_cycles`) | ≤ 2,100 cycles | 2,090 at 80 taps | same RTL | bench run workload |
 | scan | 16 chains, within 10% | 16 chains shift clean on the final netlists | shift clean | `checks/scan_shift` |
-| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 323 added and 33 moved (356); clock tree the same (865 cells, 591 leaves) | ECO report |
+| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 371 added and 58 moved (429); clock tree the same (865 cells, 591 leaves) | ECO report |
 | outline | 3:2 at 55%, frozen | 3,557.64 × 2,380.00 um die | same | sign-off goals |
-| static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.736%, partition as in 1.0 (0.0096%) | passes | sign-off ir |
+| static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.737%, partition 0.0096% | 0.738% | sign-off ir |
 | size | about 88,000 cells | 63,514 over both levels (29,001 top, 34,536 partition) | | sign-off size check |
 | DRC, LVS, antennas | clean | clean at both levels | clean | sign-off |
 
@@ -101,7 +99,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
 | `make handoff` | the hand-off views of both levels and both revisions (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
-| `make scan-shift`, `make clock-tree`, `make flat-timing` | the project's own checks on the routed levels, described in the document *Checks* in `checks/` |
+| `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 

@@ -6,6 +6,7 @@
     "rtl/acq_clock_gate.sv",
     "rtl/acq_sram_512x32.sv",
     "rtl/acq_sram_256x32.sv",
+    "rtl/acq_metal_revision.sv",
     "rtl/acq_axi_regs.sv",
     "rtl/acq_capture.sv",
     "rtl/acq_code_load.sv",
@@ -63,6 +64,7 @@
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
       "tb/models/sky130_fd_sc_hd__sdlclkp_4.v",
+      "tests/models/sky130_fd_sc_hd__conb_1.v",
       "tb/acq_tb_pkg.sv",
       "tb/acq_tb_axi.sv",
       "tb/acq_tb_streams.sv",

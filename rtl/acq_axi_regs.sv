@@ -65,7 +65,14 @@ module acq_axi_regs (
   localparam logic [11:0] OFFSET_REF_NCO     = 12'h038;
   localparam logic [11:0] OFFSET_REF_PASSES  = 12'h03C;
 
-  localparam logic [31:0] ID_VALUE = {16'h4B41, 8'h00, 8'(acq_pkg::TAPS)};
+  // Read the revision field from tie cells, so that a metal change can set it
+  logic [7:0] metal_revision;
+
+  acq_metal_revision #(
+    .REVISION (8'h00)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
 
   // Replace the lanes that the strobe selects
   function automatic logic [31:0] merge_lanes(input logic [31:0] old_value, input logic [31:0] data,
@@ -169,7 +176,7 @@ module acq_axi_regs (
     read_value = '0;
     read_error = 1'b0;
     case (read_offset)
-      OFFSET_ID:          read_value = ID_VALUE;
+      OFFSET_ID:          read_value = {16'h4B41, metal_revision, 8'(acq_pkg::TAPS)};
       OFFSET_CMD:         read_value = '0;
       OFFSET_STATUS:      read_value = core_rst_n ? {28'd0, capture_armed, burst_valid, 1'b0, busy}
                                                   : 32'h0000_0002;

@@ -1,0 +1,11 @@
+// Tie cell model
+
+module sky130_fd_sc_hd__conb_1 (HI, LO);
+
+  output HI;
+  output LO;
+
+  assign HI = 1'b1;
+  assign LO = 1'b0;
+
+endmodule

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/eco_report.mk
 include flow/revb.mk
+include flow/revc.mk
 
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 include flow/handoff.mk

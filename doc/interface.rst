@@ -268,6 +268,48 @@ Resets of one domain
      - A running command goes on with its copied settings and completes normally. No new command can arrive.
      - All registers take their reset values. The ready and valid outputs and ``axi_irq`` are 0. A completion during the reset sets no DONE. After release STATUS.BUSY shows whether the core is still busy.
 
+Revision C
+----------
+
+Revision C is a metal-only change of revision B. Everything on this page holds for it, except the rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B41_01tt
+     - 7:0 the tap count ``TAPS``; 15:8 the metal revision, 1
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - 0 DONE; 1 FULL
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 0 DONE; 1 FULL
+
+In revisions A and B, bits 15:8 of ID read 0 and bit 1 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes.
+
+FULL tells software that the channel array has held ``result_ready`` low long enough for the eight-entry result FIFO to fill, which stalls the engine. The FIFO is full at a ``clk_core`` edge when it holds eight records just before that edge, so that no record can be pushed at it. Such an edge sets FULL at the first ``clk_axi`` edge at or after it: at that edge itself when the two coincide, or 10 ns later when the core edge falls between two ``clk_axi`` edges. A FIFO that is full for a single ``clk_core`` cycle therefore sets FULL. A read of IRQ_STATUS returns FULL as it stood at the edge at which the read was taken, so a read taken at the edge that sets FULL still returns 0.
+
+A write of 1 to IRQ_STATUS bit 1, with lane 0 set, clears FULL at the edge at which the write takes effect, unless the FIFO was full at that edge or at the ``clk_core`` edge 10 ns before it; FULL then stays 1. A write of 0 to bit 1 leaves FULL as it is. DONE and FULL are cleared independently by their own bits.
+
+``axi_irq`` is 1 while IRQ_STATUS.DONE and IRQ_ENABLE.DONE are both 1, or IRQ_STATUS.FULL and IRQ_ENABLE.FULL are both 1. It is driven from a register, so it follows FULL and its enable one ``clk_axi`` edge later.
+
+Resets in revision C:
+
+- ``rst_axi_n``: FULL and IRQ_ENABLE.FULL take 0 at the register domain's edge 4 and stay 0 while its logic is in reset. At the first ``clk_axi`` edge at which the logic runs (edge 4 after release), FULL is set if the FIFO is full then or was full at the ``clk_core`` edge 10 ns before.
+- ``rst_core_n``: the core domain's logic is reset from its edge 4, which empties the FIFO. FULL is cleared at every ``clk_axi`` edge that comes after the core domain's edge 3 and up to its edge 3 after release, whatever the FIFO held, and a write of IRQ_STATUS in that time clears nothing that was not already cleared. From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
+
 Test pins
 ---------
 

@@ -308,7 +308,8 @@ A write of 1 to IRQ_STATUS bit 1, with lane 0 set, clears FULL at the edge at wh
 Resets in revision C:
 
 - ``rst_axi_n``: FULL and IRQ_ENABLE.FULL take 0 at the register domain's edge 4 and stay 0 while its logic is in reset. At the first ``clk_axi`` edge at which the logic runs (edge 4 after release), FULL is set if the FIFO is full then or was full at the ``clk_core`` edge 10 ns before.
-- ``rst_core_n``: the core domain's logic is reset from its edge 4, which empties the FIFO. FULL is cleared at every ``clk_axi`` edge that comes after the core domain's edge 3 and up to its edge 3 after release, whatever the FIFO held, and a write of IRQ_STATUS in that time clears nothing that was not already cleared. From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
+- ``rst_core_n``: the core domain's logic is reset from its edge 4, which empties the FIFO. FULL is cleared at every ``clk_axi`` edge that comes after the core domain's edge 2 and up to its edge 3 after release, whatever the FIFO held. A pin pulse that the synchronizer sees at a single ``clk_core`` edge therefore still clears FULL, in either phase of the two clocks. From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
+- FULL acts as a level, not an event: after a reset of the register domain alone, a FIFO that stayed full sets it again at the first edge at which the logic runs, and the first read returns 1.
 
 Test pins
 ---------

@@ -1,7 +1,10 @@
 --- a/rtl/acq_axi_regs.sv
 +++ b/rtl/acq_axi_regs.sv
-@@ -41,6 +41,8 @@
+@@ -39,8 +39,11 @@
+   output logic [31:0] ref_nco,
+   output logic [3:0]  ref_passes,
  
++  input  logic        core_rst_early_n,
    input  logic        core_rst_n,
    input  logic        core_busy,
 +  input  logic        record_full,
@@ -9,7 +12,7 @@
    input  logic        core_done_toggle,
    input  logic        burst_valid,
    input  logic        capture_armed,
-@@ -69,7 +71,7 @@
+@@ -69,7 +72,7 @@
    logic [7:0] metal_revision;
  
    acq_metal_revision #(
@@ -18,7 +21,7 @@
    ) u_metal_revision (
      .revision (metal_revision)
    );
-@@ -169,6 +171,8 @@
+@@ -169,6 +172,8 @@
    logic        read_error;
    logic        irq_done;
    logic        irq_enable;
@@ -27,7 +30,7 @@
  
    assign read_offset = {araddr_pin, 2'b00};
  
-@@ -180,8 +184,8 @@
+@@ -180,8 +185,8 @@
        OFFSET_CMD:         read_value = '0;
        OFFSET_STATUS:      read_value = core_rst_n ? {28'd0, capture_armed, burst_valid, 1'b0, busy}
                                                    : 32'h0000_0002;
@@ -38,7 +41,7 @@
        OFFSET_DROPPED:     read_value = {16'd0, dropped};
        OFFSET_CODE_COUNT:  read_value = {16'd0, code_count};
        OFFSET_CODE_START:  read_value = {24'd0, code_start};
-@@ -251,6 +255,8 @@
+@@ -251,6 +256,8 @@
        pending     <= '0;
        irq_done    <= 1'b0;
        irq_enable  <= 1'b0;
@@ -47,13 +50,15 @@
        code_start  <= '0;
        srch_offset <= '0;
        dopp_start  <= '0;
-@@ -276,9 +282,23 @@
+@@ -276,9 +283,25 @@
        else if (do_write && write_offset == OFFSET_IRQ_STATUS && write_strobe[0] && write_data[0])
          irq_done <= 1'b0;
  
-+      // A core reset clears FULL. A full FIFO at either core edge since the last edge of this clock sets it,
-+      // and a clearing write at the same edge leaves it set.
-+      if (!core_rst_n)
++      // A core reset clears FULL. Its synchronizer output and its reset register are each low for at least one
++      // core cycle, and the two cycles follow each other, so one of them always spans an edge of this clock.
++      // A full FIFO at either core edge since the last edge of this clock sets FULL, and a clearing write at
++      // the same edge leaves it set.
++      if (!core_rst_early_n || !core_rst_n)
 +        irq_full <= 1'b0;
 +      else if (record_full || record_full_seen)
 +        irq_full <= 1'b1;
@@ -72,7 +77,7 @@
            OFFSET_CODE_START:  code_start  <= 8'(merge_lanes({24'd0, code_start}, write_data, write_strobe));
            OFFSET_SRCH_OFFSET: srch_offset <= 13'(merge_lanes({19'd0, srch_offset}, write_data, write_strobe));
            OFFSET_DOPP_START:  dopp_start  <= merge_lanes(dopp_start, write_data, write_strobe);
-@@ -298,7 +318,7 @@
+@@ -298,7 +321,7 @@
      if (!rst_n)
        axi_irq <= 1'b0;
      else
@@ -105,8 +110,11 @@
      if (!rst_n) result_valid <= 1'b0;
 --- a/rtl/kimono_acq.sv
 +++ b/rtl/kimono_acq.sv
-@@ -121,6 +121,8 @@
+@@ -119,8 +119,11 @@
+     .ref_centre       (ref_centre),
+     .ref_nco          (ref_nco),
      .ref_passes       (ref_passes),
++    .core_rst_early_n (core_rst_early_n),
      .core_rst_n       (core_rst_n),
      .core_busy        (core_busy),
 +    .record_full      (record_full),
@@ -114,7 +122,7 @@
      .core_done_toggle (core_done_toggle),
      .burst_valid      (burst_valid),
      .capture_armed    (capture_armed),
-@@ -172,6 +174,7 @@
+@@ -172,6 +175,7 @@
    logic        record_push;
    logic [63:0] record_data;
    logic        record_full;
@@ -122,7 +130,7 @@
  
    acq_sequencer u_sequencer (
      .clk                (clk_core),
-@@ -377,6 +380,7 @@
+@@ -377,6 +381,7 @@
      .push         (record_push),
      .push_data    (record_data),
      .full         (record_full),

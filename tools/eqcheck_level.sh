@@ -28,6 +28,8 @@ case "$level" in
   kimono_acq) design=$root/design.json ;;
   *) usage ;;
 esac
+# Another revision's description, such as revision C's
+design=${EQCHECK_DESIGN:-$design}
 
 for tool in gatesyn eqcheck; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"

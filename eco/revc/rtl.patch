@@ -96,14 +96,15 @@
    output logic        empty,
    output logic [63:0] result_data,
    output logic        result_valid,
-@@ -58,6 +59,11 @@
+@@ -58,6 +59,12 @@
      end
    end
  
 +  // Hold the full flag of each edge for one cycle, so that the register file also sees a flag that
-+  // lasted only for the core edge between two of its own edges
++  // lasted only for the core edge between two of its own edges. No reset is needed: the register file
++  // clears FULL while the core is in reset, and the FIFO is empty by the time that reset ends.
 +  always_ff @(posedge clk)
-+    full_seen <= rst_n && full;
++    full_seen <= full;
 +
    // Load the output register
    always_ff @(posedge clk) begin

@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+# Functional ECO mapping onto a routed netlist
+
+import argparse
+import collections
+import importlib.util
+import itertools
+import json
+import re
+import sys
+
+sys.setrecursionlimit(20000)
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK"}
+KIND_CELL = {
+    "inv": "inv",
+    "nand2": "nand2",
+    "nor2": "nor2",
+    "a21oi": "a21oi",
+    "o21ai": "o21ai",
+    "mux2": "mux2",
+    "xor2": "xor2",
+    "buf": "buf",
+    "flop": "sdfxtp",
+}
+KIND_INPUTS = {
+    "inv": ["A"],
+    "buf": ["A"],
+    "nand2": ["A", "B"],
+    "nor2": ["A", "B"],
+    "xor2": ["A", "B"],
+    "a21oi": ["A1", "A2", "B1"],
+    "o21ai": ["A1", "A2", "B1"],
+    "mux2": ["A0", "A1", "S"],
+    "flop": ["D"],
+}
+KIND_OUTPUT = {"inv": "Y", "buf": "X", "nand2": "Y", "nor2": "Y", "xor2": "X", "a21oi": "Y", "o21ai": "Y",
+               "mux2": "X", "flop": "Q"}
+
+
+# Read the cell functions of the kit's Liberty
+def read_functions(liberty):
+    text = open(liberty).read()
+    functions = {}
+    for chunk in re.split(r"\n\s*cell \(", text)[1:]:
+        name = re.match(r'"?(\w+)"?\)', chunk).group(1)
+        pins = {}
+        for pin in re.finditer(r'pin \("?(\w+)"?\)\s*\{(.*?)\n\s{8}\}', chunk, re.S):
+            found = re.search(r'function : "([^"]*)"', pin.group(2))
+            if found:
+                pins[pin.group(1)] = found.group(1)
+        functions[name] = pins
+    return functions
+
+
+def python_expression(function):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!&|^()]|[01]", function)
+    out = []
+    for token in tokens:
+        operand_end = out and (out[-1] not in ("&", "|", "^", "~", "("))
+        if operand_end and token not in ("&", "|", "^", ")"):
+            out.append("&")
+        if token == "!":
+            out.append("~")
+        elif token in ("0", "1"):
+            out.append("ZERO" if token == "0" else "ONE")
+        elif re.match(r"[A-Za-z_]", token):
+            out.append(f'P["{token}"]')
+        else:
+            out.append(token)
+    return " ".join(out)
+
+
+# Read a gate-level netlist: instances with their pins' nets
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    for found in pattern.finditer(text):
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)", found.group(3)):
+            net = pin.group(2).strip()
+            if net:
+                pins[pin.group(1)] = net.lstrip("\\")
+        instances[found.group(2).lstrip("\\")] = (found.group(1), pins)
+    return instances
+
+
+def read_def_locations(path):
+    locations = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if found:
+                    name = found.group(1).replace("\\", "")
+                    locations[name] = (int(found.group(3)) / 1000.0, int(found.group(4)) / 1000.0)
+    return locations
+
+
+class Design:
+    def __init__(self, instances, functions):
+        self.instances = instances
+        self.functions = functions
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for name, (master, pins) in instances.items():
+            outputs = functions.get(master, {})
+            for pin, net in pins.items():
+                if pin in outputs or pin in OUTPUT_PINS:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.registers = {}
+        for name, (master, pins) in instances.items():
+            if re.search(r"__s?dfxtp_", master):
+                self.registers[re.sub(r"\$_.*$", "", name)] = name
+        self.support_memo = {}
+
+    def combinational(self, net):
+        if net not in self.driver:
+            return False
+        name, pin = self.driver[net]
+        master = self.instances[name][0]
+        function = self.functions.get(master, {}).get(pin)
+        return function is not None and not re.search(r"__(s?df|dl|sdl)", master)
+
+    def support(self, net, cap=14):
+        if net in self.support_memo:
+            return self.support_memo[net]
+        self.support_memo[net] = None
+        if not self.combinational(net):
+            result = frozenset([net])
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.instances[name]
+            result = frozenset()
+            for input_pin, input_net in pins.items():
+                if input_pin == pin or input_pin in self.functions[master]:
+                    continue
+                part = self.support(input_net, cap)
+                if part is None:
+                    result = None
+                    break
+                result = result | part
+                if len(result) > cap:
+                    result = None
+                    break
+        self.support_memo[net] = result
+        return result
+
+    def table(self, net, order):
+        size = 1 << len(order)
+        full = (1 << size) - 1
+        patterns = {}
+        for index, variable in enumerate(order):
+            patterns[variable] = sum(1 << row for row in range(size) if (row >> index) & 1)
+        memo = {}
+
+        def evaluate(x):
+            if x in patterns:
+                return patterns[x]
+            if x in memo:
+                return memo[x]
+            name, pin = self.driver[x]
+            master, pins = self.instances[name]
+            values = {p: evaluate(n) for p, n in pins.items() if p != pin and p not in self.functions[master]}
+            value = eval(python_expression(self.functions[master][pin]), {"P": values, "ZERO": 0, "ONE": full}) & full
+            memo[x] = value
+            return value
+
+        return evaluate(net)
+
+    def register_q(self, register):
+        name = self.registers.get(register)
+        if name is None:
+            raise SystemExit(f"eco_map: no register {register}")
+        return self.instances[name][1]["Q"]
+
+    def register_d(self, register):
+        name = self.registers.get(register)
+        if name is None:
+            raise SystemExit(f"eco_map: no register {register}")
+        return self.instances[name][1]["D"]
+
+
+# Map every clock net to the clock port at the root of its tree, through buffers and inverters
+def trace_clock_roots(design, ports):
+    roots = {}
+    for port in ports:
+        pending = [port]
+        while pending:
+            net = pending.pop()
+            if net in roots:
+                continue
+            roots[net] = port
+            for instance, pin in design.loads.get(net, []):
+                master, pins = design.instances[instance]
+                if re.search(r"__(clk)?(buf|inv)_", master) and pin == "A":
+                    output = pins.get("X") or pins.get("Y")
+                    if output:
+                        pending.append(output)
+    return roots
+
+
+def target_table(function, order):
+    size = 1 << len(order)
+    result = 0
+    for row in range(size):
+        values = {variable: (row >> index) & 1 for index, variable in enumerate(order)}
+        if function(values):
+            result |= 1 << row
+    return result
+
+
+class Mapper:
+    def __init__(self, design):
+        self.design = design
+        self.gates = []
+        self.count = 0
+        self.reused = {}
+        self.by_support = None
+
+    def new_net(self, hint):
+        self.count += 1
+        return f"eco_{hint}_{self.count}"
+
+    def gate(self, kind, inputs, hint, domain=None, role=None, output=None, register=None):
+        output = output or self.new_net(hint)
+        self.gates.append({"kind": kind, "inputs": dict(zip(KIND_INPUTS[kind], inputs)), "output": output,
+                           "domain": domain, "role": role or hint, "register": register})
+        return output
+
+    def index_supports(self, variables):
+        wanted = set(variables)
+        found = collections.defaultdict(list)
+        for net in self.design.driver:
+            if not self.design.combinational(net):
+                continue
+            support = self.design.support(net)
+            if support and support <= wanted:
+                found[support].append(net)
+        return found
+
+    # Find an existing net equal to a function of named nets, in either polarity
+    def find(self, variables, function, label):
+        order = sorted(variables)
+        size = 1 << len(order)
+        full = (1 << size) - 1
+        target = target_table(lambda v: function(v), order)
+        best = None
+        for net in sorted(self.design.driver):
+            if not self.design.combinational(net):
+                continue
+            support = self.design.support(net)
+            if support is None or not support or not support <= set(order):
+                continue
+            table = self.design.table(net, order)
+            if table == target:
+                best = (net, True)
+                break
+            if table == full ^ target and best is None:
+                best = (net, False)
+        if best:
+            self.reused[label] = best
+        return best
+
+    def signal(self, variables, function, label, polarity=True):
+        found = self.find(variables, function, label)
+        if found is None:
+            raise SystemExit(f"eco_map: no net computes {label}")
+        net, same = found
+        if same == polarity:
+            return net
+        return self.gate("inv", [net], label.replace("!", "not_"))
+
+    # AND of literals: reuse existing nets that are conjunctions of some of the literals, then join them
+    def cube(self, literals, label, polarity=True):
+        variables = sorted(literals)
+        terms = []
+        left = dict(literals)
+        order = variables
+        size = 1 << len(order)
+        full = (1 << size) - 1
+        candidates = []
+        for net in sorted(self.design.driver):
+            if not self.design.combinational(net):
+                continue
+            support = self.design.support(net)
+            if support is None or len(support) < 2 or not support <= set(order):
+                continue
+            table = self.design.table(net, order)
+            for same, value in ((True, table), (False, full ^ table)):
+                implied = {}
+                for index, variable in enumerate(order):
+                    ones = sum(1 << row for row in range(size) if (row >> index) & 1)
+                    if value and value & ones == value:
+                        implied[variable] = 1
+                    elif value and value & ~ones & full == value:
+                        implied[variable] = 0
+                cube_table = full
+                for variable, bit in implied.items():
+                    ones = sum(1 << row for row in range(size) if (row >> order.index(variable)) & 1)
+                    cube_table &= ones if bit else (full ^ ones)
+                if value and cube_table == value and all(literals[v] == b for v, b in implied.items()):
+                    candidates.append((len(implied), net, same, implied))
+        candidates.sort(key=lambda c: (-c[0], c[1]))
+        for size_, net, same, implied in candidates:
+            if not set(implied) & set(left):
+                continue
+            if not set(implied) <= set(left):
+                continue
+            terms.append((net, same))
+            for variable in implied:
+                left.pop(variable)
+        for variable, bit in sorted(left.items()):
+            terms.append((variable, bit == 1))
+        self.reused[label] = [t for t in terms if t[0] not in literals]
+        return self.join(terms, label, polarity)
+
+    # Join terms (net, positive) into their AND, with nand2 and nor2 levels
+    def join(self, terms, label, polarity):
+        terms = list(terms)
+        while len(terms) > 1:
+            positives = [t for t in terms if t[1]]
+            negatives = [t for t in terms if not t[1]]
+            if len(negatives) >= 2:
+                a, b = negatives[:2]
+                terms.remove(a)
+                terms.remove(b)
+                terms.append((self.gate("nor2", [a[0], b[0]], label), True))
+            elif len(positives) >= 2:
+                a, b = positives[:2]
+                terms.remove(a)
+                terms.remove(b)
+                terms.append((self.gate("nand2", [a[0], b[0]], label), False))
+            else:
+                positive, negative = positives[0], negatives[0]
+                terms = [(self.gate("nor2", [self.gate("inv", [positive[0]], label), negative[0]], label), True)]
+        net, same = terms[0]
+        if same == polarity:
+            return net
+        return self.gate("inv", [net], label)
+
+
+# Place each new cell at the mean of the pins that it joins, then take the nearest free spare of its kind
+def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots):
+    spares = collections.defaultdict(list)
+    for name, (master, pins) in design.instances.items():
+        if not re.match(spare_pattern, name) or name not in locations:
+            continue
+        family = re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", master)
+        kind = {value: key for key, value in KIND_CELL.items()}.get(family)
+        if kind is None:
+            continue
+        domain = None
+        if kind == "flop":
+            domain = clock_roots.get(pins.get("CLK"))
+            if domain is None:
+                raise SystemExit(f"eco_map: spare flop {name} is not on a clock tree")
+        spares[(kind, domain)].append(name)
+
+    def net_points(net):
+        points = []
+        if net in design.driver and design.driver[net][0] in locations:
+            points.append(locations[design.driver[net][0]])
+        for instance, pin in design.loads.get(net, [])[:8]:
+            if instance in locations:
+                points.append(locations[instance])
+        return points
+
+    # Fixed points: the existing nets each new cell joins, and the pins rewired to its output
+    produced = {gate["output"]: number for number, gate in enumerate(gates)}
+    neighbours = collections.defaultdict(list)
+    fixed = collections.defaultdict(list)
+    for number, gate in enumerate(gates):
+        for net in gate["inputs"].values():
+            if net in produced:
+                neighbours[number].append(produced[net])
+                neighbours[produced[net]].append(number)
+            else:
+                fixed[number] += net_points(net)
+    for instance, pin, net in rewire:
+        if net in produced and instance in locations:
+            fixed[produced[net]].append(locations[instance])
+    position = {}
+    for number in range(len(gates)):
+        points = fixed[number] or [(0.0, 0.0)]
+        position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    for _ in range(200):
+        for number in range(len(gates)):
+            points = list(fixed[number]) + [position[other] for other in neighbours[number]]
+            if points:
+                position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Take spares, flops first, then cells with the fewest free spares of their kind
+    taken = {}
+    used = set()
+    order = sorted(range(len(gates)), key=lambda n: (gates[n]["kind"] != "flop",
+                                                       len(spares[(gates[n]["kind"], gates[n]["domain"] if gates[n]["kind"] == "flop" else None)])))
+    for number in order:
+        gate = gates[number]
+        key = (gate["kind"], gate["domain"] if gate["kind"] == "flop" else None)
+        free = [name for name in spares[key] if name not in used]
+        if not free:
+            raise SystemExit(f"eco_map: no free spare {key} for {gate['role']}")
+        x, y = position[number]
+        best = min(free, key=lambda name: abs(locations[name][0] - x) + abs(locations[name][1] - y))
+        used.add(best)
+        taken[number] = best
+        gate["spare"] = best
+        gate["aim"] = (round(x, 1), round(y, 1))
+        gate["distance"] = round(abs(locations[best][0] - x) + abs(locations[best][1] - y), 1)
+    return taken
+
+
+# Edits for the layout: new nets, and the pins of the spares and rewired cells that change net
+def layout_edits(design, gates, rewire, taken):
+    lines = []
+    for gate in gates:
+        lines.append(f"net {gate['output']}")
+    for number, gate in enumerate(gates):
+        spare = taken[number]
+        master, pins = design.instances[spare]
+        for pin, net in gate["inputs"].items():
+            lines.append(f"connect {spare} {pin} {net}")
+        lines.append(f"connect {spare} {KIND_OUTPUT[gate['kind']]} {gate['output']}")
+    for instance, pin, net in rewire:
+        lines.append(f"disconnect {instance} {pin}" if net is None else f"connect {instance} {pin} {net}")
+    return lines
+
+
+# Write the netlist with the change: new cells as new instances, or as the spares that the layout takes
+def write_patched(source, target, gates, rewire, taken=None):
+    text = open(source).read()
+    taken = taken or {}
+    escaped = lambda name: "\\" + name + " " if re.search(r"[^\w]", name) else name
+    # Rewire the changed pins
+    for instance, pin, net in rewire:
+        pattern = re.compile(r"(^\s*sky130_\w+\s+" + re.escape(escaped(instance)).replace("\\ ", "\\s*") +
+                             r"\s*\()(.*?)(\);)", re.S | re.M)
+        found = pattern.search(text)
+        if not found:
+            raise SystemExit(f"eco_map: no instance {instance} in {source}")
+        body = found.group(2)
+        pin_pattern = re.compile(r"\.%s\(\s*(\\\S+\s|[^()]*?)\s*\)" % pin)
+        value = "" if net is None else escaped(net)
+        if pin_pattern.search(body):
+            body = pin_pattern.sub(lambda m: f".{pin}({value})", body, count=1)
+        else:
+            body = body.rstrip() + f",\n    .{pin}({value})"
+        text = text[:found.start(2)] + body + text[found.end(2):]
+    # Add the new nets and cells
+    wires = sorted({g["output"] for g in gates})
+    lines = [f"  wire {escaped(w)};" for w in wires]
+    for number, gate in enumerate(gates):
+        cell = taken.get(number)
+        if cell:
+            continue
+        master = f"sky130_fd_sc_hd__{KIND_CELL[gate['kind']]}_1"
+        pins = [f".{pin}({escaped(net)})" for pin, net in gate["inputs"].items()]
+        if gate["kind"] == "flop":
+            pins += [f".CLK({gate['clock']})", f".SCE(1'b0)", f".SCD(1'b0)"]
+        pins.append(f".{KIND_OUTPUT[gate['kind']]}({escaped(gate['output'])})")
+        name = escaped(gate["register"] + "$_DFF_P_") if gate.get("register") else f"eco_cell_{number}"
+        lines.append(f"  {master} {name} ({', '.join(pins)});")
+    first = re.search(r"^\s*sky130_\w+\s", text, re.M).start()
+    declarations = [line for line in lines if line.startswith("  wire")]
+    cells = [line for line in lines if not line.startswith("  wire")]
+    position = text.rfind("endmodule")
+    text = text[:first] + "\n".join(declarations) + "\n" + text[first:position] + "\n".join(cells) + "\n" + \
+        text[position:]
+    open(target, "w").write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--change", required=True, help="Python file with the change, a function build(mapper)")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--chain-stages", type=int, default=0)
+    parser.add_argument("--patched", help="write the netlist with the new cells added as instances")
+    parser.add_argument("--def", dest="def_file", help="placed layout, to take spares from")
+    parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
+    parser.add_argument("--edits", help="write the layout's edits here")
+    arguments = parser.parse_args()
+
+    print(f"eco_map: reading {arguments.netlist}")
+    design = Design(read_netlist(arguments.netlist), read_functions(arguments.liberty))
+    print(f"eco_map: {len(design.instances)} instances, {len(design.registers)} registers")
+    spec = importlib.util.spec_from_file_location("change", arguments.change)
+    change = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(change)
+    mapper = Mapper(design)
+    mapper.chain_stages = arguments.chain_stages
+    edits = change.build(mapper, design)
+
+    if arguments.def_file:
+        locations = read_def_locations(arguments.def_file)
+        design.locations = locations
+        clock_roots = trace_clock_roots(design, ["clk_core", "clk_axi"])
+        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots)
+        with open(arguments.edits, "w") as handle:
+            handle.write("\n".join(layout_edits(design, mapper.gates, edits, taken)) + "\n")
+        print(f"eco_map: {len(taken)} spares taken, edits in {arguments.edits}")
+
+    counts = collections.Counter()
+    for gate in mapper.gates:
+        key = gate["kind"] + (f" ({gate['domain']})" if gate["kind"] == "flop" else "")
+        counts[key] += 1
+    with open(arguments.report, "w") as report:
+        report.write(f"netlist {arguments.netlist}\n")
+        report.write(f"new cells {len(mapper.gates)}\n")
+        for key in sorted(counts):
+            report.write(f"  {key:<20} {counts[key]}\n")
+        report.write("reused nets\n")
+        for label, value in mapper.reused.items():
+            report.write(f"  {label}: {value}\n")
+        report.write("cells\n")
+        for gate in mapper.gates:
+            inputs = " ".join(f"{pin}={net}" for pin, net in gate["inputs"].items())
+            placed = f"  [{gate['spare']}, {gate['distance']} um from {gate['aim']}]" if "spare" in gate else ""
+            report.write(f"  {gate['kind']:<6} {gate['role']:<18} {inputs} -> {gate['output']}{placed}\n")
+        report.write("rewired pins\n")
+        for instance, pin, net in edits:
+            report.write(f"  {instance}/{pin} -> {net}\n")
+    json.dump({"gates": mapper.gates, "rewire": edits}, open(arguments.json, "w"), indent=1)
+    if arguments.patched:
+        for gate in mapper.gates:
+            if gate["kind"] == "flop":
+                gate["clock"] = gate["domain"]
+        write_patched(arguments.netlist, arguments.patched, mapper.gates, edits)
+        print(f"eco_map: wrote {arguments.patched}")
+    print(f"eco_map: {len(mapper.gates)} new cells: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The last column names the test or run that covers each case.
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The plan of release 1.2 (spare cells, the metal revision field, the partition's views and revision C) got the same review before its RTL changes, and its cases are C1 to C10. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,53 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - low
      - No change: the gates follow the design's rule that test mode holds every gate open. The enables are covered by the testbench, the gates' assertions and the clock gating unit bench, and the weakness is listed in the README.
      - clock gating unit bench; the RTL assertions in every simulation
+   * - C1
+     - A core reset that the synchronizer sees at one ``clk_core`` edge holds the core's reset register low for one core cycle only. When that cycle falls between two ``clk_axi`` edges, the register file never sees the reset, the FIFO empties, and FULL stays 1 with an empty FIFO.
+     - high
+     - FULL is also cleared while the core's synchronizer output is low. The two are low in consecutive core cycles, so one of them spans a ``clk_axi`` edge.
+     - revision C's bench, reset runs; the equivalence of revision C's layout with its RTL
+   * - C2
+     - An OR of the new read term into the read-data register's D net, which already holds the register's hold path, changes the data under a pending response; an OR of FULL and its enable into the interrupt's D net without the reset keeps ``axi_irq`` at 1 for a cycle into a register reset.
+     - medium
+     - The read term is gated by ``axi_arready`` and the register domain's reset, and the interrupt term by the reset.
+     - equivalence of the trial mapping with revision C's RTL; revision C's bench
+   * - C3
+     - The plan's cluster regions leave the middle of the bank-row gaps about 208 um from a cluster, beyond the 150 um rule, and the strip below the partition 417 um away.
+     - medium
+     - Clusters also stand in the gaps and the strip, with buffers, inverters and diodes where the gap is kept free of logic.
+     - the spare cells' placement check
+   * - C4
+     - The new FULL net must cross from channel 1 to the register file. A segment without a spare buffer is over 400 um long, and met5 is frozen, so an antenna can be mended only by a diode.
+     - medium
+     - The full flag and its held copy are joined at the result link, so one net crosses. Clusters along the route hold two buffers and two diodes each.
+     - revision C's routing, antenna and slew checks
+   * - C5
+     - The plan asked clusters beside the register file to hold flops of both domains, but clocked every spare there on ``clk_axi``. A taken flop of the wrong domain passes a comparison that ignores clock pins.
+     - medium
+     - A spare's kind is its cell and, for a flop, its clock domain, traced from its clock pin to the clock port. Clusters beside the register file hold both.
+     - the mapping's spare assignment; revision C's equivalence (clocks are compared)
+   * - C6
+     - Taken spare flops keep their spare names, so a check that pairs registers by name finds three registers without partner.
+     - medium
+     - The trial netlist names them after the RTL; the layout's netlist is compared by the sign-off, which handles renamed registers, and by the RTL check.
+     - equivalence of the trial mapping (eqcheck) and the sign-off's equiv and rtl checks of revision C
+   * - C7
+     - Equivalence and the bench of revisions A and B cannot tell which tie cell feeds which ID bit, since all eight read 0. In the release 1.1 flow the floorplan's tie fan-out repair even replaces the cells by new ones.
+     - medium
+     - The tie cells are kept through that repair under their names, and a check of the routed base traces each one's load to the read-data flop of its own bit.
+     - the revision field check on the routed base; revision C's bench reading ID 0x4B41_0150
+   * - C8
+     - Cell pins are on li1 and reached through mcon. The HI pin of bit 8's tie cell and the spare outputs have no mcon in revision B, so a check that holds every layer below met1 flags each new contact.
+     - low
+     - The frozen check keeps the base layers (cells, places and fill) and holds only the layers that the change does not need.
+     - revision C's frozen check
+   * - C9
+     - The plan did not state what a register reset does to FULL while the FIFO stays full. FULL is set again at the first edge at which the logic runs.
+     - low
+     - The interface states that FULL acts as a level.
+     - revision C's bench, register reset while full
+   * - C10
+     - The revision field changes the RTL of revisions A and B, which the requirements keep frozen for an ECO.
+     - low
+     - The new RTL differs only in ID bits 15:8, which read 0, and revisions A and B are rebuilt and signed off on it as release 1.2.
+     - the bench and equivalence of release 1.2

@@ -1190,3 +1190,53 @@ The script (``flow/revb_eco.tcl``, run by ``make revb``) works in one session of
 9. Repair setup, hold, slew and load on extracted wires in rounds that route again, each round with its own antenna repair.
 10. Repair any antenna violation left, then fill the gaps, connect the supplies and write the database.
 11. Write the DEF, netlist and GDS by the flow's finish steps.
+
+Revision C
+----------
+
+Revision C is a functional change made on revision B's routed layout with new metal and via masks only. It reads the metal revision 1 in ID bits 15:8 and adds FULL to IRQ_STATUS and IRQ_ENABLE (bit 1), which tells software that the channel array held ``result_ready`` low until the result FIFO filled. The interface document gives its registers, edges and resets. Revisions A and B keep their RTL, bench and scripts. Revision C's RTL and bench changes are patches in ``eco/revc/``, which ``make revc-sources`` applies to a copy of the sources in ``build/revc``.
+
+Function
+~~~~~~~~
+
+The result link holds its full flag for one ``clk_core`` cycle in a new register ``full_seen``. Because ``clk_axi`` runs at half the rate, each of its edges sees the flag of the core edge that coincides with it directly and that of the core edge between through ``full_seen``. ``full_seen`` has no reset, since the register file clears FULL while the core is in reset and the FIFO is empty when that reset ends. The register file clears FULL while the core's synchronizer output or its reset register is low. The two are low in consecutive core cycles, so a reset that the synchronizer sees at a single core edge still spans a ``clk_axi`` edge.
+
+Metal revision field
+~~~~~~~~~~~~~~~~~~~~
+
+ID bits 15:8 come from eight tie cells ``u_axi_regs.u_metal_revision.g_bit[N].u_tie`` (``sky130_fd_sc_hd__conb_1``), one a bit, each with one load on its LO output in revisions A and B. A bit is changed by moving its load from the LO to the HI output of its own cell, which changes one wire and its contacts. Revision C changes bit 8.
+
+Trial mapping
+~~~~~~~~~~~~~
+
+Revision C's RTL was synthesized, and its difference was mapped by hand onto revision B's routed netlist (``flow/eco_map.py`` with the change in ``eco/revc/change.py``). The mapping reuses nets that already compute what the change needs: it finds them by their function over register outputs and ports, not by name, because names change with every synthesis. On the release 1.1 layout it reused the register domain's reset and its complement, the core's reset, four partial decodes of the write address and two of the read address, the D nets of ``axi_irq`` and ``axi_rdata[1]``, and the write strobe ``axi_awready``'s D net. The core's synchronizer output is not found as a net of its own, so it is selected again from the synchronizer and the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Beside the register file
+     - Beside the result link
+   * - scan flop, ``clk_axi``
+     - 2
+     - 0
+   * - scan flop, ``clk_core``
+     - 0
+     - 1
+   * - nand2
+     - 12
+     - 0
+   * - nor2
+     - 12
+     - 1
+   * - inv
+     - 10
+     - 0
+   * - mux2
+     - 2
+     - 0
+   * - a21oi, o21ai
+     - 1, 1
+     - 0
+
+The 42 cells do not count the buffers of the one net that carries the set term from the result link to the register file. The taken flops have no reset pin, so FULL's reset and its enable's reset are gates of the mapping: an a21oi and a nor2 take the resets into the two D inputs. The netlist with these cells added as new instances was proved equal to revision C's RTL by the equivalence checker, both on the synthesized top and on revision B's routed netlist.

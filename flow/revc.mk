@@ -2,8 +2,12 @@
 
 REVC_SOURCES = $(FLOW_ROOT)/build/revc
 REVC_PATCHES = $(wildcard $(FLOW_ROOT)/eco/revc/*.patch)
+REVC_WORK = $(FLOW_BUILD)/kimono_acq_revc
+REVC_START_DEF = $(REVB_WORK)/results/6_final.def
+REVC_START_NETLIST = $(REVB_WORK)/results/6_final.v
+REVC_LIBERTY = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: revc-sources
+.PHONY: revc-sources revc-synth revc-map
 
 # Copy the RTL, the bench and the models, and apply revision C's patches to the copy
 revc-sources:
@@ -14,3 +18,26 @@ revc-sources:
 	cp -r $(FLOW_ROOT)/tests/models $(REVC_SOURCES)/tests/
 	$(foreach patch,$(REVC_PATCHES),patch --no-backup-if-mismatch -s -p1 -d $(REVC_SOURCES) < $(patch) &&) true
 	@echo "revc: $(words $(REVC_PATCHES)) patches applied in $(REVC_SOURCES)"
+
+# Synthesize revision C's RTL as revision A's is, for the equivalence of its layout
+revc-synth: revc-sources views partition-views-ready
+	mkdir -p $(REVC_WORK)
+	SYNTH_TOP=kimono_acq SYNTH_OUT_DIR=$(REVC_WORK)/synth SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_CELL_LIB=$(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_kimono_acq)" \
+	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	SYNTH_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_kimono_acq)" \
+	SYNTH_FILES="$(addprefix $(REVC_SOURCES)/,$(RTL_kimono_acq))" SYNTH_SDC=$(FLOW_ROOT)/constraints/kimono_acq_func.sdc \
+	$(SYNTHESIZE) > $(REVC_WORK)/synth.log 2>&1 || (tail -30 $(REVC_WORK)/synth.log; exit 1)
+	tail -4 $(REVC_WORK)/synth.log
+
+# Map the change onto revision B's routed netlist and take the nearest spares
+revc-map:
+	@test -f $(REVC_START_DEF) || (echo "revc: no routed revision B at $(REVC_START_DEF)"; exit 1)
+	mkdir -p $(REVC_WORK)/eco
+	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
+	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py --chain-stages $(REVC_CHAIN_STAGES) \
+	  --report $(REVC_WORK)/eco/mapping.txt --json $(REVC_WORK)/eco/mapping.json --edits $(REVC_WORK)/eco/edits.txt
+REVC_CHAIN_STAGES ?= 4

@@ -96,9 +96,11 @@ def build(mapper, design):
     # Rewire the two changed registers and the revision field's bit 8
     tie = "u_axi_regs.u_metal_revision.g_bit[0].u_tie"
     tie_net = design.instances[tie][1]["LO"] if tie in design.instances else None
-    return [
+    edits = [
         (design.registers["u_axi_regs.axi_irq"], "D", irq_next),
         (design.registers["u_axi_regs.axi_rdata[1]"], "D", data_next),
-        (tie, "LO", None),
-        (tie, "HI", tie_net),
     ]
+    if tie_net is None:
+        print(f"eco_map: no tie cell {tie} with a LO load, so the revision field is left out")
+        return edits
+    return edits + [(tie, "LO", None), (tie, "HI", tie_net)]

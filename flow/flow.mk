@@ -181,22 +181,26 @@ REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
                          $(call results,$(PARTITION))/$(PARTITION)_slow.lib
 
-# Synthesis
-define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
-.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-routed-$(1)
-
-synth-$(1): views $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
-	mkdir -p $(FLOW_BUILD)/$(1)
-	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(FLOW_BUILD)/$(1)/synth SYNTH_THREADS=$(TOOL_THREADS) \
+# Synthesis of a level from the files given, into a folder, with its log
+define synthesize
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(2) SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_CELL_LIB=$(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1))" \
 	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	SYNTH_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
-	SYNTH_FILES="$(addprefix $(FLOW_ROOT)/,$(RTL_$(1)))" SYNTH_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc \
-	$(SYNTHESIZE) > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
+	SYNTH_FILES="$(3)" SYNTH_SDC=$(FLOW_ROOT)/constraints/$(1)_func.sdc \
+	$(SYNTHESIZE) > $(4) 2>&1 || (tail -30 $(4); exit 1)
+endef
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-routed-$(1)
+
+synth-$(1): views $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
+	mkdir -p $(FLOW_BUILD)/$(1)
+	$(call synthesize,$(1),$(FLOW_BUILD)/$(1)/synth,$(addprefix $(FLOW_ROOT)/,$(RTL_$(1))),$(FLOW_BUILD)/$(1)/synth.log)
 	tail -12 $(FLOW_BUILD)/$(1)/synth.log
 	mkdir -p $(call results,$(1))
 	rm -f $(call results,$(1))/1_synth.odb $(call results,$(1))/1_synth.sdc

@@ -22,15 +22,7 @@ revc-sources:
 # Synthesize revision C's RTL as revision A's is, for the equivalence of its layout
 revc-synth: revc-sources views partition-views-ready
 	mkdir -p $(REVC_WORK)
-	SYNTH_TOP=kimono_acq SYNTH_OUT_DIR=$(REVC_WORK)/synth SYNTH_THREADS=$(TOOL_THREADS) \
-	SYNTH_CELL_LIB=$(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_kimono_acq)" \
-	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	SYNTH_WIRE_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_kimono_acq)" \
-	SYNTH_FILES="$(addprefix $(REVC_SOURCES)/,$(RTL_kimono_acq))" SYNTH_SDC=$(FLOW_ROOT)/constraints/kimono_acq_func.sdc \
-	$(SYNTHESIZE) > $(REVC_WORK)/synth.log 2>&1 || (tail -30 $(REVC_WORK)/synth.log; exit 1)
+	$(call synthesize,kimono_acq,$(REVC_WORK)/synth,$(addprefix $(REVC_SOURCES)/,$(RTL_kimono_acq)),$(REVC_WORK)/synth.log)
 	tail -4 $(REVC_WORK)/synth.log
 
 # Map the change onto revision B's routed netlist and take the nearest spares

@@ -486,7 +486,9 @@ def main():
     parser.add_argument("--change", required=True, help="Python file with the change, a function build(mapper)")
     parser.add_argument("--report", required=True)
     parser.add_argument("--json", required=True)
-    parser.add_argument("--chain-stages", type=int, default=0)
+    parser.add_argument("--chain-stages", type=int, default=0,
+                        help="buffers on a long new net, when no layout gives its length")
+    parser.add_argument("--segment", type=float, default=500.0, help="longest unbuffered run of a long new net, um")
     parser.add_argument("--patched", help="write the netlist with the new cells added as instances")
     parser.add_argument("--def", dest="def_file", help="placed layout, to take spares from")
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
@@ -501,11 +503,12 @@ def main():
     spec.loader.exec_module(change)
     mapper = Mapper(design)
     mapper.chain_stages = arguments.chain_stages
+    mapper.segment = arguments.segment
+    design.locations = read_def_locations(arguments.def_file) if arguments.def_file else {}
     edits = change.build(mapper, design)
 
     if arguments.def_file:
-        locations = read_def_locations(arguments.def_file)
-        design.locations = locations
+        locations = design.locations
         clock_roots = trace_clock_roots(design, ["clk_core", "clk_axi"])
         taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots)
         with open(arguments.edits, "w") as handle:

@@ -30,6 +30,5 @@ revc-map:
 	@test -f $(REVC_START_DEF) || (echo "revc: no routed revision B at $(REVC_START_DEF)"; exit 1)
 	mkdir -p $(REVC_WORK)/eco
 	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
-	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py --chain-stages $(REVC_CHAIN_STAGES) \
+	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
 	  --report $(REVC_WORK)/eco/mapping.txt --json $(REVC_WORK)/eco/mapping.json --edits $(REVC_WORK)/eco/edits.txt
-REVC_CHAIN_STAGES ?= 4

@@ -1,5 +1,7 @@
 # Revision C on revision B's netlist
 
+import math
+
 AXI_RESET = "u_axi_reset"
 CORE_RESET = "u_core_reset"
 
@@ -46,9 +48,14 @@ def build(mapper, design):
                 register="u_result_link.full_seen")
     not_set = mapper.gate("nor2", [fifo_full, full_seen], "full_set_n")
 
-    # Carry the set term to the register file
+    # Carry the set term to the register file, with a buffer for every segment of the route
+    stages = mapper.chain_stages
+    ends = [design.registers["u_result_link.count[3]"], design.registers["u_axi_regs.irq_done"]]
+    if all(end in design.locations for end in ends):
+        (x0, y0), (x1, y1) = (design.locations[end] for end in ends)
+        stages = max(0, math.ceil((abs(x1 - x0) + abs(y1 - y0)) / mapper.segment) - 1)
     not_set_far = not_set
-    for stage in range(mapper.chain_stages):
+    for stage in range(stages):
         not_set_far = mapper.gate("buf", [not_set_far], f"full_set_chain{stage}")
 
     # Clear FULL on a write of IRQ_STATUS with lane 0 and bit 1 set

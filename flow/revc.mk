@@ -14,3 +14,52 @@ revc-sources:
 	cp -r $(FLOW_ROOT)/tests/models $(REVC_SOURCES)/tests/
 	$(foreach patch,$(REVC_PATCHES),patch --no-backup-if-mismatch -s -p1 -d $(REVC_SOURCES) < $(patch) &&) true
 	@echo "revc: $(words $(REVC_PATCHES)) patches applied in $(REVC_SOURCES)"
+
+# Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
+REVC_WORK = $(FLOW_BUILD)/kimono_acq_revc
+REVC_VARIANT = revc
+REVC_RESULTS = $(REVC_WORK)/results/sky130hd/kimono_acq/$(REVC_VARIANT)
+REVC_START = $(REVB_WORK)/results/6_final.def
+REVC_EDITS ?= $(FLOW_ROOT)/eco/revc/edits.txt
+REVC_TAKEN ?= $(REVC_WORK)/eco/edited.txt
+REVC_LEFS = $(PICTURE_LEFS_kimono_acq)
+REVC_RUN = REVC_LEFS="$(REVC_LEFS)" REVC_DIR=$(REVC_WORK)/eco REVC_MIN_LAYER=met1 REVC_MAX_LAYER=met4
+REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+            DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
+            OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
+
+.PHONY: revc-eco revc-finish
+
+# Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
+revc-eco revc-finish: TOOL_THREADS = 4
+
+# Route the touched nets in a scratch session, splice them into revision B's DEF and check the result
+revc-eco:
+	@test -f $(REVC_START) || (echo "revc: no revision B DEF at $(REVC_START)"; exit 1)
+	@test -f $(REVC_EDITS) || (echo "revc: no edit list at $(REVC_EDITS)"; exit 1)
+	rm -rf $(REVC_WORK)
+	mkdir -p $(REVC_WORK)/eco
+	date +%s > $(REVC_WORK)/eco/start.time
+	$(REVC_RUN) REVC_START_DEF=$(REVC_START) REVC_EDITS=$(REVC_EDITS) \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_eco.tcl > $(REVC_WORK)/eco/route.log 2>&1 \
+	  || (tail -30 $(REVC_WORK)/eco/route.log; exit 1)
+	python3 $(FLOW_ROOT)/flow/revc_splice.py $(REVC_START) $(REVC_WORK)/eco/routed.def $(REVC_WORK)/eco/touched.txt \
+	  $(REVC_WORK)/eco/patched.def
+	$(REVC_RUN) REVC_PATCHED_DEF=$(REVC_WORK)/eco/patched.def REVC_TAKEN=$(REVC_TAKEN) \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_check.tcl > $(REVC_WORK)/eco/check.log 2>&1 \
+	  || (grep -h '^revc:' $(REVC_WORK)/eco/check.log; tail -30 $(REVC_WORK)/eco/check.log; exit 1)
+	grep -h '^revc:' $(REVC_WORK)/eco/route.log $(REVC_WORK)/eco/check.log
+	@echo "revc: stage took $$(( $$(date +%s) - $$(cat $(REVC_WORK)/eco/start.time) )) s"
+
+# Write the final views and merge the GDS as revision B's finish does, then copy them where sign-off looks
+revc-finish:
+	mkdir -p $(REVC_RESULTS)
+	STAGE_LEFS="$(REVC_LEFS)" STAGE_DEF=$(REVC_WORK)/eco/patched.def STAGE_ODB=$(REVC_RESULTS)/6_1_fill.odb \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_database.tcl > $(REVC_WORK)/eco/database.log 2>&1 \
+	  || (tail -20 $(REVC_WORK)/eco/database.log; exit 1)
+	cp $(REVB_WORK)/results/6_final.sdc $(REVC_RESULTS)/6_1_fill.sdc
+	cp $(REVC_RESULTS)/6_1_fill.sdc $(REVC_RESULTS)/6_final.sdc
+	$(REVC_ORFS) do-6_report do-gds
+	mkdir -p $(REVC_WORK)/results
+	cp $(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.gds $(REVC_RESULTS)/6_final.v \
+	   $(REVC_RESULTS)/6_final.sdc $(REVC_WORK)/results/

@@ -1,0 +1,194 @@
+# Revision C routing
+
+foreach lef $::env(REVC_LEFS) {
+  read_lef $lef
+}
+read_def $::env(REVC_START_DEF)
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set out $::env(REVC_DIR)
+set start_cells [llength [$block getInsts]]
+
+# Read the edit list
+proc edit_error {line text} {
+  error "revc: $::env(REVC_EDITS):$line: $text"
+}
+
+proc find_iterm {line spec} {
+  set slash [string last / $spec]
+  if {$slash < 1} {
+    edit_error $line "$spec is not INSTANCE/PIN"
+  }
+  set name [string range $spec 0 [expr {$slash - 1}]]
+  set pin [string range $spec [expr {$slash + 1}] end]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    edit_error $line "no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    edit_error $line "[[$inst getMaster] getName] has no pin $pin"
+  }
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    edit_error $line "$spec is a supply pin"
+  }
+  return $iterm
+}
+
+proc find_net {line name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    edit_error $line "no net $name"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    edit_error $line "$name is a supply net"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    edit_error $line "$name is a clock net, which revision C keeps"
+  }
+  return $net
+}
+
+# Apply the edits, and note every net whose pins change
+set touched {}
+set edited {}
+set stream [open $::env(REVC_EDITS)]
+set number 0
+set edits 0
+while {[gets $stream text] >= 0} {
+  incr number
+  set text [string trim $text]
+  if {$text eq "" || [string index $text 0] eq "#"} continue
+  if {[regexp {^create\s+(\S+)$} $text -> name]} {
+    if {[$block findNet $name] ne "NULL"} {
+      edit_error $number "net $name exists"
+    }
+    odb::dbNet_create $block $name
+    dict set touched $name 1
+  } elseif {[regexp {^connect\s+(\S+)\s+to\s+(\S+)$} $text -> spec name]} {
+    set iterm [find_iterm $number $spec]
+    set net [find_net $number $name]
+    if {[$iterm getNet] ne "NULL"} {
+      edit_error $number "$spec is on [[$iterm getNet] getName]; disconnect it first"
+    }
+    $iterm connect $net
+    dict set touched $name 1
+    dict set edited [[$iterm getInst] getName] 1
+  } elseif {[regexp {^disconnect\s+(\S+)$} $text -> spec]} {
+    set iterm [find_iterm $number $spec]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      edit_error $number "$spec is on no net"
+    }
+    find_net $number [$net getName]
+    $iterm disconnect
+    dict set touched [$net getName] 1
+    dict set edited [[$iterm getInst] getName] 1
+  } else {
+    edit_error $number "cannot read '$text'"
+  }
+  incr edits
+}
+close $stream
+puts "revc: $edits edits on [dict size $edited] instances, [dict size $touched] nets touched"
+
+# Hold every other net as a special net whose wires are fixed shapes
+# The router moves regular wires of untouched nets to make way, whatever their wire type or dont_touch, so
+# each held net's wire becomes special boxes of the same shapes, which it routes round and never moves.
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[dict exists $touched [$net getName]]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] \
+          [expr {[$shape yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "revc: $held nets held as $boxes fixed shapes"
+
+# Route the touched nets
+set_routing_layers -signal $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.2
+global_route -guide_file $out/route.guide -verbose
+# Route without timing, because a repeater is a new cell; antennas are cured by bridges alone
+detailed_route -no_timing -bridge_antennas -output_drc $out/route_drc.rpt -verbose 1
+
+# Check what was routed
+set antennas 0
+dict for {name -} $touched {
+  incr antennas [check_antennas -net $name]
+}
+set cells [llength [$block getInsts]]
+if {$cells != $start_cells} {
+  error "revc: the router left $cells cells where the start had $start_cells"
+}
+
+# Write the touched nets, without the held shapes
+# A DEF path cannot hold a patch that is odd in both directions (ODB-0465), and the splice takes only the
+# touched nets from this file.
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    $net destroySWires
+  }
+}
+write_def $out/routed.def
+
+# Report every touched net
+set report [open $out/nets.csv w]
+puts $report "net,pins,length_um,vias"
+set total_length 0.0
+set total_vias 0
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  set length 0.0
+  set vias 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set length [expr {[$wire getLength] / double($scale)}]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        incr vias
+      }
+    }
+  }
+  set total_length [expr {$total_length + $length}]
+  incr total_vias $vias
+  puts $report [format "%s,%d,%.2f,%d" $name [llength [$net getITerms]] $length $vias]
+  puts [format "revc: net %s, %d pins, %.1f um, %d vias" $name [llength [$net getITerms]] $length $vias]
+}
+close $report
+foreach {file names} [list touched.txt [dict keys $touched] edited.txt [dict keys $edited]] {
+  set stream [open $out/$file w]
+  puts $stream [join $names \n]
+  close $stream
+}
+puts [format "revc: %d nets routed, %.1f um and %d vias, %d antenna violations" \
+  [dict size $touched] $total_length $total_vias $antennas]

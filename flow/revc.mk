@@ -28,7 +28,7 @@ REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
             OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: revc-eco revc-finish
+.PHONY: revc-eco revc-finish revc-test-edits
 
 # Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
 revc-eco revc-finish: TOOL_THREADS = 4
@@ -63,3 +63,11 @@ revc-finish:
 	mkdir -p $(REVC_WORK)/results
 	cp $(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.gds $(REVC_RESULTS)/6_final.v \
 	   $(REVC_RESULTS)/6_final.sdc $(REVC_WORK)/results/
+
+# Test edit list on revision B's DEF: a tie load moved to another tie cell's HI pin, and three long reconnections
+REVC_TEST_EDITS = $(FLOW_BUILD)/revc_test/edits.txt
+revc-test-edits:
+	@test -f $(REVC_START) || (echo "revc: no revision B DEF at $(REVC_START)"; exit 1)
+	mkdir -p $(dir $(REVC_TEST_EDITS))
+	python3 $(FLOW_ROOT)/flow/revc_test_edits.py $(REVC_START) $(REVC_TEST_EDITS) \
+	  $(foreach lef,$(filter-out %.tlef,$(REVC_LEFS)),--lef $(lef))

@@ -92,6 +92,17 @@ while {[gets $stream text] >= 0} {
 close $stream
 puts "revc: $edits edits on [dict size $edited] instances, [dict size $touched] nets touched"
 
+# Route the touched nets globally, with every other net's wires still counted as demand
+dict for {name -} $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_routing_layers -signal $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.2
+global_route -guide_file $out/route.guide -verbose
+
 # Hold every other net as a special net whose wires are fixed shapes
 # The router moves regular wires of untouched nets to make way, whatever their wire type or dont_touch, so
 # each held net's wire becomes special boxes of the same shapes, which it routes round and never moves.
@@ -101,13 +112,7 @@ set held 0
 set boxes 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[dict exists $touched [$net getName]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    continue
-  }
+  if {[dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
@@ -133,14 +138,12 @@ foreach net [$block getNets] {
 }
 puts "revc: $held nets held as $boxes fixed shapes"
 
-# Route the touched nets
-set_routing_layers -signal $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.2
-global_route -guide_file $out/route.guide -verbose
-# Route without timing, because a repeater is a new cell; antennas are cured by bridges alone
+# Route the touched nets in detail
+# Route without timing, because the router's antenna cure may otherwise add a repeater; bridges cure them here
 detailed_route -no_timing -bridge_antennas -output_drc $out/route_drc.rpt -verbose 1
 
 # Check what was routed
+set markers [drt::detailed_route_num_drvs]
 set antennas 0
 dict for {name -} $touched {
   incr antennas [check_antennas -net $name]
@@ -190,5 +193,5 @@ foreach {file names} [list touched.txt [dict keys $touched] edited.txt [dict key
   puts $stream [join $names \n]
   close $stream
 }
-puts [format "revc: %d nets routed, %.1f um and %d vias, %d antenna violations" \
-  [dict size $touched] $total_length $total_vias $antennas]
+puts [format "revc: %d nets routed, %.1f um and %d vias, %d router markers, %d antenna violations" \
+  [dict size $touched] $total_length $total_vias $markers $antennas]

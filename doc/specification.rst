@@ -1190,3 +1190,73 @@ The script (``flow/revb_eco.tcl``, run by ``make revb``) works in one session of
 9. Repair setup, hold, slew and load on extracted wires in rounds that route again, each round with its own antenna repair.
 10. Repair any antenna violation left, then fill the gaps, connect the supplies and write the database.
 11. Write the DEF, netlist and GDS by the flow's finish steps.
+
+Revision C layout
+-----------------
+
+Revision C is a metal-only change of revision B's routed layout. The spared base places spare cells (``spare_*``) with their inputs tied to tie cells and their outputs open. Revision C joins them to new and existing nets and moves one tie cell's load from its LO to its HI pin. Every cell stays where it is, fill included, and only the wires and vias of the nets whose connections change may change.
+
+You build it in two steps from revision B of the same build. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and the edit list (``eco/revc/edits.txt``, or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
+
+Edit list
+~~~~~~~~~
+
+The edit list is a text file with one edit a line. A line that starts with ``#`` is a comment. Names are written as the DEF writes them, backslashes included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``create NET``
+     - adds a signal net with no pins
+   * - ``connect INSTANCE/PIN to NET``
+     - joins a pin that is on no net to ``NET``
+   * - ``disconnect INSTANCE/PIN``
+     - takes a pin off its net
+
+A pin that is on a net must be disconnected before it is connected to another. The stage stops with the file and line number on a name that it cannot find, a supply or clock net, a supply pin or a line that it cannot read. To move a load of tie cell ``T`` from its LO to its HI pin, you write::
+
+    create revc_tie_hi
+    connect T/HI to revc_tie_hi
+    disconnect LOAD/A
+    connect LOAD/A to revc_tie_hi
+
+A long new wire can break the antenna rules. The router cures that by jumps to another layer where it can. Where it cannot, connect a spare diode of the base (``sky130_fd_sc_hd__diode_2``) to the net in the edit list, beside the gate that it protects. The stage adds no cell, and it stops if the router leaves a cell count other than the start's.
+
+Steps
+~~~~~
+
+The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires repeat exactly.
+
+1. Read the technology, cell, SRAM and partition LEF files and revision B's DEF, apply the edits, and note every net that gains or loses a pin. These are the touched nets.
+2. Take out the touched nets' wires and route them globally on met1 to met4, while every other net's wires still count.
+3. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
+4. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
+5. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). Every other line of the DEF stays as it was, byte for byte, and a new net is added at the end of the nets.
+6. Read the patched DEF in a new session and count the router's markers, the antenna violations and the wiring faults over the whole layout. Any one of them fails the stage.
+
+The stage prints its figures as lines that start with ``revc:`` and leaves its files in ``build/flow/kimono_acq_revc/eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``route.log``, ``nets.csv``
+     - each touched net with its pins, length and vias, and the totals
+   * - ``route_drc.rpt``, ``check_drc.rpt``
+     - the router's markers after the route and over the patched layout
+   * - ``antennas.rpt``, ``check.log``
+     - antenna violations and wiring faults of the patched layout, and the instances taken by kind
+   * - ``touched.txt``, ``edited.txt``
+     - the touched nets, and every instance that the edit list names
+
+The instances taken are counted by kind from ``REVC_TAKEN``, a file with one instance name a line, which is ``edited.txt`` unless you name another.
+
+Limits
+~~~~~~
+
+A pin that the held wires wall in can be left without a clean way out. The stage routes a touched net anew from all its pins, and where the base's neighbours ran close round the old access of a pin, the router finds no other. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1), and ``make revc-eco-case`` repeats that case. Such a net cannot take a new load in this stage. Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
+
+The router cures antenna violations only once its route is clean, so a route that keeps markers also leaves its antenna violations.

@@ -28,7 +28,7 @@ REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
             OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: revc-eco revc-finish revc-test-edits
+.PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case
 
 # Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
 revc-eco revc-finish: TOOL_THREADS = 4
@@ -51,7 +51,7 @@ revc-eco:
 	grep -h '^revc:' $(REVC_WORK)/eco/route.log $(REVC_WORK)/eco/check.log
 	@echo "revc: stage took $$(( $$(date +%s) - $$(cat $(REVC_WORK)/eco/start.time) )) s"
 
-# Write the final views and merge the GDS as revision B's finish does, then copy them where sign-off looks
+# Write DEF, netlist and GDS from the patched DEF by the flow's final report and GDS merge
 revc-finish:
 	mkdir -p $(REVC_RESULTS)
 	STAGE_LEFS="$(REVC_LEFS)" STAGE_DEF=$(REVC_WORK)/eco/patched.def STAGE_ODB=$(REVC_RESULTS)/6_1_fill.odb \
@@ -71,3 +71,20 @@ revc-test-edits:
 	mkdir -p $(dir $(REVC_TEST_EDITS))
 	python3 $(FLOW_ROOT)/flow/revc_test_edits.py $(REVC_START) $(REVC_TEST_EDITS) \
 	  $(foreach lef,$(filter-out %.tlef,$(REVC_LEFS)),--lef $(lef))
+
+# Sign-off's frozen, routing and antenna checks of revision C against revision B's DEF
+REVC_SIGNOFF = $(FLOW_ROOT)/build/revc_signoff
+revc-frozen:
+	mkdir -p $(REVC_SIGNOFF)
+	python3 $(FLOW_ROOT)/flow/revc_signoff_toml.py $(FLOW_ROOT)/signoff/kimono_acq_revb.toml $(REVC_SIGNOFF)/kimono_acq_revc.toml
+	signoff run $(REVC_SIGNOFF)/kimono_acq_revc.toml --only frozen,routing,antenna --out $(REVC_SIGNOFF)/frozen
+
+# Bad case: the stage must refuse a patch whose wires it cannot route clean
+REVC_CASE_WORK = $(FLOW_BUILD)/kimono_acq_revc_case
+revc-eco-case:
+	mkdir -p $(REVC_CASE_WORK)
+	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/walled_in.txt \
+	  > $(REVC_CASE_WORK).log 2>&1
+	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
+	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
+	@echo "revc: the stage refused the walled-in case"

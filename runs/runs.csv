@@ -73,3 +73,7 @@ T42,kimono_acq,1.1 gating,"views from OpenROAD's extraction, top rebuilt from sy
 P20,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off with --release",0.564,0.000,0.109,,0,470401,34536,"make signoff of 236e6fb on a clean clone beside the project with SIGNOFF_FLAGS=--release: SIGNOFF PASS, 28 checks, the lock judged; same layout as P18; 70.96 mW over its refine passes"
 T43,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full sign-off with --release",0.278,0.000,0.074,,0,446795,29001,"same DEF as T41, byte for byte: SIGNOFF PASS, 31 checks; power 249.1 mW; flat clock 3.807 and 0.430 ns at ss, 1.422 and 0.183 ns at ff; IR 0.737%; every own check passed; partition views 32 to 50 ps early (make view-insertion, run on this build afterwards)"
 B10,kimono_acq_revb,1.1 gating,"release 1.1 build: ECO routed and repaired, full sign-off with --release",0.278,0.000,0.075,,0,450232,,"SIGNOFF PASS, 32 checks; ECO report 371 added and 58 moved (429 of 1,200), clock tree the same (865 cells, 591 leaves); result_ready +0.498 ns in the router; power 249.1 mW; flat clock 3.809 and 0.433 ns at ss"
+C1,kimono_acq_revc,1.1 gating,"revision C stage on release 1.1's revision B, test list",,,,,4,,,"8 nets touched, one load joined to _07756_ in channel 1's tightest spot: 4 router markers where its pins are walled in by held wires, 3 antenna violations left uncured; the stage refused it"
+C2,kimono_acq_revc,1.1 gating,"revision C stage, test list; revc-finish; sign-off frozen, routing, antenna",,,,,0,,,"that load joined to _13288_ instead: 8 nets, 9,428 um and 272 vias, 0 markers, 0 antenna violations, 27 s; frozen (base_layers, pins, ports, outline, clock_tree), routing and antenna pass, 0 cells added or moved, 8 nets rerouted"
+C3,kimono_acq_revc,1.1 gating,revision C stage repeated,,,,,0,,,"the same patched DEF as C2, byte for byte"
+C4,kimono_acq_revc,1.1 gating,make revc-eco-case,,,,,4,,,"the edit of C1 alone: 4 router markers, refused as the case expects"

@@ -63,6 +63,7 @@ Own checks of that build, all passed: floorplan and scan, scan shift of all 16 c
 - The new gates take `test_mode` as their test enable, like every gate of the design, so faults on their enables are not seen by scan (design review W6).
 - The synthesized top has 29,001 cells (27,872 in 1.0); both levels 63,514 against the first estimate of about 88,000, not padded.
 - Revision B is not in CI (time); `make signoff` runs it.
+- Revision C's layout stage has been proved only with a test list on release 1.1's revision B, where the sign-off's frozen, routing and antenna checks pass (run record *Revision C stage*). The spared base and the real edit list are still to come, and a net whose pins the held wires wall in cannot take a new load in the stage.
 
 ### Release 1.0
 
@@ -98,6 +99,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
+| `make revc-eco REVC_EDITS=FILE`, `make revc-finish` | revision C, a metal-only change of revision B: the nets that an edit list touches are routed on revision B's DEF with every other wire held, and the DEF, netlist and GDS are written into `build/flow/kimono_acq_revc/`; `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, `make revc-test-edits` writes a test list and `make revc-eco-case` is the bad case. The specification's section *Revision C layout* describes the edit list |
 | `make handoff` | the hand-off views of both levels and both revisions (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |

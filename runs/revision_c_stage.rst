@@ -50,7 +50,13 @@ Run C2 routed the eight nets clean, and run C3 repeated it with the same patched
 
 The frozen check found 0 changes in ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree``, with 0 cells added, removed, resized or moved and 8 nets rerouted. The routing check found 0 of 48,034 signal nets open, no short and no rule violation.
 
-Run C4 is ``make revc-eco-case``, the edit of run C1 alone. The stage refused it with 4 router markers.
+Run C4 is ``make revc-eco-case``, the edit of run C1 alone. The stage refused it with 4 router markers. The edit list reader was also given three bad lists, and stopped on each before routing:
+
+::
+
+    revc: /tmp/bad1.txt:1: no instance no_such_cell
+    revc: /tmp/bad2.txt:1: rebuffer12515/A is on net12505; disconnect it first
+    revc: /tmp/bad3.txt:1: cannot read 'connect rebuffer12515/A _13288_'
 
 .. list-table::
    :header-rows: 1

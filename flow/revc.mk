@@ -31,7 +31,7 @@ REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
 .PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case
 
 # Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
-revc-eco revc-finish: TOOL_THREADS = 4
+revc-eco revc-finish: override TOOL_THREADS = 4
 
 # Route the touched nets in a scratch session, splice them into revision B's DEF and check the result
 revc-eco:

@@ -1233,7 +1233,7 @@ The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires re
 2. Take out the touched nets' wires and route them globally on met1 to met4, while every other net's wires still count.
 3. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
 4. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
-5. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). Every other line of the DEF stays as it was, byte for byte, and a new net is added at the end of the nets.
+5. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). A new net is added at the end of the nets, with the count of nets raised to match, and a via that the new wires use and revision B does not define is added to the vias. Every other line of the DEF stays as it was, byte for byte.
 6. Read the patched DEF in a new session and count the router's markers, the antenna violations and the wiring faults over the whole layout. Any one of them fails the stage.
 
 The stage prints its figures as lines that start with ``revc:`` and leaves its files in ``build/flow/kimono_acq_revc/eco/``:

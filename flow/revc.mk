@@ -28,7 +28,80 @@ revc-synth: revc-sources views partition-views-ready
 # Map the change onto revision B's routed netlist and take the nearest spares
 revc-map:
 	@test -f $(REVC_START_DEF) || (echo "revc: no routed revision B at $(REVC_START_DEF)"; exit 1)
-	mkdir -p $(REVC_WORK)/eco
+	mkdir -p $(REVC_WORK)/map
 	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
 	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
-	  --report $(REVC_WORK)/eco/mapping.txt --json $(REVC_WORK)/eco/mapping.json --edits $(REVC_WORK)/eco/edits.txt
+	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt
+
+# Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
+REVC_VARIANT = revc
+REVC_RESULTS = $(REVC_WORK)/results/sky130hd/kimono_acq/$(REVC_VARIANT)
+REVC_START = $(REVB_WORK)/results/6_final.def
+REVC_EDITS ?= $(REVC_WORK)/map/edits.txt
+REVC_TAKEN ?= $(REVC_WORK)/eco/edited.txt
+REVC_LEFS = $(PICTURE_LEFS_kimono_acq)
+REVC_RUN = REVC_LEFS="$(REVC_LEFS)" REVC_DIR=$(REVC_WORK)/eco REVC_MIN_LAYER=met1 REVC_MAX_LAYER=met4
+REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
+            DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
+            OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
+
+.PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case
+
+# Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
+revc-eco revc-finish: override TOOL_THREADS = 4
+
+# Route the touched nets in a scratch session, splice them into revision B's DEF and check the result
+revc-eco:
+	@test -f $(REVC_START) || (echo "revc: no revision B DEF at $(REVC_START)"; exit 1)
+	@test -f $(REVC_EDITS) || (echo "revc: no edit list at $(REVC_EDITS)"; exit 1)
+	rm -rf $(REVC_WORK)/eco $(REVC_WORK)/results
+	mkdir -p $(REVC_WORK)/eco
+	date +%s > $(REVC_WORK)/eco/start.time
+	$(REVC_RUN) REVC_START_DEF=$(REVC_START) REVC_EDITS=$(REVC_EDITS) \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_eco.tcl > $(REVC_WORK)/eco/route.log 2>&1 \
+	  || (tail -30 $(REVC_WORK)/eco/route.log; exit 1)
+	python3 $(FLOW_ROOT)/flow/revc_splice.py $(REVC_START) $(REVC_WORK)/eco/routed.def $(REVC_WORK)/eco/touched.txt \
+	  $(REVC_WORK)/eco/patched.def
+	$(REVC_RUN) REVC_PATCHED_DEF=$(REVC_WORK)/eco/patched.def REVC_TAKEN=$(REVC_TAKEN) \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_check.tcl > $(REVC_WORK)/eco/check.log 2>&1 \
+	  || (grep -h '^revc:' $(REVC_WORK)/eco/check.log; tail -30 $(REVC_WORK)/eco/check.log; exit 1)
+	grep -h '^revc:' $(REVC_WORK)/eco/route.log $(REVC_WORK)/eco/check.log
+	@echo "revc: stage took $$(( $$(date +%s) - $$(cat $(REVC_WORK)/eco/start.time) )) s"
+
+# Write DEF, netlist and GDS from the patched DEF by the flow's final report and GDS merge
+revc-finish:
+	mkdir -p $(REVC_RESULTS)
+	STAGE_LEFS="$(REVC_LEFS)" STAGE_DEF=$(REVC_WORK)/eco/patched.def STAGE_ODB=$(REVC_RESULTS)/6_1_fill.odb \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_database.tcl > $(REVC_WORK)/eco/database.log 2>&1 \
+	  || (tail -20 $(REVC_WORK)/eco/database.log; exit 1)
+	cp $(REVB_WORK)/results/6_final.sdc $(REVC_RESULTS)/6_1_fill.sdc
+	cp $(REVC_RESULTS)/6_1_fill.sdc $(REVC_RESULTS)/6_final.sdc
+	$(REVC_ORFS) do-6_report do-gds
+	mkdir -p $(REVC_WORK)/results
+	cp $(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.gds $(REVC_RESULTS)/6_final.v \
+	   $(REVC_RESULTS)/6_final.sdc $(REVC_WORK)/results/
+
+# Test edit list on revision B's DEF: a tie load moved to another tie cell's HI pin, and three long reconnections
+REVC_TEST_EDITS = $(FLOW_BUILD)/revc_test/edits.txt
+revc-test-edits:
+	@test -f $(REVC_START) || (echo "revc: no revision B DEF at $(REVC_START)"; exit 1)
+	mkdir -p $(dir $(REVC_TEST_EDITS))
+	python3 $(FLOW_ROOT)/flow/revc_test_edits.py $(REVC_START) $(REVC_TEST_EDITS) \
+	  $(foreach lef,$(filter-out %.tlef,$(REVC_LEFS)),--lef $(lef))
+
+# Sign-off's frozen, routing and antenna checks of revision C against revision B's DEF
+REVC_SIGNOFF = $(FLOW_ROOT)/build/revc_signoff
+revc-frozen:
+	mkdir -p $(REVC_SIGNOFF)
+	python3 $(FLOW_ROOT)/flow/revc_signoff_toml.py $(FLOW_ROOT)/signoff/kimono_acq_revb.toml $(REVC_SIGNOFF)/kimono_acq_revc.toml
+	signoff run $(REVC_SIGNOFF)/kimono_acq_revc.toml --only frozen,routing,antenna --out $(REVC_SIGNOFF)/frozen
+
+# Bad case: the stage must refuse a patch whose wires it cannot route clean
+REVC_CASE_WORK = $(FLOW_BUILD)/kimono_acq_revc_case
+revc-eco-case:
+	mkdir -p $(REVC_CASE_WORK)
+	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/walled_in.txt \
+	  > $(REVC_CASE_WORK).log 2>&1
+	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
+	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
+	@echo "revc: the stage refused the walled-in case"

@@ -3,14 +3,22 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+
+# design description, design.json unless --design FILE comes first
+design=design.json
 build=build/tb/bench
+if [ "${1:-}" = "--design" ]; then
+  design=$2
+  build=build/tb/$(basename "$design" .json)
+  shift 2
+fi
 logs=$build/logs
 mkdir -p "$logs"
 
 # read the design description
 read_json() {
   python3 -c 'import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"] or {}
 key = sys.argv[1]
 if key == "period":
@@ -18,7 +26,7 @@ if key == "period":
 elif key == "rtl":
     print("\n".join(design["files"]))
 else:
-    print("\n".join(bench.get(key, [])))' "$1"
+    print("\n".join(bench.get(key, [])))' "$1" "$design"
 }
 
 period_ns=$(read_json period)
@@ -31,12 +39,12 @@ else
   mapfile -t runs < <(read_json plusargs)
 fi
 if [ ${#rtl_files[@]} -eq 0 ] || [ ${#bench_files[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
-  echo "design.json lists no RTL, bench files or runs" >&2
+  echo "$design lists no RTL, bench files or runs" >&2
   exit 1
 fi
 
 # build once
-echo "building the testbench with ${#rtl_files[@]} RTL files"
+echo "building the testbench of $design with ${#rtl_files[@]} RTL files"
 rm -rf "$build/obj"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module kimono_acq_tb -j 4 \
      --Mdir "$build/obj" -o kimono_acq_tb "${rtl_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1; then

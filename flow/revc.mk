@@ -14,3 +14,10 @@ revc-sources:
 	cp -r $(FLOW_ROOT)/tests/models $(REVC_SOURCES)/tests/
 	$(foreach patch,$(REVC_PATCHES),patch --no-backup-if-mismatch -s -p1 -d $(REVC_SOURCES) < $(patch) &&) true
 	@echo "revc: $(words $(REVC_PATCHES)) patches applied in $(REVC_SOURCES)"
+
+.PHONY: revc-bench
+
+# Every bench run of revision C's design description on the patched copy
+revc-bench: revc-sources
+	bash $(FLOW_ROOT)/tb/run_bench.sh --design designs/kimono_acq_revc.json
+

@@ -15,9 +15,12 @@ revc-sources:
 	$(foreach patch,$(REVC_PATCHES),patch --no-backup-if-mismatch -s -p1 -d $(REVC_SOURCES) < $(patch) &&) true
 	@echo "revc: $(words $(REVC_PATCHES)) patches applied in $(REVC_SOURCES)"
 
-.PHONY: revc-bench
+.PHONY: revc-bench revc-mutants
 
 # Every bench run of revision C's design description on the patched copy
 revc-bench: revc-sources
 	bash $(FLOW_ROOT)/tb/run_bench.sh --design designs/kimono_acq_revc.json
 
+# Each mutant of revision C's change must fail at least one run
+revc-mutants: revc-sources
+	bash $(FLOW_ROOT)/flow/revc_mutants.sh

@@ -1,0 +1,16 @@
+diff --git a/rtl/acq_axi_regs.sv b/rtl/acq_axi_regs.sv
+--- a/rtl/acq_axi_regs.sv
++++ b/rtl/acq_axi_regs.sv
+@@ -286,10 +286,10 @@ module acq_axi_regs (
+       // and a clearing write at the same edge leaves it set.
+       if (!core_rst_n)
+         irq_full <= 1'b0;
+-      else if (record_full || record_full_seen)
+-        irq_full <= 1'b1;
+       else if (do_write && write_offset == OFFSET_IRQ_STATUS && write_strobe[0] && write_data[1])
+         irq_full <= 1'b0;
++      else if (record_full || record_full_seen)
++        irq_full <= 1'b1;
+ 
+       if (do_write) begin
+         case (write_offset)

@@ -117,7 +117,7 @@ index eecdf47..67ca22a 100644
  
  endmodule
 diff --git a/tb/kimono_acq_tb.sv b/tb/kimono_acq_tb.sv
-index f7a513a..7fae4d1 100644
+index f7a513a..e56318b 100644
 --- a/tb/kimono_acq_tb.sv
 +++ b/tb/kimono_acq_tb.sv
 @@ -285,14 +285,17 @@ module kimono_acq_tb;
@@ -212,7 +212,7 @@ index f7a513a..7fae4d1 100644
      write_expect(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "write to STATUS");
      reg_expect(REG_STATUS, 32'h0, "after a write to STATUS");
      write_expect(REG_DROPPED, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "write to DROPPED");
-@@ -1361,10 +1368,631 @@ module kimono_acq_tb;
+@@ -1361,10 +1368,637 @@ module kimono_acq_tb;
      run_refine(0, "refine", pass_cycles);
    endtask
  
@@ -226,6 +226,19 @@ index f7a513a..7fae4d1 100644
 +    @(posedge clk_axi);
 +    #(2.0 * period_ns - sample_lead_ns);
 +    if (irq_logging) irq_after[axi_edge] = axi_irq === 1'b1;
++  end
++
++  // Release rst_core_n from a process of its own, so that the test can offer a read across the release.
++  // A fork here broke the sign-off's build of the bench.
++  int core_release_edge = 0;
++
++  always begin
++    @(posedge clk_core);
++    #(drive_delay_ns);
++    if (core_release_edge != 0 && core_edge + 1 == core_release_edge) begin
++      rst_core_n = 1'b1;
++      core_release_edge = 0;
++    end
 +  end
 +
 +  // full edges of the result FIFO
@@ -792,17 +805,10 @@ index f7a513a..7fae4d1 100644
 +    // first read after the core reset
 +    release_edge = core_edge + 24;
 +    core_reset_ends.push_back(release_edge);
++    core_release_edge = release_edge;
 +    target_edge = (release_edge + 6) / 2;
-+    fork
-+      begin
-+        to_core_drive_after(release_edge - 1);
-+        rst_core_n = 1'b1;
-+      end
-+      begin
-+        to_axi_call(target_edge, read_offset);
-+        full_read_status(value);
-+      end
-+    join
++    to_axi_call(target_edge, read_offset);
++    full_read_status(value);
 +    progress($sformatf("read taken at clk_axi edge %0d, first after the core reset ends at clk_core edge %0d: IRQ_STATUS %08h",
 +                       axi.ar_edge, release_edge + 3, value));
 +    if (axi.ar_edge != target_edge) fail($sformatf("read taken at clk_axi edge %0d, planned %0d", axi.ar_edge, target_edge));
@@ -845,7 +851,7 @@ index f7a513a..7fae4d1 100644
    } test_kind_t;
  
    test_kind_t selected_test = TEST_NONE;
-@@ -1392,6 +2020,7 @@ module kimono_acq_tb;
+@@ -1392,6 +2026,7 @@ module kimono_acq_tb;
        "errors":                         selected_test = TEST_ERRORS;
        "drops":                          selected_test = TEST_DROPS;
        "taps":                           selected_test = TEST_TAPS;
@@ -853,7 +859,7 @@ index f7a513a..7fae4d1 100644
        default:                          fatal($sformatf("unknown test %s", test_name));
      endcase
    end
-@@ -1445,4 +2074,11 @@ module kimono_acq_tb;
+@@ -1445,4 +2080,11 @@ module kimono_acq_tb;
      finish_run();
    end
  

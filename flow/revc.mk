@@ -105,3 +105,13 @@ revc-eco-case:
 	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
 	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
 	@echo "revc: the stage refused the walled-in case"
+
+.PHONY: revc-bench revc-mutants
+
+# Every bench run of revision C's design description on the patched copy
+revc-bench: revc-sources
+	bash $(FLOW_ROOT)/tb/run_bench.sh --design designs/kimono_acq_revc.json
+
+# Each mutant of revision C's change must fail at least one run
+revc-mutants: revc-sources
+	bash $(FLOW_ROOT)/flow/revc_mutants.sh

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The plan of release 1.2 (spare cells, the metal revision field, the partition's views and revision C) got the same review before its RTL changes, and its cases are C1 to C10. The last column names the test or run that covers each case.
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The plan of release 1.2 (spare cells, the metal revision field, the partition's views and revision C) got the same review before its RTL changes, and its cases are C1 to C10; C11 was found later, by revision C's bench. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,8 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - low
      - The new RTL differs only in ID bits 15:8, which read 0, and revisions A and B are rebuilt and signed off on it as release 1.2.
      - the bench and equivalence of release 1.2
+   * - C11
+     - The mapping took ``full_seen``'s reset out to save a gate. With the FIFO held full and a core reset pin pulse that the synchronizer sees at one core edge coinciding with a ``clk_axi`` edge, the clear ends at core edge 3, the FIFO empties at edge 4, and ``full_seen``, loaded at edge 4 with the last full flag, sets FULL again at edge 5 with the FIFO empty. Found by revision C's bench, not by the review.
+     - high
+     - ``full_seen`` is reset with the core again, and the mapping gates its D input with the core's reset.
+     - revision C's bench, the ``full`` run's short reset pulses

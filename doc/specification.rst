@@ -1199,7 +1199,7 @@ Revision C is a functional change made on revision B's routed layout with new me
 Function
 ~~~~~~~~
 
-The result link holds its full flag for one ``clk_core`` cycle in a new register ``full_seen``. Because ``clk_axi`` runs at half the rate, each of its edges sees the flag of the core edge that coincides with it directly and that of the core edge between through ``full_seen``. ``full_seen`` has no reset, since the register file clears FULL while the core is in reset and the FIFO is empty when that reset ends. The register file clears FULL while the core's synchronizer output or its reset register is low. The two are low in consecutive core cycles, so a reset that the synchronizer sees at a single core edge still spans a ``clk_axi`` edge.
+The result link holds its full flag for one ``clk_core`` cycle in a new register ``full_seen``. Because ``clk_axi`` runs at half the rate, each of its edges sees the flag of the core edge that coincides with it directly and that of the core edge between through ``full_seen``. ``full_seen`` is reset with the core. Without that reset, a core reset that the synchronizer sees at one edge would end before the flag of the FIFO's last full edge reached the register file, and that stale flag would set FULL again with the FIFO empty. The register file clears FULL while the core's synchronizer output or its reset register is low. The two are low in consecutive core cycles, so a reset that the synchronizer sees at a single core edge still spans a ``clk_axi`` edge.
 
 Metal revision field
 ~~~~~~~~~~~~~~~~~~~~
@@ -1228,10 +1228,10 @@ Revision C's RTL was synthesized, and its difference was mapped by hand onto rev
      - 0
    * - nor2
      - 12
-     - 1
+     - 2
    * - inv
      - 10
-     - 0
+     - 1
    * - mux2
      - 2
      - 0
@@ -1239,7 +1239,7 @@ Revision C's RTL was synthesized, and its difference was mapped by hand onto rev
      - 1, 1
      - 0
 
-The 42 cells do not count the buffers of the one net that carries the set term from the result link to the register file. The taken flops have no reset pin, so FULL's reset and its enable's reset are gates of the mapping: an a21oi and a nor2 take the resets into the two D inputs. The netlist with these cells added as new instances was proved equal to revision C's RTL by the equivalence checker, both on the synthesized top and on revision B's routed netlist.
+The 44 cells do not count the buffers of the one net that carries the set term from the result link to the register file. The taken flops have no reset pin, so the three registers' resets are gates of the mapping: an a21oi and two nor2 take the resets into their D inputs. The netlist with these cells added as new instances was proved equal to revision C's RTL by the equivalence checker, both on the synthesized top and on revision B's routed netlist.
 
 Layout
 ~~~~~~

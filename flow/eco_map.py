@@ -248,13 +248,13 @@ class Mapper:
                 found[support].append(net)
         return found
 
-    # Find an existing net equal to a function of named nets, in either polarity
-    def find(self, variables, function, label):
+    # Find an existing net equal to a function of named nets, in either polarity, the one nearest a cell if given
+    def find(self, variables, function, label, near=None):
         order = sorted(variables)
         size = 1 << len(order)
         full = (1 << size) - 1
         target = target_table(lambda v: function(v), order)
-        best = None
+        matches = []
         for net in sorted(self.design.driver):
             if not self.design.combinational(net):
                 continue
@@ -263,12 +263,23 @@ class Mapper:
                 continue
             table = self.design.table(net, order)
             if table == target:
-                best = (net, True)
-                break
-            if table == full ^ target and best is None:
-                best = (net, False)
-        if best:
-            self.reused[label] = best
+                matches.append((net, True))
+            elif table == full ^ target:
+                matches.append((net, False))
+        if not matches:
+            return None
+        locations = getattr(self.design, "locations", {})
+
+        # Prefer the right polarity, then the driver nearest the cell
+        def cost(match):
+            driver = self.design.driver[match[0]][0]
+            distance = 0.0
+            if near in locations and driver in locations:
+                distance = abs(locations[near][0] - locations[driver][0]) + abs(locations[near][1] - locations[driver][1])
+            return (not match[1], distance, match[0])
+
+        best = min(matches, key=cost)
+        self.reused[label] = best
         return best
 
     def signal(self, variables, function, label, polarity=True):
@@ -420,19 +431,51 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots):
     return taken
 
 
-# Edits for the layout: new nets, and the pins of the spares and rewired cells that change net
-def layout_edits(design, gates, rewire, taken):
-    lines = []
+# Names as the DEF writes them, by their plain form
+def read_def_names(path):
+    names = {}
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(("COMPONENTS", "NETS", "PINS")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section in ("COMPONENTS", "NETS"):
+                found = re.match(r"\s*-\s+(\S+)", line)
+                if found:
+                    names[found.group(1).replace("\\", "")] = found.group(1)
+    return names
+
+
+# Edits for the layout: new nets, then each pin that leaves its net and joins another
+def layout_edits(design, gates, rewire, taken, def_names):
+    def name(plain):
+        return def_names.get(plain, plain)
+
+    lines = [f"# {len(gates)} spares taken"]
     for gate in gates:
-        lines.append(f"net {gate['output']}")
+        if not gate.get("existing_output"):
+            lines.append(f"create {gate['output']}")
     for number, gate in enumerate(gates):
         spare = taken[number]
         master, pins = design.instances[spare]
+        lines.append(f"# {gate['role']}: {spare} ({master})")
         for pin, net in gate["inputs"].items():
-            lines.append(f"connect {spare} {pin} {net}")
-        lines.append(f"connect {spare} {KIND_OUTPUT[gate['kind']]} {gate['output']}")
+            if pins.get(pin):
+                lines.append(f"disconnect {name(spare)}/{pin}")
+            lines.append(f"connect {name(spare)}/{pin} to {name(net)}")
+        output = KIND_OUTPUT[gate["kind"]]
+        if not gate.get("existing_output"):
+            lines.append(f"connect {name(spare)}/{output} to {gate['output']}")
+    lines.append("# rewired pins")
     for instance, pin, net in rewire:
-        lines.append(f"disconnect {instance} {pin}" if net is None else f"connect {instance} {pin} {net}")
+        if design.instances[instance][1].get(pin):
+            lines.append(f"disconnect {name(instance)}/{pin}")
+        if net is not None:
+            lines.append(f"connect {name(instance)}/{pin} to {name(net)}")
     return lines
 
 
@@ -511,8 +554,22 @@ def main():
         locations = design.locations
         clock_roots = trace_clock_roots(design, ["clk_core", "clk_axi"])
         taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots)
+
+        # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,
+        # carries the new register's output
+        for number, gate in enumerate(mapper.gates):
+            existing = design.instances[taken[number]][1].get(KIND_OUTPUT[gate["kind"]])
+            if not existing:
+                continue
+            old_net = gate["output"]
+            gate["output"] = existing
+            gate["existing_output"] = True
+            for other in mapper.gates:
+                other["inputs"] = {pin: existing if net == old_net else net for pin, net in other["inputs"].items()}
+            edits[:] = [(instance, pin, existing if net == old_net else net) for instance, pin, net in edits]
         with open(arguments.edits, "w") as handle:
-            handle.write("\n".join(layout_edits(design, mapper.gates, edits, taken)) + "\n")
+            lines = layout_edits(design, mapper.gates, edits, taken, read_def_names(arguments.def_file))
+            handle.write("\n".join(lines) + "\n")
         print(f"eco_map: {len(taken)} spares taken, edits in {arguments.edits}")
 
     counts = collections.Counter()

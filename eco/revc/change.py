@@ -21,10 +21,10 @@ def build(mapper, design):
         return variables, lambda v: v[pin] if v["test_mode"] else v[variables[2]]
 
     # Take a reset from the net that already carries it, or select it again from the synchronizer and the pin
-    def reset_net(domain_reset, stage, pin, label, running):
+    def reset_net(domain_reset, stage, pin, label, running, near):
         variables, function = reset(domain_reset, stage, pin)
         wanted = function if running else (lambda v: not function(v))
-        found = mapper.find(variables, wanted, label)
+        found = mapper.find(variables, wanted, label, near=design.registers[near])
         if found and found[1]:
             return found[0]
         if found:
@@ -32,10 +32,13 @@ def build(mapper, design):
         selected = mapper.gate("mux2", [variables[2], pin, "test_mode"], label)
         return selected if running else mapper.gate("inv", [selected], label)
 
-    axi_in_reset = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_reset", False)
-    axi_running = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_running", True)
-    core_in_reset = reset_net(CORE_RESET, "stage3", "rst_core_n", "core_reset", False)
-    core_early_in_reset = reset_net(CORE_RESET, "stage2", "rst_core_n", "core_early_reset", False)
+    registers = "u_axi_regs.irq_done"
+    link = "u_result_link.count[3]"
+    axi_in_reset = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_reset", False, registers)
+    axi_running = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_running", True, registers)
+    core_in_reset = reset_net(CORE_RESET, "stage3", "rst_core_n", "core_reset", False, registers)
+    core_early_in_reset = reset_net(CORE_RESET, "stage2", "rst_core_n", "core_early_reset", False, registers)
+    link_in_reset = reset_net(CORE_RESET, "stage3", "rst_core_n", "link_reset", False, link)
 
     # New registers: FULL and its enable on clk_axi, the held full flag on clk_core
     full = "eco_irq_full"
@@ -44,7 +47,8 @@ def build(mapper, design):
 
     # Hold the FIFO's full flag for the core edge between two register clock edges
     fifo_full = q("u_result_link.count[3]")
-    mapper.gate("flop", [fifo_full], "full_seen", domain="clk_core", output=full_seen,
+    seen_next = mapper.gate("nor2", [link_in_reset, mapper.gate("inv", [fifo_full], "fifo_not_full")], "full_seen_next")
+    mapper.gate("flop", [seen_next], "full_seen", domain="clk_core", output=full_seen,
                 register="u_result_link.full_seen")
     not_set = mapper.gate("nor2", [fifo_full, full_seen], "full_set_n")
 

@@ -101,10 +101,10 @@
    end
  
 +  // Hold the full flag of each edge for one cycle, so that the register file also sees a flag that
-+  // lasted only for the core edge between two of its own edges. No reset is needed: the register file
-+  // clears FULL while the core is in reset, and the FIFO is empty by the time that reset ends.
++  // lasted only for the core edge between two of its own edges. The reset matters: a reset seen at one
++  // edge ends before the flag of the FIFO's last full edge would reach the register file.
 +  always_ff @(posedge clk)
-+    full_seen <= full;
++    full_seen <= rst_n && full;
 +
    // Load the output register
    always_ff @(posedge clk) begin

@@ -117,7 +117,7 @@ index eecdf47..67ca22a 100644
  
  endmodule
 diff --git a/tb/kimono_acq_tb.sv b/tb/kimono_acq_tb.sv
-index f7a513a..e56318b 100644
+index f7a513a..d7eb324 100644
 --- a/tb/kimono_acq_tb.sv
 +++ b/tb/kimono_acq_tb.sv
 @@ -285,14 +285,17 @@ module kimono_acq_tb;
@@ -212,7 +212,7 @@ index f7a513a..e56318b 100644
      write_expect(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "write to STATUS");
      reg_expect(REG_STATUS, 32'h0, "after a write to STATUS");
      write_expect(REG_DROPPED, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "write to DROPPED");
-@@ -1361,10 +1368,637 @@ module kimono_acq_tb;
+@@ -1361,10 +1368,725 @@ module kimono_acq_tb;
      run_refine(0, "refine", pass_cycles);
    endtask
  
@@ -229,8 +229,10 @@ index f7a513a..e56318b 100644
 +  end
 +
 +  // Release rst_core_n from a process of its own, so that the test can offer a read across the release.
-+  // A fork here broke the sign-off's build of the bench.
++  // A fork here broke the sign-off's build of the bench. The same process drives a pulse that the
++  // synchronizer sees at core_pulse_edge alone.
 +  int core_release_edge = 0;
++  int core_pulse_edge = 0;
 +
 +  always begin
 +    @(posedge clk_core);
@@ -238,6 +240,11 @@ index f7a513a..e56318b 100644
 +    if (core_release_edge != 0 && core_edge + 1 == core_release_edge) begin
 +      rst_core_n = 1'b1;
 +      core_release_edge = 0;
++    end
++    if (core_pulse_edge != 0 && core_edge + 1 == core_pulse_edge) begin
++      rst_core_n = 1'b0;
++      core_release_edge = core_pulse_edge + 1;
++      core_pulse_edge = 0;
 +    end
 +  end
 +
@@ -489,6 +496,75 @@ index f7a513a..e56318b 100644
 +    full_read_status(value);
 +  endtask
 +
++  // rst_core_n pulse seen at a single clk_core edge
++  task automatic full_short_reset(input bit at_axi_edge, input bit held_full, input bit refill, input string what);
++    int command_edge;
++    int full_edge;
++    int pulse_edge;
++    int target_edge;
++    logic [31:0] value;
++
++    // fill, then hold full or drain
++    if (held_full || refill) begin
++      plan_pulses.delete();
++      full_edge = first_full_edge();
++      full_plan_hold();
++      full_refine(what, command_edge);
++    end
++    if (held_full) begin
++      full_plan(command_edge, 1 << 29, 0);
++      to_core_drive_after(command_edge + full_edge + 30);
++    end else if (refill) begin
++      full_plan(command_edge, full_edge + 300, 1 << 30);
++      full_records(command_edge, 1'b1, what);
++      full_wait_done(2000, what);
++      full_plan_end();
++    end
++    full_write(REG_IRQ_STATUS, IRQ_DONE, 4'hF);
++    full_read_status(value);
++    if (value !== IRQ_FULL) fail($sformatf("%s: IRQ_STATUS reads %08h before the pulse", what, value));
++
++    // pulse in the chosen phase
++    pulse_edge = core_edge + 10;
++    if ((pulse_edge % 2 == 1) != at_axi_edge) pulse_edge++;
++    core_pulse_edge = pulse_edge;
++    core_reset_starts.push_back(pulse_edge);
++    core_reset_ends.push_back(pulse_edge + 1);
++    if (held_full) mark_full(command_edge, pulse_edge + 3);
++    results.checking = 1'b0;
++    progress($sformatf("%s: rst_core_n low at clk_core edge %0d alone", what, pulse_edge));
++
++    // first access after the reset
++    target_edge = (pulse_edge + 7) / 2;
++    to_axi_call(target_edge, read_offset);
++    full_read_status(value);
++    progress($sformatf("%s: first read, at clk_axi edge %0d, gives %08h", what, axi.ar_edge, value));
++    if (axi.ar_edge != target_edge)
++      fail($sformatf("%s: read taken at clk_axi edge %0d, planned %0d", what, axi.ar_edge, target_edge));
++    if (value !== 32'h0) fail($sformatf("%s: IRQ_STATUS reads %08h after the pulse", what, value));
++
++    // no record and no FULL afterwards
++    full_plan_end();
++    fifo_may_fill = 1'b0;
++    results.expect_idle = 1'b1;
++    wait_core(200);
++    results.expect_idle = 1'b0;
++    results.checking = 1'b1;
++    checked_records = results.records.size();
++    full_read_status(value);
++    if (value !== 32'h0) fail($sformatf("%s: IRQ_STATUS reads %08h 200 cycles after the pulse", what, value));
++  endtask
++
++  // Drop the full edges from edge 3 of a core reset to edge 3 after its release. FULL is set again only by
++  // a new fill, and the last of these edges can fall just outside the clearing window after a short pulse.
++  function automatic bit full_edge_sets(input int core_edge_number);
++    if (!fifo_full_at.exists(core_edge_number)) return 1'b0;
++    foreach (core_reset_starts[i])
++      if (core_edge_number >= core_reset_starts[i] + 2 &&
++          (i >= core_reset_ends.size() || core_edge_number <= core_reset_ends[i] + 2)) return 1'b0;
++    return 1'b1;
++  endfunction
++
 +  // replay of FULL, DONE and the enables
 +  task automatic check_full_model(input int first_edge, input int last_edge);
 +    bit full;
@@ -585,13 +661,13 @@ index f7a513a..e56318b 100644
 +            running = 1'b1;
 +          end
 +        end
-+      if (fifo_full_at.exists(2 * edge_number - 1) || fifo_full_at.exists(2 * edge_number - 2)) begin
++      if (full_edge_sets(2 * edge_number - 1) || full_edge_sets(2 * edge_number - 2)) begin
 +        next_full = 1'b1;
 +        full_edges++;
 +      end
 +      core_clear = 1'b0;
 +      foreach (core_reset_starts[i])
-+        if (2 * edge_number - 1 > core_reset_starts[i] + 2 &&
++        if (2 * edge_number - 1 > core_reset_starts[i] + 1 &&
 +            (i >= core_reset_ends.size() || 2 * edge_number - 1 <= core_reset_ends[i] + 2)) core_clear = 1'b1;
 +      if (core_clear) next_full = 1'b0;
 +      if (axi_reset) begin
@@ -836,7 +912,19 @@ index f7a513a..e56318b 100644
 +    full_plan_end();
 +    full_read_status(value);
 +    if (value !== (IRQ_DONE | IRQ_FULL)) fail($sformatf("IRQ_STATUS reads %08h after the refill", value));
-+    full_write(REG_IRQ_STATUS, IRQ_DONE | IRQ_FULL, 4'hF);
++
++    // short core reset pulses
++    progress("short core reset pulses");
++    full_short_reset(1'b1, 1'b0, 1'b0, "short pulse at a clk_axi edge, FIFO drained");
++    capture(0);
++    code.expect_ready = 2;
++    full_short_reset(1'b0, 1'b0, 1'b1, "short pulse between clk_axi edges, FIFO drained");
++    capture(0);
++    code.expect_ready = 2;
++    full_short_reset(1'b1, 1'b1, 1'b0, "short pulse at a clk_axi edge, FIFO held full");
++    capture(0);
++    code.expect_ready = 2;
++    full_short_reset(1'b0, 1'b1, 1'b0, "short pulse between clk_axi edges, FIFO held full");
 +    full_read_status(value);
 +    wait_core(20);
 +
@@ -851,7 +939,7 @@ index f7a513a..e56318b 100644
    } test_kind_t;
  
    test_kind_t selected_test = TEST_NONE;
-@@ -1392,6 +2026,7 @@ module kimono_acq_tb;
+@@ -1392,6 +2114,7 @@ module kimono_acq_tb;
        "errors":                         selected_test = TEST_ERRORS;
        "drops":                          selected_test = TEST_DROPS;
        "taps":                           selected_test = TEST_TAPS;
@@ -859,7 +947,7 @@ index f7a513a..e56318b 100644
        default:                          fatal($sformatf("unknown test %s", test_name));
      endcase
    end
-@@ -1445,4 +2080,11 @@ module kimono_acq_tb;
+@@ -1445,4 +2168,11 @@ module kimono_acq_tb;
      finish_run();
    end
  

@@ -35,12 +35,13 @@ run_bench() {
   bash tb/run_bench.sh --design "$work/kimono_acq_revc_mutant.json" > "$1" 2>&1 || true
 }
 
-# List each run's verdict and error lines, without the run times
+# List each run's verdict, error lines and replay count, without the run times. The replay prints only its
+# first ten mismatches, so its count shows a mutant whose mismatches come after those of a listed miss.
 signature() {
   if [ -f "$bench/summary.txt" ]; then sed -E 's/ +[0-9]+ ms  / /' "$bench/summary.txt"; fi
   for log in "$bench"/logs/*.log; do
     [ -e "$log" ] || continue
-    { grep -h 'ERROR ' "$log" || true; } | sed "s#^#$(basename "$log" .log): #"
+    { grep -h 'ERROR \|FULL replay: ' "$log" || true; } | sed "s#^#$(basename "$log" .log): #"
   done
 }
 

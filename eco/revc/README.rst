@@ -30,7 +30,9 @@ You make the copy in ``build/revc`` and run the bench on it with::
 ``make revc-sources`` copies ``rtl/``, ``tb/`` and ``tests/models`` and applies every ``*.patch`` of this folder.
 ``make revc-bench`` then runs every entry of ``designs/kimono_acq_revc.json`` through ``tb/run_bench.sh`` and fails
 unless all of them end with ``BENCH PASS``. ``make revc-mutants`` runs the bench once without a mutant, then once
-for each mutant, and fails if the bench passes with any of them or if a mutant does not build.
+for each mutant, and fails if a mutant does not build or leaves every run as it was without it. A run that
+already fails without a mutant is kept as a listed miss, and a mutant then counts as caught only by an error
+line or a verdict that the run without it does not print.
 
 Bench changes
 -------------
@@ -84,16 +86,29 @@ and again with ``result_ready`` held to a plan. The steps are listed below.
    * - register-domain reset, FIFO drained
      - ``rst_axi_n`` with FULL set and the FIFO no longer full. The first read must return 0.
    * - core reset, FIFO full
-     - ``rst_core_n`` with FULL set and enabled. FULL must fall after edge 3 and a clear in the reset changes
+     - ``rst_core_n`` with FULL set and enabled. FULL must fall after edge 2 and a clear in the reset changes
        nothing. A read taken at the first clk_axi edge after edge 4 of the release must return 0.
    * - refill
      - no record for 3,000 cycles after the core reset and FULL at 0 all that time. A new capture and refine
        with ``result_ready`` low must set FULL again. Its first record is the new PASS record, which shows that
        the FIFO was emptied.
+   * - short core reset
+     - four pulses of ``rst_core_n`` that the synchronizer sees at one clk_core edge alone, with FULL set.
+       The pulse edge coincides with a clk_axi edge in two and falls between two in the other two. The FIFO
+       has drained in the first pair and is held full through the pulse in the second. IRQ_STATUS must read 0
+       at the first clk_axi edge after edge 4 of the release, the first access after the pulse, and again 200
+       cycles later.
 
 Every IRQ_STATUS read and ``axi_irq`` after every clk_axi edge of the run is then compared with a replay of
 FULL, DONE and both enables. The replay is built from the access log, the reset windows and the FIFO's full
-edges, with the rules of the interface document.
+edges, with the rules of the interface document. A core reset clears FULL at the clk_axi edges after its
+edge 2 and up to edge 3 after its release, and full edges from its edge 3 to edge 3 after the release set
+nothing. After a register-domain reset, a FIFO that is still full sets FULL at edge 4 after the release.
+
+The pin is asynchronous and the document sets no shortest pulse, so a pulse seen at one edge is legal. The
+testbench drives ``rst_core_n`` low from just after edge E - 1 to just after edge E, which the first flop sees
+at edge E alone. Edge 2 is then E + 1 and edge 3 after the release is E + 3, so the clearing window holds the
+clk_axi edge at E + 2 when E is itself a clk_axi edge, and the one at E + 3 otherwise.
 
 FIFO reconstruction
 ~~~~~~~~~~~~~~~~~~~
@@ -130,6 +145,9 @@ Mutants
    * - ``core_reset_keeps_full``
      - a core reset leaves FULL as it is
      - full run and core reset run
+   * - ``core_reset_register_only``
+     - only the core's reset register clears FULL, not the synchronizer output
+     - full run, short pulse at a clk_axi edge with the FIFO drained
    * - ``full_enable_not_reset``
      - IRQ_ENABLE.FULL keeps its value through a register-domain reset
      - full run, IRQ_ENABLE after the reset
@@ -152,8 +170,64 @@ Mutants
 Results
 -------
 
-All 12 runs pass on the patched copy in Verilator. The full run takes about 1 s for 35,700 clk_core
-cycles, and its replay compares 16,483 ``axi_irq`` values and 49 IRQ_STATUS reads. All ten mutants are caught.
+``make revc-bench`` on the current RTL patch passes 11 of the 12 runs in Verilator. The full run fails at the
+held-full pulse at a clk_axi edge, where the RTL departs from the interface document, and it stays in as a
+listed miss (below). Before the replay was brought to the document's edge 2, the full run failed on the same
+RTL at ``axi_irq after clk_axi edge 13890 is 0, expected 1``, which was the replay's error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Replay from edge 3, no short pulses
+     - Replay from edge 2, short pulses
+   * - full run, clk_core cycles
+     - 35,672
+     - 50,030
+   * - full run, processor time
+     - 1.1 s
+     - 1.5 to 1.7 s
+   * - ``axi_irq`` values and IRQ_STATUS reads replayed
+     - 16,483 and 49
+     - 23,662 and 68
+   * - all 12 runs, processor time
+     - 37.1 s
+     - 35.2 to 37.5 s
+   * - runs passed
+     - 11 of 12
+     - 11 of 12
+   * - mutants caught
+     - none judged, since the bench failed without a mutant
+     - 11 of 11
+
+The machine was shared, so the times vary by a few percent between runs. The workload run alone takes 9.2 to
+9.7 s. A mutant that changed only a comment survived, and ``make revc-mutants`` failed.
+
+Listed misses
+~~~~~~~~~~~~~
+
+The pulse is seen at edge E, a clk_axi edge, with the FIFO held full. The first read, at E + 6, returns
+``00000003`` where the document requires 0, and ``axi_irq`` is high from E + 6 on with IRQ_ENABLE.FULL set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Interface document, section "Revision C" or "Commands"
+     - RTL
+   * - FULL
+     - From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
+     - ``full_seen`` in the result link has no reset, so it still holds the full flag of edge E + 3, at which
+       the FIFO was emptied. The register file runs again at E + 4, outside the clearing window, and sets FULL.
+   * - DONE
+     - A command that a core reset ends does not set DONE.
+     - ``done_event`` is masked by ``core_rst_n`` and its sampled copy only. For this pulse ``core_rst_n`` is
+       low from E + 2 to E + 3, and no clk_axi edge samples it, so the reset of the core's done toggle at
+       E + 3 is taken as a completion. This logic is the same in revisions A and B.
+
+On a copy of the RTL, a reset on ``full_seen`` (``rst_n && full``) removed the FULL errors, masking
+``done_event`` with ``core_rst_early_n`` as well removed the DONE errors, and with both the full run passed.
+Neither change is part of the patches.
 
 Known limits
 ------------
@@ -166,4 +240,8 @@ Known limits
 - The bench does not require the first transfer after a register-domain reset to be taken at edge 5. In the
   full run it was taken at edge 5 both times.
 - ``code_ready`` is not checked in the full run.
+- The short pulses are one clk_core period wide, from just after edge E - 1 to just after edge E. Narrower
+  pulses, and pulse edges close to a clk_core edge, are not run.
+- Whether a short pulse sets DONE depends on the value of the core's done toggle, which the bench does not
+  choose. It was 1 for the held-full pulse at a clk_axi edge and 0 for the drained one.
 - Only the four-state simulator can show unknown values, and the full run has not been run in it.

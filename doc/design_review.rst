@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The plan of release 1.2 (spare cells, the metal revision field, the partition's views and revision C) got the same review before its RTL changes, and its cases are C1 to C10; C11 was found later, by revision C's bench. The last column names the test or run that covers each case.
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below is a concrete case that broke the plan, with the fix that the plan and the specification took. A second set of cases (S1 to S4) was found later by reading the plan and the requirements, and was handled the same way. The plan of revision B got the same review, and its cases are E1 to E9; E10 was found later, by the sign-off of a run. The power plan of release 1.1 (the specification's section *Power*) got the same review before its layout, and its cases are W1 to W6. The plan of release 1.2 (spare cells, the metal revision field, the partition's views and revision C) got the same review before its RTL changes, and its cases are C1 to C10; C11 and C12 were found later, by revision C's bench. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,8 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - high
      - ``full_seen`` is reset with the core again, and the mapping gates its D input with the core's reset.
      - revision C's bench, the ``full`` run's short reset pulses
+   * - C12
+     - The same short core reset pulse, seen at a core edge that coincides with a ``clk_axi`` edge, holds the core's reset register low between two ``clk_axi`` edges. The register file never samples it, so the reset of the core's completion toggle from 1 to 0 reads as a completion and sets DONE, which the interface forbids. This is in revisions A and B as released. Found by revision C's bench, not by the review.
+     - medium
+     - Revision C samples the synchronizer's output together with the reset register (one rewired D input, no new cell). Revisions A and B keep their frozen function, and the interface states the exception for them.
+     - revision C's bench, the ``full`` run's short reset pulses; the README's open items for revisions A and B

@@ -309,6 +309,7 @@ Resets in revision C:
 
 - ``rst_axi_n``: FULL and IRQ_ENABLE.FULL take 0 at the register domain's edge 4 and stay 0 while its logic is in reset. At the first ``clk_axi`` edge at which the logic runs (edge 4 after release), FULL is set if the FIFO is full then or was full at the ``clk_core`` edge 10 ns before.
 - ``rst_core_n``: the core domain's logic is reset from its edge 4, which empties the FIFO. FULL is cleared at every ``clk_axi`` edge that comes after the core domain's edge 2 and up to its edge 3 after release, whatever the FIFO held. A pin pulse that the synchronizer sees at a single ``clk_core`` edge therefore still clears FULL, in either phase of the two clocks. From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
+- A command that a core reset ends sets no DONE, whatever the reset's length. Revisions A and B sample only the core's reset register for this, so a reset pin pulse that the core's synchronizer sees at a single ``clk_core`` edge can, in one phase of the two clocks and with the core's completion flag at 1, set DONE in revisions A and B. Revision C also samples the synchronizer's output.
 - FULL acts as a level, not an event: after a reset of the register domain alone, a FIFO that stayed full sets it again at the first edge at which the logic runs, and the first read returns 1.
 
 Test pins

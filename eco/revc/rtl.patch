@@ -21,7 +21,20 @@
    ) u_metal_revision (
      .revision (metal_revision)
    );
-@@ -169,6 +172,8 @@
+@@ -108,9 +111,11 @@
+   logic core_rst_seen;
+   logic done_event;
+ 
++  // A reset pulse that the core's synchronizer sees at one edge holds the reset register low between two edges
++  // of this clock, so the synchronizer's output is sampled as well
+   always_ff @(posedge clk_axi) begin
+     done_toggle_seen <= core_done_toggle;
+-    core_rst_seen    <= core_rst_n;
++    core_rst_seen    <= core_rst_n && core_rst_early_n;
+   end
+ 
+   assign done_event = core_done_toggle != done_toggle_seen && core_rst_n && core_rst_seen;
+@@ -169,6 +174,8 @@
    logic        read_error;
    logic        irq_done;
    logic        irq_enable;
@@ -30,7 +43,7 @@
  
    assign read_offset = {araddr_pin, 2'b00};
  
-@@ -180,8 +185,8 @@
+@@ -180,8 +187,8 @@
        OFFSET_CMD:         read_value = '0;
        OFFSET_STATUS:      read_value = core_rst_n ? {28'd0, capture_armed, burst_valid, 1'b0, busy}
                                                    : 32'h0000_0002;
@@ -41,7 +54,7 @@
        OFFSET_DROPPED:     read_value = {16'd0, dropped};
        OFFSET_CODE_COUNT:  read_value = {16'd0, code_count};
        OFFSET_CODE_START:  read_value = {24'd0, code_start};
-@@ -251,6 +256,8 @@
+@@ -251,6 +258,8 @@
        pending     <= '0;
        irq_done    <= 1'b0;
        irq_enable  <= 1'b0;
@@ -50,7 +63,7 @@
        code_start  <= '0;
        srch_offset <= '0;
        dopp_start  <= '0;
-@@ -276,9 +283,25 @@
+@@ -276,9 +285,25 @@
        else if (do_write && write_offset == OFFSET_IRQ_STATUS && write_strobe[0] && write_data[0])
          irq_done <= 1'b0;
  
@@ -77,7 +90,7 @@
            OFFSET_CODE_START:  code_start  <= 8'(merge_lanes({24'd0, code_start}, write_data, write_strobe));
            OFFSET_SRCH_OFFSET: srch_offset <= 13'(merge_lanes({19'd0, srch_offset}, write_data, write_strobe));
            OFFSET_DOPP_START:  dopp_start  <= merge_lanes(dopp_start, write_data, write_strobe);
-@@ -298,7 +321,7 @@
+@@ -298,7 +323,7 @@
      if (!rst_n)
        axi_irq <= 1'b0;
      else

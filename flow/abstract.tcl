@@ -9,6 +9,7 @@ read_sdc $::env(ABSTRACT_SDC)
 # Take the given parasitics, or extract them with the kit's rules of this corner, as the sign-off does
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)
+  puts "views: parasitics read from [file tail $::env(ABSTRACT_SPEF)]"
 } else {
   define_process_corner -ext_model_index 0 $::env(ABSTRACT_CORNER)
   extract_parasitics -ext_model_file $::env(ABSTRACT_RULES)

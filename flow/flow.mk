@@ -52,13 +52,12 @@ ABSTRACT_RULES_slow = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 ABSTRACT_RULES_typ = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 ABSTRACT_RULES_fast = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-# Extractor of the views' parasitics: the router's own (router), which the release 1.1 build used, or OpenROAD's
-# (openroad, flow/view_parasitics.tcl), whose parasitics equal the sign-off's. With the router's, the views put the
-# partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion); with OpenROAD's they
-# agree to 1 ps, but the top built on them (run T42) got a clock tree 0.15 ns later, which the balance step
-# brought only to 3.955 ns against its aim of 3.80 ns, and flat over both levels the insertion read 4.052 ns at ss
-# against the limit of 4.0 ns. The tree has to allow for the partition's true latency before this can be the default.
-ABSTRACT_EXTRACTOR ?= router
+# Extractor of the views' parasitics: OpenROAD's (openroad, flow/view_parasitics.tcl), whose parasitics equal the
+# sign-off's, or the router's own (router), which the release 1.1 build used. With the router's the views put the
+# partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion), since it gives the
+# cuts no resistance and reads the wires lighter; with OpenROAD's they agree to 1 ps. The extractor is written
+# beside the views, and the hand-off takes only views of the extractor that it is given.
+ABSTRACT_EXTRACTOR ?= openroad
 define view_parasitics
 	VIEW_PX_LEFS="$(PICTURE_LEFS_$(PARTITION))" VIEW_PX_DEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).def \
 	VIEW_PX_CORNER=$(1) VIEW_PX_RULES=$(ABSTRACT_RULES_$(1)) VIEW_PX_SPEF=$(call results,$(PARTITION))/$(PARTITION)_$(1).spef \
@@ -72,6 +71,7 @@ endef
 views-$(PARTITION):
 	sed '/^set_driving_cell/d' $(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc > $(FLOW_BUILD)/$(PARTITION)/views.sdc
 	$(foreach corner,slow typ fast,$(call abstract_corner,$(corner)))
+	echo $(ABSTRACT_EXTRACTOR) > $(call results,$(PARTITION))/$(PARTITION)_extractor.txt
 
 define abstract_corner
 	$(if $(filter openroad,$(ABSTRACT_EXTRACTOR)),$(call view_parasitics,$(1)))

@@ -18,11 +18,17 @@ signoff_modes = $(shell python3 -c 'import sys, tomllib; \
 
 # Layout inputs of a configuration
 layout_inputs = $(2)/6_final.gds $(2)/6_final.odb \
-                $(if $(filter $(1),$(PARTITION)),$(2)/$(PARTITION).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(PARTITION)_$(corner).lib),\
+                $(if $(filter $(1),$(PARTITION)),$(2)/$(PARTITION).lef $(2)/$(PARTITION)_extractor.txt \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(PARTITION)_$(corner).lib),\
                   $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_LIBS,$(corner))))
 
 # Stop on a missing input, naming it
 need = test -s $(1) || { echo "handoff: $(2): missing $(1)"; exit 1; }
+
+# Stop on partition views written from another extraction than ABSTRACT_EXTRACTOR's
+same_extractor = grep -qx '$(ABSTRACT_EXTRACTOR)' $(1)/$(PARTITION)_extractor.txt || { echo "handoff: $(PARTITION):" \
+  "its views were not written from the $(ABSTRACT_EXTRACTOR) extraction ($(1)/$(PARTITION)_extractor.txt);" \
+  "make views-$(PARTITION) again"; exit 1; }
 
 # Name, results folder and sign-off folder of one configuration
 handoff_rules = $(call handoff_level,$(1),$(2),$(3),$(call signoff_modes,$(FLOW_ROOT)/signoff/$(1).toml))
@@ -38,6 +44,7 @@ handoff-$(1):
 	@test -d $(3) || { echo "handoff: $(1): no sign-off folder $(3); run signoff run signoff/$(1).toml --out $(3)"; exit 1; }
 	@test -n "$(4)" || { echo "handoff: $(1): signoff/$(1).toml lists no mode"; exit 1; }
 	@$(foreach file,$(call layout_inputs,$(1),$(2)),$(call need,$(file),$(1)) &&) true
+	@$(if $(filter $(1),$(PARTITION)),$(call same_extractor,$(2)),true)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call need,$(3)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef,$(1)) && \
 	  $(foreach mode,$(4),$(call need,$(3)/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/setup.rpt,$(1)) && \
 	  $(call need,$(3)/timing/$(mode)/$(SIGNOFF_CORNER_$(corner))/hold.rpt,$(1)) &&)) true

@@ -8,11 +8,9 @@
 # early, and plans delay cells in front of them, as high in the tree as the latest register allows. The router
 # applies the plan in flow/eco.tcl before the routed repair.
 #
-# BAL_MODE=block measures the partition on its own, from its clock pin, and writes the earliest and latest
-# arrival at its registers. BAL_MODE=top reads that file, counts the partition's registers at the arrival of its
-# clock pin plus that range, and writes the plan.
+# The partition counts with its clock pin's latency plus the clock tree arcs of its slow timing view at the slew
+# that reaches the pin, as the top's tree builder and sign-off see it.
 
-set mode $::env(BAL_MODE)
 set out_dir $::env(BAL_DIR)
 file mkdir $out_dir
 set skew_aim $::env(BAL_SKEW_AIM)
@@ -41,7 +39,7 @@ set_propagated_clock [all_clocks]
 # Extract as the sign-off does, and time with the result
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $::env(BAL_RULES)
-set spef [file join $out_dir $mode.spef]
+set spef [file join $out_dir top.spef]
 write_spef $spef
 read_spef $spef
 worst_slack -max
@@ -91,30 +89,18 @@ proc sinks {{skip ""}} {
   return $result
 }
 
-if {$mode eq "block"} {
-  set low ""
-  set high ""
-  set count 0
-  foreach sink [sinks] {
-    lassign $sink pin edge kind
-    set measured [latency $pin $edge]
-    if {![llength $measured]} { error "balance: no propagated clock at [get_full_name $pin]" }
-    set value [lindex $measured 1]
-    if {$low eq "" || $value < $low} { set low $value }
-    if {$high eq "" || $value > $high} { set high $value }
-    incr count
-  }
-  if {!$count} { error "balance: no register found" }
-  set stream [open [file join $out_dir block.txt] w]
-  puts $stream "$low $high"
-  close $stream
-  say [format "%d registers of the block at %.3f to %.3f ns from its clock pin" $count $low $high]
-  exit
-}
-
-# The top: the partition counts as its clock pin's latency plus the block's own range
-lassign [split [string trim [read [open $::env(BAL_BLOCK_FILE)]]]] block_low block_high
+# Clock tree arcs of the partition's view
+source [file join [file dirname [file dirname [file normalize [info script]]]] checks view_arcs.tcl]
+set partition_arcs [view_arcs $::env(BAL_PARTITION_VIEW)]
 set partition_pin [get_pins $::env(BAL_PARTITION_PIN)]
+say "partition counted by the clock tree arcs of [file tail $::env(BAL_PARTITION_VIEW)]"
+
+# Earliest and latest register of the partition behind its pin, at the pin's slew
+proc partition_range {} {
+  set slew [get_property $::partition_pin slew_max_rise]
+  list [table_at [dict get $::partition_arcs min_clock_tree_path] $slew] \
+       [table_at [dict get $::partition_arcs max_clock_tree_path] $slew]
+}
 
 # The clock input of a tree cell: a clock gate's CLK, a buffer's or inverter's A
 proc clock_input {inst} {
@@ -183,7 +169,8 @@ proc measure {sink_list {climb 0}} {
     set value [lindex $measured 1]
     set values [list $value]
     if {$kind eq "partition"} {
-      set values [list [expr {$value + $::block_low}] [expr {$value + $::block_high}]]
+      lassign [partition_range] low high
+      set values [list [expr {$value + $low}] [expr {$value + $high}]]
       set kind register
     }
     foreach v $values {
@@ -201,12 +188,17 @@ proc measure {sink_list {climb 0}} {
 lassign [measure $sink_list] register_min register_max memory_max
 say [format "%d clock pins; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" [llength $sink_list] \
        $register_min $register_max [expr {$register_max - $register_min}] $memory_max]
+lassign [partition_range] partition_low partition_high
+set partition_latency [lindex [latency $partition_pin rise] 1]
+say [format "partition pin at %.3f ns, slew %.3f ns; its registers at %.3f to %.3f ns" $partition_latency \
+       [get_property $partition_pin slew_max_rise] [expr {$partition_latency + $partition_low}] \
+       [expr {$partition_latency + $partition_high}]]
 
 # Latency of one sink as the limits count it: a partition pin with the block's latest register behind it
 proc sink_value {sink} {
   lassign $sink pin edge kind
   set value [lindex [latency $pin $edge] 1]
-  if {$kind eq "partition"} { set value [expr {$value + $::block_high}] }
+  if {$kind eq "partition"} { set value [expr {$value + [lindex [partition_range] 1]}] }
   return $value
 }
 

@@ -147,6 +147,9 @@ ECO_HOLD_TEST_MODE_kimono_acq = 0
 # after the plan adds about 0.05 ns of insertion and 0.035 ns of skew (run T39: plan 3.864 ns and 0.518 ns, sign-off
 # 3.914 ns and 0.552 ns), so an aim of 3.80 ns keeps at least 0.1 ns of both limits after it (3.88 kept 0.086 ns
 # and 0.048 ns).
+# The partition counts by the clock tree arcs of its slow view at its pin's slew, as the tree builder and the
+# sign-off read it. Measured alone from its own constraints it had counted its port's driving cell too, 0.05 ns
+# later than the flat check (2.201 to 2.324 ns from the pin against 2.149 to 2.275 ns on the release layout).
 BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45
 BALANCE_INSERTION_AIM = 3.80
@@ -156,7 +159,6 @@ BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdly
 BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
               BAL_INSERTION_AIM=$(BALANCE_INSERTION_AIM) BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) \
               BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
-              BAL_BLOCK_FILE=$(FLOW_BUILD)/kimono_acq/eco/balance/block.txt \
               openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
 
 define clock_balance
@@ -164,17 +166,26 @@ define clock_balance
 	STAGE_ODB=$(call results,kimono_acq)/5_route.odb STAGE_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/kimono_acq/eco/balance/def.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/def.log; exit 1)
-	BAL_MODE=block BAL_LEFS="$(PICTURE_LEFS_acq_refine)" BAL_LIBS="$(ECO_SLOW_LIBS_acq_refine)" \
-	BAL_DEF=$(call results,$(PARTITION))/6_final.def BAL_SDC=$(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc \
-	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/block.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/block.log; exit 1)
-	BAL_MODE=top BAL_LEFS="$(PICTURE_LEFS_kimono_acq)" BAL_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" \
+	BAL_LEFS="$(PICTURE_LEFS_kimono_acq)" BAL_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" \
 	BAL_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def BAL_SDC=$(call results,kimono_acq)/5_route.sdc \
-	BAL_PARTITION_PIN=u_refine/clk_core BAL_PLAN=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
+	BAL_PARTITION_PIN=u_refine/clk_core BAL_PARTITION_VIEW=$(call results,$(PARTITION))/$(PARTITION)_slow.lib \
+	BAL_PLAN=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
 	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/top.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/top.log; exit 1)
-	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/block.log $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
+	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
 endef
+
+# Clock tree of the top at a stage, on the tree builder's estimates
+TREE_STAGE ?= 4_cts
+.PHONY: tree-report
+tree-report:
+	TREE_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" TREE_ODB=$(call results,kimono_acq)/$(TREE_STAGE).odb \
+	TREE_SDC=$(call results,kimono_acq)/$(TREE_STAGE).sdc TREE_PARTITION_PIN=u_refine/clk_core \
+	TREE_PARTITION_VIEW=$(call results,$(PARTITION))/$(PARTITION)_slow.lib TREE_ESTIMATES_TCL=$(CTS_ESTIMATES_TCL) \
+	CTS_RC_RULES=$(ABSTRACT_RULES_slow) FLOW_SCRIPTS=$(FLOW_ROOT)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/tree_report.tcl > $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log; exit 1)
+	grep -h '^tree:' $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log
 
 # Slow libraries for path reports
 REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

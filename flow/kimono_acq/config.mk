@@ -75,14 +75,12 @@ export SETUP_SLACK_MARGIN = 0.15
 # The builder balances by the platform's wire values, and the sign-off's extraction reads its long branches
 # 0.3 to 0.4 ns slower, so the routed top is balanced again on that extraction before its repair
 # (flow/clock_balance.tcl, run T30).
-# The tree's cells are named, with the buffer, clock buffer and inverter families that the release tree used. Left
-# to choose, the tree builder kept to two families on both tops built on the partition's views from OpenROAD's
-# extraction, with 1.6 and 2.2 times the release tree's leaf buffers, and its registers or SRAM pins came up to
-# 0.15 ns later than with the cells named (runs T44 and T45). The tools' notes give its reason.
-CTS_TREE_CELLS = $(foreach c,buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_4 clkbuf_8 clkbuf_16 inv_4 inv_6 inv_8 \
-                   inv_12 inv_16 clkinv_4 clkinv_8 clkinv_16,sky130_fd_sc_hd__$(c))
-export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full \
-                  -buf_list {$(CTS_TREE_CELLS)}
+# The tree builder picks its cells itself. On the tops built on the partition's views from OpenROAD's extraction
+# it kept to two families, with 1.6 and 2.2 times the release tree's leaf buffers (runs T44 and T45). Naming the
+# release tree's families (-buf_list) gave lower trees at the clock tree stage, but routed on T42's netlist the
+# balance step found no stronger cell after 7 sizes and the flat insertion read 4.234 ns at ss, where T42's own
+# tree had taken 61 sizes and read 4.052 ns (run T47), so the builder keeps its choice.
+export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
 # that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).

@@ -176,7 +176,7 @@ The three corners are those of the sign-off:
      - ff, -40 C, 1.95 V
      - minimum
 
-The partition's LEF and Liberty files are the views that the top was built with, copied unchanged. The top's netlist instantiates ``acq_refine`` as a cell, so read the partition's netlist and SPEF beside the top's for a flat analysis. The timing models carry no source latency, and their clock tree path arcs hold the block's own insertion delay, which the chip's clock tree must allow for. In release 1.1 these arcs put the partition's registers 32 to 50 ps earlier than flat timing on the sign-off's parasitics does (ss: 48 ps, tt: 45 ps, ff: 32 ps at the latest register; ``make view-insertion`` on run T43), because the views are written from the router's own extraction: allow for that bias, or time the partition flat from its netlist and SPEF. Paths through the SRAMs are estimates, because the SRAM views are typical only.
+The partition's LEF and Liberty files are the views that the top was built with, copied unchanged. The top's netlist instantiates ``acq_refine`` as a cell, so read the partition's netlist and SPEF beside the top's for a flat analysis. The timing models carry no source latency, and their clock tree path arcs hold the block's own insertion delay, which the chip's clock tree must allow for. They are written from parasitics that OpenROAD extracts with the kit's rules of each corner and its resistance per cut, as the sign-off extracts them, and they put the partition's registers within 1 ps of flat timing at every corner (``make view-insertion`` on run T47). ``make handoff`` takes only views written from that extraction (``ABSTRACT_EXTRACTOR``, default ``openroad``). The views of release 1.1 were written from the router's own extraction and put the registers 32 to 50 ps early (ss: 48 ps, tt: 45 ps, ff: 32 ps at the latest register): if you hold those, allow for that bias. Paths through the SRAMs are estimates, because the SRAM views are typical only.
 
 Note that the constraints source ``/opt/signoff/sdc.tcl``, the sign-off's helper that counts each port budget from the mean clock arrival at the port registers. Read them where that file is installed, or replace those lines with your own reference.
 

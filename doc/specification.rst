@@ -560,7 +560,7 @@ The SRAM clock pins are balanced to the flops' latency with no early offset. The
 
 Over every register of both levels, the insertion delay must be at most 4.0 ns and the skew at most 0.6 ns. Both are measured flat, in one timing run of the top with the partition's own netlist and parasitics in place of its timing views.
 
-The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. Revision B moves no cell of either tree.
+The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. The views are written from parasitics that OpenROAD extracts with the kit's rules and resistance per cut, as the sign-off does, and they agree with the flat check within 1 ps at every corner (run T47). The balance step of the routed top counts the partition's registers as its pin's latency plus the clock tree arcs of the slow view at the pin's slew. Revision B moves no cell of either tree.
 
 The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns.
 

@@ -73,3 +73,7 @@ T42,kimono_acq,1.1 gating,"views from OpenROAD's extraction, top rebuilt from sy
 P20,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off with --release",0.564,0.000,0.109,,0,470401,34536,"make signoff of 236e6fb on a clean clone beside the project with SIGNOFF_FLAGS=--release: SIGNOFF PASS, 28 checks, the lock judged; same layout as P18; 70.96 mW over its refine passes"
 T43,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full sign-off with --release",0.278,0.000,0.074,,0,446795,29001,"same DEF as T41, byte for byte: SIGNOFF PASS, 31 checks; power 249.1 mW; flat clock 3.807 and 0.430 ns at ss, 1.422 and 0.183 ns at ff; IR 0.737%; every own check passed; partition views 32 to 50 ps early (make view-insertion, run on this build afterwards)"
 B10,kimono_acq_revb,1.1 gating,"release 1.1 build: ECO routed and repaired, full sign-off with --release",0.278,0.000,0.075,,0,450232,,"SIGNOFF PASS, 32 checks; ECO report 371 added and 58 moved (429 of 1,200), clock tree the same (865 cells, 591 leaves); result_ready +0.498 ns in the router; power 249.1 mW; flat clock 3.809 and 0.433 ns at ss"
+T44,kimono_acq,1.1 gating,clock tree,,,,,,,27527,"release netlist held, partition views from OpenROAD's extraction: the tree builder kept to clock buffers and inverters (870 leaf buffers, 556 in the base build); registers' mean 3.496 ns against 3.354 ns at the tree builder's estimate, partition pin 1.340 against 1.104 ns; with the release tree's families named, 3.346 ns and 1.166 ns on the same placement; not routed"
+T45,kimono_acq,1.1 metal revision,clock tree,,,,,,,27490,"synthesis on the new views from this branch's RTL (27,527 cells for the release netlist): the tree builder kept to buffers and inverters (1,215 leaf buffers), registers' mean 3.357 ns, SRAM pins up to 3.605 ns at its estimate; with the families named 3.322 and 3.517 ns; its own tree failed global route at 152% near (2042.4, 814.2) um, 20,580 tracks over"
+T46,kimono_acq,1.1 metal revision,global route failed,,,,19944,,,27490,"T45 with the release tree's families named: 151% near (1490.4, 731.4) um, 1,100 nets across the edge between u_bst1 and u_fft1 where 918 tracks cross it; not built further"
+T47,kimono_acq,1.1 gating,"synthesis on the new views (T42's netlist), named tree cells, balance by the partition's view; routed, balanced, repaired, sign-off slack, electrical and clocks",0.070,0.000,0.049,14666,0,,27559,"view check within 0.001 ns at ss, tt and ff; balance: no stronger cell past 7 sizes, plan 4.128 ns and SRAM pins 4.136 ns; 181 slew or load misses left by the routed repair; flat 4.234 and 0.571 ns at ss, 1.581 and 0.239 ns at ff (limits 4.0 and 0.6); sign-off slack passes, electrical fails (52 slew pins at ss, worst 2.166 ns) and clocks fails (register clock slew 154.2 ps at tt); named cells set back"

@@ -33,8 +33,7 @@
       "rtl/acq_sram_512x32.sv",
       "rtl/acq_sram_256x32.sv",
       "rtl/acq_metal_revision.sv",
-      "rtl/acq_metal_revision.sv",
-    "rtl/acq_axi_regs.sv",
+      "rtl/acq_axi_regs.sv",
       "rtl/acq_capture.sv",
       "rtl/acq_code_load.sv",
       "rtl/acq_nco.sv",

@@ -52,13 +52,12 @@ ABSTRACT_RULES_slow = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 ABSTRACT_RULES_typ = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 ABSTRACT_RULES_fast = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-# Extractor of the views' parasitics: the router's own (router), which the release 1.1 build used, or OpenROAD's
-# (openroad, flow/view_parasitics.tcl), whose parasitics equal the sign-off's. With the router's, the views put the
-# partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion); with OpenROAD's they
-# agree to 1 ps, but the top built on them (run T42) got a clock tree 0.15 ns later, which the balance step
-# brought only to 3.955 ns against its aim of 3.80 ns, and flat over both levels the insertion read 4.052 ns at ss
-# against the limit of 4.0 ns. The tree has to allow for the partition's true latency before this can be the default.
-ABSTRACT_EXTRACTOR ?= router
+# Extractor of the views' parasitics: OpenROAD's (openroad, flow/view_parasitics.tcl), whose parasitics equal the
+# sign-off's, or the router's own (router), which the release 1.1 build used. With the router's the views put the
+# partition's registers 32 to 50 ps earlier than the flat check does (make view-insertion), since it gives the
+# cuts no resistance and reads the wires lighter; with OpenROAD's they agree to 1 ps. The extractor is written
+# beside the views, and the hand-off takes only views of the extractor that it is given.
+ABSTRACT_EXTRACTOR ?= openroad
 define view_parasitics
 	VIEW_PX_LEFS="$(PICTURE_LEFS_$(PARTITION))" VIEW_PX_DEF=$(call results,$(PARTITION))/$(ABSTRACT_SOURCE).def \
 	VIEW_PX_CORNER=$(1) VIEW_PX_RULES=$(ABSTRACT_RULES_$(1)) VIEW_PX_SPEF=$(call results,$(PARTITION))/$(PARTITION)_$(1).spef \
@@ -72,6 +71,7 @@ endef
 views-$(PARTITION):
 	sed '/^set_driving_cell/d' $(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc > $(FLOW_BUILD)/$(PARTITION)/views.sdc
 	$(foreach corner,slow typ fast,$(call abstract_corner,$(corner)))
+	echo $(ABSTRACT_EXTRACTOR) > $(call results,$(PARTITION))/$(PARTITION)_extractor.txt
 
 define abstract_corner
 	$(if $(filter openroad,$(ABSTRACT_EXTRACTOR)),$(call view_parasitics,$(1)))
@@ -147,6 +147,9 @@ ECO_HOLD_TEST_MODE_kimono_acq = 0
 # after the plan adds about 0.05 ns of insertion and 0.035 ns of skew (run T39: plan 3.864 ns and 0.518 ns, sign-off
 # 3.914 ns and 0.552 ns), so an aim of 3.80 ns keeps at least 0.1 ns of both limits after it (3.88 kept 0.086 ns
 # and 0.048 ns).
+# The partition counts by the clock tree arcs of its slow view at its pin's slew, as the tree builder and the
+# sign-off read it. Measured alone from its own constraints it had counted its port's driving cell too, 0.05 ns
+# later than the flat check (2.201 to 2.324 ns from the pin against 2.149 to 2.275 ns on the release layout).
 BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45
 BALANCE_INSERTION_AIM = 3.80
@@ -156,7 +159,6 @@ BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdly
 BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
               BAL_INSERTION_AIM=$(BALANCE_INSERTION_AIM) BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) \
               BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
-              BAL_BLOCK_FILE=$(FLOW_BUILD)/kimono_acq/eco/balance/block.txt \
               openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
 
 define clock_balance
@@ -164,17 +166,26 @@ define clock_balance
 	STAGE_ODB=$(call results,kimono_acq)/5_route.odb STAGE_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/kimono_acq/eco/balance/def.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/def.log; exit 1)
-	BAL_MODE=block BAL_LEFS="$(PICTURE_LEFS_acq_refine)" BAL_LIBS="$(ECO_SLOW_LIBS_acq_refine)" \
-	BAL_DEF=$(call results,$(PARTITION))/6_final.def BAL_SDC=$(FLOW_ROOT)/constraints/$(PARTITION)_func.sdc \
-	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/block.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/block.log; exit 1)
-	BAL_MODE=top BAL_LEFS="$(PICTURE_LEFS_kimono_acq)" BAL_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" \
+	BAL_LEFS="$(PICTURE_LEFS_kimono_acq)" BAL_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" \
 	BAL_DEF=$(FLOW_BUILD)/kimono_acq/eco/balance/routed.def BAL_SDC=$(call results,kimono_acq)/5_route.sdc \
-	BAL_PARTITION_PIN=u_refine/clk_core BAL_PLAN=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
+	BAL_PARTITION_PIN=u_refine/clk_core BAL_PARTITION_VIEW=$(call results,$(PARTITION))/$(PARTITION)_slow.lib \
+	BAL_PLAN=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
 	$(BALANCE_RUN) > $(FLOW_BUILD)/kimono_acq/eco/balance/top.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/top.log; exit 1)
-	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/block.log $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
+	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
 endef
+
+# Clock tree of the top at a stage, on the tree builder's estimates
+TREE_STAGE ?= 4_cts
+.PHONY: tree-report
+tree-report:
+	TREE_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" TREE_ODB=$(call results,kimono_acq)/$(TREE_STAGE).odb \
+	TREE_SDC=$(call results,kimono_acq)/$(TREE_STAGE).sdc TREE_PARTITION_PIN=u_refine/clk_core \
+	TREE_PARTITION_VIEW=$(call results,$(PARTITION))/$(PARTITION)_slow.lib TREE_ESTIMATES_TCL=$(CTS_ESTIMATES_TCL) \
+	CTS_RC_RULES=$(ABSTRACT_RULES_slow) FLOW_SCRIPTS=$(FLOW_ROOT)/flow PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/tree_report.tcl > $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log; exit 1)
+	grep -h '^tree:' $(FLOW_BUILD)/kimono_acq/tree_$(TREE_STAGE).log
 
 # Slow libraries for path reports
 REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

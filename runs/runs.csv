@@ -77,3 +77,7 @@ C1,kimono_acq_revc,1.1 gating,"revision C stage on release 1.1's revision B, tes
 C2,kimono_acq_revc,1.1 gating,"revision C stage, test list; revc-finish; sign-off frozen, routing, antenna",,,,,0,,,"that load joined to _13288_ instead: 8 nets, 9,428 um and 272 vias, 0 markers, 0 antenna violations, 27 s; frozen (base_layers, pins, ports, outline, clock_tree), routing and antenna pass, 0 cells added or moved, 8 nets rerouted"
 C3,kimono_acq_revc,1.1 gating,revision C stage repeated,,,,,0,,,"the same patched DEF as C2, byte for byte"
 C4,kimono_acq_revc,1.1 gating,make revc-eco-case,,,,,4,,,"the edit of C1 alone: 4 router markers, refused as the case expects"
+T44,kimono_acq,1.1 gating,clock tree,,,,,,,27527,"release netlist held, partition views from OpenROAD's extraction: the tree builder kept to clock buffers and inverters (870 leaf buffers, 556 in the base build); registers' mean 3.496 ns against 3.354 ns at the tree builder's estimate, partition pin 1.340 against 1.104 ns; with the release tree's families named, 3.346 ns and 1.166 ns on the same placement; not routed"
+T45,kimono_acq,1.1 metal revision,clock tree,,,,,,,27490,"synthesis on the new views from this branch's RTL (27,527 cells for the release netlist): the tree builder kept to buffers and inverters (1,215 leaf buffers), registers' mean 3.357 ns, SRAM pins up to 3.605 ns at its estimate; with the families named 3.322 and 3.517 ns; its own tree failed global route at 152% near (2042.4, 814.2) um, 20,580 tracks over"
+T46,kimono_acq,1.1 metal revision,global route failed,,,,19944,,,27490,"T45 with the release tree's families named: 151% near (1490.4, 731.4) um, 1,100 nets across the edge between u_bst1 and u_fft1 where 918 tracks cross it; not built further"
+T47,kimono_acq,1.1 gating,"synthesis on the new views (T42's netlist), named tree cells, balance by the partition's view; routed, balanced, repaired, sign-off slack, electrical and clocks",0.070,0.000,0.049,14666,0,,27559,"view check within 0.001 ns at ss, tt and ff; balance: no stronger cell past 7 sizes, plan 4.128 ns and SRAM pins 4.136 ns; 181 slew or load misses left by the routed repair; flat 4.234 and 0.571 ns at ss, 1.581 and 0.239 ns at ff (limits 4.0 and 0.6); sign-off slack passes, electrical fails (52 slew pins at ss, worst 2.166 ns) and clocks fails (register clock slew 154.2 ps at tt); named cells set back"

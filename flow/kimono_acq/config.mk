@@ -75,6 +75,11 @@ export SETUP_SLACK_MARGIN = 0.15
 # The builder balances by the platform's wire values, and the sign-off's extraction reads its long branches
 # 0.3 to 0.4 ns slower, so the routed top is balanced again on that extraction before its repair
 # (flow/clock_balance.tcl, run T30).
+# The tree builder picks its cells itself. On the tops built on the partition's views from OpenROAD's extraction
+# it kept to two families, with 1.6 and 2.2 times the release tree's leaf buffers (runs T44 and T45). Naming the
+# release tree's families (-buf_list) gave lower trees at the clock tree stage, but routed on T42's netlist the
+# balance step found no stronger cell after 7 sizes and the flat insertion read 4.234 ns at ss, where T42's own
+# tree had taken 61 sizes and read 4.052 ns (run T47), so the builder keeps its choice.
 export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so

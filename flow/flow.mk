@@ -181,6 +181,18 @@ REPORT_LIBS_acq_refine = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(SRAM_MACROS),$(VIEWS)/$(m).lib) \
                          $(call results,$(PARTITION))/$(PARTITION)_slow.lib
 
+# Spare cells and the metal revision tie cells, checked after each stage that changes cells: the list of spares
+# that the spare script wrote after global placement, and the stage's database
+SPARE_REVISION_TIES_kimono_acq = 8
+SPARE_REVISION_REACH = 100
+define spare_check
+	STAGE_ODB=$(2) SPARE_LIST=$(call results,$(1))/spares.txt SPARE_REVISION_TIES=$(SPARE_REVISION_TIES_$(1)) \
+	SPARE_REVISION_REACH=$(SPARE_REVISION_REACH) $(LAYOUT_RUN) $(FLOW_ROOT)/flow/spare_check.tcl \
+	  > $(3)/spares_$(basename $(notdir $(2))).log 2>&1 \
+	  || (grep -h '^spares:' $(3)/spares_$(basename $(notdir $(2))).log; tail -5 $(3)/spares_$(basename $(notdir $(2))).log; exit 1)
+	grep -h '^spares:' $(3)/spares_$(basename $(notdir $(2))).log
+endef
+
 # Synthesis
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
@@ -211,6 +223,7 @@ floorplan-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 place-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 	$(call ORFS,$(1)) place_repair_timing
 	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
+	$(call spare_check,$(1),$(call results,$(1))/3_6_place_repair_timing.odb,$(FLOW_BUILD)/$(1))
 	STAGE_ODB=$(call results,$(1))/3_6_place_repair_timing.odb STAGE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl
 
@@ -220,7 +233,10 @@ cts-$(1):
 route-$(1): synth-$(1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-$(1)
 	$(call ORFS,$(1)) route
+	$(call spare_check,$(1),$(call results,$(1))/4_cts.odb,$(FLOW_BUILD)/$(1))
+	$(call spare_check,$(1),$(call results,$(1))/5_route.odb,$(FLOW_BUILD)/$(1))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$(1)
+	$(call spare_check,$(1),$(call results,$(1))/5_route.odb,$(FLOW_BUILD)/$(1)/eco)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-$(1)
 
 # The repair runs once more, in a session of its own on the database that the first wrote, where the first round
@@ -243,6 +259,7 @@ eco-$(1):
 
 gds-$(1):
 	$(call ORFS,$(1)) finish
+	$(call spare_check,$(1),$(call results,$(1))/6_final.odb,$(FLOW_BUILD)/$(1))
 	$(if $(filter $(1),$(PARTITION)),python3 $(FLOW_ROOT)/flow/pin_shapes.py $(call results,$(1))/6_final.gds)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) picture-routed-$(1)
 
@@ -288,6 +305,19 @@ check-floorplan:
 check-floorplan-case:
 	! python3 $(FLOW_ROOT)/tests/check_floorplan.py --top $(FLOW_ROOT)/tests/cases/floorplan_bad/kimono_acq.def \
 	  --partition $(FLOW_ROOT)/tests/cases/floorplan_bad/acq_refine.def
+
+# The spare check on a list that names a missing cell and a flop on the wrong clock, which it must reject
+SPARE_CASE = $(FLOW_ROOT)/build/checks/spares_case
+.PHONY: check-spares-case
+check-spares-case:
+	mkdir -p $(SPARE_CASE)
+	sed -e '0,/ flop clk_core$$/s// flop clk_axi/' -e '0,/_inv_0 /s//_inv_9 /' \
+	  $(call results,$(PARTITION))/spares.txt > $(SPARE_CASE)/spares.txt
+	! STAGE_ODB=$(call results,$(PARTITION))/3_6_place_repair_timing.odb SPARE_LIST=$(SPARE_CASE)/spares.txt \
+	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/spare_check.tcl > $(SPARE_CASE)/case.log 2>&1
+	grep -q '^spares: FAULT spare_c[0-9]*_sdfxtp_core_[0-9]*: CLK does not reach clk_axi' $(SPARE_CASE)/case.log
+	grep -q '^spares: FAULT spare_c[0-9]*_inv_9 is gone' $(SPARE_CASE)/case.log
+	@echo "the spare check rejected its bad case; see $(SPARE_CASE)/case.log"
 
 # Everything that the flow builds
 .PHONY: clean

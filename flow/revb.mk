@@ -30,6 +30,7 @@ revb-eco:
 	  || (tail -30 $(REVB_WORK)/eco/revb.log; exit 1)
 	rm -f $(REVB_WORK)/eco/revision_a.odb
 	grep -h '^revb:' $(REVB_WORK)/eco/revb.log
+	$(call spare_check,kimono_acq,$(REVB_RESULTS)/6_1_fill.odb,$(REVB_WORK)/eco)
 
 # Write the final views and merge the GDS as the flow's finish does, then copy them where sign-off looks
 revb-finish:

@@ -13,6 +13,16 @@ set db [ord::get_db]
 set scale [$block getDbUnitsPerMicron]
 set out $::env(REVB_DIR)
 
+# Note the cells and nets that revision A holds, the spare cells and their tie nets among them, to hold them again
+# after the repairs
+set held_in_a {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set held_in_a [$inst getName] 1 }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { dict set held_in_a [$net getName] 1 }
+}
+
 # Read the constraints of revision B behind the built tree
 # test_mode's paths are left out as in the routed repair of revision A, because every sign-off mode holds it
 # constant and its timed paths into the reset bypass would stop the repair; it stays a signal, so that the
@@ -542,14 +552,14 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_figures "routed in detail"
 source $::env(REVB_REPAIR_TCL)
 
-# Free the held cells and nets again, all but the clock trees
+# Free the held cells and nets again, all but the clock trees and what revision A held
 foreach inst [$block getInsts] {
-  if {![dict exists $clock_cells [$inst getName]]} {
+  if {![dict exists $clock_cells [$inst getName]] && ![dict exists $held_in_a [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $clock_nets [$net getName]]} {
+  if {![dict exists $clock_nets [$net getName]] && ![dict exists $held_in_a [$net getName]]} {
     $net setDoNotTouch 0
   }
 }

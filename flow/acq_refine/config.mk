@@ -38,9 +38,15 @@ export SCAN_ASYNC_INPUTS =
 # has half a nanosecond to spare
 export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+
+# Spare cells, placed before the chains are stitched: kit cell and count of a cluster
+include $(FLOW_ROOT)/flow/spares.mk
+export SPARE_MIX = inv_2 2 buf_4 2 xor2_1 2 nor2_1 2 o21ai_1 2 a21oi_1 2 nand2_1 1 mux2_1 1 diode_2 1
+export SPARE_FLOPS = clk_core 2
+export SPARE_UNITS =
 
 # Repair
 export TNS_END_PERCENT = 100

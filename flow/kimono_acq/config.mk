@@ -37,7 +37,7 @@ export DIE_AREA = 0 0 $(shell echo "$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_X)" | b
 export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
                    $(shell echo "$(TOP_CORE_WIDTH) + $(TOP_MARGIN_X)" | bc) \
                    $(shell echo "$(TOP_CORE_HEIGHT) + $(TOP_MARGIN_Y)" | bc)
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/kimono_acq/pins.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/kimono_acq/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/kimono_acq/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
@@ -52,9 +52,20 @@ export SCAN_ASYNC_INPUTS = rst_core_n rst_axi_n
 # Keep the density low, so that the FFT logic spreads along the channels instead of packing round the middle
 # gap, where the global route overflowed
 export PLACE_DENSITY ?= 0.40
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+
+# Spare cells, placed before the chains are stitched: kit cell and count of a cluster
+include $(FLOW_ROOT)/flow/spares.mk
+export SPARE_MIX = inv_2 2 buf_4 2 nand2_1 1 o21ai_1 1 nor2_1 1 a21oi_1 1 xor2_1 1 mux2_1 1 diode_2 2
+export SPARE_FLOPS = clk_core 1
+# Larger clusters beside the register file and the result link, which the planned revision C joins: unit, flops
+# of each clock, gates
+export SPARE_UNITS = u_axi_regs {clk_axi 8 clk_core 4} \
+                     {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
+                     u_result_link {clk_core 4} \
+                     {inv_2 4 buf_4 4 nand2_1 4 o21ai_1 4 nor2_1 4 a21oi_1 4 xor2_1 4 mux2_1 4 diode_2 2}
 
 # Repair
 export TNS_END_PERCENT = 100

@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(FLOW_SCRIPTS)/spares.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

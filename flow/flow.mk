@@ -185,6 +185,7 @@ REPORT_LIBS_kimono_acq = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(
 # that the spare script wrote after global placement, and the stage's database
 SPARE_REVISION_TIES_kimono_acq = 8
 SPARE_REVISION_REACH = 100
+SPARE_REPORT_UNITS_kimono_acq = --unit 'u_axi_regs.*' --unit 'u_axi_regs.axi_rdata*' --unit 'u_result_link.*'
 define spare_check
 	STAGE_ODB=$(2) SPARE_LIST=$(call results,$(1))/spares.txt SPARE_REVISION_TIES=$(SPARE_REVISION_TIES_$(1)) \
 	SPARE_REVISION_REACH=$(SPARE_REVISION_REACH) $(LAYOUT_RUN) $(FLOW_ROOT)/flow/spare_check.tcl \
@@ -195,7 +196,7 @@ endef
 
 # Synthesis
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) picture-spares-$(1) spare-report-$(1) paths-$(1) route-estimate-$(1) early-$(1) design-$(1)
 .PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1) picture-routed-$(1)
 
 synth-$(1): views $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
@@ -226,6 +227,7 @@ place-$(1): $(if $(filter $(1),$(PARTITION)),,partition-views-ready)
 	$(call spare_check,$(1),$(call results,$(1))/3_6_place_repair_timing.odb,$(FLOW_BUILD)/$(1))
 	STAGE_ODB=$(call results,$(1))/3_6_place_repair_timing.odb STAGE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
 	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/write_def.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-report-$(1)
 
 cts-$(1):
 	$(call ORFS,$(1)) cts
@@ -272,6 +274,14 @@ picture-$(1):
 	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
 	PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_placed.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture.tcl
+
+spare-report-$(1):
+	python3 $(FLOW_ROOT)/flow/spare_report.py $(FLOW_BUILD)/$(1)/$(1)_placed.def $(SPARE_REPORT_UNITS_$(1))
+
+picture-spares-$(1):
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_DEF=$(FLOW_BUILD)/$(1)/$(1)_placed.def \
+	PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_spares.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash $(FLOW_ROOT)/flow/picture_spares.tcl
 
 paths-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/paths

@@ -14,16 +14,20 @@ proc driver_of {net} {
   return ""
 }
 
-# Follow a net back through repeaters to the input port that drives it
+# Follow a net back through repeaters to the input port that drives it, and name it inverted behind an odd
+# number of inverters
 proc source_port {net} {
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+      if {[$bterm getIoType] eq "INPUT"} { return "[$bterm getName][expr {$inversions % 2 ? " inverted" : ""}]" }
     }
     set driver [driver_of $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {![regexp {__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\d)_} [[$inst getMaster] getName]]} { return "" }
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(clk)?(buf|bufbuf|inv|bufinv|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\d)_} $master]} { return "" }
+    incr inversions [regexp {__(clk)?(bufinv|inv)_} $master]
     set input ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }

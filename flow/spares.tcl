@@ -70,8 +70,41 @@ foreach sample $samples {
   lappend sites $sample
   dict lappend buckets [bucket_key {*}$sample] $sample
 }
-puts [format "spares: %d clusters, %d on a grid of %.1f x %.1f um and %d where rows were out of reach" \
-  [llength $sites] $grid_sites $step_x $step_y [expr {[llength $sites] - $grid_sites}]]
+
+# Drop the clusters whose row points all lie within reach of others, those that reach the fewest first
+set covered {}
+set reached {}
+foreach site $sites {
+  set points {}
+  foreach sample $samples {
+    if {hypot([lindex $sample 0] - [lindex $site 0], [lindex $sample 1] - [lindex $site 1]) <= $::env(SPARE_REACH)} {
+      lappend points $sample
+      dict incr covered $sample
+    }
+  }
+  lappend reached [list [llength $points] $site $points]
+}
+set kept {}
+foreach entry [lsort -integer -index 0 $reached] {
+  lassign $entry count site points
+  set needed 0
+  foreach point $points {
+    if {[dict get $covered $point] < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $site
+    continue
+  }
+  foreach point $points {
+    dict incr covered $point -1
+  }
+}
+puts [format "spares: %d clusters, %d of them on a grid of %.1f x %.1f um, %d where rows were out of reach, %d dropped as redundant" \
+  [llength $kept] $grid_sites $step_x $step_y [expr {[llength $sites] - $grid_sites}] [expr {[llength $sites] - [llength $kept]}]]
+set sites [lsort -real -index 0 [lsort -real -index 1 $kept]]
 
 # Create one spare cell, its loads on the cluster's tie cells and its flop pins on the clock root and scan_en
 proc spare_cell {cluster kind clock index x y} {
@@ -165,21 +198,24 @@ foreach site $sites {
 }
 if {$blocked} { puts "spares: $blocked clusters under soft blockages with repeaters and diodes alone" }
 
-# Add the larger clusters beside the units that a planned change joins, at the row point nearest their middle
-foreach {unit flops mix} $::env(SPARE_UNITS) {
-  set sum_x 0.0
-  set sum_y 0.0
-  set members 0
+# Add the larger clusters beside the logic that a planned change joins, at the row point nearest the median of
+# the cells that a pattern names
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+foreach {pattern flops mix} $::env(SPARE_UNITS) {
+  set xs {}
+  set ys {}
   foreach inst [$block getInsts] {
-    if {![string match "$unit.*" [$inst getName]]} continue
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
     set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $::units}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $::units}]
-    incr members
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
   }
-  if {!$members} { error "spares: no cell of $unit" }
-  set middle_x [expr {$sum_x / $members}]
-  set middle_y [expr {$sum_y / $members}]
+  if {![llength $xs]} { error "spares: no cell matches $pattern" }
+  set middle_x [median $xs]
+  set middle_y [median $ys]
   set best ""
   foreach sample $samples {
     set distance [expr {hypot([lindex $sample 0] - $middle_x, [lindex $sample 1] - $middle_y)}]
@@ -187,8 +223,8 @@ foreach {unit flops mix} $::env(SPARE_UNITS) {
   }
   set count [spare_cluster $cluster [lindex $best 1] [lindex $best 2] $mix $flops]
   incr total $count
-  puts [format "spares: cluster %d of %d cells beside %s, %.0f um from the middle of its %d cells at (%.0f, %.0f)" \
-    $cluster $count $unit [lindex $best 0] $members $middle_x $middle_y]
+  puts [format "spares: cluster %d of %d cells beside %s, %.0f um from the median of its %d cells at (%.0f, %.0f)" \
+    $cluster $count $pattern [lindex $best 0] [llength $xs] $middle_x $middle_y]
   incr cluster
 }
 

@@ -60,11 +60,13 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 include $(FLOW_ROOT)/flow/spares.mk
 export SPARE_MIX = inv_2 2 buf_4 2 nand2_1 1 o21ai_1 1 nor2_1 1 a21oi_1 1 xor2_1 1 mux2_1 1 diode_2 2
 export SPARE_FLOPS = clk_core 1
-# Larger clusters beside the register file and the result link, which the planned revision C joins: unit, flops
-# of each clock, gates
-export SPARE_UNITS = u_axi_regs {clk_axi 8 clk_core 4} \
+# Larger clusters beside the logic that the planned revision C joins, the register file's control and read data
+# and the result link: cells named, flops of each clock, gates
+export SPARE_UNITS = u_axi_regs.* {clk_axi 8 clk_core 4} \
                      {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
-                     u_result_link {clk_core 4} \
+                     u_axi_regs.axi_rdata* {clk_axi 8 clk_core 4} \
+                     {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
+                     u_result_link.* {clk_core 4} \
                      {inv_2 4 buf_4 4 nand2_1 4 o21ai_1 4 nor2_1 4 a21oi_1 4 xor2_1 4 mux2_1 4 diode_2 2}
 
 # Repair

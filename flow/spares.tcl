@@ -238,7 +238,8 @@ foreach entry $::spare_manifest {
   if {$role eq "tie"} { [[$inst findITerm LO] getNet] setDoNotTouch 1 }
 }
 
-# Move each metal revision tie cell beside its one load, and hold it
+# Move each metal revision tie cell beside the read-data register that its one load feeds through the read
+# multiplexer, so that a later via change is made at the register file
 set revision_ties 0
 foreach inst [$block getInsts] {
   if {![string match {u_axi_regs.u_metal_revision.g_bit*.u_tie} [$inst getName]]} continue
@@ -250,11 +251,27 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $loads] != 1} { error "spares: [$inst getName] has [llength $loads] loads" }
-  $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  set pending [list [[lindex $loads 0] getInst]]
+  set register ""
+  while {[llength $pending] && $register eq ""} {
+    set pending [lassign $pending cell]
+    if {[[$cell getMaster] isSequential]} {
+      set register $cell
+      break
+    }
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend pending [$load getInst] }
+      }
+    }
+  }
+  if {$register eq ""} { error "spares: [$inst getName] reaches no register" }
+  $inst setLocation {*}[$register getLocation]
   $inst setDoNotTouch 1
   incr revision_ties
 }
-if {$revision_ties} { puts "spares: $revision_ties metal revision tie cells moved beside their loads" }
+if {$revision_ties} { puts "spares: $revision_ties metal revision tie cells moved beside their read-data registers" }
 
 # Write the list that the checks after each stage read
 set list_file $::env(RESULTS_DIR)/spares.txt

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::units [$block getDbUnitsPerMicron]
 set pitch $::env(SPARE_PITCH)
+set ::reach [expr {$::env(SPARE_REACH) - $::env(SPARE_MARGIN)}]
 set ::tie_loads $::env(SPARE_TIE_LOADS)
 set ::spare_manifest {}
 
@@ -46,7 +47,7 @@ set grid_sites [llength $sites]
 
 # Add a cluster at every row point still out of reach
 proc bucket_key {x y} {
-  return "[expr {int(floor($x / $::env(SPARE_REACH)))}] [expr {int(floor($y / $::env(SPARE_REACH)))}]"
+  return "[expr {int(floor($x / $::reach))}] [expr {int(floor($y / $::reach))}]"
 }
 proc in_reach {buckets x y} {
   lassign [bucket_key $x $y] column line
@@ -55,7 +56,7 @@ proc in_reach {buckets x y} {
       set key "[expr {$column + $dx}] [expr {$line + $dy}]"
       if {![dict exists $buckets $key]} continue
       foreach site [dict get $buckets $key] {
-        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $::env(SPARE_REACH)} { return 1 }
+        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $::reach} { return 1 }
       }
     }
   }
@@ -77,7 +78,7 @@ set reached {}
 foreach site $sites {
   set points {}
   foreach sample $samples {
-    if {hypot([lindex $sample 0] - [lindex $site 0], [lindex $sample 1] - [lindex $site 1]) <= $::env(SPARE_REACH)} {
+    if {hypot([lindex $sample 0] - [lindex $site 0], [lindex $sample 1] - [lindex $site 1]) <= $::reach} {
       lappend points $sample
       dict incr covered $sample
     }

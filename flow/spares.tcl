@@ -49,63 +49,128 @@ set grid_sites [llength $sites]
 proc bucket_key {x y} {
   return "[expr {int(floor($x / $::reach))}] [expr {int(floor($y / $::reach))}]"
 }
-proc in_reach {buckets x y} {
+proc nearest_site {buckets x y span} {
   lassign [bucket_key $x $y] column line
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
+  set best ""
+  for {set dx -$span} {$dx <= $span} {incr dx} {
+    for {set dy -$span} {$dy <= $span} {incr dy} {
       set key "[expr {$column + $dx}] [expr {$line + $dy}]"
       if {![dict exists $buckets $key]} continue
-      foreach site [dict get $buckets $key] {
-        if {hypot($x - [lindex $site 0], $y - [lindex $site 1]) <= $::reach} { return 1 }
+      foreach index [dict get $buckets $key] {
+        set distance [expr {hypot($x - [lindex $::sites $index 0], $y - [lindex $::sites $index 1])}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $index $distance] }
       }
     }
   }
-  return 0
+  return $best
 }
-set buckets {}
-foreach site $sites {
-  dict lappend buckets [bucket_key {*}$site] $site
+proc site_buckets {} {
+  set buckets {}
+  set index 0
+  foreach site $::sites {
+    dict lappend buckets [bucket_key {*}$site] $index
+    incr index
+  }
+  return $buckets
 }
-foreach sample $samples {
-  if {[in_reach $buckets {*}$sample]} continue
-  lappend sites $sample
-  dict lappend buckets [bucket_key {*}$sample] $sample
+proc fill_sites {} {
+  set buckets [site_buckets]
+  set added 0
+  foreach sample $::samples {
+    set nearest [nearest_site $buckets {*}$sample 1]
+    if {$nearest ne "" && [lindex $nearest 1] <= $::reach} continue
+    lappend ::sites $sample
+    dict lappend buckets [bucket_key {*}$sample] [expr {[llength $::sites] - 1}]
+    incr added
+  }
+  return $added
 }
 
 # Drop the clusters whose row points all lie within reach of others, those that reach the fewest first
-set covered {}
-set reached {}
-foreach site $sites {
-  set points {}
-  foreach sample $samples {
-    if {hypot([lindex $sample 0] - [lindex $site 0], [lindex $sample 1] - [lindex $site 1]) <= $::reach} {
-      lappend points $sample
-      dict incr covered $sample
+proc drop_sites {} {
+  set covered {}
+  set reached {}
+  foreach site $::sites {
+    set points {}
+    foreach sample $::samples {
+      if {hypot([lindex $sample 0] - [lindex $site 0], [lindex $sample 1] - [lindex $site 1]) <= $::reach} {
+        lappend points $sample
+        dict incr covered $sample
+      }
+    }
+    lappend reached [list [llength $points] $site $points]
+  }
+  set kept {}
+  foreach entry [lsort -integer -index 0 $reached] {
+    lassign $entry count site points
+    set needed 0
+    foreach point $points {
+      if {[dict get $covered $point] < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $site
+      continue
+    }
+    foreach point $points {
+      dict incr covered $point -1
     }
   }
-  lappend reached [list [llength $points] $site $points]
+  set dropped [expr {[llength $::sites] - [llength $kept]}]
+  set ::sites $kept
+  return $dropped
 }
-set kept {}
-foreach entry [lsort -integer -index 0 $reached] {
-  lassign $entry count site points
-  set needed 0
-  foreach point $points {
-    if {[dict get $covered $point] < 2} {
-      set needed 1
-      break
+
+# Move each cluster to the row point nearest the middle of the points that lie nearest to it. A grid square
+# that falls mostly in a macro puts its cluster on the macro's edge, beside the macro's pins; centred, the
+# clusters stand inside the channels and strips instead.
+proc centre_sites {} {
+  set buckets [site_buckets]
+  set members {}
+  foreach sample $::samples {
+    set nearest [nearest_site $buckets {*}$sample 2]
+    if {$nearest ne ""} { dict lappend members [lindex $nearest 0] $sample }
+  }
+  set centred {}
+  set index 0
+  foreach site $::sites {
+    if {[dict exists $members $index]} {
+      set points [dict get $members $index]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set middle_x [expr {$sum_x / [llength $points]}]
+      set middle_y [expr {$sum_y / [llength $points]}]
+      set best ""
+      foreach point $points {
+        set distance [expr {hypot([lindex $point 0] - $middle_x, [lindex $point 1] - $middle_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point] }
+      }
+      set site [lindex $best 1]
     }
+    lappend centred $site
+    incr index
   }
-  if {$needed} {
-    lappend kept $site
-    continue
-  }
-  foreach point $points {
-    dict incr covered $point -1
-  }
+  set ::sites $centred
 }
-puts [format "spares: %d clusters, %d of them on a grid of %.1f x %.1f um, %d where rows were out of reach, %d dropped as redundant" \
-  [llength $kept] $grid_sites $step_x $step_y [expr {[llength $sites] - $grid_sites}] [expr {[llength $sites] - [llength $kept]}]]
-set sites [lsort -real -index 0 [lsort -real -index 1 $kept]]
+
+set ::sites $sites
+set ::samples $samples
+set added [fill_sites]
+set dropped [drop_sites]
+for {set round 0} {$round < $::env(SPARE_CENTRE_ROUNDS)} {incr round} {
+  centre_sites
+  incr added [fill_sites]
+  incr dropped [drop_sites]
+}
+set sites [lsort -real -index 0 [lsort -real -index 1 $::sites]]
+puts [format "spares: %d clusters from a grid of %.1f x %.1f um with %d sites, %d added where rows were out of reach, %d dropped as redundant, centred %d times" \
+  [llength $sites] $step_x $step_y $grid_sites $added $dropped $::env(SPARE_CENTRE_ROUNDS)]
 
 # Create one spare cell, its loads on the cluster's tie cells and its flop pins on the clock root and scan_en
 proc spare_cell {cluster kind clock index x y} {

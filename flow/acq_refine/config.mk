@@ -46,6 +46,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 include $(FLOW_ROOT)/flow/spares.mk
 export SPARE_MIX = inv_2 2 buf_4 2 xor2_1 2 nor2_1 2 o21ai_1 2 a21oi_1 2 nand2_1 1 mux2_1 1 diode_2 1
 export SPARE_FLOPS = clk_core 2
+# The partition's core is rows alone, so its grid squares hold their clusters in the middle already
+export SPARE_CENTRE_ROUNDS = 0
 export SPARE_UNITS =
 
 # Repair

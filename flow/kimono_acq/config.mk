@@ -60,6 +60,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 include $(FLOW_ROOT)/flow/spares.mk
 export SPARE_MIX = inv_2 2 buf_4 2 nand2_1 1 o21ai_1 1 nor2_1 1 a21oi_1 1 xor2_1 1 mux2_1 1 diode_2 2
 export SPARE_FLOPS = clk_core 1
+# Centre the clusters three times in the row points nearest to them. Without it the grid squares that fall
+# mostly in a bank put two lines of clusters on the edges of channel 1, beside the banks' pins, and global
+# routing failed there at 150% (run T52).
+export SPARE_CENTRE_ROUNDS = 3
 # Larger clusters beside the logic that the planned revision C joins, the register file's control and read data
 # and the result link: cells named, flops of each clock, gates
 export SPARE_UNITS = u_axi_regs.* {clk_axi 8 clk_core 4} \

@@ -112,6 +112,7 @@ foreach entry $entries {
 set revision_ties [expr {[info exists ::env(SPARE_REVISION_TIES)] && $::env(SPARE_REVISION_TIES) ne "" ? $::env(SPARE_REVISION_TIES) : 0}]
 set units [$block getDbUnitsPerMicron]
 set farthest 0.0
+set revision_diodes 0
 set plain_names {}
 if {$revision_ties} {
   foreach inst [$block getInsts] {
@@ -125,11 +126,18 @@ for {set bit 0} {$bit < $revision_ties} {incr bit} {
     lappend faults "$name is gone"
     continue
   }
+  # Count the antenna diodes apart: the antenna repair after global routing puts one on a long tie net, and a
+  # diode carries no logic, so the bit still follows the one load
   set loads {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend loads $load }
+      if {![$load isInputSignal]} continue
+      if {[string match sky130_fd_sc_hd__diode_* [[[$load getInst] getMaster] getName]]} {
+        incr revision_diodes
+      } else {
+        lappend loads $load
+      }
     }
     if {[llength [[$iterm getNet] getBTerms]]} { lappend faults "$name drives a port" }
   }
@@ -177,6 +185,6 @@ if {[llength $faults]} {
 }
 puts "spares: PASS at $stage, [llength $entries] listed cells present and connected ($summary)"
 if {$revision_ties} {
-  puts [format "spares: PASS at %s, %d metal revision tie cells with one load each, at most %.0f um from their read-data registers" \
-    $stage $revision_ties $farthest]
+  puts [format "spares: PASS at %s, %d metal revision tie cells with one load each, at most %.0f um from their read-data registers, %d antenna diodes on their nets" \
+    $stage $revision_ties $farthest $revision_diodes]
 }

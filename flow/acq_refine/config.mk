@@ -58,7 +58,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # Clock tree
 # Bound the skew, since the tree builder would otherwise spend up to a tenth of the period on timing, and the
 # registers of both levels must stay within 0.6 ns of each other
-export CTS_ARGS = -max_skew 0.15
+export CTS_ARGS = -max_skew 0.15 -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl

@@ -92,7 +92,7 @@ export SETUP_SLACK_MARGIN = 0.15
 # The builder balances by the platform's wire values, and the sign-off's extraction reads its long branches
 # 0.3 to 0.4 ns slower, so the routed top is balanced again on that extraction before its repair
 # (flow/clock_balance.tcl, run T30).
-export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
+export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
 # that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).

@@ -935,6 +935,259 @@ The partition takes ``REFINE_CHAINS`` = 10 of the chains and the top the other s
 
 The longest chain is 5.7% longer than the shortest. With nine partition chains the lengths would be 1,039 and 845, 23% apart. The chains are stitched after global placement in strips by location, ``clk_core`` flops first. The top's chains pass once from ``clk_core`` to ``clk_axi`` flops, through one lockup latch (``sky130_fd_sc_hd__dlxtn_1``), and each synchronizer's second flop follows its first in the chain.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional change can be made with new metal and via masks alone. They are created after global placement and before the scan chains are stitched, by ``flow/spares.tcl`` in the hook ``flow/global_place_hook.tcl``, which then runs the stitch. They stand in clusters spread over every standard-cell row of the level, with larger clusters beside the logic that the planned revision C joins. Figures in this section are from runs P22 and T53 unless marked.
+
+Mix
+~~~
+
+Each cluster holds the kinds of cell that the level's own logic uses most, in the level's drive strengths, and one or two antenna diodes (``sky130_fd_sc_hd__diode_2``) for a long new net. The flops are the level's scan flop, ``sky130_fd_sc_hd__sdfxtp_1``, which has no reset pin. Wider functions are built from several spares, and an inverter turns an ``xor2`` into an ``xnor2``. The use of each kind was counted on the placed levels of runs T51 and P21, spares left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Top, a cluster
+     - Partition, a cluster
+     - Used at the top (of 39,510)
+     - Used in the partition (of 38,128)
+   * - inverter
+     - ``inv_2``
+     - 2
+     - 2
+     - 8,114
+     - 2,978
+   * - buffer
+     - ``buf_4``
+     - 2
+     - 2
+     - 5,650
+     - 1,412
+   * - NAND
+     - ``nand2_1``
+     - 1
+     - 1
+     - 2,632
+     - 2,371
+   * - NOR
+     - ``nor2_1``
+     - 1
+     - 2
+     - 1,370
+     - 2,867
+   * - AND-OR-invert
+     - ``a21oi_1``
+     - 1
+     - 2
+     - 1,166
+     - 2,587
+   * - OR-AND-invert
+     - ``o21ai_1``
+     - 1
+     - 2
+     - 2,287
+     - 2,638
+   * - exclusive OR
+     - ``xor2_1``
+     - 1
+     - 2
+     - 1,392 (and 809 ``xnor2``)
+     - 3,021 (and 2,197 ``xnor2``)
+   * - multiplexer
+     - ``mux2_1``
+     - 1
+     - 1
+     - 7
+     - 2
+   * - scan flop
+     - ``sdfxtp_1``
+     - 1 (``clk_core``)
+     - 2 (``clk_core``)
+     - 5,874
+     - 9,348
+   * - antenna diode
+     - ``diode_2``
+     - 2
+     - 1
+     -
+     -
+   * - total
+     -
+     - 13
+     - 17
+     -
+     -
+
+Inverters and buffers lead at the top because the repairs add them. Synthesis maps almost no multiplexer, but one ``mux2`` stands for a ``nand2`` pair and an inverter, which a change of a read or select path needs. The partition's share of flops (27% of its cells) gives it two flops a cluster.
+
+Each cluster also holds its tie cells (``sky130_fd_sc_hd__conb_1``), one for every 16 tied inputs or fewer, which makes two at the top and two in the partition.
+
+Placement
+~~~~~~~~~
+
+Every point of a standard-cell row of a level must lie within 150 um of the centre of a cluster. This covers the port band and the register file, the channels, the west strip, the gaps between the bank columns and the strip under the partition at the top, and the tap groups of the partition. The script places the clusters so:
+
+1. Sample the rows every 10 um on every fourth row.
+2. Take the row point nearest the middle of each square of a 190 um grid over the core.
+3. Add a cluster at every row point that lies farther than 135 um from all clusters.
+4. Drop each cluster whose row points all lie within 135 um of another, those that reach the fewest points first.
+
+At the top, where a grid square that falls mostly in a bank puts its cluster on the bank's edge beside its pins, each cluster is then moved three times to the row point nearest the middle of the row points that lie nearest to it, and steps 3 and 4 follow each move. Channel 1 then holds one line of clusters in its middle instead of two on its edges, whose extra cells had made global routing fail there at 150% (run T52). Note that channel 1 stays the tightest spot: the top routed at 148% there (run T53) and failed at 155% in a later build (run T53b), so the spares are not yet routable there with margin (run record *Spare cells*). The partition's core is rows alone, so its clusters stay where the grid puts them.
+
+Steps 3 and 4 count with 135 um and not 150 um, because the legaliser moves the cells of a cluster and the samples miss the points between them. Without that margin a point of the top's west strip lay 154.8 um from its nearest cluster once placed (run T51). Every cluster stands on rows, so none lies in a macro's area. A cluster in a gap of the burst or replica row, where a soft blockage keeps the tracks for wires, holds two inverters, two buffers and two diodes and nothing else. The floorplan check does not count cells in these gaps.
+
+Three larger clusters are added at the top, each at the row point nearest the median of the cells that it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beside
+     - Flops
+     - Gates and diodes
+   * - the register file, ``u_axi_regs.*``
+     - 8 on ``clk_axi``, 4 on ``clk_core``
+     - ``nand2`` 18, ``nor2`` 14, ``inv`` 8, ``buf`` 8, ``mux2`` 8, ``a21oi`` 8, ``o21ai`` 8, ``xor2`` 4, diodes 2
+   * - the register file's read-data registers, ``u_axi_regs.axi_rdata*``
+     - 8 on ``clk_axi``, 4 on ``clk_core``
+     - as above
+   * - the result link, ``u_result_link.*``
+     - 4 on ``clk_core``
+     - 4 of each gate kind, diodes 2
+
+These counts are twice the trial count of revision C's change (two ``clk_axi`` flops and 27 gates at the register file, one ``clk_core`` flop and two gates at the result link), and at least 8 flops on ``clk_axi``, 4 on ``clk_core`` and 8 of each gate kind beside the register file. The register file has two clusters, because its placement splits: its control registers stand in channel 1 and its read-data registers at the top of the port band, some 470 um apart. A change there needs gates at both ends, and the ``clk_core`` flops beside it hold a core flag between two ``clk_axi`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Flops on
+   * - the two beside the register file
+     - ``clk_axi`` and ``clk_core``
+   * - every other cluster of the top and every cluster of the partition
+     - ``clk_core``
+   * - clusters in the soft-blocked gaps
+     - none
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare gate is tied to the low output of a tie cell of its own cluster, and every output is left open. The sign-off's constraints and the cells' Liberty set no fanout limit, and 16 inputs with their short wires load a tie cell with about 0.05 pF, against its limit of 1.79 pF. Tie cells keep a free site on each side, as every tie cell does (``flow/tie_padding.tcl``). The gates, the diodes, the tie cells and the tie nets are ``dont_touch``, so that no repair sizes, buffers or removes them.
+
+A spare flop has its D input tied low, its scan enable on ``scan_en`` and its clock on the root net of its clock (``clk_core``, or ``clk_axi`` beside the register file) before the tree is built. The tree builder therefore takes it as a sink of an ungated branch, and a flop taken later adds no clock sink. The stitch puts the spare flops on the chains like every other flop. With the spare flops on the roots, the tree builder left to itself kept to the buffer family alone, which put the partition's registers 3.28 to 3.32 ns from its clock pin against 2.16 to 2.18 ns without spares (run P22), and the top's registers 0.8 to 1.0 ns later. Both levels therefore name the tree's cells, the kit's buffers and inverters of every size (``CTS_CELLS`` in ``flow/spares.mk``). Where a cluster stands away from every other register (in the west strip, the gaps and the strip under the partition), its flops get a clock leaf of their own: 19 leaves at the top and 8 in the partition hold spare flops alone (runs T53b and P22b). The flops are not ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop (ODB-0370). A check (``flow/spare_check.tcl``) guards every spare instead. It runs after the placement repair, after the tree, after routing, after the routed repair, on the final database and after revision B's ECO, and it stops the flow unless, for every spare in the list that the spare script wrote:
+
+- the cell is there under its name and of its kind (a flop may change its drive);
+- a gate, diode or tie cell is still ``dont_touch``, and a gate's inputs are on a spare tie cell's low output and its output drives nothing;
+- a flop's D input is on a spare tie cell, its scan enable reaches ``scan_en``, its scan input is driven, its output drives the chain, and its clock reaches its clock's port through repeaters alone, with an even number of inversions.
+
+``make check-spares-case`` gives the check a list that names a missing cell and a flop on the wrong clock, and the check must fail on both.
+
+Taking spares in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is mapped onto the routed netlist by hand as a list of new cells and their connections to named nets. For each new cell the ECO takes the nearest spare of that kind, and for a flop of that clock, disconnects the inputs from their tie cell and connects them, and routes only the changed nets with every other wire held. A taken flop keeps its clock wire, its scan enable and its place on its chain, so that no clock sink is added and the chains keep their lengths. The spare flops have no reset pin, so a taken flop gets its synchronous reset through spare gates on its D input. A new net longer than about 600 um is buffered through spare buffers of the clusters along its way. Where a new net breaks an antenna rule that a change of layer cannot mend, the spare diode of a cluster near its gate is connected to it.
+
+Metal revision field
+~~~~~~~~~~~~~~~~~~~~
+
+ID bits 15:8 come from eight tie cells, ``u_axi_regs.u_metal_revision.g_bit[N].u_tie`` (``sky130_fd_sc_hd__conb_1``), each with one load on its low output in revisions A and B. To change bit ``N`` you move that load to the cell's high output, one wire and via change at the cell.
+
+The floorplan step repairs tie fan-out after the footprint step. It replaces every tie cell that is not ``dont_touch`` by new cells under other names beside each load, even a cell with one load, and keeps a ``dont_touch`` cell as it is. The top's footprint step (``flow/kimono_acq/footprint.tcl``) therefore sets the eight cells ``dont_touch`` and stops the flow unless it finds all eight. After global placement the spare script moves each cell beside the read-data register (``u_axi_regs.axi_rdata[8+N]``) that its load feeds through the read multiplexer. The spare check verifies after every stage that each of the eight is there under its name with exactly one load, that this load leads through the multiplexer to ``axi_rdata[8+N]`` and to no other flop, and that the cell lies within 100 um of that register. Antenna diodes on a tie net are not counted as loads, since they carry no logic.
+
+Note that placement puts the read multiplexer in channel 1 with the register file's control registers, so each tie net runs 500 to 558 um from the port band to its load (run T53), and the antenna repair after global routing puts a diode on seven of the eight. A via change at the tie cell leaves the diode on the load's side of the net.
+
+Counts
+~~~~~~
+
+The counts of runs P22 and T53, taken from the placed levels by ``flow/spare_report.py``, which ``make place-LEVEL`` runs and which fails if a row point lies more than 150 um from a cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kimono_acq`` (T53)
+     - ``acq_refine`` (P22)
+   * - clusters
+     - 148: 129 of 13 spares, 16 in soft-blocked gaps of 6, three larger ones of 90, 90 and 38
+     - 48 of 17 spares
+   * - spare cells, without tie cells
+     - 1,991
+     - 816
+   * - share of the level's cells other than tap, fill and decap
+     - 4.74% of 42,007
+     - 2.10% of 38,917
+   * - tie cells
+     - 301
+     - 96
+   * - spare flops
+     - 157 (141 on ``clk_core``, 16 on ``clk_axi``)
+     - 96
+   * - farthest row point from a cluster's centre
+     - 133.1 um
+     - 125.4 um
+   * - farthest cell from its cluster's centre
+     - 38 um
+     - 19 um
+   * - scan flops and chains
+     - 6,031 on 6 chains of 1,005 or 1,006
+     - 9,444 on 10 chains of 944 or 945
+
+Both levels hold more than the 1.5% of their cells that the specification asks. The count follows from the reach of 150 um, which needs a cluster for every 0.03 to 0.04 mm2 of rows, and the top's bands are narrow, so its clusters serve fewer rows each. The longest chain is 6.6% longer than the shortest, within the 10% of section *Clocks, resets and test*.
+
+Beside the units that revision C joins, the placed top holds these spares within 150 um of the median of the unit's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - ``nand2``
+     - ``nor2``
+     - ``inv``
+     - ``buf``
+     - ``mux2``
+     - ``a21oi``
+     - ``o21ai``
+     - ``xor2``
+     - diodes
+   * - register file, (1,080, 664) um
+     - 8 ``clk_axi``, 6 ``clk_core``
+     - 20
+     - 16
+     - 12
+     - 12
+     - 10
+     - 10
+     - 10
+     - 6
+     - 6
+   * - read-data registers, (1,107, 189) um
+     - 8 ``clk_axi``, 7 ``clk_core``
+     - 20
+     - 17
+     - 16
+     - 14
+     - 10
+     - 10
+     - 11
+     - 6
+     - 9
+   * - result link, (2,939, 718) um
+     - 7 ``clk_core``
+     - 7
+     - 7
+     - 10
+     - 9
+     - 6
+     - 7
+     - 7
+     - 7
+     - 7
+
+The eight metal revision tie cells lie at most 18 um from their read-data registers in the placed top.
+
 Revision B
 ----------
 

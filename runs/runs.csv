@@ -73,3 +73,11 @@ T42,kimono_acq,1.1 gating,"views from OpenROAD's extraction, top rebuilt from sy
 P20,acq_refine,TAPS 80 frozen,"release 1.1 build: full sign-off with --release",0.564,0.000,0.109,,0,470401,34536,"make signoff of 236e6fb on a clean clone beside the project with SIGNOFF_FLAGS=--release: SIGNOFF PASS, 28 checks, the lock judged; same layout as P18; 70.96 mW over its refine passes"
 T43,kimono_acq,1.1 gating,"release 1.1 build: routed, balanced, repaired, full sign-off with --release",0.278,0.000,0.074,,0,446795,29001,"same DEF as T41, byte for byte: SIGNOFF PASS, 31 checks; power 249.1 mW; flat clock 3.807 and 0.430 ns at ss, 1.422 and 0.183 ns at ff; IR 0.737%; every own check passed; partition views 32 to 50 ps early (make view-insertion, run on this build afterwards)"
 B10,kimono_acq_revb,1.1 gating,"release 1.1 build: ECO routed and repaired, full sign-off with --release",0.278,0.000,0.075,,0,450232,,"SIGNOFF PASS, 32 checks; ECO report 371 added and 58 moved (429 of 1,200), clock tree the same (865 cells, 591 leaves); result_ready +0.498 ns in the router; power 249.1 mW; flat clock 3.809 and 0.433 ns at ss"
+P21,acq_refine,1.2 metal revision,"spares on a 200 um grid; routed, views",0.622,0.000,0.109,135,0,475411,34536,"router's figures after routing (no repair needed); 39 clusters, 663 spare cells (1.71%) and 78 tie cells; farthest row point 149.8 um from a cluster; the tree builder's bufbuf_8 on eight spare flops' clocks first failed the spare check, which now follows it; every spare check then passed"
+T50,kimono_acq,1.2 metal revision,"spares on P21's views; placed",,,,,not routed,,27527,"stopped by the spare check after placement: a metal revision tie cell 656 um from its read-data register, placed beside its load in channel 1; 120 clusters, 1,648 spare cells; cells in synthesis's own count"
+T51,kimono_acq,1.2 metal revision,"tie cells beside their read-data registers; placed",,,,,not routed,,27527,"tie cells within 19 um of their registers; the spare report failed: a west strip point at (421, 405) um lay 154.8 um from the nearest cluster once placed; 3.98% spares"
+P22,acq_refine,1.2 metal revision,"clusters laid out to reach 135 um on a 190 um grid; routed, views",0.266,0.000,0.126,153,0,474981,34536,"router's figures after routing (no repair needed); 48 clusters, 816 spare cells (2.10%) and 96 tie cells; farthest row point 125.4 um; chains 944 or 945; spare checks passed; tree of buffers alone (CTS-0934), 3.277 to 3.320 ns from the clock pin by the tree builder's estimate"
+T52,kimono_acq,1.2 metal revision,"top on P22's views; global route failed",,,,17585,not routed,,27527,"GRT-0232 at 150% near (1476.6, 731.4) um in channel 1, 1,103 nets across 906 tracks round u_bst1 and u_fft1 (release build: 144%, 4 edges short); two lines of clusters on channel 1's edges beside the banks' pins; 157 clusters, 2,136 spare cells (5.07%)"
+T53,kimono_acq,1.2 metal revision,"clusters centred; routed, balance step stopped",,,,25843,0,,27527,"global route 148% near (1531.8, 731.4) um, 73 edges short; no DRC violation after detailed routing; tree of buffers alone (CTS-0934): registers 4.174 to 4.999 ns at ss before the balance step, partition's 3.303 to 3.483 ns from its pin; balance rounds gained 0.15 to 0.24 ns each, stopped; 148 clusters, 1,991 spare cells (4.74%), farthest row point 133.1 um"
+P22b,acq_refine,1.2 metal revision,"P22's placement, tree from named buffers and inverters; routed, views; sign-off lock, equiv, rtl, structure, slack, constrained",0.554,0.000,0.082,150,0,475137,34536,"sign-off setup +0.554 ns and hold +0.082 ns (router's own +0.335 and +0.096); lock, equiv, rtl, structure, slack and constrained passed; scan shift of 10 chains of 944 or 945 passed; tree 2.165 to 2.195 ns from the clock pin by the tree builder's estimate (P22 3.277 to 3.320, release 2.160 to 2.184); 8 clock leaves hold spare flops alone; spare checks passed at every stage"
+T53b,kimono_acq,1.2 metal revision,"T53 on P22b's views with named tree cells; global route failed",,,,18478,not routed,,27626,"GRT-0116 at 155% near (1587.0, 607.2) um on u_bst1's north edge, 1,121 nets across 908 tracks round u_bst1 and u_fft1, 1,018 edges short; tree builder's latest register 3.640 ns (release 3.518, T53 4.366); 148 clusters, 1,991 spare cells (4.77%); 19 clock leaves hold spare flops alone"

@@ -162,6 +162,8 @@ The partition of run P22b is the first base whose spares are on the chains with 
    * - timing of the partition (``make timing-acq_refine``)
      - lock, slack and constrained passed: setup +0.554 ns, hold +0.082 ns at the sign-off (release build +0.564 and +0.109 ns)
 
+The placed levels of runs T53b and P22b also pass CI's floorplan and scan check (``make check-floorplan``: 13 passed, utilization 54.4%, 16 chains of 944 to 1,006 flops, 6.6% apart) and the early sign-off on their placed DEFs (``make early-LEVEL``: lock, sdc, constrained, exceptions and placement passed at both levels).
+
 The structure check, which fails on a constant output, an unread input or a badly driven net, passed with every spare gate's output open and every spare flop's D input tied.
 
 The top has no routed base with the named tree cells, because run T53b failed global routing. Its sign-off groups (lock, equiv, rtl and structure, and slack, electrical, clocks and placement), its scan shift and the flat clock tree check were therefore not run, and neither was the flat check over both levels.

@@ -81,3 +81,11 @@ T44,kimono_acq,1.1 gating,clock tree,,,,,,,27527,"release netlist held, partitio
 T45,kimono_acq,1.1 metal revision,clock tree,,,,,,,27490,"synthesis on the new views from this branch's RTL (27,527 cells for the release netlist): the tree builder kept to buffers and inverters (1,215 leaf buffers), registers' mean 3.357 ns, SRAM pins up to 3.605 ns at its estimate; with the families named 3.322 and 3.517 ns; its own tree failed global route at 152% near (2042.4, 814.2) um, 20,580 tracks over"
 T46,kimono_acq,1.1 metal revision,global route failed,,,,19944,,,27490,"T45 with the release tree's families named: 151% near (1490.4, 731.4) um, 1,100 nets across the edge between u_bst1 and u_fft1 where 918 tracks cross it; not built further"
 T47,kimono_acq,1.1 gating,"synthesis on the new views (T42's netlist), named tree cells, balance by the partition's view; routed, balanced, repaired, sign-off slack, electrical and clocks",0.070,0.000,0.049,14666,0,,27559,"view check within 0.001 ns at ss, tt and ff; balance: no stronger cell past 7 sizes, plan 4.128 ns and SRAM pins 4.136 ns; 181 slew or load misses left by the routed repair; flat 4.234 and 0.571 ns at ss, 1.581 and 0.239 ns at ff (limits 4.0 and 0.6); sign-off slack passes, electrical fails (52 slew pins at ss, worst 2.166 ns) and clocks fails (register clock slew 154.2 ps at tt); named cells set back"
+P21,acq_refine,1.2 metal revision,"spares on a 200 um grid; routed, views",0.622,0.000,0.109,135,0,475411,34536,"router's figures after routing (no repair needed); 39 clusters, 663 spare cells (1.71%) and 78 tie cells; farthest row point 149.8 um from a cluster; the tree builder's bufbuf_8 on eight spare flops' clocks first failed the spare check, which now follows it; every spare check then passed"
+T50,kimono_acq,1.2 metal revision,"spares on P21's views; placed",,,,,not routed,,27527,"stopped by the spare check after placement: a metal revision tie cell 656 um from its read-data register, placed beside its load in channel 1; 120 clusters, 1,648 spare cells; cells in synthesis's own count"
+T51,kimono_acq,1.2 metal revision,"tie cells beside their read-data registers; placed",,,,,not routed,,27527,"tie cells within 19 um of their registers; the spare report failed: a west strip point at (421, 405) um lay 154.8 um from the nearest cluster once placed; 3.98% spares"
+P22,acq_refine,1.2 metal revision,"clusters laid out to reach 135 um on a 190 um grid; routed, views",0.266,0.000,0.126,153,0,474981,34536,"router's figures after routing (no repair needed); 48 clusters, 816 spare cells (2.10%) and 96 tie cells; farthest row point 125.4 um; chains 944 or 945; spare checks passed; tree of buffers alone (CTS-0934), 3.277 to 3.320 ns from the clock pin by the tree builder's estimate"
+T52,kimono_acq,1.2 metal revision,"top on P22's views; global route failed",,,,17585,not routed,,27527,"GRT-0232 at 150% near (1476.6, 731.4) um in channel 1, 1,103 nets across 906 tracks round u_bst1 and u_fft1 (release build: 144%, 4 edges short); two lines of clusters on channel 1's edges beside the banks' pins; 157 clusters, 2,136 spare cells (5.07%)"
+T53,kimono_acq,1.2 metal revision,"clusters centred; routed, balance step stopped",,,,25843,0,,27527,"global route 148% near (1531.8, 731.4) um, 73 edges short; no DRC violation after detailed routing; tree of buffers alone (CTS-0934): registers 4.174 to 4.999 ns at ss before the balance step, partition's 3.303 to 3.483 ns from its pin; balance rounds gained 0.15 to 0.24 ns each, stopped; 148 clusters, 1,991 spare cells (4.74%), farthest row point 133.1 um"
+P22b,acq_refine,1.2 metal revision,"P22's placement, tree from named buffers and inverters; routed, views; sign-off lock, equiv, rtl, structure, slack, constrained",0.554,0.000,0.082,150,0,475137,34536,"sign-off setup +0.554 ns and hold +0.082 ns (router's own +0.335 and +0.096); lock, equiv, rtl, structure, slack and constrained passed; scan shift of 10 chains of 944 or 945 passed; tree 2.165 to 2.195 ns from the clock pin by the tree builder's estimate (P22 3.277 to 3.320, release 2.160 to 2.184); 8 clock leaves hold spare flops alone; spare checks passed at every stage"
+T53b,kimono_acq,1.2 metal revision,"T53 on P22b's views with named tree cells; global route failed",,,,18478,not routed,,27626,"GRT-0116 at 155% near (1587.0, 607.2) um on u_bst1's north edge, 1,121 nets across 908 tracks round u_bst1 and u_fft1, 1,018 edges short; tree builder's latest register 3.640 ns (release 3.518, T53 4.366); 148 clusters, 1,991 spare cells (4.77%); 19 clock leaves hold spare flops alone"

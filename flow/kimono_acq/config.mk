@@ -37,7 +37,7 @@ export DIE_AREA = 0 0 $(shell echo "$(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN_X)" | b
 export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) \
                    $(shell echo "$(TOP_CORE_WIDTH) + $(TOP_MARGIN_X)" | bc) \
                    $(shell echo "$(TOP_CORE_HEIGHT) + $(TOP_MARGIN_Y)" | bc)
-export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/kimono_acq/pins.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/kimono_acq/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/kimono_acq/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
@@ -52,9 +52,29 @@ export SCAN_ASYNC_INPUTS = rst_core_n rst_axi_n
 # Keep the density low, so that the FFT logic spreads along the channels instead of packing round the middle
 # gap, where the global route overflowed
 export PLACE_DENSITY ?= 0.40
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
+
+# Spare cells, placed before the chains are stitched: kit cell and count of a cluster
+include $(FLOW_ROOT)/flow/spares.mk
+# A small mix in every cluster: with 12 cells and a flop in each of 148 clusters, 2,292 spare and tie cells came
+# after global placement, and global routing failed at 155% on u_bst1's north edge in channel 1 (run T53b), where
+# the release build read 144%. The larger clusters below hold what revision C needs.
+export SPARE_MIX = inv_2 1 buf_4 1 nand2_1 1 nor2_1 1 a21oi_1 1 mux2_1 1 diode_2 1
+export SPARE_FLOPS = clk_core 1
+# Centre the clusters three times in the row points nearest to them. Without it the grid squares that fall
+# mostly in a bank put two lines of clusters on the edges of channel 1, beside the banks' pins, and global
+# routing failed there at 150% (run T52).
+export SPARE_CENTRE_ROUNDS = 3
+# Larger clusters beside the logic that the planned revision C joins, the register file's control and read data
+# and the result link: cells named, flops of each clock, gates
+export SPARE_UNITS = u_axi_regs.* {clk_axi 8 clk_core 4} \
+                     {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
+                     u_axi_regs.axi_rdata* {clk_axi 8 clk_core 4} \
+                     {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
+                     u_result_link.* {clk_core 4} \
+                     {inv_2 4 buf_4 4 nand2_1 4 o21ai_1 4 nor2_1 4 a21oi_1 4 xor2_1 4 mux2_1 4 diode_2 2}
 
 # Repair
 export TNS_END_PERCENT = 100
@@ -75,12 +95,11 @@ export SETUP_SLACK_MARGIN = 0.15
 # The builder balances by the platform's wire values, and the sign-off's extraction reads its long branches
 # 0.3 to 0.4 ns slower, so the routed top is balanced again on that extraction before its repair
 # (flow/clock_balance.tcl, run T30).
-# The tree builder picks its cells itself. On the tops built on the partition's views from OpenROAD's extraction
-# it kept to two families, with 1.6 and 2.2 times the release tree's leaf buffers (runs T44 and T45). Naming the
-# release tree's families (-buf_list) gave lower trees at the clock tree stage, but routed on T42's netlist the
-# balance step found no stronger cell after 7 sizes and the flat insertion read 4.234 ns at ss, where T42's own
-# tree had taken 61 sizes and read 4.052 ns (run T47), so the builder keeps its choice.
-export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full
+# The tree builder otherwise picks its cells itself. On the tops built on the partition's views from OpenROAD's
+# extraction it kept to two families, with 1.6 and 2.2 times the release tree's leaf buffers (runs T44 and T45),
+# and with the spare flops on the clock roots it kept to buffers alone, which put the tree 0.8 to 1.0 ns late
+# (run T53). The tree's cells are therefore named (flow/spares.mk).
+export CTS_ARGS = -max_skew 0.52 -distance_between_buffers 1500 -max_slew 0.18 -apply_ndr full -buf_list {$(CTS_CELLS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
 # that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).

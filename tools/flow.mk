@@ -39,3 +39,9 @@ $(foreach level,acq_refine kimono_acq,$(eval $(call equivalence_rule,$(level))))
 .PHONY: equivalence-revb
 equivalence-revb:
 	EQCHECK_NAME=kimono_acq_revb bash $(TOOLS_DIR)eqcheck_level.sh kimono_acq $(REVB_WORK)/results/6_final.v
+
+# Revision C's final netlist against its patched RTL
+.PHONY: equivalence-revc
+equivalence-revc:
+	EQCHECK_NAME=kimono_acq_revc EQCHECK_DESIGN=$(FLOW_ROOT)/designs/kimono_acq_revc.json \
+	  bash $(TOOLS_DIR)eqcheck_level.sh kimono_acq $(REVC_WORK)/results/6_final.v

@@ -94,6 +94,7 @@ endef
 $(eval $(call handoff_rules,acq_refine,$(call results,acq_refine),$(SIGNOFF_OUT)/acq_refine))
 $(eval $(call handoff_rules,kimono_acq,$(call results,kimono_acq),$(SIGNOFF_OUT)/kimono_acq))
 $(eval $(call handoff_rules,kimono_acq_revb,$(REVB_RESULTS),$(SIGNOFF_OUT)/kimono_acq_revb))
+$(eval $(call handoff_rules,kimono_acq_revc,$(REVC_RESULTS),$(SIGNOFF_OUT)/kimono_acq_revc))
 
 .PHONY: handoff
 handoff: $(foreach name,$(HANDOFF_NAMES),handoff-$(name))

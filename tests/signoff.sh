@@ -72,6 +72,15 @@ if [[ $top_built == 1 ]]; then
     verdict "flow kimono_acq_revb" FAIL
   fi
 fi
+# Build revision C, the metal-only change, on revision B
+revc_built=0
+if [[ $revb_built == 1 ]]; then
+  if step revision-c make revc; then
+    revc_built=1
+  else
+    verdict "flow kimono_acq_revc" FAIL
+  fi
+fi
 if [[ -n $partition_job ]]; then
   wait "$partition_job"
   # The verdict of a background job is lost with its shell, so read it again from the log
@@ -81,6 +90,7 @@ if [[ -n $partition_job ]]; then
 fi
 [[ $top_built == 1 ]] && judge signoff/kimono_acq.toml
 [[ $revb_built == 1 ]] && judge signoff/kimono_acq_revb.toml
+[[ $revc_built == 1 ]] && judge signoff/kimono_acq_revc.toml
 
 # Run the project's own checks on the final layouts
 own() {
@@ -114,6 +124,18 @@ own revb-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_r
   FLAT_OUT_ROOT=build/checks/flat_timing_revb bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
 own revb-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revb \
   bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
+
+# Run the own checks of revision C: its bench's mutants, equivalence to its RTL, scan shift, and the clock trees
+# and timing flat with revision B's budgets
+own revc-mutants make revc-mutants
+own revc-equivalence make equivalence-revc
+own revc-scan-shift make revc-scan-shift
+own revc-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_revc \
+  bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq_revc"
+own revc-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
+  FLAT_OUT_ROOT=build/checks/flat_timing_revc bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revc"
+own revc-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revc \
+  bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revc"
 
 # Write the hand-off views of every level and revision from their layouts and sign-off runs
 own handoff-views make handoff

@@ -11,7 +11,7 @@ REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVB_WORK) FLOW_VARIANT=$(REVB_VARIANT) \
             OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: revb revb-eco revb-finish revb-pictures revb-timing revb-clock-tree revb-scan-shift
+.PHONY: revb revb-eco revb-finish revb-pictures
 
 revb: revb-eco revb-finish revb-pictures
 
@@ -46,21 +46,25 @@ revb-pictures:
 	  PICTURE_PNG=$(REVB_WORK)/port_band_$(revision).png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(FLOW_ROOT)/flow/picture_band.tcl &&) true
 
-# Own checks of revision B: scan shift of every chain, and the clock trees and timing flat across both levels
-# with revision B's budgets in the functional mode
-revb-scan-shift:
-	cp $(REVB_WORK)/results/6_final.v $(REVB_WORK)/results/revb_final.v
+# Own checks of a later revision: scan shift of every chain, and the clock trees and timing flat across both
+# levels with revision B's budgets in the functional mode
+define revision_checks
+.PHONY: $(1)-scan-shift $(1)-clock-tree $(1)-timing
+$(1)-scan-shift:
+	cp $(2)/results/6_final.v $(2)/results/$(1)_final.v
 	PARTITION_NETLIST=$(call results,acq_refine)/6_final.v \
 	STITCH_LOG=$(FLOW_BUILD)/kimono_acq/logs/sky130hd/kimono_acq/base/3_3_place_gp.log \
-	  bash $(FLOW_ROOT)/checks/scan_shift/run.sh kimono_acq $(REVB_WORK)/results/revb_final.v
+	  bash $(FLOW_ROOT)/checks/scan_shift/run.sh kimono_acq $(2)/results/$(1)_final.v
 
-revb-clock-tree:
-	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/clock_tree_revb \
-	  bash $(FLOW_ROOT)/checks/clock_tree.sh $(call results,acq_refine) $(REVB_RESULTS)
+$(1)-clock-tree:
+	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/clock_tree_$(1) \
+	  bash $(FLOW_ROOT)/checks/clock_tree.sh $(call results,acq_refine) $(3)
 
-revb-timing:
+$(1)-timing:
 	FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
-	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_revb \
-	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(REVB_RESULTS)
-	FLAT_MODES=shift FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_revb \
-	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(REVB_RESULTS)
+	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_$(1) \
+	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(3)
+	FLAT_MODES=shift FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_$(1) \
+	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(3)
+endef
+$(eval $(call revision_checks,revb,$(REVB_WORK),$(REVB_RESULTS)))

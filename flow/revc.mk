@@ -117,27 +117,11 @@ revc-mutants: revc-sources
 	bash $(FLOW_ROOT)/flow/revc_mutants.sh
 
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
-.PHONY: revc revc-scan-shift revc-clock-tree revc-timing
+.PHONY: revc
 revc: revc-synth
 	$(MAKE) --no-print-directory revc-map
 	$(MAKE) --no-print-directory revc-eco
 	$(MAKE) --no-print-directory revc-finish
 
-# Own checks of revision C: scan shift of every chain, and the clock trees and timing flat across both levels
-# with revision B's budgets
-revc-scan-shift:
-	cp $(REVC_WORK)/results/6_final.v $(REVC_WORK)/results/revc_final.v
-	PARTITION_NETLIST=$(call results,acq_refine)/6_final.v \
-	STITCH_LOG=$(FLOW_BUILD)/kimono_acq/logs/sky130hd/kimono_acq/base/3_3_place_gp.log \
-	  bash $(FLOW_ROOT)/checks/scan_shift/run.sh kimono_acq $(REVC_WORK)/results/revc_final.v
-
-revc-clock-tree:
-	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/clock_tree_revc \
-	  bash $(FLOW_ROOT)/checks/clock_tree.sh $(call results,acq_refine) $(REVC_RESULTS)
-
-revc-timing:
-	FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
-	FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_revc \
-	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(REVC_RESULTS)
-	FLAT_MODES=shift FLAT_OUT_ROOT=$(FLOW_ROOT)/build/checks/flat_timing_revc \
-	  bash $(FLOW_ROOT)/checks/flat_timing.sh $(call results,acq_refine) $(REVC_RESULTS)
+# Own checks of revision C, as revision B's
+$(eval $(call revision_checks,revc,$(REVC_WORK),$(REVC_RESULTS)))

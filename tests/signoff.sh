@@ -117,25 +117,19 @@ own equivalence-kimono_acq make equivalence-kimono_acq
 revb_def=build/flow/kimono_acq_revb/results/6_final.def
 own revb-eco-report make eco-report ECO_REPORT_DEF_B=$revb_def ECO_REPORT_DIR=build/eco_report
 own revb-equivalence make equivalence-revb
-own revb-scan-shift make revb-scan-shift
-own revb-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_revb \
-  bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq_revb"
-own revb-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
-  FLAT_OUT_ROOT=build/checks/flat_timing_revb bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
-own revb-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revb \
-  bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revb"
 
-# Run the own checks of revision C: its bench's mutants, equivalence to its RTL, scan shift, and the clock trees
-# and timing flat with revision B's budgets
-own revc-mutants make revc-mutants
-own revc-equivalence make equivalence-revc
-own revc-scan-shift make revc-scan-shift
-own revc-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_revc \
-  bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq_revc"
-own revc-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
-  FLAT_OUT_ROOT=build/checks/flat_timing_revc bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revc"
-own revc-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_revc \
-  bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_revc"
+# Run each later revision's scan shift, and its clock trees and timing flat with revision B's budgets
+for revision in revb revc; do
+  [[ $revision == revc ]] && own revc-mutants make revc-mutants
+  [[ $revision == revc ]] && own revc-equivalence make equivalence-revc
+  own $revision-scan-shift make $revision-scan-shift
+  own $revision-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_$revision \
+    bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq_$revision"
+  own $revision-flat-timing-func env FLAT_MODES=func FLAT_SDC="constraints/kimono_acq_revb_func.sdc constraints/func_case.sdc" \
+    FLAT_OUT_ROOT=build/checks/flat_timing_$revision bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_$revision"
+  own $revision-flat-timing-shift env FLAT_MODES=shift FLAT_OUT_ROOT=build/checks/flat_timing_$revision \
+    bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq_$revision"
+done
 
 # Write the hand-off views of every level and revision from their layouts and sign-off runs
 own handoff-views make handoff

@@ -361,10 +361,10 @@ class Mapper:
 
 
 # Place each new cell at the mean of the pins that it joins, then take the nearest free spare of its kind
-def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots):
+def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=()):
     spares = collections.defaultdict(list)
     for name, (master, pins) in design.instances.items():
-        if not re.match(spare_pattern, name) or name not in locations:
+        if not re.match(spare_pattern, name) or name not in locations or name in excluded:
             continue
         family = re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", master)
         kind = {value: key for key, value in KIND_CELL.items()}.get(family)
@@ -536,6 +536,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed layout, to take spares from")
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
     parser.add_argument("--edits", help="write the layout's edits here")
+    parser.add_argument("--exclude", help="file of spares not to take, one name a line")
     arguments = parser.parse_args()
 
     print(f"eco_map: reading {arguments.netlist}")
@@ -553,7 +554,11 @@ def main():
     if arguments.def_file:
         locations = design.locations
         clock_roots = trace_clock_roots(design, ["clk_core", "clk_axi"])
-        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots)
+        excluded = set()
+        if arguments.exclude:
+            excluded = {line.strip().replace("\\", "") for line in open(arguments.exclude) if line.strip()}
+            print(f"eco_map: {len(excluded)} spares left out")
+        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded)
 
         # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,
         # carries the new register's output

@@ -31,7 +31,8 @@ revc-map:
 	mkdir -p $(REVC_WORK)/map
 	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
 	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
-	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt
+	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt \
+	  $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE))
 
 # Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
 REVC_VARIANT = revc
@@ -118,9 +119,20 @@ revc-mutants: revc-sources
 
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
 .PHONY: revc
+# A spare whose output pin the base's held wires cover has no access point, and the router names it. The mapping
+# then leaves that spare out and takes the next nearest, for at most five rounds.
+REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
 revc: revc-synth
-	$(MAKE) --no-print-directory revc-map
-	$(MAKE) --no-print-directory revc-eco
+	mkdir -p $(REVC_WORK)/map
+	: > $(REVC_EXCLUDE)
+	for round in 1 2 3 4 5; do \
+	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) || exit 1; \
+	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
+	  blocked=$$(grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //' | sort -u); \
+	  [ -n "$$blocked" ] && [ $$round -lt 5 ] || exit 1; \
+	  echo "revc: round $$round, spares without access left out: $$blocked"; \
+	  echo "$$blocked" >> $(REVC_EXCLUDE); \
+	done
 	$(MAKE) --no-print-directory revc-finish
 
 # Own checks of revision C, as revision B's

@@ -29,7 +29,15 @@ def build(mapper, design):
             return found[0]
         if found:
             return mapper.gate("inv", [found[0]], label)
-        selected = mapper.gate("mux2", [variables[2], pin, "test_mode"], label)
+
+        # Select it again, taking test_mode and the pin from nearby nets that carry them, so that no port net is
+        # routed anew across the block: in test mode the other domain reset's selection carries the pin
+        test_mode = mapper.find(["test_mode"], lambda v: v["test_mode"], "test_mode", near=design.registers[near])
+        other_variables, other_function = reset(domain_reset, "stage3", pin)
+        pin_copy = mapper.find(other_variables, other_function, f"{label}_pin", near=design.registers[near])
+        if not (test_mode and test_mode[1] and pin_copy and pin_copy[1]):
+            raise SystemExit(f"eco_map: no nets near {near} carry test_mode and {pin}")
+        selected = mapper.gate("mux2", [variables[2], pin_copy[0], test_mode[0]], label)
         return selected if running else mapper.gate("inv", [selected], label)
 
     registers = "u_axi_regs.irq_done"

@@ -44,7 +44,7 @@ import json, sys
 for name in json.load(open(sys.argv[1]))["files"]:
     print(f"{sys.argv[2]}/{name}")
 EOF
-  for model in "$root"/tb/models/*.v; do
+  for model in "$root"/tb/models/*.v "$root"/tests/models/*.v; do
     echo "$model" >> "$list"
   done
 }

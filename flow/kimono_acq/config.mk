@@ -69,10 +69,9 @@ export SPARE_FLOPS = clk_core 1
 export SPARE_CENTRE_ROUNDS = 3
 # Larger clusters beside the logic that the planned revision C joins, the register file's control and read data
 # and the result link: cells named, flops of each clock, gates
-# The register file's read-data registers stand in the port band beside revision B's result pins and chains, and a
-# large cluster there kept revision B's router at a few markers for over an hour (run B12), so the large cluster
-# stands beside the register file's control registers alone.
 export SPARE_UNITS = u_axi_regs.* {clk_axi 8 clk_core 4} \
+                     {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
+                     u_axi_regs.axi_rdata* {clk_axi 8 clk_core 4} \
                      {inv_2 8 buf_4 8 nand2_1 18 o21ai_1 8 nor2_1 14 a21oi_1 8 xor2_1 4 mux2_1 8 diode_2 2} \
                      u_result_link.* {clk_core 4} \
                      {inv_2 4 buf_4 4 nand2_1 4 o21ai_1 4 nor2_1 4 a21oi_1 4 xor2_1 4 mux2_1 4 diode_2 2}
@@ -105,11 +104,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
 # that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).
 export CTS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-# The spare flops leave the clock roots before the tree is built and join the nearest ungated leaf of their clock
-# after it, so that the tree is shaped by the design's registers alone. On the roots they made the builder reach
-# every cluster, and flat over both levels the insertion read 4.187 ns at ss against 4.0 ns (run T55).
-export SPARE_CLOCK_FILE = $(RESULTS_DIR)/spare_clocks.txt
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/pre_cts.tcl
+export PRE_CTS_TCL = $(CTS_ESTIMATES_TCL)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/post_cts.tcl
 
 # Global route

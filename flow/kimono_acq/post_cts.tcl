@@ -3,10 +3,6 @@
 # Delay the AXI clock at its root until its registers' mean arrival meets that of the core clock at the slow
 # corner, because paths between the two clocks are timed as related clocks. A chain of small clock buffers
 # scales with the corners as the trees do, where a delay cell would not.
-# Join the spare flops to the nearest ungated leaves of their clocks
-set ::env(SPARE_CLOCKS) attach
-source $::env(FLOW_SCRIPTS)/spare_clocks.tcl
-
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]

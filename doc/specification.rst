@@ -938,7 +938,7 @@ The longest chain is 5.7% longer than the shortest. With nine partition chains t
 Spare cells
 -----------
 
-Both levels carry spare cells, so that a later functional change can be made with new metal and via masks alone. They are created after global placement and before the scan chains are stitched, by ``flow/spares.tcl`` in the hook ``flow/global_place_hook.tcl``, which then runs the stitch. They stand in clusters spread over every standard-cell row of the level, with larger clusters beside the logic that the planned revision C joins. Figures in this section are from runs P22 and T53 unless marked.
+Both levels carry spare cells, so that a later functional change can be made with new metal and via masks alone. They are created after global placement and before the scan chains are stitched, by ``flow/spares.tcl`` in the hook ``flow/global_place_hook.tcl``, which then runs the stitch. They stand in clusters spread over every standard-cell row of the level, with larger clusters beside the logic that the planned revision C joins. Figures in this section are from runs P23 and T55 unless marked.
 
 Mix
 ~~~
@@ -956,13 +956,13 @@ Each cluster holds the kinds of cell that the level's own logic uses most, in th
      - Used in the partition (of 38,128)
    * - inverter
      - ``inv_2``
-     - 2
+     - 1
      - 2
      - 8,114
      - 2,978
    * - buffer
      - ``buf_4``
-     - 2
+     - 1
      - 2
      - 5,650
      - 1,412
@@ -986,13 +986,13 @@ Each cluster holds the kinds of cell that the level's own logic uses most, in th
      - 2,587
    * - OR-AND-invert
      - ``o21ai_1``
-     - 1
+     - 0
      - 2
      - 2,287
      - 2,638
    * - exclusive OR
      - ``xor2_1``
-     - 1
+     - 0
      - 2
      - 1,392 (and 809 ``xnor2``)
      - 3,021 (and 2,197 ``xnor2``)
@@ -1010,20 +1010,20 @@ Each cluster holds the kinds of cell that the level's own logic uses most, in th
      - 9,348
    * - antenna diode
      - ``diode_2``
-     - 2
+     - 1
      - 1
      -
      -
    * - total
      -
-     - 13
+     - 8
      - 17
      -
      -
 
-Inverters and buffers lead at the top because the repairs add them. Synthesis maps almost no multiplexer, but one ``mux2`` stands for a ``nand2`` pair and an inverter, which a change of a read or select path needs. The partition's share of flops (27% of its cells) gives it two flops a cluster.
+Inverters and buffers lead at the top because the repairs add them. The top's clusters hold one cell of each kind but the OR-AND-invert and the exclusive OR, which stand in its larger clusters: with twelve cells and a flop in each of 148 clusters, the 2,292 cells that come after global placement made global routing fail at 155% on ``u_bst1``'s north edge in channel 1 (run T53b), where the release 1.1 build read 144%. Synthesis maps almost no multiplexer, but one ``mux2`` stands for a ``nand2`` pair and an inverter, which a change of a read or select path needs. The partition's share of flops (27% of its cells) gives it two flops a cluster.
 
-Each cluster also holds its tie cells (``sky130_fd_sc_hd__conb_1``), one for every 16 tied inputs or fewer, which makes two at the top and two in the partition.
+Each cluster also holds its tie cells (``sky130_fd_sc_hd__conb_1``), one for every 16 tied inputs or fewer, which makes one at the top and two in the partition.
 
 Placement
 ~~~~~~~~~
@@ -1035,7 +1035,7 @@ Every point of a standard-cell row of a level must lie within 150 um of the cent
 3. Add a cluster at every row point that lies farther than 135 um from all clusters.
 4. Drop each cluster whose row points all lie within 135 um of another, those that reach the fewest points first.
 
-At the top, where a grid square that falls mostly in a bank puts its cluster on the bank's edge beside its pins, each cluster is then moved three times to the row point nearest the middle of the row points that lie nearest to it, and steps 3 and 4 follow each move. Channel 1 then holds one line of clusters in its middle instead of two on its edges, whose extra cells had made global routing fail there at 150% (run T52). Note that channel 1 stays the tightest spot: the top routed at 148% there (run T53) and failed at 155% in a later build (run T53b), so the spares are not yet routable there with margin (run record *Spare cells*). The partition's core is rows alone, so its clusters stay where the grid puts them.
+At the top, where a grid square that falls mostly in a bank puts its cluster on the bank's edge beside its pins, each cluster is then moved three times to the row point nearest the middle of the row points that lie nearest to it, and steps 3 and 4 follow each move. Channel 1 then holds one line of clusters in its middle instead of two on its edges, whose extra cells had made global routing fail there at 150% (run T52). Note that channel 1 stays the tightest spot. With the smaller mix the top routed (run T55), but a netlist synthesized on the partition's older views failed global routing there (run T56), so the spares leave channel 1 little margin (run record *Release 1.2 work*). The partition's core is rows alone, so its clusters stay where the grid puts them.
 
 Steps 3 and 4 count with 135 um and not 150 um, because the legaliser moves the cells of a cluster and the samples miss the points between them. Without that margin a point of the top's west strip lay 154.8 um from its nearest cluster once placed (run T51). Every cluster stands on rows, so none lies in a macro's area. A cluster in a gap of the burst or replica row, where a soft blockage keeps the tracks for wires, holds two inverters, two buffers and two diodes and nothing else. The floorplan check does not count cells in these gaps.
 
@@ -1057,7 +1057,7 @@ Three larger clusters are added at the top, each at the row point nearest the me
      - 4 on ``clk_core``
      - 4 of each gate kind, diodes 2
 
-These counts are twice the trial count of revision C's change (two ``clk_axi`` flops and 27 gates at the register file, one ``clk_core`` flop and two gates at the result link), and at least 8 flops on ``clk_axi``, 4 on ``clk_core`` and 8 of each gate kind beside the register file. The register file has two clusters, because its placement splits: its control registers stand in channel 1 and its read-data registers at the top of the port band, some 470 um apart. A change there needs gates at both ends, and the ``clk_core`` flops beside it hold a core flag between two ``clk_axi`` edges.
+These counts were set at twice a first estimate of revision C's change (two ``clk_axi`` flops and 27 gates at the register file, one ``clk_core`` flop and two gates at the result link). The trial mapping then needed 12 ``nand2``, 12 ``nor2``, 10 inverters and 4 other gates at the register file and three gates at the result link. Within 150 um of the register file's control registers run T55 holds 20 ``nand2``, 16 ``nor2`` and 10 inverters, and with the cluster beside its read-data registers 41, 33 and 23, so twice the trial's count is met over both ends of the register file, not beside its control registers alone, and at least 8 flops on ``clk_axi``, 4 on ``clk_core`` and 8 of each gate kind beside the register file. The register file has two clusters, because its placement splits: its control registers stand in channel 1 and its read-data registers at the top of the port band, some 470 um apart. A change there needs gates at both ends, and the ``clk_core`` flops beside it hold a core flag between two ``clk_axi`` edges.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,13 @@ T52,kimono_acq,1.2 metal revision,"top on P22's views; global route failed",,,,1
 T53,kimono_acq,1.2 metal revision,"clusters centred; routed, balance step stopped",,,,25843,0,,27527,"global route 148% near (1531.8, 731.4) um, 73 edges short; no DRC violation after detailed routing; tree of buffers alone (CTS-0934): registers 4.174 to 4.999 ns at ss before the balance step, partition's 3.303 to 3.483 ns from its pin; balance rounds gained 0.15 to 0.24 ns each, stopped; 148 clusters, 1,991 spare cells (4.74%), farthest row point 133.1 um"
 P22b,acq_refine,1.2 metal revision,"P22's placement, tree from named buffers and inverters; routed, views; sign-off lock, equiv, rtl, structure, slack, constrained",0.554,0.000,0.082,150,0,475137,34536,"sign-off setup +0.554 ns and hold +0.082 ns (router's own +0.335 and +0.096); lock, equiv, rtl, structure, slack and constrained passed; scan shift of 10 chains of 944 or 945 passed; tree 2.165 to 2.195 ns from the clock pin by the tree builder's estimate (P22 3.277 to 3.320, release 2.160 to 2.184); 8 clock leaves hold spare flops alone; spare checks passed at every stage"
 T53b,kimono_acq,1.2 metal revision,"T53 on P22b's views with named tree cells; global route failed",,,,18478,not routed,,27626,"GRT-0116 at 155% near (1587.0, 607.2) um on u_bst1's north edge, 1,121 nets across 908 tracks round u_bst1 and u_fft1, 1,018 edges short; tree builder's latest register 3.640 ns (release 3.518, T53 4.366); 148 clusters, 1,991 spare cells (4.77%); 19 clock leaves hold spare flops alone"
+T54,kimono_acq,1.2 metal revision,"release 1.1 flow on the RTL with the revision field; routed, balanced, repaired",,,,,0,,27526,"the floorplan's tie fan-out repair replaced the eight revision tie cells, so none is left in the routed netlist (mended in the spare flow)"
+B11,kimono_acq_revb,1.2 metal revision,"revision B on T54",,,,,0,,,"3 minutes; the netlist on which revision C's trial mapping was made"
+C5,kimono_acq_revc,1.2 revision C RTL,trial mapping on B11's netlist,,,,,,,,"44 new cells (3 flops: 2 clk_axi, 1 clk_core); proved equal to revision C's RTL with the revision field at 0 by the equivalence checker; with the field at 1 the checker found axi_rdata[8] alone, since B11 lost the tie cells"
+P23,acq_refine,1.2 spares,"spared base: routed, views from OpenROAD's extraction; sign-off slack",0.554,0.000,0.082,,0,,,"816 spares and 96 tie cells in 48 clusters (2.10%); 10 chains of 944 and 945; views agree with the flat check to 0 ps at ss, tt and ff"
+T55,kimono_acq,1.2 spares,"spared base (commit 39d5379): routed, balanced, repaired; sign-off slack, electrical, clocks",0.106,0.000,0.074,,0,,,"1,346 spares and 172 tie cells in 148 clusters (3.24%); equal to the RTL (eqcheck); flat insertion 4.187 ns and skew 0.572 ns at ss against 4.0 and 0.6 (balance planned 3.984 ns after 21 sizes); 1.573 and 0.228 ns at ff"
+B12,kimono_acq_revb,1.2 spares,revision B on T55,,,,,1,,,"stopped after 70 minutes: the first detailed route kept 1 to 14 markers in channel 1 near (1,922, 804) and in the port band beside the read-data spare cluster"
+T56,kimono_acq,1.2 spares,"T55 with the partition's views from the router's extraction",,,,,,,,"global route failed in channel 1 (GRT-0116): the netlist differed slightly and the channel's margin against the spares is thin"
+C6,kimono_acq_revc,1.2 revision C RTL,"stage on T55's revision A DEF, real mapping",,,,,1111,,,"3 rounds to leave out 3 spares whose covered outputs had no access point; 1,111 router markers and 20 antenna violations, mostly between rewired port nets routed anew; refused"
+C7,kimono_acq_revc,1.2 revision C RTL,"C6 with test_mode and the reset pin taken from nearby copies",,,,,870,,,"870 markers and 17 antenna violations around the register file at (1,085, 670 to 745), where the touched reset and decode nets are routed anew among held wires; refused"
+T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

@@ -198,7 +198,7 @@ Pictures
 
 .. image:: ../doc/images/kimono_acq_spares.png
 
-The spare clusters of the placed top in run T53 (``make picture-spares-kimono_acq``): spare gates, diodes and tie cells in green, spare flops in yellow, the banks, the code store and the partition as outlines. The partition's own spares lie inside its outline and are not drawn here.
+The spare clusters of the placed top in run T55, with the smaller mix of the run record *Release 1.2 work* (``make picture-spares-kimono_acq``): spare gates, diodes and tie cells in green, spare flops in yellow, the banks, the code store and the partition as outlines. The partition's own spares lie inside its outline and are not drawn here.
 
 .. image:: ../doc/images/acq_refine_spares.png
 
@@ -207,7 +207,7 @@ The partition's 48 clusters in run P22 (``make picture-spares-acq_refine``).
 Open
 ----
 
-- The top's global routing. Channel 1 between ``u_bst1`` and ``u_fft1`` was 144% full in the release build, and the top's 2,292 spare and tie cells take it to 148% (T53, routed with no violation) or 155% (T53b, failed). A placement that counts the spares is the next step: an incremental global placement around the held clusters, tried on T53b's placement, raised the placer's wire estimate from 3.47 to 4.24 m and its top 1% routing estimate from 1.259 to 1.287, so it was not adopted. Creating the clusters before global placement, as held cells on rows alone, would let the placer's routability step see them; the larger clusters beside the units need the placed units and would still follow.
+- The top's global routing. Channel 1 between ``u_bst1`` and ``u_fft1`` was 144% full in the release build, and the top's 2,292 spare and tie cells took it to 148% (T53, routed with no violation) or 155% (T53b, failed). With 1,518 spare and tie cells in run T55 the top routed; run T56 failed again on a slightly different netlist (run record *Release 1.2 work*). A placement that counts the spares is the next step: an incremental global placement around the held clusters, tried on T53b's placement, raised the placer's wire estimate from 3.47 to 4.24 m and its top 1% routing estimate from 1.259 to 1.287, so it was not adopted. Creating the clusters before global placement, as held cells on rows alone, would let the placer's routability step see them; the larger clusters beside the units need the placed units and would still follow.
 - The top holds 4.7% spares and the partition 2.1%, against at least 1.5%. The top's count follows from the 150 um reach over narrow bands; a tie cell's high output is unused, so using both outputs would halve the 301 tie cells.
 - The tree builder chose the buffer family (CTS-0934) in P22 and T53 but not in P21, whose spare flops were also on the root. The named cell list avoids it without explaining it.
 - The metal revision tie nets run 500 to 558 um to the read multiplexer in channel 1, and seven of eight carry an antenna diode. Placing the read multiplexer beside the read-data registers would shorten them.

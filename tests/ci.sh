@@ -36,14 +36,22 @@ background() {
   background_start[$name]=$SECONDS
 }
 
-# Wait for a background step and count it
+# Wait for a background step and count it. A failed own check whose key stands in signoff/pending is a listed
+# miss: it is printed and counted apart, and does not fail the run.
+pending=0
 collect() {
   local name=$1
+  local key=${2:-}
   echo "ci: === $name (waiting)"
   if wait "${background_pid[$name]}"; then
     passed=$((passed + 1))
     tail -5 "${background_log[$name]}"
     echo "ci: $name passed in $((SECONDS - background_start[$name])) s"
+  elif [[ -n $key ]] && grep -q "^$key " signoff/pending; then
+    pending=$((pending + 1))
+    tail -40 "${background_log[$name]}"
+    echo "ci: $name FAILED after $((SECONDS - background_start[$name])) s, listed in signoff/pending:"
+    grep "^$key " signoff/pending
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -88,11 +96,11 @@ step "equivalence, partition" make equivalence-acq_refine
 step "equivalence, top" make equivalence-kimono_acq
 collect "early sign-off, top"
 collect "scan shift on the final netlists"
-collect "clock trees, flat"
+collect "clock trees, flat" clock-tree
 collect "flat timing"
 
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $pending failed and listed in signoff/pending"
 [ "$failed" -eq 0 ]

@@ -1,10 +1,46 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.1 is the signed-off release. The head of the repository carries the work of release 1.2 (spare cells, a metal revision field and revision C, a metal-only change), which is not yet signed off: see *Release 1.2 (in progress)*.
 
 ![Routed top level, release 1.1](doc/images/kimono_acq_routed.png)
 
 The top level as routed in the release 1.1 build (run T43, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+
+## Release 1.2 (in progress): revision C on an ECO-ready base
+
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C does not route clean yet, revision B did not converge on the new base, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
+
+Done:
+
+- Spare cells at both levels (`flow/spares.tcl`, specification section *Spare cells*): clusters every 190 um so that every row point lies within 150 um of one (142.7 um at most at the top, 125.4 um in the partition), created after global placement, the gates and diodes tied and held, the flops on the clock roots and on the chains, and larger clusters beside the register file and the result link. The top holds 1,346 spares and 172 tie cells (3.24% of 41,562 cells), the partition 816 and 96 (2.10%). A check after every stage that changes cells stops the flow if a spare is lost or rewired, and has a bad case (`make check-spares-case`).
+- The metal revision field: ID bits 15:8 come from eight tie cells, held through the tie fan-out repair, placed beside their read-data registers and checked to feed their own bit after every stage. ID still reads 0x4B41_0050. The top's final netlist with spares and tie cells is proved equal to the RTL.
+- The partition's views come from OpenROAD's extraction with the kit's resistance per cut, in the flow and the hand-off: `make view-insertion` passes at ss, tt and ff with 0 ps of difference from the flat check (finding 1 of the release 1.0 review, the views' part).
+- Revision C's function (interface document, section *Revision C*): FULL in IRQ_STATUS and IRQ_ENABLE, and ID 0x4B41_01tt. Its RTL and bench changes are patches in `eco/revc/`; its bench passes 12 runs and catches 11 mutants of the change (`make revc-bench`, `make revc-mutants`). The bench found two faults of the first RTL: a stale full flag after a one-edge core reset, and DONE set by such a reset, which revisions A and B as released also show (design review C11, C12; the interface states the exception).
+- The trial mapping of revision C (`flow/eco_map.py`, `eco/revc/change.py`): 44 new cells (3 flops), reusing the resets and address decodes that the netlist already holds, found by their function; proved equal to revision C's RTL by the equivalence checker (run C5).
+- The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
+- A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
+
+Figures of the integration build (runs P23, T55; the flow settings of the head):
+
+| Target | Limit or aim | Release 1.2 work | Release 1.1 |
+|---|---|---|---|
+| setup slack at ss (sign-off) | ≥ 0 | partition +0.554 ns, top +0.106 ns | +0.564 ns, +0.278 ns |
+| hold slack (sign-off) | ≥ 0 | partition +0.082 ns, top +0.074 ns | +0.109 ns, +0.074 ns |
+| sign-off electrical and clocks, top | pass | pass | pass |
+| partition views against flat (`make view-insertion`) | within 20 ps | 0 ps at ss, tt, ff | 32 to 50 ps early |
+| insertion and skew flat at ss | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, 0.572 ns | 3.807 ns, 0.430 ns |
+| spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | none |
+| scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops) | 5.7% |
+| equivalence of the top's final netlist to the RTL | proved | proved (eqcheck) | proved |
+| revision C's change | mapped onto spares, metal only | 44 cells mapped and proved on revision B's netlist; layout not clean | |
+
+Open (also in `signoff/pending`):
+
+- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
+- Revision B's ECO on the spared base did not converge in its first detailed route (run B12, stopped after 70 minutes), near a large spare cluster in the port band.
+- Revision C's stage on the spared base leaves 870 router markers around the register file, where the reset and decode nets that the change rewires are routed anew among held wires (runs C6, C7), so revision C has no layout, and its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run.
+- Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
+- `make signoff` at the head therefore ends with the clock tree check failed and revisions B and C not built.
 
 ## Release 1.1: power recovery
 
@@ -45,7 +81,9 @@ The gate of `u_fft1`'s port 0 (highlighted) stands beside the macro's `clk0` pin
 
 At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins are behind a clock gate; in the partition 8,369 of 9,348 (89.5%) (`make gated-share` on run T43).
 
-## Status
+## Status of release 1.1
+
+Release 1.1 is the last signed-off release; the head's state is in *Release 1.2 (in progress)*.
 
 | Configuration | Sign-off (`--release`, the lock judged) | Run |
 |---|---|---|
@@ -53,17 +91,16 @@ At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins a
 | `kimono_acq`, revision A | **SIGNOFF PASS** (31 checks) | T43 |
 | `kimono_acq_revb`, revision B | **SIGNOFF PASS** (32 checks) | B10 |
 
-Own checks of that build, all passed: floorplan and scan, scan shift of all 16 chains, clock trees flat, timing flat, last netlists, equivalence of both levels' last netlists to the RTL; on revision B the ECO report (371 cells added and 58 moved, 429 of 1,200; clock tree the same, 865 tree cells and 591 leaves), equivalence, scan shift, its clock trees flat and its timing flat with its 5.0 ns budgets and in shift mode; and the hand-off views of all three configurations. `signoff/pending` is empty. The run record *Release 1.1 closure* gives the runs that mended the first release build (T39, B8) and the figures.
+Own checks of that build, all passed: floorplan and scan, scan shift of all 16 chains, clock trees flat, timing flat, last netlists, equivalence of both levels' last netlists to the RTL; on revision B the ECO report (371 cells added and 58 moved, 429 of 1,200; clock tree the same, 865 tree cells and 591 leaves), equivalence, scan shift, its clock trees flat and its timing flat with its 5.0 ns budgets and in shift mode; and the hand-off views of all three configurations. `signoff/pending` was empty at 236e6fb. The run record *Release 1.1 closure* gives the runs that mended the first release build (T39, B8) and the figures.
 
-### Open
+### Open in release 1.1
 
-- The partition's timing views put its registers 32 to 50 ps earlier than the flat check on the sign-off's parasitics (ss: -0.050 and -0.048 ns for the earliest and latest register; tt: -0.041 and -0.045; ff: -0.032 and -0.032), against the aim of 20 ps. `make view-insertion` fails on the release build for this, and `make signoff` at the commits after 236e6fb therefore ends with one own check failed. The cause is the router's extraction of the partition for its views. Views from OpenROAD's extraction (`ABSTRACT_EXTRACTOR = openroad`) agree to 1 ps, but the top built on them (run T42) read 4.052 ns of insertion flat at ss, over the 4.0 ns limit, so they are not the default; the top's tree has to be built for the partition's true latency first.
+- In release 1.1, the partition's timing views put its registers 32 to 50 ps earlier than the flat check on the sign-off's parasitics (ss: -0.050 and -0.048 ns for the earliest and latest register; tt: -0.041 and -0.045; ff: -0.032 and -0.032), against the aim of 20 ps. `make view-insertion` fails on the release build for this, and `make signoff` at the commits after 236e6fb therefore ends with one own check failed. The cause is the router's extraction of the partition for its views. Views from OpenROAD's extraction (`ABSTRACT_EXTRACTOR = openroad`) agree to 1 ps, but the top built on them (run T42) read 4.052 ns of insertion flat at ss, over the 4.0 ns limit, so they are not the default; the top's tree has to be built for the partition's true latency first. The head makes the views from OpenROAD's extraction (see *Release 1.2 (in progress)*).
 - The SRAMs' power figures rest on the kit's typical-only views, which charge a deselected edge like an access: they are estimates. Glitch power is left out, since the activity comes from a simulation without cell delays.
 - Two mutants survive at the top: an SRAM port gate's enable stuck at 1, which changes only power (the gates' assertions and the clock gating unit bench catch it), and the peak tracker's unreachable case. Two survive at the partition, as in 1.0. `tb/README.rst` gives the reasons.
 - The new gates take `test_mode` as their test enable, like every gate of the design, so faults on their enables are not seen by scan (design review W6).
-- The synthesized top has 29,001 cells (27,872 in 1.0); both levels 63,514 against the first estimate of about 88,000, not padded.
-- Revision B is not in CI (time); `make signoff` runs it.
-- Revision C's layout stage has been proved only with a test list on release 1.1's revision B, where the sign-off's frozen, routing and antenna checks pass (run record *Revision C stage*). The spared base and the real edit list are still to come, and a net whose pins the held wires wall in cannot take a new load in the stage.
+- The synthesized top has 29,001 cells (27,872 in 1.0, run T43); with the partition's 34,536 (run P20) both levels have 63,537 against the first estimate of about 88,000, not padded.
+- Revisions B and C are not in CI (time); `make signoff` runs them.
 
 ### Release 1.0
 
@@ -86,7 +123,7 @@ Figures of the release 1.1 build (runs P20, T43, B10, commit 236e6fb) unless mar
 | ECO | ≤ 1,200 cells added or moved; clock tree kept | | 371 added and 58 moved (429); clock tree the same (865 cells, 591 leaves) | ECO report |
 | outline | 3:2 at 55%, frozen | 3,557.64 × 2,380.00 um die | same | sign-off goals |
 | static IR drop | ≤ 3% per rail: 2% top, 1% partition | top 0.737%, partition 0.0096% | 0.738% | sign-off ir |
-| size | about 88,000 cells | 63,514 over both levels (29,001 top, 34,536 partition) | | sign-off size check |
+| size | about 88,000 cells | 63,537 over both levels (29,001 top in T43, 34,536 partition in P20) | | synthesis of the release build |
 | DRC, LVS, antennas | clean | clean at both levels | clean | sign-off |
 
 ## Building

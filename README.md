@@ -136,8 +136,8 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
-| `make revc-eco REVC_EDITS=FILE`, `make revc-finish` | revision C, a metal-only change of revision B: the nets that an edit list touches are routed on revision B's DEF with every other wire held, and the DEF, netlist and GDS are written into `build/flow/kimono_acq_revc/`; `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, `make revc-test-edits` writes a test list and `make revc-eco-case` is the bad case. The specification's section *Revision C layout* describes the edit list |
-| `make handoff` | the hand-off views of both levels and both revisions (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
+| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on release 1.1's revision B. The specification's section *Revision C* describes the edit list |
+| `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -155,7 +155,8 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `tests/` | test cases, unit benches, four-state benches, the floorplan check, the flow gate and the CI steps |
 | `checks/` | the project's own checks of what the sign-off command does not measure |
 | `constraints/` | SDC of each level, mode and revision |
-| `flow/` | floorplan, grid, placement, scan, clock balance, routed repair and revision B scripts, and the layout flow's settings |
+| `flow/` | floorplan, grid, placement, spare cells, scan, clock balance, routed repair, revision B and revision C scripts, and the layout flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration of each level and of revision B, with the specification's limits |
+| `eco/` | revision C's RTL and bench patches, its mutants and its change as mapped onto the routed netlist |
+| `signoff/` | sign-off configuration of each level and of revisions B and C, with the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |

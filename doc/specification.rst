@@ -589,7 +589,7 @@ Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of ru
      - 1.379 ns
      - -0.102 to +0.067 ns
 
-At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns.
+At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns. The integration build of release 1.2 (run T55), with the spare flops on the clock roots, the tree's cells named and the partition's views from OpenROAD's extraction, reads 4.187 ns of insertion and 0.572 ns of skew at the slow corner, over the limit of 4.0 ns. Its balance step planned 3.984 ns, because it predicts each tree cell that it sizes up alone, while several sized cells in series load the stages above them. This miss is open (run record *Release 1.2 work*).
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 

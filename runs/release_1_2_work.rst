@@ -60,6 +60,9 @@ clusters hold 7 cells and a flop each, since 12 cells and a flop failed global r
    * - equivalence of the final netlist with the RTL
      - (sign-off equiv and rtl passed on P22b)
      - pass (eqcheck, 41 s)
+   * - scan shift of all 16 chains, timing flat over both levels
+     - (CI rehearsal of 1ec10a8, the same layout)
+     - shift clean; flat setup +0.106 ns at ss, hold +0.074 ns at ff, shift mode met
    * - partition views against flat (``make view-insertion``)
      - 0 ps at ss, tt and ff
      -
@@ -102,5 +105,5 @@ among held wires, meet. The stage refuses such a result, so revision C has no la
 What was not run
 ----------------
 
-No full sign-off ran on this base, and no release build. Revision C's sign-off configuration is written but was
+A CI rehearsal of commit 1ec10a8 (the same flow settings) built the same layout: the flat clock figures equal T55's to the picosecond, and the scan shift of all 16 chains, flat timing, both equivalence checks and the flow gates passed. No full sign-off ran on this base, and no release build. Revision C's sign-off configuration is written but was
 never run; its bench and mutants ran on the RTL only.

@@ -181,7 +181,7 @@ The architecture plan was reviewed before design work by reviewers who had only 
      - Taken spare flops keep their spare names, so a check that pairs registers by name finds three registers without partner.
      - medium
      - The trial netlist names them after the RTL; the layout's netlist is compared by the sign-off, which handles renamed registers, and by the RTL check.
-     - equivalence of the trial mapping (eqcheck) and the sign-off's equiv and rtl checks of revision C
+     - equivalence of the trial mapping (the equivalence checker) and the sign-off's equiv and rtl checks of revision C
    * - C7
      - Equivalence and the bench of revisions A and B cannot tell which tie cell feeds which ID bit, since all eight read 0. In the release 1.1 flow the floorplan's tie fan-out repair even replaces the cells by new ones.
      - medium

@@ -59,7 +59,7 @@ clusters hold 7 cells and a flop each, since 12 cells and a flop failed global r
      - pass
    * - equivalence of the final netlist with the RTL
      - (sign-off equiv and rtl passed on P22b)
-     - pass (eqcheck, 41 s)
+     - pass (the equivalence checker, 41 s)
    * - scan shift of all 16 chains, timing flat over both levels
      - (CI rehearsal of 1ec10a8, the same layout)
      - shift clean; flat setup +0.106 ns at ss, hold +0.074 ns at ff, shift mode met

@@ -93,7 +93,7 @@ T54,kimono_acq,1.2 metal revision,"release 1.1 flow on the RTL with the revision
 B11,kimono_acq_revb,1.2 metal revision,"revision B on T54",,,,,0,,,"3 minutes; the netlist on which revision C's trial mapping was made"
 C5,kimono_acq_revc,1.2 revision C RTL,trial mapping on B11's netlist,,,,,,,,"44 new cells (3 flops: 2 clk_axi, 1 clk_core); proved equal to revision C's RTL with the revision field at 0 by the equivalence checker; with the field at 1 the checker found axi_rdata[8] alone, since B11 lost the tie cells"
 P23,acq_refine,1.2 spares,"spared base: routed, views from OpenROAD's extraction; sign-off slack",0.554,0.000,0.082,,0,,,"816 spares and 96 tie cells in 48 clusters (2.10%); 10 chains of 944 and 945; views agree with the flat check to 0 ps at ss, tt and ff"
-T55,kimono_acq,1.2 spares,"spared base (commit 39d5379): routed, balanced, repaired; sign-off slack, electrical, clocks",0.106,0.000,0.074,,0,,,"1,346 spares and 172 tie cells in 148 clusters (3.24%); equal to the RTL (eqcheck); flat insertion 4.187 ns and skew 0.572 ns at ss against 4.0 and 0.6 (balance planned 3.984 ns after 21 sizes); 1.573 and 0.228 ns at ff"
+T55,kimono_acq,1.2 spares,"spared base (commit 39d5379): routed, balanced, repaired; sign-off slack, electrical, clocks",0.106,0.000,0.074,,0,,,"1,346 spares and 172 tie cells in 148 clusters (3.24%); equal to the RTL (equivalence checker); flat insertion 4.187 ns and skew 0.572 ns at ss against 4.0 and 0.6 (balance planned 3.984 ns after 21 sizes); 1.573 and 0.228 ns at ff"
 B12,kimono_acq_revb,1.2 spares,revision B on T55,,,,,1,,,"stopped after 70 minutes: the first detailed route kept 1 to 14 markers in channel 1 near (1,922, 804) and in the port band beside the read-data spare cluster"
 T56,kimono_acq,1.2 spares,"T55 with the partition's views from the router's extraction",,,,,,,,"global route failed in channel 1 (GRT-0116): the netlist differed slightly and the channel's margin against the spares is thin"
 C6,kimono_acq_revc,1.2 revision C RTL,"stage on T55's revision A DEF, real mapping",,,,,1111,,,"3 rounds to leave out 3 spares whose covered outputs had no access point; 1,111 router markers and 20 antenna violations, mostly between rewired port nets routed anew; refused"

@@ -32,7 +32,7 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | none |
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
-| equivalence of the top's final netlist to the RTL | proved | proved (eqcheck) | proved |
+| equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
 | revision C's change | mapped onto spares, metal only | 44 cells mapped and proved on revision B's netlist; layout not clean | |
 
 Open (also in `signoff/pending`):

@@ -70,6 +70,8 @@ clusters hold 7 cells and a flop each, since 12 cells and a flop failed global r
      -
      - 4.187 ns and 0.572 ns (limits 4.0 and 0.6), 1.573 ns and 0.228 ns
 
+The sign-off's power check on T55 alone read 177.26 mW. That run had no power figure of the partition to take (its own power check was not run), so the partition's refine passes, 71.0 mW in release 1.1, are not in it, and the workload power of the whole block on the spared base is not measured. Release 1.1's 249.1 mW less the partition's 71.0 mW is 178.1 mW, so the spares add no visible power at the top.
+
 The views now agree with the flat check, which finding 1 of the release 1.0 review asked for. The tree does not.
 The balance step planned 3.984 ns at ss after sizing up 21 tree cells, with no stronger cell left for the
 combiner's gated branch, but flat on the sign-off's parasitics the same sinks read up to 0.16 ns later: the step

@@ -29,6 +29,7 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | sign-off electrical and clocks, top | pass | pass | pass |
 | partition views against flat (`make view-insertion`) | within 20 ps | 0 ps at ss, tt, ff | 32 to 50 ps early |
 | insertion and skew flat at ss | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, 0.572 ns | 3.807 ns, 0.430 ns |
+| workload power (`power_mw`) | at most 255 mW | top without the partition 177.26 mW; the whole block not measured | 249.1 mW, of which the partition 71.0 |
 | spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | none |
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |

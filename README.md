@@ -134,7 +134,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (57 minutes on this machine beside another build, in a rehearsal of commit 4033264 on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed; the later commits change records and documents only). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 28 minutes of it |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (57 minutes on this machine beside another build, in a rehearsal of commit 4033264 on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed; the later commits change records and documents only). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |

@@ -499,23 +499,35 @@ estimate_parasitics -global_routing
 report_figures "pins moved, global routes"
 report_checks -path_delay max -from [get_ports result_ready] -fields {cap slew fanout} -digits 3 > $out/result_ready_moved.rpt
 
-# Hold every cell but the gates of the cones behind result_ready and the sample inputs, and the new chains, so
-# that the repairs change nothing else. The sample inputs' budget tightens to 5.0 ns as well: on the layout of
-# run T30, revision A's repair had left sample_valid 4.6 ns of buffers to its register, 0.39 ns over that
-# budget (run B6). The registers are held too, because a resized flop changes its leaf's load and a moved one
-# its clock wire.
+# Hold every cell but the gates on paths from result_ready and the sample inputs, and the new chains, so that
+# the repairs change nothing else. The sample inputs' budget tightens to 5.0 ns as well: on the layout of run
+# T30, revision A's repair had left sample_valid 4.6 ns of buffers to its register, 0.39 ns over that budget
+# (run B6). The registers are held too, because a resized flop changes its leaf's load and a moved one its clock
+# wire. The side gates of these cones stay held as well: freed, they were resized for register paths that read
+# late only on global routes, and their nets were routed again at the crowded corner of u_fft1, where the router
+# never closed (run B12).
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
-set endpoints [get_fanout -from [get_ports {result_ready sample_data* sample_valid}] -endpoints_only]
+set ports [get_ports {result_ready sample_data* sample_valid}]
+set endpoints [get_fanout -from $ports -endpoints_only]
+set on_paths {}
+foreach cell [get_fanout -from $ports -only_cells] {
+  if {[get_full_name $cell] eq ""} continue
+  dict set on_paths [[sta::sta_to_db_inst $cell] getName] 1
+}
 set free 0
+set side 0
 foreach cell [get_fanin -to $endpoints -only_cells] {
   if {[get_full_name $cell] eq ""} continue
   set inst [sta::sta_to_db_inst $cell]
-  if {![dict exists $clock_cells [$inst getName]] && ![[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 0
-    incr free
+  if {[dict exists $clock_cells [$inst getName]] || [[$inst getMaster] isSequential]} continue
+  if {![dict exists $on_paths [$inst getName]]} {
+    incr side
+    continue
   }
+  $inst setDoNotTouch 0
+  incr free
 }
 foreach name [concat $new_cells $moved_cells] {
   [$block findInst $name] setDoNotTouch 0
@@ -534,7 +546,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "revb: $free cells free for repair, [llength [get_pins $endpoints]] endpoints behind result_ready and the sample inputs"
+puts "revb: $free cells free for repair, $side side gates of their cones held, [llength [get_pins $endpoints]] endpoints behind result_ready and the sample inputs"
 
 # Repair the result link on global routes before anything is routed in detail
 global_route -start_incremental

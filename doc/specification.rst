@@ -1325,7 +1325,7 @@ The path to ``result_data[26]`` crosses from channel 1 to the port band through 
 
 A retiming flop cannot serve here. A register on ``result_ready`` or on the outputs would add a cycle to the handshake, so the netlist would no longer match the frozen RTL. The outputs do not need one, so revision B adds no flop.
 
-The sample link's registers sit at its pins. Its worst path met 4.0 ns by 3.254 ns in revision A of run T18, so it kept 2.25 ns at 5.0 ns without any change to the layout. That margin is not a property of the RTL but of revision A's repair, which has no reason to keep these paths short under their own 4.0 ns: on the top balanced after routing (run T30) it left ``sample_valid`` 4.6 ns of buffers to its register, 0.397 ns over 5.0 ns (run B6). The ECO therefore repairs the cones behind the sample inputs together with those behind ``result_ready``.
+The sample link's registers sit at its pins. Its worst path met 4.0 ns by 3.254 ns in revision A of run T18, so it kept 2.25 ns at 5.0 ns without any change to the layout. That margin is not a property of the RTL but of revision A's repair, which has no reason to keep these paths short under their own 4.0 ns: on the top balanced after routing (run T30) it left ``sample_valid`` 4.6 ns of buffers to its register, 0.397 ns over 5.0 ns (run B6). The ECO therefore repairs the paths from the sample inputs together with those from ``result_ready``.
 
 Port budgets by mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -1439,7 +1439,7 @@ The script (``flow/revb_eco.tcl``, run by ``make revb``) works in one session of
 5. Insert the output chains from each flop's Q net, and the ``result_ready`` chain.
 6. Legalize the new and moved cells with every other cell locked.
 7. Destroy the wires of every net whose pins, cells or places changed, and route globally.
-8. Hold every cell outside the cones behind ``result_ready`` and the sample inputs, and every register. Repair the cones on global routes, legalize, and route the touched nets globally and in detail. The setup of ``scan_en``'s paths is left out, as in revision A's repair, because no sign-off mode times them at 100 MHz.
+8. Hold every register and every cell that lies on no path from ``result_ready`` or the sample inputs, the side gates of their cones included. Repair these paths on global routes, legalize, and route the touched nets globally and in detail. The setup of ``scan_en``'s paths is left out, as in revision A's repair, because no sign-off mode times them at 100 MHz. A side gate set free is resized for register paths that read late only on global routes, and on the spared base such a change at the crowded south-east corner of ``u_fft1`` left the router with markers that it never cleared (run B12).
 9. Repair setup, hold, slew and load on extracted wires in rounds that route again, each round with its own antenna repair.
 10. Repair any antenna violation left, then fill the gaps, connect the supplies and write the database.
 11. Write the DEF, netlist and GDS by the flow's finish steps.

@@ -84,9 +84,11 @@ leaf of its clock after it, so that the tree would be shaped by the design's own
 cluster beside the read-data registers. Some spares then hung up to 731 um from their leaf, and the balance step
 read the registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes. It was stopped there and reverted.
 
-Revision B on T55 (B12) did not converge and was stopped after 70 minutes: its first detailed route left 1 to 14
-markers in channel 1 near (1,922, 804) um and in the port band, where the large spare cluster beside the
-register file's read-data registers stands among revision B's result pins and chains.
+Revision B on T55 (B12) did not converge and was stopped after 70 minutes: its detailed routes kept 1 to 14
+markers in channel 1 near (1,922, 804) um, at the south-east corner of ``u_fft1``. The ECO had set free every
+side gate of the cones that it repairs, and the repair on global routes had resized six of them at that corner,
+so that their nets were routed again among the corner's held wires. Run B13 holds those side gates and routes
+clean in about 2 minutes on the same base (run record *Revision B*).
 
 Run T56 rebuilt the top with the views from the router's own extraction (the release 1.1 setting), to see whether
 the older views kept the tree within 4.0 ns. Its netlist differed slightly, and global routing failed in channel 1

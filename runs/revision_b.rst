@@ -327,3 +327,133 @@ equivalence of its final netlist to the RTL (20 s), the scan shift of all 16 cha
 and 0.457 ns at ss, 1.466 ns and 0.185 ns at ff, against 3.980 ns and 0.456 ns in revision A), and flat timing with
 its budgets (+0.237 ns setup at ss, +0.051 ns hold at ff, and the shift mode).
 
+
+Runs on the spared base (B12, B13)
+----------------------------------
+
+Run B12 was the ECO on the spared base of run T55 (release 1.2). Its first detailed route ran for 39 minutes and
+ended with one marker, and the detailed routes of the routed repair kept 1 to 14 more near the same place until
+the run was stopped after 70 minutes::
+
+    Violations left: 1 Short on met2.
+      1 at ( 1922.04 803.46 ) - ( 1922.18 805.70 ): more nets than tracks
+    [WARNING DRT-9910] 1 violations are left after 9 rounds; this call does not close the route.
+
+The marker lies 1.1 um east of the south-east corner of ``u_fft1`` (1,920.96, 805.12), at the mouth of the gap
+between ``u_fft1`` and ``u_fft2``, where the wires of the macro's port 1 pins leave its east edge. The ECO's
+database before the detailed route was written again (the ECO repeats B12's figures to the picosecond), and B12's
+route was run on it with a marker report after each iteration. The first iterations also left markers among the
+result link's resized gates at about (2,950, 750) um, which cleared within a minute. After that every marker lay
+within 17 um of the corner, between nets that pass it (repeater nets and the nets into ``u_fft1``'s port 1
+address pins), and the route was stopped after 8 minutes at 4 to 11 markers. Neither B12's reports nor this run
+showed a marker in the port band.
+
+No spare or tie cell stands near the corner: the nearest spare is ``spare_c086_sdfxtp_core_0``, 51.6 um away.
+No new cell stands there either. The cells that the ECO changed at the corner are six gates that the repair on
+global routes resized: ``_24236_`` (``nand2_8`` to ``nand2_2``), ``_24234_`` (``nand2_2`` to ``nand2_1``, and
+moved 5.5 um west to the macro's east edge), ``_24235_``, ``_24229_``, ``_28508_`` and ``rebuffer26477``. Their
+nets (``_00988_`` to ``_00990_``) lost their wires, and the router had to find room for them among the held
+wires of the corner. These gates lie in the fan-in cones of the 106 endpoints behind ``result_ready`` and the
+sample inputs, but on no path from those ports: 774 of the 936 cells that B12 set free were such side gates. The
+repair worked on register paths that read late only on global routes, such as
+``u_fft.u_averager.pair[11]`` to ``u_fft.u_butterfly0.multiplicand_re[15]`` (-1.375 ns on global routes,
++0.243 ns once routed in detail).
+
+The ECO's legalization keeps the tie cells' padding: no ``conb_1`` abuts another cell after the ECO. Three
+changed cells abut spare gates (``revb_result_data_11__1`` beside ``spare_c124_mux2_0`` in the port band,
+``revb_result_data_35__0`` beside ``spare_c123_nand2_0`` and a resized repeater beside ``spare_c147_xor2_0`` in
+channel 1), and all three routed clean.
+
+Run B13 holds the side gates. Only the gates on paths from ``result_ready`` and the sample inputs stay free,
+with the new chains and the moved load-term gate. The base was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B12
+     - B13
+   * - cells free for repair
+     - 936
+     - 395 (541 side gates held)
+   * - repair on global routes: buffers added, cells resized, buffers removed
+     - 80, 153, 8
+     - 126, 120, 27
+   * - ``result_ready`` on global routes (ns)
+     - +0.628
+     - +0.748
+   * - first detailed route
+     - 2,335 s, 1 marker left
+     - 16 s, 0 markers
+   * - routed repair
+     - stopped at 70 minutes with 1 to 14 markers
+     - 2 rounds kept, 0 markers
+   * - antenna violations
+     - not reached
+     - 0
+   * - setup and hold in the router, final (ns)
+     - not reached
+     - +0.256 and +0.086
+   * - ``result_ready`` in the router, final (ns)
+     - not reached
+     - +0.768
+   * - largest change of a leaf's load
+     - not reached
+     - +7.66 fF (``clknet_leaf_277_clk_core``)
+   * - ``make revb-eco`` and ``make revb-finish``
+     - stopped
+     - 1.3 to 2.3 minutes and about 1 minute
+
+Two runs of B13 wrote the same DEF and netlist byte for byte. The spare check after the ECO passed::
+
+    spares: PASS at 6_1_fill.odb, 1518 listed cells present and connected (tie 172, flop 157, gate 1022, diode 167)
+    spares: PASS at 6_1_fill.odb, 8 metal revision tie cells with one load each, at most 65 um from their read-data registers, 8 antenna diodes on their nets
+
+``make eco-report`` on run B13::
+
+    cells: 381 added, 241 removed, 36 moved, 32 resized without fill/tap/decap (1742, 1878, 36, 376 with them); PASS: 417 cells added or moved, within the limit of 1200
+    clock tree: 1002 cells and 772 leaves in A, 1002 and 772 in B; PASS: the clock tree is the same in both revisions
+
+The sign-off's groups for the layout's timing and logic, run with their own ``--out``
+(``--only slack,electrical,clocks,logic,routing,antenna``, 12 minutes)::
+
+    PASS  electrical   19 of 19 items passed, 203 s
+    PASS  slack        36 of 36 items passed, 207 s
+    PASS  frozen       6 of 6 items passed, 299 s
+    PASS  antenna      1 of 1 items passed, 310 s
+    PASS  clocks       16 of 16 items passed, 358 s
+    PASS  routing      5 of 5 items passed, 724 s
+    figures: synth_cells=27689 wire_length_um=4.5117e+06 period_ns=10 setup_slack_ns=0.10073 hold_slack_ns=0.073134
+    SIGNOFF PARTIAL kimono_acq_revb (not signed off): 11 passed; not run: lock, design, bench, coverage, mutants, gatesim, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Size, structure, equivalence, the RTL comparison and crossings passed as well. The worst setup path is revision
+A's own (``u_bst3.u_macro/dout0[3]`` to ``u_refine_feed.burst_data_q[99]``, +0.106 ns in T55), and the worst
+output at ss is ``scan_out[0]`` (+0.435 ns), so every result output keeps more than that.
+
+Own checks of run B13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Equivalence of the final netlist to the RTL (``make equivalence-revb``)
+     - PASS, 41 s
+   * - Scan shift (``make revb-scan-shift``)
+     - PASS: 16 chains, 15,475 scan flops
+   * - Clock trees flat, on the sign-off's parasitics of both levels
+     - FAIL as revision A does: 4.195 ns and 0.575 ns at ss (T55 4.187 ns and 0.572 ns), 1.575 ns and 0.229 ns at ff
+   * - Clock trees flat, on the router's parasitics (``make revb-clock-tree``)
+     - 3.768 ns and 0.467 ns at ss, 1.539 ns and 0.236 ns at ff
+   * - Timing flat with revision B's budgets, on the sign-off's parasitics
+     - PASS: setup +0.101 ns at ss, hold +0.073 ns at ff, the shift mode met
+
+The flat checks on the sign-off's parasitics read the partition's sign-off folder of the CI build of T55 and the
+top's folder of the run above. The tree's miss is the open item of the spared base, and revision B adds 8 ps to it
+through its leaf loads.
+
+The routed repair mends slew on the first segment of some output chains with up to five buffers, because the
+repair on global routes sized the chain's first buffer down (``result_data[63]``: ``clkbuf_1`` behind its flop).
+That leaves the result outputs +0.256 ns in the router, against +1.007 ns before the routed repair. The
+sign-off reads them above +0.435 ns at ss. The full sign-off of B13 (DRC, LVS, IR drop, power and the goals) has
+not run, and revision C has not been built on it.

@@ -99,3 +99,4 @@ T56,kimono_acq,1.2 spares,"T55 with the partition's views from the router's extr
 C6,kimono_acq_revc,1.2 revision C RTL,"stage on T55's revision A DEF, real mapping",,,,,1111,,,"3 rounds to leave out 3 spares whose covered outputs had no access point; 1,111 router markers and 20 antenna violations, mostly between rewired port nets routed anew; refused"
 C7,kimono_acq_revc,1.2 revision C RTL,"C6 with test_mode and the reset pin taken from nearby copies",,,,,870,,,"870 markers and 17 antenna violations around the register file at (1,085, 670 to 745), where the touched reset and decode nets are routed anew among held wires; refused"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"
+B13,kimono_acq_revb,1.2 spares,"revision B on T55, side gates of the repaired cones held",0.101,0.000,0.073,,0,,,"ECO and finish in about 3 minutes; first detailed route 0 markers in 16 s, 0 antenna violations; ECO report 381 added and 36 moved (417 of 1,200), clock tree the same (1,002 cells); spare check passed; sign-off slack, electrical, clocks, logic, routing and antenna passed (PARTIAL); flat clock on the sign-off's parasitics 4.195 and 0.575 ns at ss, as T55"

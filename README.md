@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C does not route clean yet, revision B did not converge on the new base, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C does not route clean yet, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
 
 Done:
 
@@ -19,6 +19,7 @@ Done:
 - The trial mapping of revision C (`flow/eco_map.py`, `eco/revc/change.py`): 44 new cells (3 flops), reusing the resets and address decodes that the netlist already holds, found by their function; proved equal to revision C's RTL by the equivalence checker (run C5).
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
+- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). Its full sign-off has not run.
 
 Figures of the integration build (runs P23, T55; the flow settings of the head):
 
@@ -39,10 +40,9 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
-- Revision B's ECO on the spared base did not converge in its first detailed route (run B12, stopped after 70 minutes), near a large spare cluster in the port band.
 - Revision C's stage on the spared base leaves 870 router markers around the register file, where the reset and decode nets that the change rewires are routed anew among held wires (runs C6, C7), so revision C has no layout, and its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
-- `make signoff` at the head therefore ends with the clock tree check failed and revisions B and C not built.
+- `make signoff` has not run since run B13. Before it, it ended with the clock tree check failed and revisions B and C not built.
 
 ## Release 1.1: power recovery
 

@@ -1532,12 +1532,13 @@ Steps
 
 The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires repeat exactly.
 
-1. Read the technology, cell, SRAM and partition LEF files and revision B's DEF, apply the edits, and note every net that gains or loses a pin. These are the touched nets.
-2. Take out the touched nets' wires and route them globally on met1 to met4, while every other net's wires still count.
-3. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
-4. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
-5. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). A new net is added at the end of the nets, with the count of nets raised to match, and a via that the new wires use and revision B does not define is added to the vias. Every other line of the DEF stays as it was, byte for byte.
-6. Read the patched DEF in a new session and count the router's markers, the antenna violations and the wiring faults over the whole layout. Any one of them fails the stage.
+1. Prune revision B's DEF (``flow/revc_prune.py``). For every pin that the edit list disconnects, the wires and vias that stand on the pin are removed from its net, and then each branch that ends where they stood is cut back to the point where it joins the rest of the net. The pin shapes come from the cell LEF files. The script stops on a wire line that it cannot read, and on a disconnected pin that no wire of its net reaches.
+2. Read the technology, cell, SRAM and partition LEF files and the pruned DEF, apply the edits, and note every net that gains or loses a pin. These are the touched nets. They keep their pruned wires.
+3. Route the touched nets globally on met1 to met4 with every layer derated by half, while every other net's wires still count. The router then adds only the branches that reach new pins.
+4. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
+5. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
+6. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). A new net is added at the end of the nets, with the count of nets raised to match, and a via that the new wires use and revision B does not define is added to the vias. Every other line of the DEF stays as it was, byte for byte.
+7. Read the patched DEF in a new session and count the router's markers, the antenna violations and the wiring faults over the whole layout. Any one of them fails the stage.
 
 The stage prints its figures as lines that start with ``revc:`` and leaves its files in ``build/flow/kimono_acq_revc/eco/``:
 
@@ -1554,12 +1555,14 @@ The stage prints its figures as lines that start with ``revc:`` and leaves its f
      - antenna violations and wiring faults of the patched layout, and the instances taken by kind
    * - ``touched.txt``, ``edited.txt``
      - the touched nets, and every instance that the edit list names
+   * - ``pruned.def``
+     - revision B's DEF with the wires of the disconnected pins pruned, which the routing session reads
 
 The instances taken are counted by kind from ``REVC_TAKEN``, a file with one instance name a line, which is ``edited.txt`` unless you name another.
 
 Limits
 ^^^^^^
 
-A pin that the held wires wall in can be left without a clean way out. The stage routes a touched net anew from all its pins, and where the base's neighbours ran close round the old access of a pin, the router finds no other. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1), and ``make revc-eco-case`` repeats that case. Such a net cannot take a new load in this stage. Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
+A pin that the held wires wall in can be left without a clean way out. Where the base's neighbours ran close round the old access of a pin, the router finds no other when it has to reach that pin again. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1), and ``make revc-eco-case`` repeats that case. Such a net cannot take a new load in this stage. Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
 
 The router cures antenna violations only once its route is clean, so a route that keeps markers also leaves its antenna violations.

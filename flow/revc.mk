@@ -46,19 +46,22 @@ REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
             OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case
+.PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case revc-prune-case
 
 # Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
 revc-eco revc-finish: override TOOL_THREADS = 4
 
-# Route the touched nets in a scratch session, splice them into revision B's DEF and check the result
+# Prune the wires of the pins that the edits take off their nets, route the touched nets in a scratch session,
+# splice them into revision B's DEF and check the result
 revc-eco:
 	@test -f $(REVC_START) || (echo "revc: no revision B DEF at $(REVC_START)"; exit 1)
 	@test -f $(REVC_EDITS) || (echo "revc: no edit list at $(REVC_EDITS)"; exit 1)
 	rm -rf $(REVC_WORK)/eco $(REVC_WORK)/results
 	mkdir -p $(REVC_WORK)/eco
 	date +%s > $(REVC_WORK)/eco/start.time
-	$(REVC_RUN) REVC_START_DEF=$(REVC_START) REVC_EDITS=$(REVC_EDITS) \
+	python3 $(FLOW_ROOT)/flow/revc_prune.py $(REVC_START) $(REVC_EDITS) $(REVC_WORK)/eco/pruned.def \
+	  $(foreach lef,$(filter-out %.tlef,$(REVC_LEFS)),--lef $(lef))
+	$(REVC_RUN) REVC_START_DEF=$(REVC_WORK)/eco/pruned.def REVC_EDITS=$(REVC_EDITS) \
 	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_eco.tcl > $(REVC_WORK)/eco/route.log 2>&1 \
 	  || (tail -30 $(REVC_WORK)/eco/route.log; exit 1)
 	python3 $(FLOW_ROOT)/flow/revc_splice.py $(REVC_START) $(REVC_WORK)/eco/routed.def $(REVC_WORK)/eco/touched.txt \
@@ -106,6 +109,16 @@ revc-eco-case:
 	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
 	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
 	@echo "revc: the stage refused the walled-in case"
+
+# Bad case: the pruning must stop on a wire that it cannot read
+REVC_PRUNE_CASE = $(FLOW_BUILD)/revc_prune_case
+revc-prune-case:
+	mkdir -p $(REVC_PRUNE_CASE)
+	! python3 $(FLOW_ROOT)/flow/revc_prune.py $(FLOW_ROOT)/tests/revc/prune_unparsed.def \
+	  $(FLOW_ROOT)/tests/revc/prune_unparsed.txt $(REVC_PRUNE_CASE)/pruned.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef > $(REVC_PRUNE_CASE).log 2>&1
+	grep -q 'prune_unparsed.def:14: unparsed wire' $(REVC_PRUNE_CASE).log
+	@echo "revc: the pruning refused the unparsed wire"
 
 .PHONY: revc-bench revc-mutants
 

@@ -93,14 +93,11 @@ close $stream
 puts "revc: $edits edits on [dict size $edited] instances, [dict size $touched] nets touched"
 
 # Route the touched nets globally, with every other net's wires still counted as demand
-dict for {name -} $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# The touched nets keep their wires, from which the branches to the pins that they lose were pruned, so the
+# router adds only the branches to new pins. A net routed anew from all its pins crossed the held wires far more
+# often (run C7). The derating is 0.5 because the global route counts the held wires as too little demand.
 set_routing_layers -signal $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER)
-set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.2
+set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.5
 global_route -guide_file $out/route.guide -verbose
 
 # Hold every other net as a special net whose wires are fixed shapes

@@ -104,6 +104,113 @@ signals from nearby copies brought it to 870 markers and 17 antenna violations (
 file at about (1,085, 670 to 745) um, where the touched reset and decode nets, each routed anew from all its pins
 among held wires, meet. The stage refuses such a result, so revision C has no layout yet.
 
+Revision C's stage with pruned wires (C8 to C14)
+-----------------------------------------------
+
+Each run used C7's mapping on T55's revision A DEF, with the same three spares left out (``spare_c145_nor2_2``,
+``_5`` and ``_6``, whose outputs the base's wires cover), unless the table says otherwise. C8 repeated C7 first and
+gave the same 870 markers and 17 antenna violations.
+
+Most of C7's markers lay between touched nets, not between a touched net and a held one. The stage took the wires
+of every touched net out and routed it anew from all its pins, so a short net that gained one far load
+(``_01133_``, a write decode of 1.6 um at (140, 17) um, became 1,591 um) and every tie net of a taken spare (10
+to 17 pins inside one cluster) were routed again among the held wires. The worst nets were
+``u_core_reset.stage2`` (276 markers), the core reset selection ``net19563`` (215), ``_00955_`` (173), which is the
+old D net of ``core_rst_seen``, and the mux that selects the core's synchronizer output again (156). They meet in
+channel 1 between x = 1,220 and 1,600 um. The rest stood in and beside the spare cluster ``c145`` at (1,080 to
+1,144, 666 to 696) um, where the register file's decode (``_01034_``, ``_01062_``, ``_19196_``) and both
+synchronizers' reset copies stand. The router's own summary of C7's markers was::
+
+    Violations left: 273 Short on met1, 256 Short on met2, 106 Short on met3, 84 Cut Short on via, ...
+      149 at ( 1223.67 745.63 ) - ( 1239.08 749.60 ): more nets than tracks
+      126 at ( 1237.47 750.14 ) - ( 1252.05 758.04 ): more nets than tracks
+      56 at ( 1116.23 680.10 ) - ( 1126.73 688.66 ): more nets than tracks
+
+The stage now keeps the wires of the touched nets. ``flow/revc_prune.py`` first removes, for each pin that the edit
+list disconnects, the vias and wires on that pin and the branch behind them back to where it joins the rest of
+its net, and the router then adds only the branches to the new pins. Nets that only gain pins kept their wires
+byte for byte (``_01133_`` keeps its two segments and two contacts and gains the new branch). The pruning removed
+240 wires and vias from 31 nets in 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Router markers
+     - Antenna violations
+     - Wire of the touched nets (um)
+     - Stage time (s)
+   * - C8
+     - C7 repeated
+     - 870
+     - 17
+     - 35,268
+     - 140
+   * - C9
+     - nets that only gain pins keep their wires
+     - 646
+     - 16
+     - 29,897
+     - 39
+   * - C10
+     - every touched net keeps its wires, pruned
+     - 607
+     - 16
+     - 29,600
+     - 32
+   * - C11
+     - C10 with the global route derated by 0.5 instead of 0.2 (0.8 gave 566)
+     - 507
+     - 15
+     - 29,105
+     - 36
+   * - C12
+     - C11 with the core's running term (``core_rst_seen``'s D) built beside the synchronizer from
+       ``u_core_reset.stage2`` and nearby copies of the reset selection and test_mode (two nor2)
+     - 662
+     - 16
+     - 29,139
+     - 27
+   * - C13
+     - C11 with each spare already taken from a cluster counting 40 um farther
+     - 862
+     - 15
+     - 29,991
+     - 36
+   * - C14
+     - C11 with each decode taken from the copy of its function that has the most loads (the buffered
+       ``net6617``, ``net6618``, ``net18861`` and ``net6112`` for ``_01034_``, ``_01062_``, ``_01173_`` and
+       ``_01133_``)
+     - 689
+     - 11
+     - 25,220
+     - 42
+
+Every run touched 96 nets on 47 instances, except C12 (93 nets on 46), C13 (95 nets on 47) and C14 (94 nets on 47). The wire of a
+touched net counts its kept wires too. C11 is the committed stage. It was
+made again by ``make revc-map`` and ``make revc-eco``, with the same 507 markers. C12 moved the markers into
+channel 1 beside the synchronizer, where ``net620`` (test_mode), ``net23500`` (the reset selection) and the set
+term's buffer chain ``eco_full_set_chain2`` were laid over one another at the same vias. C13 took spares farther
+away, and their longer nets crossed more held wires. C14 tapped buffered copies of the decodes beside the
+same cluster, which gained nothing. None of these three changes was kept.
+
+C11's markers still stand in two places: the set term's last buffer and ``u_core_reset.stage2`` in channel 1
+(x = 1,440 to 1,600 um, y = 680 to 780 um), and the cluster ``c145`` beside the register file. The router names
+the pins of the reused decode nets ``_01034_``, ``_01062_`` and ``_19196_`` and of ``u_core_reset.stage2``
+(``remap19602/A1``) as walled in. The global route reads at most 31% of capacity in the same places, so it does
+not see the held wires as the detailed router does, and derating every layer only moves the new nets.
+
+The sign-off's frozen check was run on C11's patched DEF against T55's revision A DEF, with ``base_layers``,
+``pins``, ``ports``, ``outline`` and ``clock_tree`` kept (``signoff run --only frozen``, 218 s)::
+
+    PASS  frozen       5 of 5 items passed, 218 s
+
+It found 0 cells added, removed, resized or moved and 95 nets rerouted (the 96 touched nets less the tie cell's
+unused HI net, which has no wire). A second ``make revc-map`` and ``make revc-eco`` wrote the same patched DEF,
+byte for byte (md5 ``7234c21f...``). ``make revc-finish``, the routing and antenna checks of ``make revc-frozen``
+and the equivalence of the mapped netlist were not run, because the stage refuses the layout.
+
 What was not run
 ----------------
 

@@ -98,4 +98,11 @@ B12,kimono_acq_revb,1.2 spares,revision B on T55,,,,,1,,,"stopped after 70 minut
 T56,kimono_acq,1.2 spares,"T55 with the partition's views from the router's extraction",,,,,,,,"global route failed in channel 1 (GRT-0116): the netlist differed slightly and the channel's margin against the spares is thin"
 C6,kimono_acq_revc,1.2 revision C RTL,"stage on T55's revision A DEF, real mapping",,,,,1111,,,"3 rounds to leave out 3 spares whose covered outputs had no access point; 1,111 router markers and 20 antenna violations, mostly between rewired port nets routed anew; refused"
 C7,kimono_acq_revc,1.2 revision C RTL,"C6 with test_mode and the reset pin taken from nearby copies",,,,,870,,,"870 markers and 17 antenna violations around the register file at (1,085, 670 to 745), where the touched reset and decode nets are routed anew among held wires; refused"
+C8,kimono_acq_revc,1.2 revision C RTL,C7 repeated on T55's revision A DEF,,,,,870,,,"the same 870 markers and 17 antenna violations as C7"
+C9,kimono_acq_revc,1.2 revision C RTL,"C8 with the nets that only gain pins keeping their wires",,,,,646,,,"16 antenna violations; the router adds only the new branches"
+C10,kimono_acq_revc,1.2 revision C RTL,"every touched net keeps its wires, with the branches to disconnected pins pruned",,,,,607,,,"16 antenna violations; 240 wires and vias pruned from 31 nets"
+C11,kimono_acq_revc,1.2 revision C RTL,"C10 with the global route derated by 0.5",,,,,507,,,"15 antenna violations; frozen check against T55's revision A passed (0 cells changed, 95 nets rerouted); refused by the stage"
+C12,kimono_acq_revc,1.2 revision C RTL,"C11 with the core's running term built beside the synchronizer",,,,,662,,,"16 antenna violations; markers moved into channel 1 beside the synchronizer; not kept"
+C13,kimono_acq_revc,1.2 revision C RTL,"C11 with spares of a cluster counting 40 um farther for each taken",,,,,862,,,"15 antenna violations; longer new nets; not kept"
+C14,kimono_acq_revc,1.2 revision C RTL,"C11 with the decodes taken from their copies with most loads",,,,,689,,,"11 antenna violations; not kept"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

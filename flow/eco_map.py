@@ -360,7 +360,51 @@ class Mapper:
         return self.gate("inv", [net], label)
 
 
-# Place each new cell at the mean of the pins that it joins, then take the nearest free spare of its kind
+# Place each new cell at the mean of the nets that it joins
+def place_gates(design, locations, gates, rewire):
+    def net_points(net):
+        points = []
+        if net in design.driver and design.driver[net][0] in locations:
+            points.append(locations[design.driver[net][0]])
+        for instance, pin in design.loads.get(net, []):
+            if instance in locations:
+                points.append(locations[instance])
+        return points
+
+    def mean(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Fixed points: the existing nets each new cell joins, and the pins rewired to its output
+    # An existing net keeps its wires, so a new cell joins it by one branch from its nearest pin, and each net
+    # counts as that one point, whatever its fanout.
+    produced = {gate["output"]: number for number, gate in enumerate(gates)}
+    neighbours = collections.defaultdict(list)
+    fixed = collections.defaultdict(list)
+    for number, gate in enumerate(gates):
+        for net in gate["inputs"].values():
+            if net in produced:
+                neighbours[number].append(produced[net])
+                neighbours[produced[net]].append(number)
+            elif net_points(net):
+                fixed[number].append(net_points(net))
+    for instance, pin, net in rewire:
+        if net in produced and instance in locations:
+            fixed[produced[net]].append([locations[instance]])
+    position = {}
+    for number in range(len(gates)):
+        groups = fixed[number] or [[(0.0, 0.0)]]
+        position[number] = mean([mean(group) for group in groups])
+    for _ in range(200):
+        for number in range(len(gates)):
+            x, y = position[number]
+            points = [min(group, key=lambda p: abs(p[0] - x) + abs(p[1] - y)) for group in fixed[number]]
+            points += [position[other] for other in neighbours[number]]
+            if points:
+                position[number] = mean(points)
+    return position
+
+
+# Take the nearest free spare of each new cell's kind
 def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=()):
     spares = collections.defaultdict(list)
     for name, (master, pins) in design.instances.items():
@@ -377,38 +421,7 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
                 raise SystemExit(f"eco_map: spare flop {name} is not on a clock tree")
         spares[(kind, domain)].append(name)
 
-    def net_points(net):
-        points = []
-        if net in design.driver and design.driver[net][0] in locations:
-            points.append(locations[design.driver[net][0]])
-        for instance, pin in design.loads.get(net, [])[:8]:
-            if instance in locations:
-                points.append(locations[instance])
-        return points
-
-    # Fixed points: the existing nets each new cell joins, and the pins rewired to its output
-    produced = {gate["output"]: number for number, gate in enumerate(gates)}
-    neighbours = collections.defaultdict(list)
-    fixed = collections.defaultdict(list)
-    for number, gate in enumerate(gates):
-        for net in gate["inputs"].values():
-            if net in produced:
-                neighbours[number].append(produced[net])
-                neighbours[produced[net]].append(number)
-            else:
-                fixed[number] += net_points(net)
-    for instance, pin, net in rewire:
-        if net in produced and instance in locations:
-            fixed[produced[net]].append(locations[instance])
-    position = {}
-    for number in range(len(gates)):
-        points = fixed[number] or [(0.0, 0.0)]
-        position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    for _ in range(200):
-        for number in range(len(gates)):
-            points = list(fixed[number]) + [position[other] for other in neighbours[number]]
-            if points:
-                position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    position = place_gates(design, locations, gates, rewire)
 
     # Take spares, flops first, then cells with the fewest free spares of their kind
     taken = {}
@@ -537,6 +550,7 @@ def main():
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
     parser.add_argument("--edits", help="write the layout's edits here")
     parser.add_argument("--exclude", help="file of spares not to take, one name a line")
+    parser.add_argument("--skip", help="pattern of the names of spares not to take")
     arguments = parser.parse_args()
 
     print(f"eco_map: reading {arguments.netlist}")
@@ -558,6 +572,10 @@ def main():
         if arguments.exclude:
             excluded = {line.strip().replace("\\", "") for line in open(arguments.exclude) if line.strip()}
             print(f"eco_map: {len(excluded)} spares left out")
+        if arguments.skip:
+            skipped = {name for name in locations if re.search(arguments.skip, name)}
+            print(f"eco_map: {len(skipped)} cells match {arguments.skip} and are left out")
+            excluded |= skipped
         taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded)
 
         # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,

@@ -45,7 +45,10 @@ def build(mapper, design):
     axi_in_reset = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_reset", False, registers)
     axi_running = reset_net(AXI_RESET, "stage3", "rst_axi_n", "axi_running", True, registers)
     core_in_reset = reset_net(CORE_RESET, "stage3", "rst_core_n", "core_reset", False, registers)
-    core_early_in_reset = reset_net(CORE_RESET, "stage2", "rst_core_n", "core_early_reset", False, registers)
+    # Select the synchronizer output again beside the synchronizer, so that its copies of test_mode and of the
+    # pin do not cross channel 1 to the register file
+    synchronizer = f"{CORE_RESET}.stage2"
+    core_early_in_reset = reset_net(CORE_RESET, "stage2", "rst_core_n", "core_early_reset", False, synchronizer)
     link_in_reset = reset_net(CORE_RESET, "stage3", "rst_core_n", "link_reset", False, link)
 
     # New registers: FULL and its enable on clk_axi, the held full flag on clk_core

@@ -292,8 +292,20 @@ class Mapper:
         return self.gate("inv", [net], label.replace("!", "not_"))
 
     # AND of literals: reuse existing nets that are conjunctions of some of the literals, then join them
-    def cube(self, literals, label, polarity=True):
+    def cube(self, literals, label, polarity=True, reach=None):
         variables = sorted(literals)
+        locations = getattr(self.design, "locations", {})
+        sources = [locations[self.design.driver[net][0]] for net in literals
+                   if net in self.design.driver and self.design.driver[net][0] in locations]
+        centre = (sum(p[0] for p in sources) / len(sources), sum(p[1] for p in sources) / len(sources)) if sources else None
+
+        # Reuse only a partial decode whose driver stands within reach of the literals' registers
+        def within(net):
+            if reach is None or centre is None or self.design.driver[net][0] not in locations:
+                return True
+            x, y = locations[self.design.driver[net][0]]
+            return abs(x - centre[0]) + abs(y - centre[1]) <= reach
+
         terms = []
         left = dict(literals)
         order = variables
@@ -304,7 +316,7 @@ class Mapper:
             if not self.design.combinational(net):
                 continue
             support = self.design.support(net)
-            if support is None or len(support) < 2 or not support <= set(order):
+            if support is None or len(support) < 2 or not support <= set(order) or not within(net):
                 continue
             table = self.design.table(net, order)
             for same, value in ((True, table), (False, full ^ table)):
@@ -405,7 +417,8 @@ def place_gates(design, locations, gates, rewire):
 
 
 # Take the nearest free spare of each new cell's kind
-def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=()):
+def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=(), density=None,
+                  weight=0.0):
     spares = collections.defaultdict(list)
     for name, (master, pins) in design.instances.items():
         if not re.match(spare_pattern, name) or name not in locations or name in excluded:
@@ -435,13 +448,58 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
         if not free:
             raise SystemExit(f"eco_map: no free spare {key} for {gate['role']}")
         x, y = position[number]
-        best = min(free, key=lambda name: abs(locations[name][0] - x) + abs(locations[name][1] - y))
+        def cost(name):
+            found = re.match(r"(.*_c\d+)_", name)
+            crowd = (density or {}).get(found.group(1), 0.0) if found else 0.0
+            return abs(locations[name][0] - x) + abs(locations[name][1] - y) + weight * crowd
+
+        best = min(free, key=cost)
         used.add(best)
         taken[number] = best
         gate["spare"] = best
         gate["aim"] = (round(x, 1), round(y, 1))
         gate["distance"] = round(abs(locations[best][0] - x) + abs(locations[best][1] - y), 1)
     return taken
+
+
+# Wire of met1 to met3 in um per square um over the box of each spare cluster, from the routed DEF
+def read_cluster_density(path, locations, spare_pattern):
+    members = collections.defaultdict(list)
+    for name, point in locations.items():
+        found = re.match(r"(.*_c\d+)_", name)
+        if found and re.match(spare_pattern, name):
+            members[found.group(1)].append(point)
+    boxes = {cluster: (min(p[0] for p in points) - 5.0, min(p[1] for p in points) - 5.0,
+                       max(p[0] for p in points) + 10.0, max(p[1] for p in points) + 8.0)
+             for cluster, points in members.items()}
+    grid = collections.defaultdict(list)
+    for cluster, (x1, y1, x2, y2) in boxes.items():
+        for column in range(int(x1 // 50), int(x2 // 50) + 1):
+            for row in range(int(y1 // 50), int(y2 // 50) + 1):
+                grid[(column, row)].append(cluster)
+    length = collections.Counter()
+    pattern = re.compile(r"(?:ROUTED|NEW) (met[123])(?: TAPER)? \( (\d+) (\d+) \)(?: \( (\d+|\*) (\d+|\*) \))?")
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            found = pattern.search(line) if inside else None
+            if not found:
+                continue
+            x, y = int(found.group(2)) / 1000.0, int(found.group(3)) / 1000.0
+            x2 = x if found.group(4) in (None, "*") else int(found.group(4)) / 1000.0
+            y2 = y if found.group(5) in (None, "*") else int(found.group(5)) / 1000.0
+            for cluster in grid.get((int(x // 50), int(y // 50)), []):
+                bx1, by1, bx2, by2 = boxes[cluster]
+                if x == x2 and bx1 <= x <= bx2:
+                    length[cluster] += max(min(max(y, y2), by2) - max(min(y, y2), by1), 0.0) or 0.5
+                elif y == y2 and by1 <= y <= by2:
+                    length[cluster] += max(min(max(x, x2), bx2) - max(min(x, x2), bx1), 0.0) or 0.5
+    return {cluster: length[cluster] / ((box[2] - box[0]) * (box[3] - box[1])) for cluster, box in boxes.items()}
 
 
 # Names as the DEF writes them, by their plain form
@@ -550,7 +608,8 @@ def main():
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
     parser.add_argument("--edits", help="write the layout's edits here")
     parser.add_argument("--exclude", help="file of spares not to take, one name a line")
-    parser.add_argument("--skip", help="pattern of the names of spares not to take")
+    parser.add_argument("--density-weight", type=float, default=0.0,
+                        help="um added to a spare's distance for each um of wire per square um over its cluster")
     arguments = parser.parse_args()
 
     print(f"eco_map: reading {arguments.netlist}")
@@ -572,11 +631,14 @@ def main():
         if arguments.exclude:
             excluded = {line.strip().replace("\\", "") for line in open(arguments.exclude) if line.strip()}
             print(f"eco_map: {len(excluded)} spares left out")
-        if arguments.skip:
-            skipped = {name for name in locations if re.search(arguments.skip, name)}
-            print(f"eco_map: {len(skipped)} cells match {arguments.skip} and are left out")
-            excluded |= skipped
-        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded)
+        density = None
+        if arguments.density_weight:
+            density = read_cluster_density(arguments.def_file, locations, arguments.spares)
+            crowded = sorted(density.items(), key=lambda item: -item[1])[:3]
+            print("eco_map: most wire over a spare cluster: " +
+                  ", ".join(f"{cluster} {value:.2f} um/um2" for cluster, value in crowded))
+        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded,
+                              density, arguments.density_weight)
 
         # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,
         # carries the new register's output

@@ -26,16 +26,17 @@ revc-synth: revc-sources views partition-views-ready
 	tail -4 $(REVC_WORK)/synth.log
 
 # Map the change onto revision B's routed netlist and take the nearest spares
-# The large cluster beside the register file's control registers is left out. Its pins stand among the densest
-# held wires of channel 1, and the new nets of the spares taken there ran out of tracks (run C16).
-REVC_SKIP_SPARES ?= ^spare_c145_
+# A spare counts as farther by 100 um for each um of held met1 to met3 wire per square um over its cluster. The
+# clusters of channel 1 carry 3.5 to 6.5 um/um2 and those of the port band 0.04 to 0.4, and the new nets of
+# channel 1's clusters found no tracks among the held wires (runs C24 and C26).
+REVC_DENSITY_WEIGHT ?= 100
 revc-map:
 	@test -f $(REVC_START_DEF) || (echo "revc: no routed revision B at $(REVC_START_DEF)"; exit 1)
 	mkdir -p $(REVC_WORK)/map
 	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
 	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
 	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt \
-	  --skip '$(REVC_SKIP_SPARES)' $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE))
+	  --density-weight $(REVC_DENSITY_WEIGHT) $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE))
 
 # Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
 REVC_VARIANT = revc

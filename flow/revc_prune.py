@@ -79,7 +79,7 @@ def parse_element(line, path, number):
 
 
 # Remove the branches of a net's wire that served only the pins it loses
-def prune(elements, boxes):
+def prune(elements, boxes, swapped=()):
     points = collections.defaultdict(set)
     for element in elements:
         if element["kind"] == "wire":
@@ -110,10 +110,13 @@ def prune(elements, boxes):
     start_degree = dict(degree)
 
     # Cut the wires and vias that stand on a lost pin
-    def on_pin(node):
+    def on_pin_of(node, shapes):
         layer, x, y = node
         return any(layer == box_layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
-                   for box_layer, box in boxes)
+                   for box_layer, box in shapes)
+
+    def on_pin(node):
+        return on_pin_of(node, boxes)
 
     alive = [True] * len(edges)
     for number, (_, first, second) in enumerate(edges):
@@ -124,6 +127,13 @@ def prune(elements, boxes):
     cut = alive.count(False)
     if not cut:
         return None
+
+    # Keep the wire up to a pin whose net moves to another pin of the same cell, which a short stub then joins
+    for number, (_, first, second) in enumerate(edges):
+        if not alive[number] and any(on_pin_of(node, swapped) for node in (first, second)):
+            for node in (first, second):
+                if degree[node] > 0:
+                    start_degree[node] = 1
 
     # Trim each branch back to where it joins the rest
     changed = True
@@ -138,19 +148,27 @@ def prune(elements, boxes):
                 degree[second] -= 1
                 changed = True
 
-    # Keep an element while any of its parts is kept, and a patch while it touches a kept node
+    # Keep an element while any of its parts is kept, and a patch while it overlaps a kept wire or via
     kept_elements = {edges[number][0] for number in range(len(edges)) if alive[number]}
-    kept_nodes = {node for node, count in degree.items() if count > 0}
     result = []
     for index, element in enumerate(elements):
-        if element["kind"] == "patch":
-            x1, y1, x2, y2 = element["box"]
-            touched = [node for node in start_degree if node[0] == element["layer"]
-                       and x1 <= node[1] <= x2 and y1 <= node[2] <= y2]
-            if not touched or any(node in kept_nodes for node in touched):
+        if element["kind"] != "patch":
+            if index in kept_elements:
                 result.append(index)
-        elif index in kept_elements:
-            result.append(index)
+            continue
+        x1, y1, x2, y2 = element["box"]
+        for other in kept_elements:
+            part = elements[other]
+            if part["kind"] == "wire" and part["layer"] == element["layer"]:
+                (a, b), (c, d) = part["points"]
+                if min(a, c) <= x2 and max(a, c) >= x1 and min(b, d) <= y2 and max(b, d) >= y1:
+                    break
+            elif part["kind"] == "via" and element["layer"] in LAYERS[LAYERS.index(part["layer"]):][:2]:
+                if x1 <= part["point"][0] <= x2 and y1 <= part["point"][1] <= y2:
+                    break
+        else:
+            continue
+        result.append(index)
     return result
 
 
@@ -164,11 +182,15 @@ def main():
 
     # Read the pins that leave their nets
     lost = []
+    joined = collections.defaultdict(set)
     with open(args.edits) as stream:
         for number, text in enumerate(stream, 1):
             found = re.match(r"disconnect\s+(\S+)/(\w+)\s*$", text.strip())
             if found:
                 lost.append((found.group(1), found.group(2)))
+            found = re.match(r"connect\s+(\S+)/\w+\s+to\s+(\S+)\s*$", text.strip())
+            if found:
+                joined[found.group(2)].add(found.group(1))
     print(f"revc: {len(lost)} pins leave their nets in {args.edits}")
 
     with open(args.start) as stream:
@@ -229,9 +251,11 @@ def main():
             output.extend(entry)
             continue
         elements = [parse_element(line, args.start, start_line + offset) for offset, line in wires]
-        kept = prune(elements, [box for key in losing for box in boxes[key]])
+        name = entry[0].split()[1]
+        swapped = [box for key in losing if key[0] in joined[name] for box in boxes[key]]
+        kept = prune(elements, [box for key in losing for box in boxes[key]], swapped)
         if kept is None:
-            fail(f"no wire of {entry[0].split()[1]} stands on {' '.join('/'.join(key) for key in losing)}")
+            fail(f"no wire of {name} stands on {' '.join('/'.join(key) for key in losing)}")
         pruned += 1
         removed += len(elements) - len(kept)
         head = [line[:-2] if line.endswith(" ;") else line for line in head]

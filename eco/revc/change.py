@@ -5,6 +5,10 @@ import math
 AXI_RESET = "u_axi_reset"
 CORE_RESET = "u_core_reset"
 
+# Decode the addresses in the port band beside their registers, not from the register file's decodes in channel 1,
+# whose new branches crossed the crowded gap between the two ends of the register file
+DECODE_REACH = 600.0
+
 
 def build(mapper, design):
     q = design.register_q
@@ -77,7 +81,7 @@ def build(mapper, design):
     write_accept = d("u_axi_regs.axi_awready")
     status_write = {**address(awaddr, 0x00C >> 2), q("u_axi_regs.wstrb_pin[0]"): 1,
                     q("u_axi_regs.wdata_pin[1]"): 1}
-    not_status_write = mapper.cube(status_write, "status_write", polarity=False)
+    not_status_write = mapper.cube(status_write, "status_write", polarity=False, reach=DECODE_REACH)
     not_accept = mapper.gate("inv", [write_accept], "write_accept_n")
     not_hold = mapper.gate("o21ai", [not_accept, not_status_write, full], "full_hold_n")
 
@@ -90,7 +94,7 @@ def build(mapper, design):
 
     # Write IRQ_ENABLE bit 1
     enable_write = {**address(awaddr, 0x010 >> 2), q("u_axi_regs.wstrb_pin[0]"): 1}
-    enable_write_net = mapper.cube(enable_write, "enable_write", polarity=True)
+    enable_write_net = mapper.cube(enable_write, "enable_write", polarity=True, reach=DECODE_REACH)
     load_n = mapper.gate("nand2", [write_accept, enable_write_net], "enable_load_n")
     enable_value = mapper.gate("mux2", [q("u_axi_regs.wdata_pin[1]"), full_enable, load_n], "enable_value")
     enable_next = mapper.gate("nor2", [axi_in_reset, mapper.gate("inv", [enable_value], "enable_value_n")],
@@ -105,8 +109,8 @@ def build(mapper, design):
                            "irq_next")
 
     # Read FULL and its enable on bit 1
-    status_read = mapper.cube(address(araddr, 0x00C >> 2), "status_read", polarity=True)
-    enable_read = mapper.cube(address(araddr, 0x010 >> 2), "enable_read", polarity=True)
+    status_read = mapper.cube(address(araddr, 0x00C >> 2), "status_read", polarity=True, reach=DECODE_REACH)
+    enable_read = mapper.cube(address(araddr, 0x010 >> 2), "enable_read", polarity=True, reach=DECODE_REACH)
     status_bit = mapper.gate("nand2", [status_read, full], "status_bit_n")
     enable_bit = mapper.gate("nand2", [enable_read, full_enable], "enable_bit_n")
     read_bit = mapper.gate("nand2", [status_bit, enable_bit], "read_bit")

@@ -225,6 +225,7 @@ class Mapper:
         self.gates = []
         self.count = 0
         self.reused = {}
+        self.copies = {}
         self.by_support = None
 
     def new_net(self, hint):
@@ -280,6 +281,7 @@ class Mapper:
 
         best = min(matches, key=cost)
         self.reused[label] = best
+        self.copies[best[0]] = [net for net, same in matches if same == best[1]]
         return best
 
     def signal(self, variables, function, label, polarity=True):
@@ -335,6 +337,8 @@ class Mapper:
                     candidates.append((len(implied), net, same, implied))
         candidates.sort(key=lambda c: (-c[0], c[1]))
         for size_, net, same, implied in candidates:
+            self.copies.setdefault(net, [other for count, other, other_same, other_implied in candidates
+                                         if other_same == same and other_implied == implied])
             if not set(implied) & set(left):
                 continue
             if not set(implied) <= set(left):
@@ -502,6 +506,27 @@ def read_cluster_density(path, locations, spare_pattern):
     return {cluster: length[cluster] / ((box[2] - box[0]) * (box[3] - box[1])) for cluster, box in boxes.items()}
 
 
+# Join each taken spare to the copy of a reused net whose nearest pin lies closest to it
+def nearest_copies(design, locations, gates, taken, copies):
+    moved = 0
+    for number, gate in enumerate(gates):
+        x, y = locations[taken[number]]
+        for pin, net in gate["inputs"].items():
+            if len(copies.get(net, [])) < 2:
+                continue
+
+            def reach(candidate):
+                names = [design.driver.get(candidate, (None,))[0]] + [load for load, _ in design.loads.get(candidate, [])]
+                points = [locations[name] for name in names if name in locations]
+                return min((abs(p[0] - x) + abs(p[1] - y) for p in points), default=float("inf"))
+
+            best = min(copies[net], key=lambda candidate: (reach(candidate), candidate))
+            if best != net:
+                gate["inputs"][pin] = best
+                moved += 1
+    return moved
+
+
 # Names as the DEF writes them, by their plain form
 def read_def_names(path):
     names = {}
@@ -639,6 +664,8 @@ def main():
                   ", ".join(f"{cluster} {value:.2f} um/um2" for cluster, value in crowded))
         taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded,
                               density, arguments.density_weight)
+        moved = nearest_copies(design, locations, mapper.gates, taken, mapper.copies)
+        print(f"eco_map: {moved} inputs joined to a nearer copy of their net")
 
         # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,
         # carries the new register's output

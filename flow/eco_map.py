@@ -417,7 +417,7 @@ def place_gates(design, locations, gates, rewire):
             points += [position[other] for other in neighbours[number]]
             if points:
                 position[number] = mean(points)
-    return position
+    return position, fixed, neighbours
 
 
 # Take the nearest free spare of each new cell's kind
@@ -438,13 +438,27 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
                 raise SystemExit(f"eco_map: spare flop {name} is not on a clock tree")
         spares[(kind, domain)].append(name)
 
-    position = place_gates(design, locations, gates, rewire)
-
-    # Take spares, flops first, then cells with the fewest free spares of their kind
-    taken = {}
-    used = set()
+    position, fixed, neighbours = place_gates(design, locations, gates, rewire)
     order = sorted(range(len(gates)), key=lambda n: (gates[n]["kind"] != "flop",
                                                        len(spares[(gates[n]["kind"], gates[n]["domain"] if gates[n]["kind"] == "flop" else None)])))
+    taken = take_spares(gates, order, position, spares, locations, density, weight)
+
+    # Place each cell again beside the spares that its neighbours took, and take spares anew
+    for _ in range(2):
+        for number in range(len(gates)):
+            x, y = position[number]
+            points = [min(group, key=lambda p: abs(p[0] - x) + abs(p[1] - y)) for group in fixed[number]]
+            points += [locations[taken[other]] for other in neighbours[number]]
+            if points:
+                position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        taken = take_spares(gates, order, position, spares, locations, density, weight)
+    return taken
+
+
+# Take spares, flops first, then cells with the fewest free spares of their kind
+def take_spares(gates, order, position, spares, locations, density, weight):
+    taken = {}
+    used = set()
     for number in order:
         gate = gates[number]
         key = (gate["kind"], gate["domain"] if gate["kind"] == "flop" else None)
@@ -452,6 +466,7 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
         if not free:
             raise SystemExit(f"eco_map: no free spare {key} for {gate['role']}")
         x, y = position[number]
+
         def cost(name):
             found = re.match(r"(.*_c\d+)_", name)
             crowd = (density or {}).get(found.group(1), 0.0) if found else 0.0

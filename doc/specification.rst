@@ -1494,6 +1494,18 @@ Revision C's RTL was synthesized, and its difference was mapped by hand onto rev
 
 The 44 cells do not count the buffers of the one net that carries the set term from the result link to the register file. The taken flops have no reset pin, so the three registers' resets are gates of the mapping: an a21oi and two nor2 take the resets into their D inputs. The netlist with these cells added as new instances was proved equal to revision C's RTL by the equivalence checker, both on the synthesized top and on revision B's routed netlist.
 
+Spares for the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the mapping has a layout (``--def``), it places the new cells and takes spares so that each new branch is short and leaves a cluster with free tracks. The rules below were found on the spared base (run record *Release 1.2 work*, runs C15 to C28).
+
+- A reused net keeps its wires, so a new cell joins it by one branch. The cell is placed at the mean of the nearest pin of each net that it joins and of its neighbours among the new cells, however many pins a net has.
+- A partial address decode is reused only where its driver stands within 600 um of the address registers (``DECODE_REACH``). The address, strobe and data registers stand in the port band, and the register file's own decodes in channel 1 have walled-in pins, so the write and read decodes are built from the registers' outputs in the port band. This takes 54 new cells where reuse took 43.
+- The core's synchronizer output is selected again from copies of test_mode and of the reset selection found beside ``u_core_reset.stage2``.
+- A spare counts as farther from its cell's place by 100 um for every um of held met1 to met3 wire per square um over its cluster (``REVC_DENSITY_WEIGHT``). The clusters of channel 1 carry 3.5 to 6.5 um/um2, and those of the port band 0.04 to 0.4.
+- After the spares are taken, each cell is placed again beside the spares that its neighbours took, and the spares are taken anew, twice.
+- Each taken spare is then joined to the copy of each reused net, of the same function and polarity, whose nearest pin lies closest to the spare.
+
 Layout
 ~~~~~~
 
@@ -1532,7 +1544,7 @@ Steps
 
 The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires repeat exactly.
 
-1. Prune revision B's DEF (``flow/revc_prune.py``). For every pin that the edit list disconnects, the wires and vias that stand on the pin are removed from its net, and then each branch that ends where they stood is cut back to the point where it joins the rest of the net. The pin shapes come from the cell LEF files. The script stops on a wire line that it cannot read, and on a disconnected pin that no wire of its net reaches.
+1. Prune revision B's DEF (``flow/revc_prune.py``). For every pin that the edit list disconnects, the wires and vias that stand on the pin are removed from its net, and then each branch that ends where they stood is cut back to the point where it joins the rest of the net. Where the net moves to another pin of the same cell, as a tie cell's load does from LO to HI, the branch is kept up to the old pin, and a short stub joins the new one. A patch of metal that no longer touches a kept wire or via is dropped. The pin shapes come from the cell LEF files. The script stops on a wire line that it cannot read, and on a disconnected pin that no wire of its net reaches.
 2. Read the technology, cell, SRAM and partition LEF files and the pruned DEF, apply the edits, and note every net that gains or loses a pin. These are the touched nets. They keep their pruned wires.
 3. Route the touched nets globally on met1 to met4 with every layer derated by half, while every other net's wires still count. The router then adds only the branches that reach new pins.
 4. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.

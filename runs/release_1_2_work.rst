@@ -211,6 +211,200 @@ unused HI net, which has no wire). A second ``make revc-map`` and ``make revc-ec
 byte for byte (md5 ``7234c21f...``). ``make revc-finish``, the routing and antenna checks of ``make revc-frozen``
 and the equivalence of the mapped netlist were not run, because the stage refuses the layout.
 
+Revision C's mapping for the held wires (C15 to C33)
+---------------------------------------------------
+
+C11 left its markers where new cells and reused nets stood among the densest held wires: the spare cluster
+``c145`` beside the register file's control registers, the register file's address decodes at (1,090 to 1,110,
+636 to 664) um, and channel 1 between the core's synchronizer at (1,677, 753) um and the register file. The spares
+were chosen by distance alone, and a reused net counted with all its pins when the new cells were placed, so
+that ``u_core_reset.stage2`` (5 pins) pulled its mux 280 um east. Every change below was judged by the stage's own
+route on T55's revision A, as C11 was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Router markers
+     - Antenna violations
+     - Nets touched
+     - Wire of the touched nets (um)
+     - Kept
+   * - C15
+     - a reused net counts as one point, its pin nearest the new cell
+     - 486
+     - 15
+     - 94
+     - 26,869
+     - yes
+   * - C16
+     - C15 with the cluster ``c145`` left out
+     - 376
+     - 11
+     - 90
+     - 23,891
+     - replaced by C24
+   * - C17
+     - C16 with the core's synchronizer output selected from copies of test_mode and of the reset selection
+       beside the synchronizer
+     - 329
+     - 12
+     - 91
+     - 24,417
+     - yes
+   * - C18
+     - C17 with each input moved to the copy of its net nearest the new cell's place
+     - 542
+     - 12
+     - 93
+     - 23,175
+     - no
+   * - C19
+     - C11 routed with ``-spread_off_track``
+     - 547
+     - 15
+     - 96
+     - 
+     - no
+   * - C20
+     - C17 with the nets that only lose pins held with their pruned wires
+     - refused
+     - 
+     - 
+     - 
+     - no
+   * - C21
+     - C17 with the held wires also given to the global route as obstructions
+     - 329
+     - 12
+     - 91
+     - 24,417
+     - no
+   * - C22
+     - C23's edit list with met2 as the lowest routing layer
+     - 847
+     - 15
+     - 112
+     - 
+     - no
+   * - C23
+     - C17 with the address decodes built in the port band beside the address registers
+     - 242
+     - 10
+     - 112
+     - 27,144
+     - yes
+   * - C24
+     - C23 with each spare counted 100 um farther per um/um2 of held met1 to met3 wire over its cluster
+     - 55
+     - 13
+     - 108
+     - 27,134
+     - yes
+   * - C25
+     - C24 with the revision field's tie keeping its wire up to the LO pin, and stray patches dropped
+     - 29
+     - 15
+     - 108
+     - 27,352
+     - yes
+   * - C26
+     - C25 with 50 um per um/um2
+     - 109
+     - 14
+     - 111
+     - 24,586
+     - no
+   * - C27
+     - C25 with each taken spare joined to the copy of its reused net nearest the spare
+     - 3
+     - 14
+     - 109
+     - 26,212
+     - yes
+   * - C28
+     - C27 with each new cell placed again beside its neighbours' spares, twice
+     - 3
+     - 12
+     - 109
+     - 25,470
+     - yes
+   * - C29
+     - C25 with no spare farther than 300 um from its cell's place while a nearer one is free
+     - 241
+     - 16
+     - 111
+     - 28,054
+     - no
+   * - C30
+     - C27 with the same limit at 500 um
+     - 19
+     - 14
+     - 110
+     - 28,630
+     - no
+   * - C31
+     - C28 with the core's running term as two nor2 (stage 2 or test_mode, and the selected reset)
+     - 53
+     - 13
+     - 107
+     - 23,807
+     - no
+   * - C32
+     - C28 with the macros covered on met4 in the routing session
+     - 3
+     - 13
+     - 109
+     - 
+     - no
+   * - C33
+     - C28 with a spare's distance going round any SRAM row between it and its cell's place
+     - 49
+     - 13
+     - 110
+     - 24,033
+     - no
+
+C20 stopped before routing: ``core_rst_seen``'s D pin had no access point, because the pruned wire of its old net
+``_00955_`` still passes over it, and only a movable wire can make way. C22 shows that new branches need met1 to
+reach the cells' pins among the held wires.
+
+The decodes (C23) were the register file's own partial address matches, ``_19196_``, ``_01173_``, ``_01034_`` and
+``_01062_``, whose pins the router named as walled in. The address, strobe and data registers stand in the port
+band, so the cubes are now built there from their outputs (``DECODE_REACH`` in ``eco/revc/change.py``: a partial
+decode is reused only within 600 um of the literals' registers), and the new cells stand where ``c145`` was never
+needed. Counting the held wire over a cluster (C24) then kept the new cells out of every cluster of channel 1
+(3.5 to 6.5 um/um2 against 0.04 to 0.4 in the port band) and made the explicit exclusion of ``c145`` unneeded.
+Joining each spare to the nearest copy of its net (C27), for example the test_mode copy ``net17976`` in the port
+band in place of ``net620`` in channel 1, took the new branches off the register file's crowded reset copies.
+
+C28 is the committed mapping, made again by ``make revc-map`` and ``make revc-eco`` with the same patched DEF (md5
+``74977378...``). It takes 54 spares, rewires three registers and the revision field's tie cell, and touches 109
+nets, in 327 s, most of it in the detailed route. Its three markers are::
+
+    Short net:net11475 inst:u_bst1.u_macro 1632.3900 212.7800 1632.6900 628.0800 met4
+    Short net:u_core_reset.stage2 inst:u_bst1.u_macro 1671.9500 212.7800 1672.2500 628.0800 met4
+    Short net:net16901 net:eco_full_set_n_5 2223.3400 653.2400 2223.4800 653.3800 met2
+
+The mux that selects the synchronizer output again takes ``spare_c069_mux2_0`` in the port band, 602 um from its
+place in channel 1, because every cluster of channel 1 counts as 270 um farther or more. Stage 2 and the copy of
+the reset selection then run on met4 straight over the SRAM ``u_bst1`` and short to it. In channel 1 (C30) the
+same mux left 19 markers, and with the SRAM row counted as a detour (C33) it went west along channel 1 and left 49.
+The router cures antenna violations only on a clean route, so the 12 left stand on the long new nets (``_01133_``
+among them) and were not cured.
+
+The sign-off's frozen check on C28's patched DEF against T55's revision A DEF, with ``base_layers`` kept,
+passed::
+
+    PASS  frozen       5 of 5 items passed, 182 s
+
+It found 0 cells added, removed, resized or moved and 108 nets rerouted (the tie cell's unused HI net has no wire). No timing was
+checked, and some new nets are long (``eco_full_set_n_5`` 937 um, ``eco_core_running_19`` 931 um, and the reused
+``net18854`` 988 um with its new branch), so the paths and slews of the set term and the resets are unknown. The mapping's netlist was not proved equal to
+revision C's RTL after these changes. Each change keeps the function (a copy has the same function and polarity
+as the net it replaces), but no proof was run.
+
 What was not run
 ----------------
 

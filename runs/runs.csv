@@ -105,4 +105,23 @@ C11,kimono_acq_revc,1.2 revision C RTL,"C10 with the global route derated by 0.5
 C12,kimono_acq_revc,1.2 revision C RTL,"C11 with the core's running term built beside the synchronizer",,,,,662,,,"16 antenna violations; markers moved into channel 1 beside the synchronizer; not kept"
 C13,kimono_acq_revc,1.2 revision C RTL,"C11 with spares of a cluster counting 40 um farther for each taken",,,,,862,,,"15 antenna violations; longer new nets; not kept"
 C14,kimono_acq_revc,1.2 revision C RTL,"C11 with the decodes taken from their copies with most loads",,,,,689,,,"11 antenna violations; not kept"
+C15,kimono_acq_revc,1.2 revision C RTL,"one point per reused net when new cells are placed",,,,,486,,,"15 antenna violations, 94 nets"
+C16,kimono_acq_revc,1.2 revision C RTL,"C15 with the spare cluster c145 left out",,,,,376,,,"11 antenna violations; replaced by C24"
+C17,kimono_acq_revc,1.2 revision C RTL,"C16 with the synchronizer output selected from copies beside the synchronizer",,,,,329,,,"12 antenna violations"
+C18,kimono_acq_revc,1.2 revision C RTL,"C17 with inputs moved to copies nearest the cells' places",,,,,542,,,"not kept"
+C19,kimono_acq_revc,1.2 revision C RTL,"C11 routed with spread_off_track",,,,,547,,,"not kept"
+C20,kimono_acq_revc,1.2 revision C RTL,"C17 with nets that only lose pins held",,,,,,,,"refused: core_rst_seen/D without access point; not kept"
+C21,kimono_acq_revc,1.2 revision C RTL,"C17 with held wires as global route obstructions",,,,,329,,,"the same route; not kept"
+C22,kimono_acq_revc,1.2 revision C RTL,"C23 with met2 as lowest routing layer",,,,,847,,,"not kept"
+C23,kimono_acq_revc,1.2 revision C RTL,"C17 with the address decodes built in the port band",,,,,242,,,"10 antenna violations, 112 nets"
+C24,kimono_acq_revc,1.2 revision C RTL,"C23 with spares weighed by the held wire over their cluster",,,,,55,,,"13 antenna violations"
+C25,kimono_acq_revc,1.2 revision C RTL,"C24 with the tie keeping its wire to LO and stray patches dropped",,,,,29,,,"15 antenna violations"
+C26,kimono_acq_revc,1.2 revision C RTL,"C25 with half the cluster weight",,,,,109,,,"not kept"
+C27,kimono_acq_revc,1.2 revision C RTL,"C25 with each spare joined to the nearest copy of its reused net",,,,,3,,,"14 antenna violations"
+C28,kimono_acq_revc,1.2 revision C RTL,"C27 with cells placed again beside their neighbours' spares",,,,,3,,,"12 antenna violations, 109 nets, 25,470 um; two shorts of new met4 wires with SRAM u_bst1 and one met2 short at (2,223, 653) um; frozen check against T55's revision A passed (0 cells changed, 108 nets rerouted); refused by the stage"
+C29,kimono_acq_revc,1.2 revision C RTL,"C25 with spares held within 300 um of their cells",,,,,241,,,"not kept"
+C30,kimono_acq_revc,1.2 revision C RTL,"C27 with spares held within 500 um of their cells",,,,,19,,,"not kept"
+C31,kimono_acq_revc,1.2 revision C RTL,"C28 with the core's running term as two nor2",,,,,53,,,"not kept"
+C32,kimono_acq_revc,1.2 revision C RTL,"C28 with the macros covered on met4 while routing",,,,,3,,,"the same markers; not kept"
+C33,kimono_acq_revc,1.2 revision C RTL,"C28 with the way round SRAM rows in the spare distance",,,,,49,,,"not kept"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

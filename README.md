@@ -40,7 +40,7 @@ Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
 - Revision B's ECO on the spared base did not converge in its first detailed route (run B12, stopped after 70 minutes), near a large spare cluster in the port band.
-- Revision C's stage on the spared base leaves 507 router markers and 15 antenna violations in channel 1 beside the core's synchronizer and in the spare cluster beside the register file (run C11). The touched nets now keep their wires, pruned of the branches to the pins that they lose, which brought the markers down from 870 (run C7). Revision C has no layout yet, and its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run.
+- Revision C's stage on the spared base leaves 3 router markers and 12 uncured antenna violations (run C28, from 870 and 17 in run C7). The touched nets keep their wires, pruned of the branches to the pins that they lose, and the mapping takes spares in clusters with few held wires and joins them to the nearest copy of each reused net. Two new wires still cross an SRAM on met4 to a spare in the port band. Revision C has no layout yet, and its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - `make signoff` at the head therefore ends with the clock tree check failed and revisions B and C not built.
 

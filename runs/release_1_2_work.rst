@@ -401,9 +401,14 @@ passed::
 
 It found 0 cells added, removed, resized or moved and 108 nets rerouted (the tie cell's unused HI net has no wire). No timing was
 checked, and some new nets are long (``eco_full_set_n_5`` 937 um, ``eco_core_running_19`` 931 um, and the reused
-``net18854`` 988 um with its new branch), so the paths and slews of the set term and the resets are unknown. The mapping's netlist was not proved equal to
-revision C's RTL after these changes. Each change keeps the function (a copy has the same function and polarity
-as the net it replaces), but no proof was run.
+``net18854`` 988 um with its new branch), so the paths and slews of the set term and the resets are unknown. A netlist written from C28's patched DEF by
+the router (fill, taps and decap left out) was proved equal to revision C's RTL, revision field included, by
+``tools/eqcheck_level.sh`` with ``designs/kimono_acq_revc.json``::
+
+    PASS: kimono_acq is equivalent to its RTL (40 s)
+
+Without a DEF, ``flow/eco_map.py`` still reuses the register file's decodes (40 cells), so its netlist differs
+from the layout's; the layout's netlist is the one that was proved.
 
 What was not run
 ----------------

@@ -211,7 +211,7 @@ unused HI net, which has no wire). A second ``make revc-map`` and ``make revc-ec
 byte for byte (md5 ``7234c21f...``). ``make revc-finish``, the routing and antenna checks of ``make revc-frozen``
 and the equivalence of the mapped netlist were not run, because the stage refuses the layout.
 
-Revision C's mapping for the held wires (C15 to C33)
+Revision C's mapping for the held wires (C15 to C34)
 ---------------------------------------------------
 
 C11 left its markers where new cells and reused nets stood among the densest held wires: the spare cluster
@@ -365,6 +365,13 @@ route on T55's revision A, as C11 was.
      - 110
      - 24,033
      - no
+   * - C34
+     - C28 with every spare mux left out by hand but ``spare_c081_mux2_0``, below the gap east of ``u_bst1``
+     - 165
+     - 11
+     - 110
+     - 28,963
+     - no
 
 C20 stopped before routing: ``core_rst_seen``'s D pin had no access point, because the pruned wire of its old net
 ``_00955_`` still passes over it, and only a movable wire can make way. C22 shows that new branches need met1 to
@@ -390,7 +397,9 @@ nets, in 327 s, most of it in the detailed route. Its three markers are::
 The mux that selects the synchronizer output again takes ``spare_c069_mux2_0`` in the port band, 602 um from its
 place in channel 1, because every cluster of channel 1 counts as 270 um farther or more. Stage 2 and the copy of
 the reset selection then run on met4 straight over the SRAM ``u_bst1`` and short to it. In channel 1 (C30) the
-same mux left 19 markers, and with the SRAM row counted as a detour (C33) it went west along channel 1 and left 49.
+same mux left 19 markers, with the SRAM row counted as a detour (C33) it went west along channel 1 and left 49,
+and below the gap east of ``u_bst1`` (C34) its longer nets left 165. No spare mux has been found for it yet
+whose nets route clean.
 The router cures antenna violations only on a clean route, so the 12 left stand on the long new nets (``_01133_``
 among them) and were not cured.
 

@@ -124,4 +124,5 @@ C30,kimono_acq_revc,1.2 revision C RTL,"C27 with spares held within 500 um of th
 C31,kimono_acq_revc,1.2 revision C RTL,"C28 with the core's running term as two nor2",,,,,53,,,"not kept"
 C32,kimono_acq_revc,1.2 revision C RTL,"C28 with the macros covered on met4 while routing",,,,,3,,,"the same markers; not kept"
 C33,kimono_acq_revc,1.2 revision C RTL,"C28 with the way round SRAM rows in the spare distance",,,,,49,,,"not kept"
+C34,kimono_acq_revc,1.2 revision C RTL,"C28 with every spare mux but spare_c081_mux2_0 left out by hand",,,,,165,,,"11 antenna violations; not kept"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

@@ -225,6 +225,7 @@ class Mapper:
         self.gates = []
         self.count = 0
         self.reused = {}
+        self.copies = {}
         self.by_support = None
 
     def new_net(self, hint):
@@ -280,6 +281,7 @@ class Mapper:
 
         best = min(matches, key=cost)
         self.reused[label] = best
+        self.copies[best[0]] = [net for net, same in matches if same == best[1]]
         return best
 
     def signal(self, variables, function, label, polarity=True):
@@ -292,8 +294,20 @@ class Mapper:
         return self.gate("inv", [net], label.replace("!", "not_"))
 
     # AND of literals: reuse existing nets that are conjunctions of some of the literals, then join them
-    def cube(self, literals, label, polarity=True):
+    def cube(self, literals, label, polarity=True, reach=None):
         variables = sorted(literals)
+        locations = getattr(self.design, "locations", {})
+        sources = [locations[self.design.driver[net][0]] for net in literals
+                   if net in self.design.driver and self.design.driver[net][0] in locations]
+        centre = (sum(p[0] for p in sources) / len(sources), sum(p[1] for p in sources) / len(sources)) if sources else None
+
+        # Reuse only a partial decode whose driver stands within reach of the literals' registers
+        def within(net):
+            if reach is None or centre is None or self.design.driver[net][0] not in locations:
+                return True
+            x, y = locations[self.design.driver[net][0]]
+            return abs(x - centre[0]) + abs(y - centre[1]) <= reach
+
         terms = []
         left = dict(literals)
         order = variables
@@ -304,7 +318,7 @@ class Mapper:
             if not self.design.combinational(net):
                 continue
             support = self.design.support(net)
-            if support is None or len(support) < 2 or not support <= set(order):
+            if support is None or len(support) < 2 or not support <= set(order) or not within(net):
                 continue
             table = self.design.table(net, order)
             for same, value in ((True, table), (False, full ^ table)):
@@ -323,6 +337,8 @@ class Mapper:
                     candidates.append((len(implied), net, same, implied))
         candidates.sort(key=lambda c: (-c[0], c[1]))
         for size_, net, same, implied in candidates:
+            self.copies.setdefault(net, [other for count, other, other_same, other_implied in candidates
+                                         if other_same == same and other_implied == implied])
             if not set(implied) & set(left):
                 continue
             if not set(implied) <= set(left):
@@ -360,8 +376,53 @@ class Mapper:
         return self.gate("inv", [net], label)
 
 
-# Place each new cell at the mean of the pins that it joins, then take the nearest free spare of its kind
-def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=()):
+# Place each new cell at the mean of the nets that it joins
+def place_gates(design, locations, gates, rewire):
+    def net_points(net):
+        points = []
+        if net in design.driver and design.driver[net][0] in locations:
+            points.append(locations[design.driver[net][0]])
+        for instance, pin in design.loads.get(net, []):
+            if instance in locations:
+                points.append(locations[instance])
+        return points
+
+    def mean(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Fixed points: the existing nets each new cell joins, and the pins rewired to its output
+    # An existing net keeps its wires, so a new cell joins it by one branch from its nearest pin, and each net
+    # counts as that one point, whatever its fanout.
+    produced = {gate["output"]: number for number, gate in enumerate(gates)}
+    neighbours = collections.defaultdict(list)
+    fixed = collections.defaultdict(list)
+    for number, gate in enumerate(gates):
+        for net in gate["inputs"].values():
+            if net in produced:
+                neighbours[number].append(produced[net])
+                neighbours[produced[net]].append(number)
+            elif net_points(net):
+                fixed[number].append(net_points(net))
+    for instance, pin, net in rewire:
+        if net in produced and instance in locations:
+            fixed[produced[net]].append([locations[instance]])
+    position = {}
+    for number in range(len(gates)):
+        groups = fixed[number] or [[(0.0, 0.0)]]
+        position[number] = mean([mean(group) for group in groups])
+    for _ in range(200):
+        for number in range(len(gates)):
+            x, y = position[number]
+            points = [min(group, key=lambda p: abs(p[0] - x) + abs(p[1] - y)) for group in fixed[number]]
+            points += [position[other] for other in neighbours[number]]
+            if points:
+                position[number] = mean(points)
+    return position, fixed, neighbours
+
+
+# Take the nearest free spare of each new cell's kind
+def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, excluded=(), density=None,
+                  weight=0.0):
     spares = collections.defaultdict(list)
     for name, (master, pins) in design.instances.items():
         if not re.match(spare_pattern, name) or name not in locations or name in excluded:
@@ -377,44 +438,27 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
                 raise SystemExit(f"eco_map: spare flop {name} is not on a clock tree")
         spares[(kind, domain)].append(name)
 
-    def net_points(net):
-        points = []
-        if net in design.driver and design.driver[net][0] in locations:
-            points.append(locations[design.driver[net][0]])
-        for instance, pin in design.loads.get(net, [])[:8]:
-            if instance in locations:
-                points.append(locations[instance])
-        return points
-
-    # Fixed points: the existing nets each new cell joins, and the pins rewired to its output
-    produced = {gate["output"]: number for number, gate in enumerate(gates)}
-    neighbours = collections.defaultdict(list)
-    fixed = collections.defaultdict(list)
-    for number, gate in enumerate(gates):
-        for net in gate["inputs"].values():
-            if net in produced:
-                neighbours[number].append(produced[net])
-                neighbours[produced[net]].append(number)
-            else:
-                fixed[number] += net_points(net)
-    for instance, pin, net in rewire:
-        if net in produced and instance in locations:
-            fixed[produced[net]].append(locations[instance])
-    position = {}
-    for number in range(len(gates)):
-        points = fixed[number] or [(0.0, 0.0)]
-        position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    for _ in range(200):
-        for number in range(len(gates)):
-            points = list(fixed[number]) + [position[other] for other in neighbours[number]]
-            if points:
-                position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-    # Take spares, flops first, then cells with the fewest free spares of their kind
-    taken = {}
-    used = set()
+    position, fixed, neighbours = place_gates(design, locations, gates, rewire)
     order = sorted(range(len(gates)), key=lambda n: (gates[n]["kind"] != "flop",
                                                        len(spares[(gates[n]["kind"], gates[n]["domain"] if gates[n]["kind"] == "flop" else None)])))
+    taken = take_spares(gates, order, position, spares, locations, density, weight)
+
+    # Place each cell again beside the spares that its neighbours took, and take spares anew
+    for _ in range(2):
+        for number in range(len(gates)):
+            x, y = position[number]
+            points = [min(group, key=lambda p: abs(p[0] - x) + abs(p[1] - y)) for group in fixed[number]]
+            points += [locations[taken[other]] for other in neighbours[number]]
+            if points:
+                position[number] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        taken = take_spares(gates, order, position, spares, locations, density, weight)
+    return taken
+
+
+# Take spares, flops first, then cells with the fewest free spares of their kind
+def take_spares(gates, order, position, spares, locations, density, weight):
+    taken = {}
+    used = set()
     for number in order:
         gate = gates[number]
         key = (gate["kind"], gate["domain"] if gate["kind"] == "flop" else None)
@@ -422,13 +466,80 @@ def assign_spares(design, locations, gates, rewire, spare_pattern, clock_roots, 
         if not free:
             raise SystemExit(f"eco_map: no free spare {key} for {gate['role']}")
         x, y = position[number]
-        best = min(free, key=lambda name: abs(locations[name][0] - x) + abs(locations[name][1] - y))
+
+        def cost(name):
+            found = re.match(r"(.*_c\d+)_", name)
+            crowd = (density or {}).get(found.group(1), 0.0) if found else 0.0
+            return abs(locations[name][0] - x) + abs(locations[name][1] - y) + weight * crowd
+
+        best = min(free, key=cost)
         used.add(best)
         taken[number] = best
         gate["spare"] = best
         gate["aim"] = (round(x, 1), round(y, 1))
         gate["distance"] = round(abs(locations[best][0] - x) + abs(locations[best][1] - y), 1)
     return taken
+
+
+# Wire of met1 to met3 in um per square um over the box of each spare cluster, from the routed DEF
+def read_cluster_density(path, locations, spare_pattern):
+    members = collections.defaultdict(list)
+    for name, point in locations.items():
+        found = re.match(r"(.*_c\d+)_", name)
+        if found and re.match(spare_pattern, name):
+            members[found.group(1)].append(point)
+    boxes = {cluster: (min(p[0] for p in points) - 5.0, min(p[1] for p in points) - 5.0,
+                       max(p[0] for p in points) + 10.0, max(p[1] for p in points) + 8.0)
+             for cluster, points in members.items()}
+    grid = collections.defaultdict(list)
+    for cluster, (x1, y1, x2, y2) in boxes.items():
+        for column in range(int(x1 // 50), int(x2 // 50) + 1):
+            for row in range(int(y1 // 50), int(y2 // 50) + 1):
+                grid[(column, row)].append(cluster)
+    length = collections.Counter()
+    pattern = re.compile(r"(?:ROUTED|NEW) (met[123])(?: TAPER)? \( (\d+) (\d+) \)(?: \( (\d+|\*) (\d+|\*) \))?")
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            found = pattern.search(line) if inside else None
+            if not found:
+                continue
+            x, y = int(found.group(2)) / 1000.0, int(found.group(3)) / 1000.0
+            x2 = x if found.group(4) in (None, "*") else int(found.group(4)) / 1000.0
+            y2 = y if found.group(5) in (None, "*") else int(found.group(5)) / 1000.0
+            for cluster in grid.get((int(x // 50), int(y // 50)), []):
+                bx1, by1, bx2, by2 = boxes[cluster]
+                if x == x2 and bx1 <= x <= bx2:
+                    length[cluster] += max(min(max(y, y2), by2) - max(min(y, y2), by1), 0.0) or 0.5
+                elif y == y2 and by1 <= y <= by2:
+                    length[cluster] += max(min(max(x, x2), bx2) - max(min(x, x2), bx1), 0.0) or 0.5
+    return {cluster: length[cluster] / ((box[2] - box[0]) * (box[3] - box[1])) for cluster, box in boxes.items()}
+
+
+# Join each taken spare to the copy of a reused net whose nearest pin lies closest to it
+def nearest_copies(design, locations, gates, taken, copies):
+    moved = 0
+    for number, gate in enumerate(gates):
+        x, y = locations[taken[number]]
+        for pin, net in gate["inputs"].items():
+            if len(copies.get(net, [])) < 2:
+                continue
+
+            def reach(candidate):
+                names = [design.driver.get(candidate, (None,))[0]] + [load for load, _ in design.loads.get(candidate, [])]
+                points = [locations[name] for name in names if name in locations]
+                return min((abs(p[0] - x) + abs(p[1] - y) for p in points), default=float("inf"))
+
+            best = min(copies[net], key=lambda candidate: (reach(candidate), candidate))
+            if best != net:
+                gate["inputs"][pin] = best
+                moved += 1
+    return moved
 
 
 # Names as the DEF writes them, by their plain form
@@ -537,6 +648,8 @@ def main():
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
     parser.add_argument("--edits", help="write the layout's edits here")
     parser.add_argument("--exclude", help="file of spares not to take, one name a line")
+    parser.add_argument("--density-weight", type=float, default=0.0,
+                        help="um added to a spare's distance for each um of wire per square um over its cluster")
     arguments = parser.parse_args()
 
     print(f"eco_map: reading {arguments.netlist}")
@@ -558,7 +671,16 @@ def main():
         if arguments.exclude:
             excluded = {line.strip().replace("\\", "") for line in open(arguments.exclude) if line.strip()}
             print(f"eco_map: {len(excluded)} spares left out")
-        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded)
+        density = None
+        if arguments.density_weight:
+            density = read_cluster_density(arguments.def_file, locations, arguments.spares)
+            crowded = sorted(density.items(), key=lambda item: -item[1])[:3]
+            print("eco_map: most wire over a spare cluster: " +
+                  ", ".join(f"{cluster} {value:.2f} um/um2" for cluster, value in crowded))
+        taken = assign_spares(design, locations, mapper.gates, edits, arguments.spares, clock_roots, excluded,
+                              density, arguments.density_weight)
+        moved = nearest_copies(design, locations, mapper.gates, taken, mapper.copies)
+        print(f"eco_map: {moved} inputs joined to a nearer copy of their net")
 
         # A taken flop keeps its place on the scan chain, so its Q net, which feeds the next flop's scan input,
         # carries the new register's output

@@ -98,5 +98,32 @@ B12,kimono_acq_revb,1.2 spares,revision B on T55,,,,,1,,,"stopped after 70 minut
 T56,kimono_acq,1.2 spares,"T55 with the partition's views from the router's extraction",,,,,,,,"global route failed in channel 1 (GRT-0116): the netlist differed slightly and the channel's margin against the spares is thin"
 C6,kimono_acq_revc,1.2 revision C RTL,"stage on T55's revision A DEF, real mapping",,,,,1111,,,"3 rounds to leave out 3 spares whose covered outputs had no access point; 1,111 router markers and 20 antenna violations, mostly between rewired port nets routed anew; refused"
 C7,kimono_acq_revc,1.2 revision C RTL,"C6 with test_mode and the reset pin taken from nearby copies",,,,,870,,,"870 markers and 17 antenna violations around the register file at (1,085, 670 to 745), where the touched reset and decode nets are routed anew among held wires; refused"
+C8,kimono_acq_revc,1.2 revision C RTL,C7 repeated on T55's revision A DEF,,,,,870,,,"the same 870 markers and 17 antenna violations as C7"
+C9,kimono_acq_revc,1.2 revision C RTL,"C8 with the nets that only gain pins keeping their wires",,,,,646,,,"16 antenna violations; the router adds only the new branches"
+C10,kimono_acq_revc,1.2 revision C RTL,"every touched net keeps its wires, with the branches to disconnected pins pruned",,,,,607,,,"16 antenna violations; 240 wires and vias pruned from 31 nets"
+C11,kimono_acq_revc,1.2 revision C RTL,"C10 with the global route derated by 0.5",,,,,507,,,"15 antenna violations; frozen check against T55's revision A passed (0 cells changed, 95 nets rerouted); refused by the stage"
+C12,kimono_acq_revc,1.2 revision C RTL,"C11 with the core's running term built beside the synchronizer",,,,,662,,,"16 antenna violations; markers moved into channel 1 beside the synchronizer; not kept"
+C13,kimono_acq_revc,1.2 revision C RTL,"C11 with spares of a cluster counting 40 um farther for each taken",,,,,862,,,"15 antenna violations; longer new nets; not kept"
+C14,kimono_acq_revc,1.2 revision C RTL,"C11 with the decodes taken from their copies with most loads",,,,,689,,,"11 antenna violations; not kept"
+C15,kimono_acq_revc,1.2 revision C RTL,"one point per reused net when new cells are placed",,,,,486,,,"15 antenna violations, 94 nets"
+C16,kimono_acq_revc,1.2 revision C RTL,"C15 with the spare cluster c145 left out",,,,,376,,,"11 antenna violations; replaced by C24"
+C17,kimono_acq_revc,1.2 revision C RTL,"C16 with the synchronizer output selected from copies beside the synchronizer",,,,,329,,,"12 antenna violations"
+C18,kimono_acq_revc,1.2 revision C RTL,"C17 with inputs moved to copies nearest the cells' places",,,,,542,,,"not kept"
+C19,kimono_acq_revc,1.2 revision C RTL,"C11 routed with spread_off_track",,,,,547,,,"not kept"
+C20,kimono_acq_revc,1.2 revision C RTL,"C17 with nets that only lose pins held",,,,,,,,"refused: core_rst_seen/D without access point; not kept"
+C21,kimono_acq_revc,1.2 revision C RTL,"C17 with held wires as global route obstructions",,,,,329,,,"the same route; not kept"
+C22,kimono_acq_revc,1.2 revision C RTL,"C23 with met2 as lowest routing layer",,,,,847,,,"not kept"
+C23,kimono_acq_revc,1.2 revision C RTL,"C17 with the address decodes built in the port band",,,,,242,,,"10 antenna violations, 112 nets"
+C24,kimono_acq_revc,1.2 revision C RTL,"C23 with spares weighed by the held wire over their cluster",,,,,55,,,"13 antenna violations"
+C25,kimono_acq_revc,1.2 revision C RTL,"C24 with the tie keeping its wire to LO and stray patches dropped",,,,,29,,,"15 antenna violations"
+C26,kimono_acq_revc,1.2 revision C RTL,"C25 with half the cluster weight",,,,,109,,,"not kept"
+C27,kimono_acq_revc,1.2 revision C RTL,"C25 with each spare joined to the nearest copy of its reused net",,,,,3,,,"14 antenna violations"
+C28,kimono_acq_revc,1.2 revision C RTL,"C27 with cells placed again beside their neighbours' spares",,,,,3,,,"12 antenna violations, 109 nets, 25,470 um; two shorts of new met4 wires with SRAM u_bst1 and one met2 short at (2,223, 653) um; frozen check against T55's revision A passed (0 cells changed, 108 nets rerouted); refused by the stage"
+C29,kimono_acq_revc,1.2 revision C RTL,"C25 with spares held within 300 um of their cells",,,,,241,,,"not kept"
+C30,kimono_acq_revc,1.2 revision C RTL,"C27 with spares held within 500 um of their cells",,,,,19,,,"not kept"
+C31,kimono_acq_revc,1.2 revision C RTL,"C28 with the core's running term as two nor2",,,,,53,,,"not kept"
+C32,kimono_acq_revc,1.2 revision C RTL,"C28 with the macros covered on met4 while routing",,,,,3,,,"the same markers; not kept"
+C33,kimono_acq_revc,1.2 revision C RTL,"C28 with the way round SRAM rows in the spare distance",,,,,49,,,"not kept"
+C34,kimono_acq_revc,1.2 revision C RTL,"C28 with every spare mux but spare_c081_mux2_0 left out by hand",,,,,165,,,"11 antenna violations; not kept"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"
 B13,kimono_acq_revb,1.2 spares,"revision B on T55, side gates of the repaired cones held",0.101,0.000,0.073,,0,,,"ECO and finish in about 3 minutes; first detailed route 0 markers in 16 s, 0 antenna violations; ECO report 381 added and 36 moved (417 of 1,200), clock tree the same (1,002 cells); spare check passed; sign-off slack, electrical, clocks, logic, routing and antenna passed (PARTIAL); flat clock on the sign-off's parasitics 4.195 and 0.575 ns at ss, as T55"

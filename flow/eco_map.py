@@ -191,6 +191,7 @@ class Design:
 
 
 # Map every clock net to the clock port at the root of its tree, through buffers and inverters
+# The balance step of the base may size a tree buffer up to bufbuf_16, which is a buffer too.
 def trace_clock_roots(design, ports):
     roots = {}
     for port in ports:
@@ -202,7 +203,7 @@ def trace_clock_roots(design, ports):
             roots[net] = port
             for instance, pin in design.loads.get(net, []):
                 master, pins = design.instances[instance]
-                if re.search(r"__(clk)?(buf|inv)_", master) and pin == "A":
+                if re.search(r"__(clk)?(buf|bufbuf|inv)_", master) and pin == "A":
                     output = pins.get("X") or pins.get("Y")
                     if output:
                         pending.append(output)

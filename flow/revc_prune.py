@@ -6,6 +6,8 @@ import re
 import sys
 
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+HALF_WIDTH = {"li1": 0.085, "met1": 0.07, "met2": 0.07, "met3": 0.15, "met4": 0.15, "met5": 0.8}
+VIA_PAD = 0.2
 ELEMENT = re.compile(r"^\s+(?:\+ ROUTED|NEW) (\w+)(?: TAPER)? \( (-?\d+) (-?\d+) \) "
                      r"(?:\( (-?\d+|\*) (-?\d+|\*) \)|RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)|(\w+))( ;)?\s*$")
 
@@ -79,7 +81,7 @@ def parse_element(line, path, number):
 
 
 # Remove the branches of a net's wire that served only the pins it loses
-def prune(elements, boxes, swapped=()):
+def prune(elements, boxes, swapped=(), scale=1000):
     points = collections.defaultdict(set)
     for element in elements:
         if element["kind"] == "wire":
@@ -148,7 +150,9 @@ def prune(elements, boxes, swapped=()):
                 degree[second] -= 1
                 changed = True
 
-    # Keep an element while any of its parts is kept, and a patch while it overlaps a kept wire or via
+    # Keep an element while any of its parts is kept, and a patch while it overlaps or abuts a kept wire or via
+    # The router's patches sit beside a wire's edge or a via's pad, not on its centre line, so each wire is
+    # widened by half its width and each via by its largest pad (run C37).
     kept_elements = {edges[number][0] for number in range(len(edges)) if alive[number]}
     result = []
     for index, element in enumerate(elements):
@@ -161,10 +165,13 @@ def prune(elements, boxes, swapped=()):
             part = elements[other]
             if part["kind"] == "wire" and part["layer"] == element["layer"]:
                 (a, b), (c, d) = part["points"]
-                if min(a, c) <= x2 and max(a, c) >= x1 and min(b, d) <= y2 and max(b, d) >= y1:
+                half = HALF_WIDTH[part["layer"]] * scale
+                if min(a, c) - half <= x2 and max(a, c) + half >= x1 and min(b, d) - half <= y2 \
+                        and max(b, d) + half >= y1:
                     break
             elif part["kind"] == "via" and element["layer"] in LAYERS[LAYERS.index(part["layer"]):][:2]:
-                if x1 <= part["point"][0] <= x2 and y1 <= part["point"][1] <= y2:
+                pad = VIA_PAD * scale
+                if x1 - pad <= part["point"][0] <= x2 + pad and y1 - pad <= part["point"][1] <= y2 + pad:
                     break
         else:
             continue
@@ -253,7 +260,7 @@ def main():
         elements = [parse_element(line, args.start, start_line + offset) for offset, line in wires]
         name = entry[0].split()[1]
         swapped = [box for key in losing if key[0] in joined[name] for box in boxes[key]]
-        kept = prune(elements, [box for key in losing for box in boxes[key]], swapped)
+        kept = prune(elements, [box for key in losing for box in boxes[key]], swapped, scale)
         if kept is None:
             fail(f"no wire of {name} stands on {' '.join('/'.join(key) for key in losing)}")
         pruned += 1

@@ -136,8 +136,9 @@ revc-mutants: revc-sources
 
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
 .PHONY: revc
-# A spare whose output pin the base's held wires cover has no access point, and the router names it. The mapping
-# then leaves that spare out and takes the next nearest, for at most five rounds.
+# A spare whose output pin the base's held wires cover has no access point, and the router names it. A spare under
+# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C43). The
+# mapping then leaves such spares out and takes the next nearest, for at most five rounds.
 REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
 revc: revc-synth
 	mkdir -p $(REVC_WORK)/map
@@ -145,9 +146,10 @@ revc: revc-synth
 	for round in 1 2 3 4 5; do \
 	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) || exit 1; \
 	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
-	  blocked=$$(grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //' | sort -u); \
+	  blocked=$$( (grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //'; \
+	    grep -ho '^revc: marker on spare_[^ ]*' $(REVC_WORK)/eco/check.log 2>/dev/null | sed 's/revc: marker on //') | sort -u); \
 	  [ -n "$$blocked" ] && [ $$round -lt 5 ] || exit 1; \
-	  echo "revc: round $$round, spares without access left out: $$blocked"; \
+	  echo "revc: round $$round, spares left out: $$blocked"; \
 	  echo "$$blocked" >> $(REVC_EXCLUDE); \
 	done
 	$(MAKE) --no-print-directory revc-finish

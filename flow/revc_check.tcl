@@ -15,6 +15,7 @@ set faults [check_wiring]
 
 # Count the instances taken by kind
 set kinds {}
+set taken {}
 set stream [open $::env(REVC_TAKEN)]
 foreach name [split [read $stream] \n] {
   if {$name eq ""} continue
@@ -23,11 +24,27 @@ foreach name [split [read $stream] \n] {
     error "revc: no instance $name in $::env(REVC_PATCHED_DEF)"
   }
   dict incr kinds [[$inst getMaster] getName]
+  lappend taken $inst
 }
 close $stream
 dict for {kind count} $kinds {
   puts "revc: taken $count $kind"
 }
+
+# Name each taken instance under a marker, which the mapping can leave out
+set scale [$block getDbUnitsPerMicron]
+set stream [open $out/check_drc.rpt]
+foreach line [split [read $stream] \n] {
+  if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+  foreach inst $taken {
+    set box [$inst getBBox]
+    if {[$box xMin] <= $x2 * $scale && [$box xMax] >= $x1 * $scale && [$box yMin] <= $y2 * $scale
+        && [$box yMax] >= $y1 * $scale} {
+      puts "revc: marker on [$inst getName] at ($x1, $y1)"
+    }
+  }
+}
+close $stream
 
 puts "revc: patched layout: $markers router markers, $antennas antenna violations, $faults wiring faults"
 if {$markers || $antennas || $faults} {

@@ -51,6 +51,7 @@ proc find_net {line name} {
 
 # Apply the edits, and note every net whose pins change
 set touched {}
+set gained {}
 set edited {}
 set stream [open $::env(REVC_EDITS)]
 set number 0
@@ -73,6 +74,7 @@ while {[gets $stream text] >= 0} {
     }
     $iterm connect $net
     dict set touched $name 1
+    dict lappend gained $name $iterm
     dict set edited [[$iterm getInst] getName] 1
   } elseif {[regexp {^disconnect\s+(\S+)$} $text -> spec]} {
     set iterm [find_iterm $number $spec]
@@ -98,7 +100,67 @@ puts "revc: $edits edits on [dict size $edited] instances, [dict size $touched] 
 # often (run C7). The derating is 0.5 because the global route counts the held wires as too little demand.
 set_routing_layers -signal $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER) 0.5
+
+# Lend each far new pin of a net that keeps its wires, with the net's driver, to a scratch net
+# The global route skips a net that has wires, so a far branch was routed in detail without a guide. It ran on
+# met4 over SRAM u_bst1 (run C28) or round it through the gap above the SRAM (runs C37 to C39), and its join at
+# the nearest kept pin, remap19602/A1, was walled in. A branch from the driver gets a guide, and pins within
+# 100 um of a kept pin routed clean without one.
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [expr {100 * $scale}]
+set branches {}
+dict for {name iterms} $gained {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  set driver ""
+  set kept {}
+  foreach iterm [$net getITerms] {
+    if {$iterm in $iterms} continue
+    lappend kept $iterm
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set far {}
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    set distance inf
+    foreach other $kept {
+      lassign [centre $other] kept_x kept_y
+      set distance [expr {min($distance, abs($x - $kept_x) + abs($y - $kept_y))}]
+    }
+    if {$distance > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {$far eq ""} continue
+  set scratch [odb::dbNet_create $block "revc_branch_[dict size $branches]"]
+  foreach iterm [concat [list $driver] $far] {
+    $iterm disconnect
+    $iterm connect $scratch
+  }
+  dict set branches $name [list $scratch [concat [list $driver] $far]]
+}
+puts "revc: [dict size $branches] nets get a guide from their driver to their far new pins"
 global_route -guide_file $out/route.guide -verbose
+
+# Give each branch's guides back to its net
+dict for {name branch} $branches {
+  lassign $branch scratch iterms
+  set net [$block findNet $name]
+  foreach guide [$scratch getGuides] {
+    odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $scratch
+}
 
 # Hold every other net as a special net whose wires are fixed shapes
 # The router moves regular wires of untouched nets to make way, whatever their wire type or dont_touch, so

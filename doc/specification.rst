@@ -1511,7 +1511,7 @@ Layout
 
 Revision C is a metal-only change of revision B's routed layout. The spared base places spare cells (``spare_*``) with their inputs tied to tie cells and their outputs open. Revision C joins them to new and existing nets and moves one tie cell's load from its LO to its HI pin. Every cell stays where it is, fill included, and only the wires and vias of the nets whose connections change may change.
 
-You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
+You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc`` synthesizes revision C's RTL and runs the three steps, with the first two in up to five rounds: a spare that the router finds no access point for, or that stands under a marker of the patched layout, is left out, and the mapping takes the next one. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
 
 Edit list
 ^^^^^^^^^
@@ -1544,9 +1544,9 @@ Steps
 
 The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires repeat exactly.
 
-1. Prune revision B's DEF (``flow/revc_prune.py``). For every pin that the edit list disconnects, the wires and vias that stand on the pin are removed from its net, and then each branch that ends where they stood is cut back to the point where it joins the rest of the net. Where the net moves to another pin of the same cell, as a tie cell's load does from LO to HI, the branch is kept up to the old pin, and a short stub joins the new one. A patch of metal that no longer touches a kept wire or via is dropped. The pin shapes come from the cell LEF files. The script stops on a wire line that it cannot read, and on a disconnected pin that no wire of its net reaches.
+1. Prune revision B's DEF (``flow/revc_prune.py``). For every pin that the edit list disconnects, the wires and vias that stand on the pin are removed from its net, and then each branch that ends where they stood is cut back to the point where it joins the rest of the net. Where the net moves to another pin of the same cell, as a tie cell's load does from LO to HI, the branch is kept up to the old pin, and a short stub joins the new one. A patch of metal that neither overlaps nor abuts a kept wire or a kept via's pad is dropped. The pin shapes come from the cell LEF files. The script stops on a wire line that it cannot read, and on a disconnected pin that no wire of its net reaches.
 2. Read the technology, cell, SRAM and partition LEF files and the pruned DEF, apply the edits, and note every net that gains or loses a pin. These are the touched nets. They keep their pruned wires.
-3. Route the touched nets globally on met1 to met4 with every layer derated by half, while every other net's wires still count. The router then adds only the branches that reach new pins.
+3. Route the touched nets globally on met1 to met4 with every layer derated by half, while every other net's wires still count. The router then adds only the branches that reach new pins. The global route skips a net that already has wires, so each new pin of such a net that lies more than 100 um from the net's nearest kept pin is first moved, together with the net's driver, onto a scratch net. After the global route the scratch net's guides are given to the net and the pins go back, so that each far branch is routed in detail along a guide from the driver. Nearer pins are joined without a guide.
 4. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
 5. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
 6. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). A new net is added at the end of the nets, with the count of nets raised to match, and a via that the new wires use and revision B does not define is added to the vias. Every other line of the DEF stays as it was, byte for byte.
@@ -1577,4 +1577,6 @@ Limits
 
 A pin that the held wires wall in can be left without a clean way out. Where the base's neighbours ran close round the old access of a pin, the router finds no other when it has to reach that pin again. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1), and ``make revc-eco-case`` repeats that case. Such a net cannot take a new load in this stage. Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
 
-The router cures antenna violations only once its route is clean, so a route that keeps markers also leaves its antenna violations.
+The router cures antenna violations only once its route is clean, so a route that keeps markers also leaves its antenna violations. On a clean route it cures them by jumps to another layer, which add no cell.
+
+A far branch routed without a guide can cross an SRAM on met4 or squeeze past it, and its join can fall on a pin that the held wires wall in. The guides from the driver in step 3 avoid both, at the cost of some wire.

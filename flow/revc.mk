@@ -137,7 +137,7 @@ revc-mutants: revc-sources
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
 .PHONY: revc
 # A spare whose output pin the base's held wires cover has no access point, and the router names it. A spare under
-# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C43). The
+# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C50). The
 # mapping then leaves such spares out and takes the next nearest, for at most five rounds.
 REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
 revc: revc-synth

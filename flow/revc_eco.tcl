@@ -103,7 +103,7 @@ set_global_routing_layer_adjustment $::env(REVC_MIN_LAYER)-$::env(REVC_MAX_LAYER
 
 # Lend each far new pin of a net that keeps its wires, with the net's driver, to a scratch net
 # The global route skips a net that has wires, so a far branch was routed in detail without a guide. It ran on
-# met4 over SRAM u_bst1 (run C28) or round it through the gap above the SRAM (runs C37 to C39), and its join at
+# met4 over SRAM u_bst1 (run C28) or round it through the gap above the SRAM (runs C40 to C43), and its join at
 # the nearest kept pin, remap19602/A1, was walled in. A branch from the driver gets a guide, and pins within
 # 100 um of a kept pin routed clean without one.
 proc centre {iterm} {

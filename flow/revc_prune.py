@@ -152,7 +152,7 @@ def prune(elements, boxes, swapped=(), scale=1000):
 
     # Keep an element while any of its parts is kept, and a patch while it overlaps or abuts a kept wire or via
     # The router's patches sit beside a wire's edge or a via's pad, not on its centre line, so each wire is
-    # widened by half its width and each via by its largest pad (run C37).
+    # widened by half its width and each via by its largest pad (run C40).
     kept_elements = {edges[number][0] for number in range(len(edges)) if alive[number]}
     result = []
     for index, element in enumerate(elements):

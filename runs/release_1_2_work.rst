@@ -419,6 +419,197 @@ the router (fill, taps and decap left out) was proved equal to revision C's RTL,
 Without a DEF, ``flow/eco_map.py`` still reuses the register file's decodes (40 cells), so its netlist differs
 from the layout's; the layout's netlist is the one that was proved.
 
+Revision C's stage on T59's revision B (C35 to C51)
+---------------------------------------------------
+
+C28 left three markers. Two were the new branches of ``u_core_reset.stage2`` and ``net11475`` on met4 straight
+over SRAM ``u_bst1``, whose LEF covers its body on met4 (``OBS`` from x = 116.58 to 597.8 um), and the third a met2
+crossing of ``eco_full_set_n_5`` and ``net16901``. The SRAM's obstruction was read correctly, and the pruned wires
+did not run over it. The cause was the missing guides. The global route skips a net that already has wires, so in
+C28 it routed 53 of the 109 touched nets, the new ones, and wrote no guide for the 56 reused nets that keep their
+pruned wires. The detailed router joined their new pins without a plan. Over the last passes its count swung
+between 4 markers (the branches round the SRAM) and 3 (the branches over it), and it kept the smaller count::
+
+    Violations left: 2 Short on met4, 1 Short on met2.
+      1 at ( 1632.39 212.78 ) - ( 1632.69 628.08 ): pins or wires hemmed in by obstructions or supply wires
+    [WARNING DRT-9911] 1 pins are walled in by obstructions, supply wires or fixed wires: remap19602/A1
+
+Giving the reused nets a global route from all their pins (C35, C36, wires set aside during the global route and
+put back before the detailed route) moved the markers to the nets' own crowded ends. The antenna violations of a
+route that keeps markers are not cured by the router, but ``repair_antennas -jumper_only`` bridged all 12 of C28
+without a cell (C37). That step was not needed later, because the router cures a clean route on its own.
+
+From C38 on, every run used T59's revision B (``build/flow/kimono_acq_revb``, copied from the integration build)
+as revision B's DEF and netlist, with the settings of the committed stage. Its tree has one ``bufbuf_16``, which the
+mapping's clock tracer did not pass, so ``make revc-map`` first stopped on a spare flop "not on a clock tree". The
+mapping then took 54 spares as on T55, the synchronizer's mux again ``spare_c069_mux2_0`` in the port band, 604 um
+from its place.
+
+Three causes were found on this base:
+
+- The pruning dropped the router's small patches that sit beside a kept wire's edge, because it compared each patch
+  with the wire's centre line only. The old D net of ``core_rst_seen`` (``net27250``) lost two of them and was
+  routed again into 4 markers at (1,247 to 1,268, 758) um. Patches are now compared with the wire widened by half
+  its width and with a via's pad (C40). 27 patches that were dropped before are kept.
+- ``spare_c146_nor2_2`` in the cluster beside the read-data registers has its two inputs among more nets than
+  tracks. ``make revc`` now leaves out a spare under a marker of the patched layout, as it does a spare without an
+  access point, and maps again (C51).
+- The new branch of ``u_core_reset.stage2`` to the mux in the port band, unguided, was joined at the walled-in pin
+  ``remap19602/A1`` and ran round ``u_bst1`` through the gap above it, where it crossed the held ``net20652`` at
+  (1,602, 629) um. Each new pin of a reused net that lies more than 100 um from the net's nearest kept pin is now
+  moved, with the net's driver, onto a scratch net for the global route, and the scratch net's guides are given to
+  the net before the detailed route (C48 to C51). The branch then starts at the driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Change
+     - Router markers
+     - Antenna violations
+     - Wire of the touched nets (um)
+     - Kept
+   * - C35
+     - T55 A
+     - C28's list, every reused net routed globally from all its pins
+     - 14
+     - 15
+     - 26,540
+     - no
+   * - C36
+     - T55 A
+     - the same for the 23 nets with a new pin more than 100 um from their kept wire
+     - 11
+     - 14
+     - 26,603
+     - no
+   * - C37
+     - T55 A
+     - C28's patched DEF, its 12 violating nets bridged by ``repair_antennas -jumper_only`` and routed again
+     - 2 of those nets
+     - 0
+     -
+     - finding
+   * - C38
+     - T59 B
+     - ``make revc-map`` and ``make revc-eco`` as committed at C28
+     - 7
+     - 19
+     - 27,511
+     - start
+   * - C39
+     - T59 B
+     - C38 with ``spare_c069_mux2_0`` left out (mux in ``spare_c077`` in channel 1)
+     - 11
+     - 19
+     -
+     - no
+   * - C40
+     - T59 B
+     - C38 with the patches beside kept wires kept
+     - 3
+     - 18
+     -
+     - yes
+   * - C41
+     - T59 B
+     - C40 with ``spare_c146_nor2_2`` left out
+     - 1
+     - 17
+     - 28,473
+     - yes
+   * - C42
+     - T59 B
+     - C41 with the 6 nets whose new pin lies over 400 um from their kept wire routed globally from all pins
+     - 8
+     - 18
+     - 27,758
+     - no
+   * - C43
+     - T59 B
+     - C41 with ``spare_c069_mux2_0`` and ``spare_c077_mux2_0`` left out (mux in ``spare_c070``)
+     - 2
+     - 16
+     -
+     - no
+   * - C44
+     - T59 B
+     - C41's list with the mux moved by hand to ``spare_c071_mux2_0`` beside the synchronizer
+     - stopped
+     -
+     -
+     - no access point for its X
+   * - C45
+     - T59 B
+     - the same with ``spare_c066_mux2_0`` in channel 1
+     - 190
+     - 14
+     -
+     - no
+   * - C46
+     - T59 B
+     - C41's list with the mux's A0 on ``net15334``, the buffered copy of stage 2
+     - 2
+     - 18
+     - 29,421
+     - no
+   * - C47
+     - T59 B
+     - C41's list with a guide for each new pin over 100 um from a kept pin, from that kept pin
+     - 1
+     - 25
+     - 28,377
+     - no
+   * - C48
+     - T59 B
+     - C47 with the branch of ``u_core_reset.stage2`` from its driver
+     - 0
+     - 0
+     - 27,529
+     - yes
+   * - C49
+     - T59 B
+     - C47 with every branch from its driver, bus bits left out by a fault of the trial
+     - 0
+     - 0
+     - 28,243
+     - no
+   * - C50
+     - T59 B
+     - the committed stage, every far branch from its driver, with the mapping as in C38
+     - 2
+     - 24
+     - 27,176
+     - round 1
+   * - C51
+     - T59 B
+     - ``make revc``: C50, then ``spare_c146_nor2_2`` left out in round 2
+     - 0
+     - 0
+     - 27,694
+     - yes
+
+The wire counts every touched net with its kept wires. C35 to C37 were run on T55's revision A with C28's edit
+list. C44 to C49 were trials in a scratch session or with an edited list, whose lessons went into C50.
+
+C51 is revision C's layout. ``make revc`` took 250 s, the second round's stage 29 s, of which the detailed route took
+13 s. It maps 54 new cells onto spares, rewires three registers and the revision field's tie cell, and touches 111
+nets, 26 of them with a guide from their driver. The router found 24 antenna violations once its route was clean
+and cured them with 27 jumps to another layer, so no spare diode was needed::
+
+    [INFO GRT-0012] Found 24 antenna violations.
+    [INFO GRT-0302] Inserted 27 jumpers for 24 nets.
+    revc: 111 nets routed, 27694.2 um and 1967 vias, 0 router markers, 0 antenna violations
+    revc: patched layout: 0 router markers, 0 antenna violations, 0 wiring faults
+
+The router warned that ``net4050``, a read decode that gains a load, keeps 72.5 um of its wire in a ring. The
+wiring check counts no fault for it.
+
+The longest touched nets are ``u_core_reset.stage2`` (1,511 um, 5 pins), the pin copy ``net27483`` (1,395 um),
+``eco_full_set_n_5`` (1,087 um) and ``eco_core_early_reset_2`` (1,034 um), because the synchronizer's mux stands in
+the port band.
+
 What was not run
 ----------------
 

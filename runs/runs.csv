@@ -125,4 +125,21 @@ C31,kimono_acq_revc,1.2 revision C RTL,"C28 with the core's running term as two 
 C32,kimono_acq_revc,1.2 revision C RTL,"C28 with the macros covered on met4 while routing",,,,,3,,,"the same markers; not kept"
 C33,kimono_acq_revc,1.2 revision C RTL,"C28 with the way round SRAM rows in the spare distance",,,,,49,,,"not kept"
 C34,kimono_acq_revc,1.2 revision C RTL,"C28 with every spare mux but spare_c081_mux2_0 left out by hand",,,,,165,,,"11 antenna violations; not kept"
+C35,kimono_acq_revc,1.2 revision C RTL,"C28's list on T55's revision A with every reused net routed globally from all its pins",,,,,14,,,"15 antenna violations, 26,540 um; not kept"
+C36,kimono_acq_revc,1.2 revision C RTL,"C35 for the 23 nets with a new pin over 100 um from their kept wire",,,,,11,,,"14 antenna violations; not kept"
+C37,kimono_acq_revc,1.2 revision C RTL,"C28's patched DEF with its 12 violating nets bridged by repair_antennas -jumper_only",,,,,,,,"antenna violations 12 to 0, no cell added; 2 markers of those nets left"
+C38,kimono_acq_revc,1.2 revision C RTL,"make revc-map and make revc-eco on T59's revision B as committed at C28",,,,,7,,,"19 antenna violations, 111 nets, 27,511 um; mux in spare_c069 in the port band"
+C39,kimono_acq_revc,1.2 revision C RTL,"C38 with spare_c069_mux2_0 left out",,,,,11,,,"19 antenna violations; not kept"
+C40,kimono_acq_revc,1.2 revision C RTL,"C38 with router patches beside kept wires kept by the pruning",,,,,3,,,"18 antenna violations"
+C41,kimono_acq_revc,1.2 revision C RTL,"C40 with spare_c146_nor2_2 left out",,,,,1,,,"17 antenna violations; stage 2 crossed net20652 at (1,602, 629) um"
+C42,kimono_acq_revc,1.2 revision C RTL,"C41 with the 6 nets whose new pin lies over 400 um away routed globally from all pins",,,,,8,,,"18 antenna violations; not kept"
+C43,kimono_acq_revc,1.2 revision C RTL,"C41 with spare_c069_mux2_0 and spare_c077_mux2_0 left out",,,,,2,,,"16 antenna violations; not kept"
+C44,kimono_acq_revc,1.2 revision C RTL,"C41's list with the mux moved to spare_c071_mux2_0",,,,,,,,"stopped: no access point for its X; not kept"
+C45,kimono_acq_revc,1.2 revision C RTL,"C41's list with the mux moved to spare_c066_mux2_0 in channel 1",,,,,190,,,"not kept"
+C46,kimono_acq_revc,1.2 revision C RTL,"C41's list with the mux's A0 on net15334, the buffered copy of stage 2",,,,,2,,,"18 antenna violations, net15334 2,687 um; not kept"
+C47,kimono_acq_revc,1.2 revision C RTL,"C41's list with a guide for each new pin over 100 um from a kept pin, from that pin",,,,,1,,,"25 antenna violations; same marker as C41"
+C48,kimono_acq_revc,1.2 revision C RTL,"C47 with the branch of u_core_reset.stage2 from its driver",,,,,0,,,"0 antenna violations, 27,529 um"
+C49,kimono_acq_revc,1.2 revision C RTL,"C47 with every branch but bus bits from its driver",,,,,0,,,"0 antenna violations, 28,243 um; trial"
+C50,kimono_acq_revc,1.2 revision C RTL,"the committed stage (far branches guided from their driver), mapping as C38",,,,,2,,,"24 antenna violations, both markers on spare_c146_nor2_2"
+C51,kimono_acq_revc,1.2 revision C RTL,"make revc on T59's revision B: C50, then spare_c146_nor2_2 left out in round 2",,,,,0,,,"0 antenna violations (24 cured by 27 jumpers), 111 nets, 27,694 um, stage 29 s; revision C's layout"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

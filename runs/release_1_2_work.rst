@@ -610,6 +610,61 @@ The longest touched nets are ``u_core_reset.stage2`` (1,511 um, 5 pins), the pin
 ``eco_full_set_n_5`` (1,087 um) and ``eco_core_early_reset_2`` (1,034 um), because the synchronizer's mux stands in
 the port band.
 
+Checks of C51
+~~~~~~~~~~~~~
+
+``make revc-frozen`` ran the sign-off's frozen, routing and antenna checks of C51's layout against T59's revision B
+DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept::
+
+    PASS  antenna      1 of 1 items passed, 176 s
+    PASS  frozen       5 of 5 items passed, 228 s
+    PASS  routing      5 of 5 items passed, 593 s
+
+It found 0 cells added, removed, resized or moved and 110 nets rerouted (the tie cell's unused HI net has no wire),
+0 of 48,216 signal nets open, no short and no rule violation, and no net over an antenna rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``make revc-scan-shift``
+     - pass
+     - 16 chains, 15,475 scan flops, 2,268 shift cycles, 249 s
+   * - ``make revc-clock-tree``
+     - pass
+     - insertion 3.568 ns and skew 0.495 ns at ss, 1.425 ns and 0.175 ns at ff, SRAM pins -0.124 to +0.189 ns
+   * - ``make revc-timing``, functional mode
+     - **fail**
+     - setup -1.195 ns at ss (one endpoint), hold +0.261 ns; setup +2.991 ns and hold +0.080 ns at ff
+   * - ``make revc-timing``, shift mode
+     - pass
+     - setup +16.608 ns and hold +0.261 ns at ss, +17.991 ns and +0.080 ns at ff
+   * - ``make equivalence-revc``
+     - **fail**, no answer
+     - INCONCLUSIVE after 189 s
+   * - ``make revc-frozen``
+     - pass
+     - as above
+
+``make revc-timing`` stops after the functional mode fails, so its shift mode was run with the same command by hand.
+The failing path runs from the core's synchronizer through every new cell of the running term into the FULL
+register, on the long new nets::
+
+    Startpoint: u_core_reset.stage2$_DFF_P_ (clk_core)
+    Endpoint: spare_c146_sdfxtp_axi_7 (clk_axi)
+       0.284    1.256    1.640   15.117 ^ u_core_reset.stage2$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+       0.186    5.261    4.320   21.361 ^ spare_c057_nor2_0/Y (sky130_fd_sc_hd__nor2_1)
+                                -1.195   slack (VIOLATED)
+
+``spare_c057_nor2_0`` drives ``eco_core_running_19`` (817 um, 0.186 pF) with a slew of 5.26 ns, and stage 2
+drives 1,511 um. The mapping buffers only the set term's net every 500 um, so the running term and the mux's input
+and output, which reach the port band and back, carry no buffer. The equivalence checker found no partner for the
+copies of the combiner's and the FFT's clock gates that T59's flow makes (``u_combiner.u_clock_gate.u_cell_copy1``
+and others), left 696 registers unknown and ended without an answer. This branch's check does not merge the copies
+back into their gates, so revision C's layout is not proved equal to its RTL on this base.
+
 What was not run
 ----------------
 

@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C does not route clean yet, revision B did not converge on the new base, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing, revision B did not converge on the new base, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
 
 Done:
 
@@ -18,6 +18,7 @@ Done:
 - Revision C's function (interface document, section *Revision C*): FULL in IRQ_STATUS and IRQ_ENABLE, and ID 0x4B41_01tt. Its RTL and bench changes are patches in `eco/revc/`; its bench passes 12 runs and catches 11 mutants of the change (`make revc-bench`, `make revc-mutants`). The bench found two faults of the first RTL: a stale full flag after a one-edge core reset, and DONE set by such a reset, which revisions A and B as released also show (design review C11, C12; the interface states the exception).
 - The trial mapping of revision C (`flow/eco_map.py`, `eco/revc/change.py`): 44 new cells (3 flops), reusing the resets and address decodes that the netlist already holds, found by their function; proved equal to revision C's RTL by the equivalence checker (run C5).
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
+- Revision C's layout on T59's revision B (`make revc`, run C51): 54 spares and 111 touched nets routed with 0 router markers and 0 antenna violations, which the router cured by layer jumps. The sign-off's frozen check with `base_layers` kept (0 cells changed, 110 nets rerouted), routing and antenna pass, and so do its scan shift of all 16 chains and its flat clock tree (3.568 ns, skew 0.495 ns at ss).
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
 
 Figures of the integration build (runs P23, T55; the flow settings of the head):
@@ -34,13 +35,13 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
 | equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
-| revision C's change | mapped onto spares, metal only | 44 cells mapped and proved on revision B's netlist; layout not clean | |
+| revision C's change | mapped onto spares, metal only | 54 spares routed clean on T59's revision B (C51); flat setup **-1.195 ns** at ss, equivalence not proved | |
 
 Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
 - Revision B's ECO on the spared base did not converge in its first detailed route (run B12, stopped after 70 minutes), near a large spare cluster in the port band.
-- Revision C's stage on the spared base leaves 3 router markers and 12 uncured antenna violations (run C28, from 870 and 17 in run C7). The touched nets keep their wires, pruned of the branches to the pins that they lose, and the mapping takes spares in clusters with few held wires and joins them to the nearest copy of each reused net. Two new wires still cross an SRAM on met4 to a spare in the port band. Revision C has no layout yet, and its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run.
+- Revision C's layout (run C51) misses flat timing at ss by 1.195 ns on one path from the core's synchronizer into the FULL register: the running term's new nets reach the port band and back without a buffer, and one nor2_1 drives 817 um at a slew of 5.26 ns. The equivalence checker ends without an answer, because it finds no partner for the clock gate copies of T59's flow. Its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run in full.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - `make signoff` at the head therefore ends with the clock tree check failed and revisions B and C not built.
 
@@ -138,7 +139,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
-| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on release 1.1's revision B. The specification's section *Revision C* describes the edit list |
+| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on release 1.1's revision B. The specification's section *Revision C* describes the edit list |
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |

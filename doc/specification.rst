@@ -1575,7 +1575,7 @@ The instances taken are counted by kind from ``REVC_TAKEN``, a file with one ins
 Limits
 ^^^^^^
 
-A pin that the held wires wall in can be left without a clean way out. Where the base's neighbours ran close round the old access of a pin, the router finds no other when it has to reach that pin again. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1), and ``make revc-eco-case`` repeats that case. Such a net cannot take a new load in this stage. Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
+A pin that the held wires wall in can be left without a clean way out. Where the base's neighbours ran close round the old access of a pin, the router finds no other when it has to reach that pin again. On release 1.1's revision B, a net driven at (1,497, 699) um in channel 1, the tightest spot of the layout, kept four markers and three antenna violations when a load in the port band was joined to it (run record *Revision C stage*, run C1). Such a net cannot take a new load in this stage. That net routes clean on T59's revision B, so ``make revc-eco-case`` now takes the synchronizer's mux from the spare ``spare_c066_mux2_0`` among channel 1's held wires, which the stage refuses with 57 markers (run C52). Take the signal from a net whose pins lie in a less crowded place, and read ``route_drc.rpt`` for the place of each marker.
 
 The router cures antenna violations only once its route is clean, so a route that keeps markers also leaves its antenna violations. On a clean route it cures them by jumps to another layer, which add no cell.
 

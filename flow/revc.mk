@@ -105,14 +105,16 @@ revc-frozen:
 	signoff run $(REVC_SIGNOFF)/kimono_acq_revc.toml --only frozen,routing,antenna --out $(REVC_SIGNOFF)/frozen
 
 # Bad case: the stage must refuse a patch whose wires it cannot route clean
+# The case of release 1.1's revision B (run C1) routes clean on T59's, so the case takes the synchronizer's mux
+# from a spare among channel 1's held wires (run C52).
 REVC_CASE_WORK = $(FLOW_BUILD)/kimono_acq_revc_case
 revc-eco-case:
 	mkdir -p $(REVC_CASE_WORK)
-	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/walled_in.txt \
+	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/channel_mux.txt \
 	  > $(REVC_CASE_WORK).log 2>&1
 	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
 	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
-	@echo "revc: the stage refused the walled-in case"
+	@echo "revc: the stage refused the channel 1 case"
 
 # Bad case: the pruning must stop on a wire that it cannot read
 REVC_PRUNE_CASE = $(FLOW_BUILD)/revc_prune_case

@@ -647,6 +647,9 @@ It found 0 cells added, removed, resized or moved and 110 nets rerouted (the tie
    * - ``make revc-frozen``
      - pass
      - as above
+   * - ``make revc-eco-case``
+     - pass after a new list (C52)
+     - release 1.1's list routed clean on this base; the new list was refused with 57 markers
 
 ``make revc-timing`` stops after the functional mode fails, so its shift mode was run with the same command by hand.
 The failing path runs from the core's synchronizer through every new cell of the running term into the FULL
@@ -663,7 +666,35 @@ drives 1,511 um. The mapping buffers only the set term's net every 500 um, so th
 and output, which reach the port band and back, carry no buffer. The equivalence checker found no partner for the
 copies of the combiner's and the FFT's clock gates that T59's flow makes (``u_combiner.u_clock_gate.u_cell_copy1``
 and others), left 696 registers unknown and ended without an answer. This branch's check does not merge the copies
-back into their gates, so revision C's layout is not proved equal to its RTL on this base.
+back into their gates.
+
+The sign-off's own checks were run on C51's layout with revision C's configuration
+(``signoff run signoff/kimono_acq_revc.toml --only slack,electrical,clocks,equiv,rtl``, 11 minutes). Frozen,
+routing and antenna were left out, because ``make revc-frozen`` had just passed them::
+
+    PASS  equiv        6 of 6 items passed, 49 s
+    PASS  rtl          6 of 6 items passed, 95 s
+    FAIL  electrical   7 of 19 items passed, 202 s
+            fail slew/func/ss_100C_1v60: 105 pins over; worst spare_c085_buf_1/A 6.752 ns (at most 0.75), ...
+            fail capacitance/func/ss_100C_1v60: 10 pins over; worst spare_c103_nor2_0/Y 238.8 fF (at most 50.36), ...
+    FAIL  slack        35 of 36 items passed, 203 s
+            fail setup/func/ss_100C_1v60: -1.7186 ns (at least 0), u_core_reset.stage2$_DFF_P_/Q to spare_c146_sdfxtp_axi_7/D; 2 of 12638 endpoints miss, by 1.876 ns in all
+    PASS  clocks       16 of 16 items passed, 334 s
+
+The sign-off proves the layout's netlist equal to revision C's synthesized RTL and to its RTL, so only the
+project's own equivalence check lacks the merge of the gate copies. The sign-off reads 0.52 ns more setup miss
+than the flat check on the same path. Its electrical check fails on the same long new nets: the set term's first
+segment (``eco_full_set_n_5``, 1,087 um from ``spare_c103_nor2_0``, a nor2_1) and the running term
+(``spare_c057_nor2_0``), where a spare nor2_1 drives 239 and 180 fF against a limit of 50 fF at ss.
+
+Open on revision C:
+
+- The new nets that run over 500 um need a buffer from the spares, or a stronger spare at their start, as the
+  set term's later segments have. The mapping buffers only the set term, and only from its second segment on.
+  The synchronizer's mux in the port band makes ``u_core_reset.stage2`` and its pin copy 1.4 to 1.5 mm long.
+- ``make equivalence-revc`` needs the merge of the clock gate copies that T59's flow makes.
+- The full sign-off of revision C, DRC, LVS and power were not run. The diode path of the edit list is untested,
+  because the router's layer jumps cured every antenna violation.
 
 What was not run
 ----------------

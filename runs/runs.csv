@@ -142,4 +142,5 @@ C48,kimono_acq_revc,1.2 revision C RTL,"C47 with the branch of u_core_reset.stag
 C49,kimono_acq_revc,1.2 revision C RTL,"C47 with every branch but bus bits from its driver",,,,,0,,,"0 antenna violations, 28,243 um; trial"
 C50,kimono_acq_revc,1.2 revision C RTL,"the committed stage (far branches guided from their driver), mapping as C38",,,,,2,,,"24 antenna violations, both markers on spare_c146_nor2_2"
 C51,kimono_acq_revc,1.2 revision C RTL,"make revc on T59's revision B: C50, then spare_c146_nor2_2 left out in round 2",,,,,0,,,"0 antenna violations (24 cured by 27 jumpers), 111 nets, 27,694 um, stage 29 s; revision C's layout"
+C52,kimono_acq_revc,1.2 revision C RTL,"make revc-eco-case: the synchronizer's mux alone from spare_c066_mux2_0 in channel 1 on T59's revision B",,,,,57,,,"refused by the stage, as the case expects; release 1.1's case (C1) routed clean on this base"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"

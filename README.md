@@ -35,13 +35,13 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
 | equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
-| revision C's change | mapped onto spares, metal only | 54 spares routed clean on T59's revision B (C51); flat setup **-1.195 ns** at ss, equivalence not proved | |
+| revision C's change | mapped onto spares, metal only | 54 spares routed clean on T59's revision B (C51), proved equal by the sign-off; setup **-1.719 ns** at ss, slew and load over | |
 
 Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
 - Revision B's ECO on the spared base did not converge in its first detailed route (run B12, stopped after 70 minutes), near a large spare cluster in the port band.
-- Revision C's layout (run C51) misses flat timing at ss by 1.195 ns on one path from the core's synchronizer into the FULL register: the running term's new nets reach the port band and back without a buffer, and one nor2_1 drives 817 um at a slew of 5.26 ns. The equivalence checker ends without an answer, because it finds no partner for the clock gate copies of T59's flow. Its sign-off configuration (`signoff/kimono_acq_revc.toml`) has not run in full.
+- Revision C's layout (run C51) misses setup at ss by 1.719 ns in the sign-off (1.195 ns flat) on the path from the core's synchronizer into the FULL register, and the sign-off's electrical check fails on slew and load: the running term and the set term's first segment run up to 1,087 um from a spare nor2_1 without a buffer. The sign-off's equiv, rtl and clocks checks pass, but the project's own equivalence check ends without an answer, because it finds no partner for the clock gate copies of T59's flow. Revision C's full sign-off has not run.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - `make signoff` at the head therefore ends with the clock tree check failed and revisions B and C not built.
 
@@ -139,7 +139,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
-| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on release 1.1's revision B. The specification's section *Revision C* describes the edit list |
+| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |

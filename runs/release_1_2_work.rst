@@ -603,6 +603,9 @@ and cured them with 27 jumps to another layer, so no spare diode was needed::
     revc: 111 nets routed, 27694.2 um and 1967 vias, 0 router markers, 0 antenna violations
     revc: patched layout: 0 router markers, 0 antenna violations, 0 wiring faults
 
+A second ``make revc-map``, ``make revc-eco`` and ``make revc-finish`` with the same spare left out wrote the same
+patched DEF (md5 ``14ba7098...``) and final DEF (md5 ``87569836...``), byte for byte.
+
 The router warned that ``net4050``, a read decode that gains a load, keeps 72.5 um of its wire in a ring. The
 wiring check counts no fault for it.
 

@@ -105,14 +105,16 @@ revc-frozen:
 	signoff run $(REVC_SIGNOFF)/kimono_acq_revc.toml --only frozen,routing,antenna --out $(REVC_SIGNOFF)/frozen
 
 # Bad case: the stage must refuse a patch whose wires it cannot route clean
+# The case of release 1.1's revision B (run C1) routes clean on T59's, so the case takes the synchronizer's mux
+# from a spare among channel 1's held wires (run C52).
 REVC_CASE_WORK = $(FLOW_BUILD)/kimono_acq_revc_case
 revc-eco-case:
 	mkdir -p $(REVC_CASE_WORK)
-	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/walled_in.txt \
+	! $(MAKE) --no-print-directory revc-eco REVC_WORK=$(REVC_CASE_WORK) REVC_EDITS=$(FLOW_ROOT)/tests/revc/channel_mux.txt \
 	  > $(REVC_CASE_WORK).log 2>&1
 	grep -m1 '^revc: patched layout' $(REVC_CASE_WORK).log
 	grep -q '^revc: patched layout: [1-9]' $(REVC_CASE_WORK).log
-	@echo "revc: the stage refused the walled-in case"
+	@echo "revc: the stage refused the channel 1 case"
 
 # Bad case: the pruning must stop on a wire that it cannot read
 REVC_PRUNE_CASE = $(FLOW_BUILD)/revc_prune_case
@@ -136,8 +138,9 @@ revc-mutants: revc-sources
 
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
 .PHONY: revc
-# A spare whose output pin the base's held wires cover has no access point, and the router names it. The mapping
-# then leaves that spare out and takes the next nearest, for at most five rounds.
+# A spare whose output pin the base's held wires cover has no access point, and the router names it. A spare under
+# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C50). The
+# mapping then leaves such spares out and takes the next nearest, for at most five rounds.
 REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
 revc: revc-synth
 	mkdir -p $(REVC_WORK)/map
@@ -145,9 +148,10 @@ revc: revc-synth
 	for round in 1 2 3 4 5; do \
 	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) || exit 1; \
 	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
-	  blocked=$$(grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //' | sort -u); \
+	  blocked=$$( (grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //'; \
+	    grep -ho '^revc: marker on spare_[^ ]*' $(REVC_WORK)/eco/check.log 2>/dev/null | sed 's/revc: marker on //') | sort -u); \
 	  [ -n "$$blocked" ] && [ $$round -lt 5 ] || exit 1; \
-	  echo "revc: round $$round, spares without access left out: $$blocked"; \
+	  echo "revc: round $$round, spares left out: $$blocked"; \
 	  echo "$$blocked" >> $(REVC_EXCLUDE); \
 	done
 	$(MAKE) --no-print-directory revc-finish

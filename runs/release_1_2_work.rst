@@ -421,6 +421,47 @@ the router (fill, taps and decap left out) was proved equal to revision C's RTL,
 Without a DEF, ``flow/eco_map.py`` still reuses the register file's decodes (40 cells), so its netlist differs
 from the layout's; the layout's netlist is the one that was proved.
 
+Revision C's stage on T59's revision B (C35 to C51)
+---------------------------------------------------
+
+C28 left three markers. Two were the new branches of ``u_core_reset.stage2`` and ``net11475`` on met4 straight
+over SRAM ``u_bst1``, whose LEF covers its body on met4 (``OBS`` from x = 116.58 to 597.8 um), and the third a met2
+crossing of ``eco_full_set_n_5`` and ``net16901``. The SRAM's obstruction was read correctly, and the pruned wires
+did not run over it. The cause was the missing guides. The global route skips a net that already has wires, so in
+C28 it routed 53 of the 109 touched nets, the new ones, and wrote no guide for the 56 reused nets that keep their
+pruned wires. The detailed router joined their new pins without a plan. Over the last passes its count swung
+between 4 markers (the branches round the SRAM) and 3 (the branches over it), and it kept the smaller count::
+
+    Violations left: 2 Short on met4, 1 Short on met2.
+      1 at ( 1632.39 212.78 ) - ( 1632.69 628.08 ): pins or wires hemmed in by obstructions or supply wires
+    [WARNING DRT-9911] 1 pins are walled in by obstructions, supply wires or fixed wires: remap19602/A1
+
+Giving the reused nets a global route from all their pins (C35, C36, wires set aside during the global route and
+put back before the detailed route) moved the markers to the nets' own crowded ends. The antenna violations of a
+route that keeps markers are not cured by the router, but ``repair_antennas -jumper_only`` bridged all 12 of C28
+without a cell (C37). That step was not needed later, because the router cures a clean route on its own.
+
+From C38 on, every run used T59's revision B (``build/flow/kimono_acq_revb``, copied from the integration build)
+as revision B's DEF and netlist, with the settings of the committed stage. Its tree has one ``bufbuf_16``, which the
+mapping's clock tracer did not pass, so ``make revc-map`` first stopped on a spare flop "not on a clock tree". The
+mapping then took 54 spares as on T55, the synchronizer's mux again ``spare_c069_mux2_0`` in the port band, 604 um
+from its place.
+
+Three causes were found on this base:
+
+- The pruning dropped the router's small patches that sit beside a kept wire's edge, because it compared each patch
+  with the wire's centre line only. The old D net of ``core_rst_seen`` (``net27250``) lost two of them and was
+  routed again into 4 markers at (1,247 to 1,268, 758) um. Patches are now compared with the wire widened by half
+  its width and with a via's pad (C40). 27 patches that were dropped before are kept.
+- ``spare_c146_nor2_2`` in the cluster beside the read-data registers has its two inputs among more nets than
+  tracks. ``make revc`` now leaves out a spare under a marker of the patched layout, as it does a spare without an
+  access point, and maps again (C51).
+- The new branch of ``u_core_reset.stage2`` to the mux in the port band, unguided, was joined at the walled-in pin
+  ``remap19602/A1`` and ran round ``u_bst1`` through the gap above it, where it crossed the held ``net20652`` at
+  (1,602, 629) um. Each new pin of a reused net that lies more than 100 um from the net's nearest kept pin is now
+  moved, with the net's driver, onto a scratch net for the global route, and the scratch net's guides are given to
+  the net before the detailed route (C48 to C51). The branch then starts at the driver.
+
 Clock tree of the spared base (T58 to T60)
 -------------------------------------------
 
@@ -455,6 +496,242 @@ that T59 showed between plan and flat check.
 
 .. list-table::
    :header-rows: 1
+
+   * - Run
+     - Base
+     - Change
+     - Router markers
+     - Antenna violations
+     - Wire of the touched nets (um)
+     - Kept
+   * - C35
+     - T55 A
+     - C28's list, every reused net routed globally from all its pins
+     - 14
+     - 15
+     - 26,540
+     - no
+   * - C36
+     - T55 A
+     - the same for the 23 nets with a new pin more than 100 um from their kept wire
+     - 11
+     - 14
+     - 26,603
+     - no
+   * - C37
+     - T55 A
+     - C28's patched DEF, its 12 violating nets bridged by ``repair_antennas -jumper_only`` and routed again
+     - 2 of those nets
+     - 0
+     -
+     - finding
+   * - C38
+     - T59 B
+     - ``make revc-map`` and ``make revc-eco`` as committed at C28
+     - 7
+     - 19
+     - 27,511
+     - start
+   * - C39
+     - T59 B
+     - C38 with ``spare_c069_mux2_0`` left out (mux in ``spare_c077`` in channel 1)
+     - 11
+     - 19
+     -
+     - no
+   * - C40
+     - T59 B
+     - C38 with the patches beside kept wires kept
+     - 3
+     - 18
+     -
+     - yes
+   * - C41
+     - T59 B
+     - C40 with ``spare_c146_nor2_2`` left out
+     - 1
+     - 17
+     - 28,473
+     - yes
+   * - C42
+     - T59 B
+     - C41 with the 6 nets whose new pin lies over 400 um from their kept wire routed globally from all pins
+     - 8
+     - 18
+     - 27,758
+     - no
+   * - C43
+     - T59 B
+     - C41 with ``spare_c069_mux2_0`` and ``spare_c077_mux2_0`` left out (mux in ``spare_c070``)
+     - 2
+     - 16
+     -
+     - no
+   * - C44
+     - T59 B
+     - C41's list with the mux moved by hand to ``spare_c071_mux2_0`` beside the synchronizer
+     - stopped
+     -
+     -
+     - no access point for its X
+   * - C45
+     - T59 B
+     - the same with ``spare_c066_mux2_0`` in channel 1
+     - 190
+     - 14
+     -
+     - no
+   * - C46
+     - T59 B
+     - C41's list with the mux's A0 on ``net15334``, the buffered copy of stage 2
+     - 2
+     - 18
+     - 29,421
+     - no
+   * - C47
+     - T59 B
+     - C41's list with a guide for each new pin over 100 um from a kept pin, from that kept pin
+     - 1
+     - 25
+     - 28,377
+     - no
+   * - C48
+     - T59 B
+     - C47 with the branch of ``u_core_reset.stage2`` from its driver
+     - 0
+     - 0
+     - 27,529
+     - yes
+   * - C49
+     - T59 B
+     - C47 with every branch from its driver, bus bits left out by a fault of the trial
+     - 0
+     - 0
+     - 28,243
+     - no
+   * - C50
+     - T59 B
+     - the committed stage, every far branch from its driver, with the mapping as in C38
+     - 2
+     - 24
+     - 27,176
+     - round 1
+   * - C51
+     - T59 B
+     - ``make revc``: C50, then ``spare_c146_nor2_2`` left out in round 2
+     - 0
+     - 0
+     - 27,694
+     - yes
+
+The wire counts every touched net with its kept wires. C35 to C37 were run on T55's revision A with C28's edit
+list. C44 to C49 were trials in a scratch session or with an edited list, whose lessons went into C50.
+
+C51 is revision C's layout. ``make revc`` took 250 s, the second round's stage 29 s, of which the detailed route took
+13 s. It maps 54 new cells onto spares, rewires three registers and the revision field's tie cell, and touches 111
+nets, 26 of them with a guide from their driver. The router found 24 antenna violations once its route was clean
+and cured them with 27 jumps to another layer, so no spare diode was needed::
+
+    [INFO GRT-0012] Found 24 antenna violations.
+    [INFO GRT-0302] Inserted 27 jumpers for 24 nets.
+    revc: 111 nets routed, 27694.2 um and 1967 vias, 0 router markers, 0 antenna violations
+    revc: patched layout: 0 router markers, 0 antenna violations, 0 wiring faults
+
+A second ``make revc-map``, ``make revc-eco`` and ``make revc-finish`` with the same spare left out wrote the same
+patched DEF (md5 ``14ba7098...``) and final DEF (md5 ``87569836...``), byte for byte.
+
+The router warned that ``net4050``, a read decode that gains a load, keeps 72.5 um of its wire in a ring. The
+wiring check counts no fault for it.
+
+The longest touched nets are ``u_core_reset.stage2`` (1,511 um, 5 pins), the pin copy ``net27483`` (1,395 um),
+``eco_full_set_n_5`` (1,087 um) and ``eco_core_early_reset_2`` (1,034 um), because the synchronizer's mux stands in
+the port band.
+
+Checks of C51
+~~~~~~~~~~~~~
+
+``make revc-frozen`` ran the sign-off's frozen, routing and antenna checks of C51's layout against T59's revision B
+DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept::
+
+    PASS  antenna      1 of 1 items passed, 176 s
+    PASS  frozen       5 of 5 items passed, 228 s
+    PASS  routing      5 of 5 items passed, 593 s
+
+It found 0 cells added, removed, resized or moved and 110 nets rerouted (the tie cell's unused HI net has no wire),
+0 of 48,216 signal nets open, no short and no rule violation, and no net over an antenna rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``make revc-scan-shift``
+     - pass
+     - 16 chains, 15,475 scan flops, 2,268 shift cycles, 249 s
+   * - ``make revc-clock-tree``
+     - pass
+     - insertion 3.568 ns and skew 0.495 ns at ss, 1.425 ns and 0.175 ns at ff, SRAM pins -0.124 to +0.189 ns
+   * - ``make revc-timing``, functional mode
+     - **fail**
+     - setup -1.195 ns at ss (one endpoint), hold +0.261 ns; setup +2.991 ns and hold +0.080 ns at ff
+   * - ``make revc-timing``, shift mode
+     - pass
+     - setup +16.608 ns and hold +0.261 ns at ss, +17.991 ns and +0.080 ns at ff
+   * - ``make equivalence-revc``
+     - **fail**, no answer
+     - INCONCLUSIVE after 189 s
+   * - ``make revc-frozen``
+     - pass
+     - as above
+   * - ``make revc-eco-case``
+     - pass after a new list (C52)
+     - release 1.1's list routed clean on this base; the new list was refused with 57 markers
+
+``make revc-timing`` stops after the functional mode fails, so its shift mode was run with the same command by hand.
+The failing path runs from the core's synchronizer through every new cell of the running term into the FULL
+register, on the long new nets::
+
+    Startpoint: u_core_reset.stage2$_DFF_P_ (clk_core)
+    Endpoint: spare_c146_sdfxtp_axi_7 (clk_axi)
+       0.284    1.256    1.640   15.117 ^ u_core_reset.stage2$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_4)
+       0.186    5.261    4.320   21.361 ^ spare_c057_nor2_0/Y (sky130_fd_sc_hd__nor2_1)
+                                -1.195   slack (VIOLATED)
+
+``spare_c057_nor2_0`` drives ``eco_core_running_19`` (817 um, 0.186 pF) with a slew of 5.26 ns, and stage 2
+drives 1,511 um. The mapping buffers only the set term's net every 500 um, so the running term and the mux's input
+and output, which reach the port band and back, carry no buffer. The equivalence checker found no partner for the
+copies of the combiner's and the FFT's clock gates that T59's flow makes (``u_combiner.u_clock_gate.u_cell_copy1``
+and others), left 696 registers unknown and ended without an answer. This branch's check does not merge the copies
+back into their gates.
+
+The sign-off's own checks were run on C51's layout with revision C's configuration
+(``signoff run signoff/kimono_acq_revc.toml --only slack,electrical,clocks,equiv,rtl``, 11 minutes). Frozen,
+routing and antenna were left out, because ``make revc-frozen`` had just passed them::
+
+    PASS  equiv        6 of 6 items passed, 49 s
+    PASS  rtl          6 of 6 items passed, 95 s
+    FAIL  electrical   7 of 19 items passed, 202 s
+            fail slew/func/ss_100C_1v60: 105 pins over; worst spare_c085_buf_1/A 6.752 ns (at most 0.75), ...
+            fail capacitance/func/ss_100C_1v60: 10 pins over; worst spare_c103_nor2_0/Y 238.8 fF (at most 50.36), ...
+    FAIL  slack        35 of 36 items passed, 203 s
+            fail setup/func/ss_100C_1v60: -1.7186 ns (at least 0), u_core_reset.stage2$_DFF_P_/Q to spare_c146_sdfxtp_axi_7/D; 2 of 12638 endpoints miss, by 1.876 ns in all
+    PASS  clocks       16 of 16 items passed, 334 s
+
+The sign-off proves the layout's netlist equal to revision C's synthesized RTL and to its RTL, so only the
+project's own equivalence check lacks the merge of the gate copies. The sign-off reads 0.52 ns more setup miss
+than the flat check on the same path. Its electrical check fails on the same long new nets: the set term's first
+segment (``eco_full_set_n_5``, 1,087 um from ``spare_c103_nor2_0``, a nor2_1) and the running term
+(``spare_c057_nor2_0``), where a spare nor2_1 drives 239 and 180 fF against a limit of 50 fF at ss.
+
+Open on revision C:
+
+- The new nets that run over 500 um need a buffer from the spares, or a stronger spare at their start, as the
+  set term's later segments have. The mapping buffers only the set term, and only from its second segment on.
+  The synchronizer's mux in the port band makes ``u_core_reset.stage2`` and its pin copy 1.4 to 1.5 mm long.
+- ``make equivalence-revc`` needs the merge of the clock gate copies that T59's flow makes.
+- The full sign-off of revision C, DRC, LVS and power were not run. The diode path of the edit list is untested,
+  because the router's layer jumps cured every antenna violation.
 
    * - Figure
      - T55

@@ -420,7 +420,9 @@ proc take_out {buffer pin} {
 }
 
 # Realize each delay with up to three cells in a chain. Each cell is the candidate whose delay, measured here on
-# the branch, comes nearest the remainder without passing the room that the latest register leaves.
+# the branch, comes nearest the remainder without passing the room that the latest register leaves. A cell may
+# add more than the branch wants: the smallest cell adds about 0.1 ns at the slow corner, and within the room
+# its branch still ends before the latest register.
 set stream [open $::env(BAL_PLAN) w]
 puts $stream "# Clock balance plan, written by flow/clock_balance.tcl from [file tail $::env(BAL_DEF)]"
 puts $stream "# load pin, delay cells from the load back, location of the load's cell, wanted and planned delay (ns)"
@@ -432,8 +434,11 @@ foreach entry $bypassed {
 }
 set total_cells 0
 set serial 0
-foreach entry $plan {
+set branches 0
+while {[llength $plan]} {
+  set plan [lassign $plan entry]
   lassign $entry name need room
+  incr branches
   set location [[[ord::get_db_block] findInst $name] getLocation]
   set pin [clock_input $cell_of($name)]
   set chain {}
@@ -460,7 +465,7 @@ foreach entry $plan {
     }
     replace_cell [get_full_name $buffer] $best
     set shift [cell_shift $buffer $name]
-    if {$shift <= 0.0 || abs($remaining - $shift) >= $remaining} {
+    if {$shift <= 0.0} {
       take_out $buffer $pin
       break
     }
@@ -473,6 +478,17 @@ foreach entry $plan {
   if {[llength $chain]} {
     puts $stream [list [get_full_name [clock_input $cell_of($name)]] $chain {*}$location [format %.3f $need] [format %.3f $planned]]
     incr total_cells [llength $chain]
+    continue
+  }
+
+  # Where no delay cell fits a high branch, whose load makes the smallest cell too slow, try the branches below
+  if {[info exists children($name)]} {
+    foreach kid $children($name) {
+      if {![info exists low($kid)]} continue
+      set kid_need [expr {$floor - $low($kid)}]
+      set kid_room [room $kid]
+      if {$kid_need > 0.01 && $kid_room > 0.05} { lappend plan [list $kid $kid_need $kid_room] }
+    }
   }
 }
 close $stream
@@ -480,6 +496,6 @@ close $stream
 # Measure again with the planned cells in place. Their own short wires are not extracted here.
 worst_slack -max
 lassign [measure $sink_list] register_min2 register_max2 memory_max2
-say [format "planned %d cells on %d branches: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
-       $total_cells [llength $plan] $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
+say [format "planned %d cells, %d branches tried: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       $total_cells $branches $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
 say "wrote $::env(BAL_PLAN)"

@@ -151,7 +151,7 @@ ECO_HOLD_TEST_MODE_kimono_acq = 0
 # sign-off read it. Measured alone from its own constraints it had counted its port's driving cell too, 0.05 ns
 # later than the flat check (2.201 to 2.324 ns from the pin against 2.149 to 2.275 ns on the release layout).
 BALANCE_kimono_acq = 1
-BALANCE_SKEW_AIM = 0.38
+BALANCE_SKEW_AIM = 0.33
 BALANCE_INSERTION_AIM = 3.70
 BALANCE_INSERTION_LIMIT = 3.97
 BALANCE_BYPASS_REACH = 60

@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing. The figures below come from the partition of the integration build of commit 39d5379 (run P23) and the top of commit 85e3317 (run T60, whose layout CI builds), run record *Release 1.2 work*; no full sign-off and no release build ran.
 
 Done:
 
@@ -20,7 +20,8 @@ Done:
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
 - Revision C's layout on T59's revision B (`make revc`, run C51): 54 spares and 111 touched nets routed with 0 router markers and 0 antenna violations, which the router cured by layer jumps. The sign-off's frozen check with `base_layers` kept (0 cells changed, 110 nets rerouted), routing and antenna pass, and so do its scan shift of all 16 chains and its flat clock tree (3.568 ns, skew 0.495 ns at ss).
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
-- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). Its full sign-off has not run.
+- Copies of the two large clock gates and a balance step that takes padding buffers out of late branches (runs T58 to T60): `flow/kimono_acq/gate_clones.tcl` gives the gated groups of `u_fft` and `u_combiner` a copy of their gate for every 300 registers that lie together before the tree is built, since the subtree behind `u_fft`'s one gate took 1.9 ns at the slow corner and set the whole tree. Flat over both levels at ss the tree now reads 3.860 ns of insertion and 0.506 ns of skew (T55: 4.187 and 0.572 ns). The equivalence checker's job merges the copies into their gates first (`checks/gate_copies.py`, with a bad case in CI), and the sign-off's own equiv, rtl and structure checks pass with them (run T58).
+- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On T59 it routed clean in 4 minutes as well (run B14). Its full sign-off has not run.
 
 Figures of the integration build (runs P23, T55; the flow settings of the head):
 

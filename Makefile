@@ -100,17 +100,6 @@ clock-tree:
 flat-timing:
 	bash checks/flat_timing.sh $(TIMING_FOLDERS)
 
-# The merge of clock gate copies before the equivalence check, and the bad case that it must refuse: a copy whose
-# enable comes from another net than its gate's
-.PHONY: gate-copies-case
-gate-copies-case:
-	rm -rf build/checks/gate_copies_case && mkdir -p build/checks/gate_copies_case
-	$(PYTHON) tests/gate_copies_case.py $(call results,kimono_acq)/6_final.v build/checks/gate_copies_case/bad.v
-	! $(PYTHON) checks/gate_copies.py build/checks/gate_copies_case/bad.v build/checks/gate_copies_case/merged.v \
-	  > build/checks/gate_copies_case/case.log 2>&1
-	grep -q "pin GATE comes from" build/checks/gate_copies_case/case.log
-	@echo "the clock gate copy merge refused a copy with another enable; see build/checks/gate_copies_case/case.log"
-
 # The partition's insertion in its timing view of each corner against the flat check, and the bad case that it
 # must reject: the slow view given for every corner
 .PHONY: view-insertion view-insertion-case

@@ -218,88 +218,11 @@ proc stronger {master} {
 
 # Bring the latest sinks within the insertion aim first. The tree builder pads branches with small cells, and the
 # kit's extraction reads some of them later than the builder estimated, most of all the SRAM clock pins behind
-# their gates. For the latest sink, each tree cell above it is tried at each stronger size of its kind, and a
-# buffer or a pair of inverters that drives a single load over a short wire is tried out of the path; the move
-# that brings that sink earliest is kept. This repeats until every sink lies within the aim or no move helps.
+# their gates. For the latest sink, each tree cell above it is tried at each stronger size of its kind, and the
+# one that brings that sink earliest is kept; this repeats until every sink lies within the aim or no size helps.
 set insertion_aim $::env(BAL_INSERTION_AIM)
-set bypass_reach [expr {$::env(BAL_BYPASS_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-set bypass_slew $::env(BAL_BYPASS_SLEW)
 set resized {}
 array set resized_to {}
-set bypassed {}
-
-# The single load of a tree cell that stands near it, or nothing
-proc lone_load {inst} {
-  set name [get_full_name $inst]
-  set output [get_pins -quiet $name/X]
-  if {![llength $output]} { set output [get_pins -quiet $name/Y] }
-  if {![llength $output]} { return "" }
-  set net [get_nets -of_objects $output]
-  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-  if {[llength $loads] != 1} { return "" }
-  set load [lindex $loads 0]
-  set block [ord::get_db_block]
-  lassign [[$block findInst $name] getLocation] x y
-  lassign [[$block findInst [get_full_name [$load instance]]] getLocation] load_x load_y
-  if {abs($x - $load_x) + abs($y - $load_y) > $::bypass_reach} { return "" }
-  return $load
-}
-
-# Cells that a load can skip: a buffer, or two inverters in series, each with a lone load over a short wire
-proc bypass_options {inst} {
-  set master [get_property $inst ref_name]
-  set options {}
-  set load [lone_load $inst]
-  if {$load eq ""} { return {} }
-  if {[regexp {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
-    lappend options [list [list $inst] $load]
-  } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
-    set parent [tree_parent [clock_input $inst]]
-    if {$parent ne "" && [regexp {__(inv|clkinv)_[0-9]+$} [get_property $parent ref_name]] && [lone_load $parent] ne ""} {
-      lappend options [list [list $parent $inst] $load]
-    }
-  }
-  return $options
-}
-
-# Slowest transition at a pin
-proc pin_slew {pin} {
-  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
-}
-
-# Time that a load gains when it skips the cells, by either edge, less the short wire that it then needs. An edit
-# of the network drops the extracted wires of the nets that it touches, so the gain is read off the arrivals. A
-# slower edge at a tree cell's input costs up to half its change in that cell's delay, and a register or SRAM pin
-# never takes a slower edge.
-proc bypass_gain {cells load} {
-  set input [clock_input [lindex $cells 0]]
-  set slew_change [expr {[pin_slew $input] - [pin_slew $load]}]
-  set load_cell [get_property [$load instance] ref_name]
-  if {[regexp {__(buf|clkbuf|bufbuf|inv|clkinv|sdlclkp)_[0-9]+$} $load_cell]} {
-    if {[pin_slew $input] > $::bypass_slew} { return 0 }
-  } elseif {$slew_change > 0.03} {
-    return 0
-  }
-  set gain ""
-  foreach edge {rise fall} {
-    set before [latency $input $edge]
-    set after [latency $load $edge]
-    if {![llength $before] || ![llength $after]} continue
-    set edge_gain [expr {[lindex $after 1] - [lindex $before 1]}]
-    if {$gain eq "" || $edge_gain < $gain} { set gain $edge_gain }
-  }
-  if {$gain eq ""} { return 0 }
-  expr {$gain - 0.01 - 0.5 * max(0.0, $slew_change)}
-}
-
-# Move a load from the output of the skipped cells to the net at their input, and read the extracted wires again
-proc skip {cells load} {
-  set input_net [get_nets -of_objects [clock_input [lindex $cells 0]]]
-  disconnect_pin [get_nets -of_objects $load] $load
-  connect_pin $input_net $load
-  read_spef $::spef
-}
-
 for {set round 0} {$round < 60} {incr round} {
   worst_slack -max
   set latest ""
@@ -319,39 +242,23 @@ for {set round 0} {$round < 60} {incr round} {
       replace_cell $name $candidate
       worst_slack -max
       set value [sink_value $latest]
-      if {$value < $best_value} { set best [list resize $name $candidate]; set best_value $value }
+      if {$value < $best_value} { set best [list $name $candidate]; set best_value $value }
     }
     if {[get_property $inst ref_name] ne $master} { replace_cell $name $master }
-    foreach option [bypass_options $inst] {
-      lassign $option cells load
-      set gain [bypass_gain $cells $load]
-      set value [expr {$latest_value - $gain}]
-      say [format "%-40s would gain %.3f ns if bypassed" [join [lmap cell $cells { get_full_name $cell }] " and "] $gain]
-      if {$value < $best_value} { set best [list bypass $cells $load]; set best_value $value }
-    }
     set inst [tree_parent [clock_input $inst]]
   }
   if {$best eq ""} {
-    say [format "no stronger cell or bypass brings %s (%.3f ns) earlier" [get_full_name [lindex $latest 0]] $latest_value]
+    say [format "no stronger cell brings %s (%.3f ns) earlier" [get_full_name [lindex $latest 0]] $latest_value]
     break
   }
-  if {[lindex $best 0] eq "resize"} {
-    lassign $best - name master
-    replace_cell $name $master
-    set resized_to($name) $master
-    say [format "%-40s to %s: %s from %.3f to %.3f ns" $name $master [get_full_name [lindex $latest 0]] $latest_value $best_value]
-  } else {
-    lassign $best - cells load
-    skip $cells $load
-    set names [lmap cell $cells { get_full_name $cell }]
-    lappend bypassed [list $names [get_full_name $load]]
-    say [format "%-40s bypassed: %s from %.3f to %.3f ns" [join $names " and "] [get_full_name [lindex $latest 0]] $latest_value $best_value]
-  }
+  replace_cell {*}$best
+  set resized_to([lindex $best 0]) [lindex $best 1]
+  say [format "%-40s to %s: %s from %.3f to %.3f ns" {*}$best [get_full_name [lindex $latest 0]] $latest_value $best_value]
 }
 worst_slack -max
 lassign [measure $sink_list 1] register_min register_max memory_max
-say [format "%d cells sized up, %d bypasses; %d clock pins on %d tree cells; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
-       [array size resized_to] [llength $bypassed] [llength $sink_list] [array size cell_of] $register_min $register_max \
+say [format "%d cells sized up; %d clock pins on %d tree cells; registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       [array size resized_to] [llength $sink_list] [array size cell_of] $register_min $register_max \
        [expr {$register_max - $register_min}] $memory_max]
 
 # Plan: delay each subtree whose earliest register is below the floor, at the highest cell where the delay keeps
@@ -389,21 +296,6 @@ proc input_latency {name} {
   return [lindex $value 1]
 }
 
-# Delay that a new cell adds in front of a tree cell: from its own input to the tree cell's input. An edit of the
-# network drops the extracted wires of the net that it splits, so the shift is not read against the latency
-# before the edit.
-proc cell_shift {buffer name} {
-  worst_slack -max
-  set input [get_pins [get_full_name $buffer]/A]
-  set output [clock_input $::cell_of($name)]
-  foreach edge {rise fall} {
-    set before [latency $input $edge]
-    set after [latency $output $edge]
-    if {[llength $before] && [llength $after]} { return [expr {[lindex $after 1] - [lindex $before 1]}] }
-  }
-  return 0.0
-}
-
 # Put a buffer in front of a pin, or take it out again
 proc insert_before {pin master serial} {
   insert_buffer -buffer_cell $master -load_pins $pin -buffer_name clkbal_$serial -net_name clkbal_$serial
@@ -420,39 +312,32 @@ proc take_out {buffer pin} {
 }
 
 # Realize each delay with up to three cells in a chain. Each cell is the candidate whose delay, measured here on
-# the branch, comes nearest the remainder without passing the room that the latest register leaves. A cell may
-# add more than the branch wants: the smallest cell adds about 0.1 ns at the slow corner, and within the room
-# its branch still ends before the latest register.
+# the branch, comes nearest the remainder without passing the room that the latest register leaves.
 set stream [open $::env(BAL_PLAN) w]
 puts $stream "# Clock balance plan, written by flow/clock_balance.tcl from [file tail $::env(BAL_DEF)]"
 puts $stream "# load pin, delay cells from the load back, location of the load's cell, wanted and planned delay (ns)"
 foreach name [lsort [array names resized_to]] {
   puts $stream [list resize $name $resized_to($name)]
 }
-foreach entry $bypassed {
-  puts $stream [list bypass {*}$entry]
-}
 set total_cells 0
 set serial 0
-set branches 0
-while {[llength $plan]} {
-  set plan [lassign $plan entry]
+foreach entry $plan {
   lassign $entry name need room
-  incr branches
   set location [[[ord::get_db_block] findInst $name] getLocation]
   set pin [clock_input $cell_of($name)]
+  set start [input_latency $name]
   set chain {}
   set remaining $need
-  set planned 0.0
   while {$remaining > 0.03 && [llength $chain] < 3} {
+    set base [input_latency $name]
     incr serial
     set buffer [insert_before $pin [lindex $candidates 0] $serial]
     set best ""
     set best_error ""
     foreach master $candidates {
       replace_cell [get_full_name $buffer] $master
-      set shift [cell_shift $buffer $name]
-      if {$shift > $room - $planned + 0.005} continue
+      set shift [expr {[input_latency $name] - $base}]
+      if {$shift > $room - ($base - $start) + 0.005} continue
       set error [expr {abs($remaining - $shift)}]
       if {$best eq "" || $error < $best_error} {
         set best $master
@@ -464,31 +349,20 @@ while {[llength $plan]} {
       break
     }
     replace_cell [get_full_name $buffer] $best
-    set shift [cell_shift $buffer $name]
-    if {$shift <= 0.0} {
+    set shift [expr {[input_latency $name] - $base}]
+    if {$shift <= 0.0 || abs($remaining - $shift) >= $remaining} {
       take_out $buffer $pin
       break
     }
     lappend chain $best
     set remaining [expr {$remaining - $shift}]
-    set planned [expr {$planned + $shift}]
     set pin [get_pins [get_full_name $buffer]/A]
   }
+  set planned [expr {[input_latency $name] - $start}]
   say [format "%-40s wanted %.3f, room %.3f, planned %.3f ns with %s" $name $need $room $planned [join $chain ", "]]
   if {[llength $chain]} {
     puts $stream [list [get_full_name [clock_input $cell_of($name)]] $chain {*}$location [format %.3f $need] [format %.3f $planned]]
     incr total_cells [llength $chain]
-    continue
-  }
-
-  # Where no delay cell fits a high branch, whose load makes the smallest cell too slow, try the branches below
-  if {[info exists children($name)]} {
-    foreach kid $children($name) {
-      if {![info exists low($kid)]} continue
-      set kid_need [expr {$floor - $low($kid)}]
-      set kid_room [room $kid]
-      if {$kid_need > 0.01 && $kid_room > 0.05} { lappend plan [list $kid $kid_need $kid_room] }
-    }
   }
 }
 close $stream
@@ -496,6 +370,6 @@ close $stream
 # Measure again with the planned cells in place. Their own short wires are not extracted here.
 worst_slack -max
 lassign [measure $sink_list] register_min2 register_max2 memory_max2
-say [format "planned %d cells, %d branches tried: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
-       $total_cells $branches $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
+say [format "planned %d cells on %d branches: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
+       $total_cells [llength $plan] $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
 say "wrote $::env(BAL_PLAN)"

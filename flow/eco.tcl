@@ -77,25 +77,6 @@ proc apply_clock_plan {path} {
       }
       continue
     }
-    # Take a padding buffer or inverter pair out of a late branch; its load joins the net at its input
-    if {[lindex $entry 0] eq "bypass"} {
-      lassign $entry - cells load_name
-      set load [get_pins $load_name]
-      set input_net [get_nets -of_objects [get_pins [lindex $cells 0]/A]]
-      set output_net [get_nets -of_objects $load]
-      disconnect_pin $output_net $load
-      connect_pin $input_net $load
-      lappend split_nets [get_full_name $input_net]
-      foreach cell $cells {
-        set nets [get_nets -of_objects [get_pins $cell/* -filter "direction==output"]]
-        delete_instance $cell
-        foreach net $nets {
-          if {![llength [get_pins -quiet -of_objects $net]]} { delete_net $net }
-        }
-        set new_cells [lsearch -all -inline -not -exact $new_cells $cell]
-      }
-      continue
-    }
     lassign $entry load_name chain x y
     set pin [get_pins $load_name]
     foreach master $chain {
@@ -124,8 +105,8 @@ proc apply_clock_plan {path} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_DIR)/clock_route_drc.rpt -verbose 1
-  if {[llength $new_cells]} { set_dont_touch [get_cells $new_cells] }
-  puts "eco: [llength $new_cells] clock cells added or sized up, [llength [lsearch -all -index 0 $entries bypass]] bypasses, on [llength $entries] branches: [join $new_cells {, }]"
+  set_dont_touch [get_cells $new_cells]
+  puts "eco: [llength $new_cells] clock cells added or sized up on [llength $entries] branches: [join $new_cells {, }]"
   return [llength $new_cells]
 }
 set clock_cells_added 0

@@ -142,25 +142,22 @@ ECO_HOLD_TEST_MODE_kimono_acq = 0
 # plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
 # router's own extraction put the clk_axi registers 0.07 ns after the top's earliest, where the sign-off's puts
 # them 0.16 ns before. The router applies the plan.
-# The plan first speeds up the sinks that lie beyond the insertion aim: it sizes up the tree cells above them, or
-# takes out a buffer or an inverter pair that drives one load at most 60 um away and so only pads the branch. It
-# never delays an SRAM pin beyond 3.97 ns. The flat check on the sign-off's parasitics reads the routed top about
-# 0.12 ns later than the plan and its skew 0.08 ns wider (run T59: plan 3.785 and 0.439 ns, flat 3.901 and
-# 0.515 ns), so aims of 3.70 and 0.38 ns are set for the specification's aims of 3.90 and 0.50 ns.
+# The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair. The plan first sizes up the tree cells
+# above the sinks that lie beyond the insertion aim, and never delays an SRAM pin beyond 3.97 ns. The routed repair
+# after the plan adds about 0.05 ns of insertion and 0.035 ns of skew (run T39: plan 3.864 ns and 0.518 ns, sign-off
+# 3.914 ns and 0.552 ns), so an aim of 3.80 ns keeps at least 0.1 ns of both limits after it (3.88 kept 0.086 ns
+# and 0.048 ns).
 # The partition counts by the clock tree arcs of its slow view at its pin's slew, as the tree builder and the
 # sign-off read it. Measured alone from its own constraints it had counted its port's driving cell too, 0.05 ns
 # later than the flat check (2.201 to 2.324 ns from the pin against 2.149 to 2.275 ns on the release layout).
 BALANCE_kimono_acq = 1
-BALANCE_SKEW_AIM = 0.33
-BALANCE_INSERTION_AIM = 3.70
+BALANCE_SKEW_AIM = 0.45
+BALANCE_INSERTION_AIM = 3.80
 BALANCE_INSERTION_LIMIT = 3.97
-BALANCE_BYPASS_REACH = 60
-BALANCE_BYPASS_SLEW = 0.45
 BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 \
                   clkdlybuf4s25_1 clkdlybuf4s50_1,sky130_fd_sc_hd__$(c))
 BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
               BAL_INSERTION_AIM=$(BALANCE_INSERTION_AIM) BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) \
-              BAL_BYPASS_REACH=$(BALANCE_BYPASS_REACH) BAL_BYPASS_SLEW=$(BALANCE_BYPASS_SLEW) \
               BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
               openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
 

@@ -86,7 +86,6 @@ background "scan shift on the final netlists" build/ci/scan_shift.log make scan-
 step "flow gate, top" make check-flow-kimono_acq
 step "flow gate on its bad case" make check-flow-case
 step "supply feed script on its bad cases" make check-power-sources-case
-step "clock gate copy merge on its bad case" make gate-copies-case
 step "sign-off timing, top" make timing-kimono_acq
 collect "sign-off timing, partition"
 # Both flat checks read the sign-off timing folders, each in a session of its own

@@ -104,12 +104,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder estimates its wires by the kit's extraction rules of the slow corner, the sign-off's, so
 # that it balances the branches as they will be read (the hook of the tools' make include also pads the ties).
 export CTS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-# The two large gated groups (u_fft with 2,164 registers over 2.0 x 0.8 mm, u_combiner with 736) get a copy of
-# their clock gate for every 300 registers that lie together, before the tree is built. Behind one gate the
-# subtree took 1.9 ns at the slow corner and set the whole tree's insertion; with the copies the routed top
-# came 0.2 ns earlier (run T58).
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/pre_cts.tcl
-export GATE_CLONE_SIZE ?= 300
+export PRE_CTS_TCL = $(CTS_ESTIMATES_TCL)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/kimono_acq/post_cts.tcl
 
 # Global route

@@ -67,12 +67,6 @@ for file in "${files[@]}"; do
   fi
 done
 
-# Merge the layout's copies of clock gates into their gates, which the checker would take for registers
-if grep -qE "sdlclkp_[0-9]+ +\\\\?\\S+_copy[0-9]+ " "$work/in/net.v"; then
-  python3 "$root/checks/gate_copies.py" "$work/in/net.v" "$work/in/net_merged.v" || fail "a clock gate copy differs from its gate"
-  mv "$work/in/net_merged.v" "$work/in/net.v"
-fi
-
 # Collect the cell and SRAM libraries
 libraries=("$(realpath "$PDK_ROOT")/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib")
 for macro in "${macros[@]}"; do

@@ -568,8 +568,6 @@ The tree builder estimates the top's clock wires by the platform's values, and t
 
 Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.80 ns; the routed repair after it adds about 0.05 ns of insertion and 0.035 ns of skew (run T39), so this keeps at least 0.1 ns of both limits. Only then does it delay the early branches as before. The sized cells are legalised and their nets routed again like the delay cells. The trials are in the run record *Power recovery*.
 
-Since release 1.2 the two large gated groups of the top have copies of their clock gate. Before the tree is built, ``flow/kimono_acq/gate_clones.tcl`` splits every group of more than 300 registers behind one gate into clusters by place and clocks each cluster from its own copy, placed at the cluster's centre with the gate's clock, enable and test enable: 8 gates for ``u_fft`` (2,164 registers) and 3 for ``u_combiner`` (736). Behind a single gate the subtree of ``u_fft`` took 1.9 ns at the slow corner, and the tree builder balanced every other register to its end. A copy is named after its gate with ``_copyN`` appended. The equivalence checker's job merges the copies into their gates first (``checks/gate_copies.py``), after checking that each copy's inputs come from the gate's own sources. The balance step also takes out a buffer or a pair of inverters that drives a single load within 60 um on a late branch, since such a cell only pads the branch; a register or SRAM clock pin never gets a slower edge by it. It aims at 3.70 ns and a skew of 0.38 ns, because the flat check on the sign-off's parasitics reads the routed top about 0.12 ns later and 0.08 ns wider than the plan (run T59). Release 1.2 aims at 3.90 ns of insertion and 0.50 ns of skew, within the limits above.
-
 Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T30 (the kit's extraction rules of each corner), the tree meets both limits:
 
 .. list-table::
@@ -591,7 +589,7 @@ Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of ru
      - 1.379 ns
      - -0.102 to +0.067 ns
 
-At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns. The integration build of release 1.2 (run T55), with the spare flops on the clock roots, the tree's cells named and the partition's views from OpenROAD's extraction, read 4.187 ns of insertion and 0.572 ns of skew at the slow corner, over the limit of 4.0 ns, with the combiner's and the FFT datapath's gated subtrees the latest. With the gate copies and the bypasses the same placement reads 3.860 ns of insertion and 0.506 ns of skew at the slow corner, and 1.438 ns and 0.180 ns at the fast one (run T60, run record *Release 1.2 work*): within both limits and the insertion aim, 6 ps over the skew aim.
+At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns. The integration build of release 1.2 (run T55), with the spare flops on the clock roots, the tree's cells named and the partition's views from OpenROAD's extraction, reads 4.187 ns of insertion and 0.572 ns of skew at the slow corner, over the limit of 4.0 ns. The latest registers lie behind the combiner's and the FFT datapath's clock gates, each of which clocks hundreds of registers over most of a millimetre, so their subtrees set the insertion of the whole tree. Copies of these gates, one for every 300 registers that lie together, and a balance step that also takes padding buffers out of late branches brought the tree to 3.827 ns and 0.504 ns from a clean build, but that build missed setup on the scan ports into the partition, so they are not in the flow (run record *Release 1.2 work*, runs T58 to T62). This miss is open. Release 1.2 aims at 3.90 ns of insertion and 0.50 ns of skew.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 

@@ -462,38 +462,6 @@ Three causes were found on this base:
   moved, with the net's driver, onto a scratch net for the global route, and the scratch net's guides are given to
   the net before the detailed route (C48 to C51). The branch then starts at the driver.
 
-Clock tree of the spared base (T58 to T60)
--------------------------------------------
-
-On T55 the flat check put the latest registers, ``u_combiner.input_a[7]`` and ``[0]``, at 4.187 ns. Their clock
-passes eight tree stages to the combiner's clock gate, the gate, and four more stages to the registers. The tree
-builder's own report on T55's placement showed the cause: ``clk_core reaches a clock gate or divider 1938.7 ps
-before its last register``. One gate clocked all 2,164 gated registers of ``u_fft`` over 2.0 x 0.8 mm, and its
-subtree took 1.9 ns at the slow corner; the combiner's gate clocked 736 registers over 0.9 x 0.7 mm. The builder
-brings each gate's clock pin early and balances every other register to the end of these subtrees, so they set the
-insertion of the whole tree.
-
-``flow/kimono_acq/gate_clones.tcl`` now runs before the tree is built. It splits each gated group of more than
-300 registers into clusters by place and clocks each cluster from its own copy of the gate, which stands at the
-cluster's centre with the gate's clock, enable and test enable (8 gates for ``u_fft``, 3 for ``u_combiner``). On
-T55's placement, with the tree builder's estimates, the registers came from 3.519 to 3.735 ns without copies and
-from 3.298 to 3.537 ns with them; 150 registers a copy came later again (3.649 to 3.851 ns), because the root
-tree then had to reach 18 more clock pins. The equivalence checker takes a copy for a register without a partner
-and ends without an answer, so its check merges the copies back into their gates first
-(``checks/gate_copies.py``), after proving each copy's inputs come from its gate's sources; the sign-off's own
-equiv, rtl and structure checks accept the copies as they are (T58).
-
-The balance step then measured T58's routed tree from 3.448 to 4.067 ns and stopped at an FFT bank's SRAM pin
-(3.910 ns) with no stronger cell left. On that pin's path the tree builder had left a buffer that drives one cell
-beside it (``clkbuf_7_6__f_clk_core``, 0.245 ns), which only pads the branch. The step now also tries taking out
-such a buffer, or an inverter pair, where its single load stands within 60 um, and counts the gain as the time
-between the buffer's input and its load, less half the change of the edge at a tree cell's input; a register or
-SRAM pin never takes a slower edge. Each bypass is applied in the plan and the extracted wires are read again.
-The step also measured the delay of a planned delay cell against the branch's latency before the cell was put
-in, and the edit drops the extracted wires of the net that it splits, so the shift read negative and no delay
-cell was ever planned on the spared base; it now reads the cell's own delay. The aims were set by the offset
-that T59 showed between plan and flat check.
-
 .. list-table::
    :header-rows: 1
 
@@ -733,44 +701,104 @@ Open on revision C:
 - The full sign-off of revision C, DRC, LVS and power were not run. The diode path of the edit list is untested,
   because the router's layer jumps cured every antenna violation.
 
+Trial: clock gate copies and balance bypasses (T58 to T62)
+----------------------------------------------------------
+
+On T55 the flat check put the latest registers, ``u_combiner.input_a[7]`` and ``[0]``, at 4.187 ns. Their clock
+passes eight tree stages to the combiner's clock gate, the gate, and four more stages to the registers. The tree
+builder's own report on T55's placement showed the cause: ``clk_core reaches a clock gate or divider 1938.7 ps
+before its last register``. One gate clocked all 2,164 gated registers of ``u_fft`` over 2.0 x 0.8 mm, and its
+subtree took 1.9 ns at the slow corner; the combiner's gate clocked 736 registers over 0.9 x 0.7 mm. The builder
+brings each gate's clock pin early and balances every other register to the end of these subtrees, so they set the
+insertion of the whole tree.
+
+In the trial, ``flow/kimono_acq/gate_clones.tcl`` runs before the tree is built. It splits each gated group of more than
+300 registers into clusters by place and clocks each cluster from its own copy of the gate, which stands at the
+cluster's centre with the gate's clock, enable and test enable (8 gates for ``u_fft``, 3 for ``u_combiner``). On
+T55's placement, with the tree builder's estimates, the registers came from 3.519 to 3.735 ns without copies and
+from 3.298 to 3.537 ns with them; 150 registers a copy came later again (3.649 to 3.851 ns), because the root
+tree then had to reach 18 more clock pins. The equivalence checker takes a copy for a register without a partner
+and ends without an answer, so its check merges the copies back into their gates first
+(``checks/gate_copies.py``), after proving each copy's inputs come from its gate's sources; the sign-off's own
+equiv, rtl and structure checks accept the copies as they are (T58).
+
+The balance step then measured T58's routed tree from 3.448 to 4.067 ns and stopped at an FFT bank's SRAM pin
+(3.910 ns) with no stronger cell left. On that pin's path the tree builder had left a buffer that drives one cell
+beside it (``clkbuf_7_6__f_clk_core``, 0.245 ns), which only pads the branch. The trial's step also tries taking out
+such a buffer, or an inverter pair, where its single load stands within 60 um, and counts the gain as the time
+between the buffer's input and its load, less half the change of the edge at a tree cell's input; a register or
+SRAM pin never takes a slower edge. Each bypass is applied in the plan and the extracted wires are read again.
+The step also measured the delay of a planned delay cell against the branch's latency before the cell was put
+in, and the edit drops the extracted wires of the net that it splits, so the shift read negative and no delay
+cell was ever planned on the spared base; the trial reads the cell's own delay. The aims were set by the offset
+that T59 showed between plan and flat check. The trial is commit ec5265f on branch ``clock-gate-copies``.
+
+.. list-table::
+   :header-rows: 1
+
    * - Figure
      - T55
      - T58
      - T59
      - T60
+     - T61
+     - T62 (clean build)
    * - gate copies, balance moves
      - none; 21 sizes
      - 9 copies; 10 sizes
      - 9 copies; 10 sizes, 6 bypasses, aim 3.80 ns
      - 9 copies; 12 sizes, 9 bypasses, aim 3.70 ns
+     - as T60, and 8 delay cells (skew aim 0.33 ns)
+     - 9 copies; 11 sizes, 9 bypasses (T60's settings)
    * - balance plan at ss: registers, SRAM pins up to
      - 3.602 to 3.984 ns, 3.973 ns
      - 3.416 to 3.894 ns, 3.910 ns
      - 3.329 to 3.768 ns, 3.785 ns
      - 3.329 to 3.723 ns, 3.723 ns
+     - 3.329 to 3.723 ns before the delay cells
+     - 3.306 to 3.743 ns, 3.751 ns
    * - flat at ss: insertion, skew (limits 4.0 and 0.6 ns, aims 3.90 and 0.50 ns)
      - 4.187 ns, 0.572 ns
      - 3.971 ns, 0.538 ns
      - 3.901 ns, 0.515 ns
      - 3.860 ns, 0.506 ns
+     - 3.865 ns, 0.484 ns
+     - 3.827 ns, 0.504 ns
    * - flat at ff: insertion, skew
      - 1.573 ns, 0.228 ns
      - 1.498 ns, 0.215 ns
      - 1.435 ns, 0.178 ns
      - 1.438 ns, 0.180 ns
+     - 1.440 ns, 0.181 ns
+     - 1.429 ns, 0.170 ns
    * - sign-off setup and hold slack
      - +0.106 ns, +0.074 ns
      - +0.244 ns, +0.077 ns
      - +0.202 ns, +0.077 ns
      - +0.228 ns, +0.077 ns
+     - +0.204 ns, +0.069 ns
+     - **-0.825 ns**, hold not reached
 
-T60 meets the insertion aim with 0.040 ns to spare and misses the skew aim by 6 ps: its earliest registers are two
-spare flops and ``u_refine_feed``'s at 3.354 to 3.367 ns. The balance step wanted delays of 0.014 to 0.094 ns in
-front of four high branches, but the smallest delay cell adds more than the room that the latest register
-leaves there, so it planned none. T58, T59 and T60 keep T55's placement and route it again from the clock tree
-stage. On T58 the sign-off's
-structure, equiv, rtl, electrical and clocks checks pass. Revision B on T59 took 4 minutes and routed clean
-(0 markers, 0 antenna violations), and the spare check passed after it.
+T58 to T61 keep T55's placement and route it again from the clock tree stage, but their post-clock-tree
+constraints are not what the flow writes: the tree of T58 was copied in from one trial, while the constraints
+that go with a tree, whose port budgets refer to one register of that tree, came from another trial with 150
+registers a copy. Their global routes therefore differ from the flow's. On T58 the sign-off's structure, equiv,
+rtl, electrical and clocks checks passed, and revision B on T59 routed clean in 4 minutes (run B14).
+
+T62 is the CI rehearsal of commit 85e3317, which carried the copies, the bypasses and T60's aims, built from a
+clean checkout. Its tree equals T58's cell for cell (the same database after the clock tree stage), and its flat
+tree reads 3.827 ns and 0.504 ns at ss. Its global route, with the flow's own constraints, differed from T60's
+from the first pass, and the routed repair then left 422 slew or load misses and setup at -0.690 ns (SRAM data
+inputs of ``u_fft2`` at 3.25 ns of slew). The sign-off's slack check failed at ss by -0.825 ns from ``scan_in[9]``
+to the partition's ``scan_in[3]``, a port path of 2.4 mm whose budget refers to a register at 3.747 ns while the
+partition's clock pin is reached at 1.33 ns, and by -0.360 ns from the partition's ``scan_out[9]`` to
+``scan_out[15]``. CI failed on the top's sign-off timing and the flat timing check.
+
+The gate copies and bypasses lower the tree as planned, but the flow with them does not close timing from a
+clean build, so they are not in the flow: the head builds T55's tree, and the trial stays on branch
+``clock-gate-copies``. What limits the tree is known (the gated subtrees behind single gates); what a clean build
+with the copies needs next is a route and repair that close the scan port paths into the partition, whose
+budgets follow the earlier tree.
 
 What was not run
 ----------------

@@ -145,7 +145,9 @@ C51,kimono_acq_revc,1.2 revision C RTL,"make revc on T59's revision B: C50, then
 C52,kimono_acq_revc,1.2 revision C RTL,"make revc-eco-case: the synchronizer's mux alone from spare_c066_mux2_0 in channel 1 on T59's revision B",,,,,57,,,"refused by the stage, as the case expects; release 1.1's case (C1) routed clean on this base"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"
 B13,kimono_acq_revb,1.2 spares,"revision B on T55, side gates of the repaired cones held",0.101,0.000,0.073,,0,,,"ECO and finish in about 3 minutes; first detailed route 0 markers in 16 s, 0 antenna violations; ECO report 381 added and 36 moved (417 of 1,200), clock tree the same (1,002 cells); spare check passed; sign-off slack, electrical, clocks, logic, routing and antenna passed (PARTIAL); flat clock on the sign-off's parasitics 4.195 and 0.575 ns at ss, as T55"
-T58,kimono_acq,1.2 spares,"T55's placement with copies of the two large clock gates before the tree; routed, balanced, repaired; sign-off slack, electrical, clocks, structure, equiv, rtl",0.244,0.000,0.077,,0,,,"9 gate copies (8 for u_fft, 3 for u_combiner); tree builder's estimate 3.298 to 3.537 ns against 3.519 to 3.735 ns without; balance plan 3.894 ns, stopped at u_fft1.u_macro/clk1 (3.910 ns); flat 3.971 and 0.538 ns at ss, 1.498 and 0.215 ns at ff; the equivalence checker proves the netlist with the copies merged (41 s)"
-T59,kimono_acq,1.2 spares,"T58 with the balance step's bypasses (aim 3.80 ns); sign-off slack",0.202,0.000,0.077,,0,,,"10 sizes and 6 bypasses; plan 3.329 to 3.768 ns, SRAM pins 3.785 ns; flat 3.901 and 0.515 ns at ss, 1.435 and 0.178 ns at ff"
-B14,kimono_acq_revb,1.2 spares,"revision B on T59",0.122,0.000,0.086,,0,,,"router's figures; 4 minutes; 0 markers, 0 antenna violations; result outputs +0.515 ns in the router; spare check passed"
-T60,kimono_acq,1.2 spares,"T59 with the balance aims 3.70 and 0.38 ns; sign-off slack",0.228,0.000,0.077,,0,,,"12 sizes and 9 bypasses; plan 3.329 to 3.723 ns; no delay cell fitted the four high branches that wanted 0.014 to 0.094 ns; flat 3.860 and 0.506 ns at ss, 1.438 and 0.180 ns at ff"
+T58,kimono_acq,1.2 spares,"trial: T55's placement with copies of the two large clock gates before the tree (post-clock-tree constraints of another trial); routed, balanced, repaired; sign-off slack, electrical, clocks, structure, equiv, rtl",0.244,0.000,0.077,,0,,,"9 gate copies (8 for u_fft, 3 for u_combiner); tree builder's estimate 3.298 to 3.537 ns against 3.519 to 3.735 ns without; balance plan 3.894 ns, stopped at u_fft1.u_macro/clk1 (3.910 ns); flat 3.971 and 0.538 ns at ss, 1.498 and 0.215 ns at ff; the equivalence checker proves the netlist with the copies merged (41 s)"
+T59,kimono_acq,1.2 spares,"trial: T58 with the balance step's bypasses (aim 3.80 ns); sign-off slack",0.202,0.000,0.077,,0,,,"10 sizes and 6 bypasses; plan 3.329 to 3.768 ns, SRAM pins 3.785 ns; flat 3.901 and 0.515 ns at ss, 1.435 and 0.178 ns at ff"
+B14,kimono_acq_revb,1.2 spares,"revision B on the trial base T59",0.122,0.000,0.086,,0,,,"router's figures; 4 minutes; 0 markers, 0 antenna violations; result outputs +0.515 ns in the router; spare check passed"
+T60,kimono_acq,1.2 spares,"trial: T59 with the balance aims 3.70 and 0.38 ns; sign-off slack",0.228,0.000,0.077,,0,,,"12 sizes and 9 bypasses; plan 3.329 to 3.723 ns; no delay cell fitted the four high branches that wanted 0.014 to 0.094 ns; flat 3.860 and 0.506 ns at ss, 1.438 and 0.180 ns at ff"
+T61,kimono_acq,1.2 spares,"trial: T60 with delay cells that may add more than a branch wants within its room, skew aim 0.33 ns; sign-off slack",0.204,0.000,0.069,,0,,,"8 delay cells; flat 3.865 and 0.484 ns at ss, 1.440 and 0.181 ns at ff (on T60's route)"
+T62,kimono_acq,1.2 spares,"trial: clean build of commit 85e3317 (CI rehearsal) with the gate copies, bypasses and T60's aims",-0.825,,,,,,,"tree the same as T58's after the clock tree stage; flat 3.827 and 0.504 ns at ss, 1.429 and 0.170 ns at ff; global route differed from T60's from the first pass; routed repair left setup -0.690 ns and 422 slew or load misses; sign-off slack failed: scan_in[9] to u_refine/scan_in[3] -0.825 ns, u_refine/scan_out[9] to scan_out[15] -0.360 ns; CI failed (sign-off timing of the top, flat timing); not adopted"

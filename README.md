@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing. The figures below come from the partition of the integration build of commit 39d5379 (run P23) and the top of commit 85e3317 (run T60, whose layout CI builds), run record *Release 1.2 work*; no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings for both levels the head keeps (runs P23 and T55, run record *Release 1.2 work*); revisions B and C were built on T55 and on a trial base (T59); no full sign-off and no release build ran.
 
 Done:
 
@@ -20,8 +20,7 @@ Done:
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
 - Revision C's layout on T59's revision B (`make revc`, run C51): 54 spares and 111 touched nets routed with 0 router markers and 0 antenna violations, which the router cured by layer jumps. The sign-off's frozen check with `base_layers` kept (0 cells changed, 110 nets rerouted), routing and antenna pass, and so do its scan shift of all 16 chains and its flat clock tree (3.568 ns, skew 0.495 ns at ss).
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
-- Copies of the two large clock gates and a balance step that takes padding buffers out of late branches (runs T58 to T60): `flow/kimono_acq/gate_clones.tcl` gives the gated groups of `u_fft` and `u_combiner` a copy of their gate for every 300 registers that lie together before the tree is built, since the subtree behind `u_fft`'s one gate took 1.9 ns at the slow corner and set the whole tree. Flat over both levels at ss the tree now reads 3.860 ns of insertion and 0.506 ns of skew (T55: 4.187 and 0.572 ns). The equivalence checker's job merges the copies into their gates first (`checks/gate_copies.py`, with a bad case in CI), and the sign-off's own equiv, rtl and structure checks pass with them (run T58).
-- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On T59 it routed clean in 4 minutes as well (run B14). Its full sign-off has not run.
+- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On the trial base T59 (see *Open*) it routed clean in 4 minutes as well (run B14). Its full sign-off has not run.
 
 Figures of the integration build (runs P23, T55; the flow settings of the head):
 
@@ -41,8 +40,9 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 
 Open (also in `signoff/pending`):
 
-- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
-- Revision C's layout (run C51) misses setup at ss by 1.719 ns in the sign-off (1.195 ns flat) on the path from the core's synchronizer into the FULL register, and the sign-off's electrical check fails on slew and load: the running term and the set term's first segment run up to 1,087 um from a spare nor2_1 without a buffer. The sign-off's equiv, rtl and clocks checks pass, but the project's own equivalence check ends without an answer, because it finds no partner for the clock gate copies of T59's flow. Revision C's full sign-off has not run.
+- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree. A trial (branch `clock-gate-copies`, commit ec5265f; runs T58 to T62) gave each large gated group a copy of its gate for every 300 registers that lie together and let the balance step take padding buffers out of late branches: from a clean build the tree read 3.827 ns and 0.504 ns (T62), but that build's routed repair left setup at -0.690 ns and 422 slew or load misses, and the sign-off's slack failed by -0.825 ns on the scan port path from `scan_in[9]` into the partition, so the head keeps T55's tree. Runs T58 to T61, which read down to 3.865 ns and 0.484 ns, had post-clock-tree constraints from another trial and are not the flow's result. Earlier attempts: the views alone (T42, T47), spare flops joined after the tree (T57).
+- The balance step of the head plans no delay cell on the spared base: it measures a trial cell's shift against the branch's latency before the edit, and the edit drops the extracted wires of the net that it splits, so the shift reads negative (found in the trial; the trial reads the cell's own delay).
+- Revision C's layout (run C51, on revision B of the trial base T59) misses setup at ss by 1.719 ns in the sign-off (1.195 ns flat) on the path from the core's synchronizer into the FULL register, and the sign-off's electrical check fails on slew and load: the running term and the set term's first segment run up to 1,087 um from a spare nor2_1 without a buffer. The sign-off's equiv, rtl and clocks checks pass, but the project's own equivalence check ends without an answer, because it finds no partner for the clock gate copies of the trial base. Revision C's full sign-off has not run.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - `make signoff` has not run since run B13. Before it, it ended with the clock tree check failed and revisions B and C not built.
 

@@ -86,21 +86,27 @@ def read_netlist(path):
     return instances
 
 
-def read_def_locations(path):
-    locations = {}
+# Lines of one section of a DEF
+def def_section(path, section):
     inside = False
     with open(path) as handle:
         for line in handle:
-            if line.startswith("COMPONENTS"):
+            if line.startswith(section + " "):
                 inside = True
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
+            if line.startswith("END " + section):
+                return
             if inside:
-                found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if found:
-                    name = found.group(1).replace("\\", "")
-                    locations[name] = (int(found.group(3)) / 1000.0, int(found.group(4)) / 1000.0)
+                yield line
+
+
+def read_def_locations(path):
+    locations = {}
+    for line in def_section(path, "COMPONENTS"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if found:
+            name = found.group(1).replace("\\", "")
+            locations[name] = (int(found.group(3)) / 1000.0, int(found.group(4)) / 1000.0)
     return locations
 
 
@@ -634,6 +640,213 @@ def write_patched(source, target, gates, rewire, taken=None):
     open(target, "w").write(text)
 
 
+# Largest load of each cell's output at the slow corner: its transition with the limit at its input, plus the
+# distributed delay of that load as wire, must stay within the slew limit
+def read_drive(liberty, slew_limit, wire_cap, wire_res):
+    text = open(liberty).read()
+    number = r"-?[\d.]+(?:e-?\d+)?"
+    table = re.compile(r'(rise|fall)_transition\s*\("[^"]*"\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);'
+                       r'\s*values\s*\((.*?)\);', re.S)
+
+    def interpolate(xs, ys, x):
+        for k in range(len(xs) - 1):
+            if x <= xs[k + 1] or k == len(xs) - 2:
+                return ys[k] + (x - xs[k]) / (xs[k + 1] - xs[k]) * (ys[k + 1] - ys[k])
+
+    limits, pin_caps = {}, {}
+    for chunk in re.split(r"\n\s*cell \(", text)[1:]:
+        master = re.match(r'"?(\w+)"?\)', chunk).group(1)
+        for pin in re.finditer(r'pin \("?(\w+)"?\)\s*\{(.*?)\n\s{8}\}', chunk, re.S):
+            body = pin.group(2)
+            found = re.search(r"\bcapacitance : (" + number + ")", body)
+            if found and "direction : \"input\"" in body:
+                pin_caps[(master, pin.group(1))] = float(found.group(1)) * 1000.0
+            tables = [([float(v) for v in re.findall(number, t.group(2))],
+                       [float(v) for v in re.findall(number, t.group(3))],
+                       [[float(v) for v in re.findall(number, row)] for row in re.findall(r'"([^"]*)"', t.group(4))])
+                      for t in table.finditer(body)]
+            if not tables or "direction : \"output\"" not in body:
+                continue
+            most = float(re.search(r"max_capacitance : (" + number + ")", body).group(1)) * 1000.0
+
+            def slew(load):
+                driven = max(interpolate(i1, [interpolate(i2, row, load / 1000.0) for row in rows], slew_limit)
+                             for i1, i2, rows in tables)
+                length = load / wire_cap
+                return driven + 0.9 * wire_res * wire_cap * 1e-15 * length * length * 1e9
+
+            low, high = 0.0, most
+            for _ in range(40):
+                middle = (low + high) / 2
+                low, high = (middle, high) if slew(middle) <= slew_limit else (low, middle)
+            limits[master] = min(limits.get(master, low), low)
+    return limits, pin_caps
+
+
+# Routed length of the named nets in the base's DEF
+def read_wire_lengths(path, names):
+    lengths = collections.Counter()
+    segment = re.compile(r"(?:ROUTED|NEW) met\d(?: TAPER)? \( (\d+) (\d+)(?: \d+)? \) \( (\d+|\*) (\d+|\*)")
+    current = None
+    for line in def_section(path, "NETS"):
+        found = re.match(r"\s*-\s+(\S+)", line)
+        if found:
+            current = found.group(1).replace("\\", "")
+        if current in names:
+            for x1, y1, x2, y2 in segment.findall(line):
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                lengths[current] += (abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))) / 1000.0
+    return lengths
+
+
+# Repeat every new net, and every new branch of a reused net, whose estimated load exceeds its driver's limit
+# A net's length is taken as its kept wire plus the half perimeter of its new pins times the detour. A reused
+# net's far branch is routed from its driver, so it counts from there. The loads move to a spare buffer, or a pair
+# of spare inverters, beside the driver, and repeaters are chained toward them while the last one's net is over.
+# A net with no free repeater near is printed and left as it is.
+def buffer_long_nets(design, locations, gates, rewire, taken, buffers, inverters, limits, pin_caps, kept_wire,
+                     wire_cap, detour, density=None, weight=0.0):
+    def master(instance):
+        return design.instances[instance][0]
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def loads_of(net):
+        found = [(("gate", number), pin, taken[number]) for number, gate in enumerate(gates)
+                 for pin, value in gate["inputs"].items() if value == net]
+        found += [(("rewire", index), entry[1], entry[0]) for index, entry in enumerate(rewire) if entry[2] == net]
+        return found
+
+    def driver_of(net):
+        for number, gate in enumerate(gates):
+            if gate["output"] == net:
+                return taken[number]
+        return design.driver.get(net, (None,))[0]
+
+    def load(net, driver, new_loads):
+        start = locations[driver]
+        kept = [locations[name] for name, _ in design.loads.get(net, []) if name in locations] \
+            if net in design.driver else []
+        caps = sum(pin_caps.get((master(instance), pin), 2.5) for _, pin, instance in new_loads) + 2.5 * len(kept)
+        if kept:
+            branches = 0.0
+            for _, _, instance in new_loads:
+                near = min(distance(locations[instance], point) for point in kept + [start])
+                branches += near if near <= 100.0 else distance(locations[instance], start)
+            return wire_cap * (kept_wire.get(net, 0.0) + detour * branches) + caps
+        points = [start] + [locations[instance] for _, _, instance in new_loads]
+        spread = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - \
+            min(p[1] for p in points)
+        return wire_cap * detour * spread + caps
+
+    def move(entries, net):
+        for (kind, index), pin, _ in entries:
+            if kind == "gate":
+                gates[index]["inputs"][pin] = net
+            else:
+                instance, rewired_pin, _ = rewire[index]
+                rewire[index] = (instance, rewired_pin, net)
+
+    # Buffer the nets furthest over their limit first, since the port band's clusters hold one buffer each
+    def excess(net):
+        driver = driver_of(net)
+        new_loads = loads_of(net)
+        if driver not in locations or not new_loads or master(driver) not in limits:
+            return 0.0
+        return load(net, driver, new_loads) / limits[master(driver)]
+
+    def crowd(name):
+        found = re.match(r"(.*_c\d+)_", name)
+        return (density or {}).get(found.group(1), 0.0) if found else 0.0
+
+    # Weigh the held wire over each cluster as the mapping does
+    def nearest(pool, point, besides=()):
+        free = [name for name in pool if name not in taken.values() and name not in besides]
+        return min(free, key=lambda name: (distance(locations[name], point) + weight * crowd(name), name)) \
+            if free else None
+
+    def insert(kind, source, spare, aim):
+        output = f"eco_repeat_{len(added)}"
+        taken[len(gates)] = spare
+        gates.append({"kind": kind, "inputs": {"A": source}, "output": output, "domain": None,
+                      "role": "repeater", "register": None, "spare": spare,
+                      "aim": (round(aim[0], 1), round(aim[1], 1)), "distance": round(distance(locations[spare], aim), 1)})
+        repeaters.add(spare)
+        added.append((source, spare))
+        return output
+
+    def toward(start, far, reach):
+        gap = distance(start, far)
+        step = min(reach, gap) / gap if gap else 0.0
+        return (start[0] + (far[0] - start[0]) * step, start[1] + (far[1] - start[1]) * step)
+
+    added = []
+    buffered = set()
+    repeaters = set(buffers)
+    inverter_limit = min(limits[master(name)] for name in inverters) if inverters else 0.0
+    inverter_reach = 0.8 * max(inverter_limit - 5.0, 0.0) / (wire_cap * detour)
+    nets = {gate["output"] for gate in gates} | {net for gate in gates for net in gate["inputs"].values()} | \
+        {entry[2] for entry in rewire if entry[2]}
+    pending = sorted(nets, key=lambda net: (-excess(net), net))
+    while pending:
+        net = pending.pop(0)
+        driver = driver_of(net)
+        new_loads = loads_of(net)
+        if driver is None or driver not in locations or not new_loads:
+            continue
+        limit = limits.get(master(driver))
+        if limit is None:
+            print(f"eco_map: {net} has no drive limit for {master(driver)}, left unbuffered")
+            continue
+        estimate = load(net, driver, new_loads)
+        if estimate <= limit:
+            continue
+        if net in buffered:
+            print(f"eco_map: {net} stays over its limit, {estimate:.0f} fF against {limit:.0f} fF")
+            continue
+        buffered.add(net)
+
+        # Aim beside a new gate, along the way to the loads from a repeater, or beside the kept pin of a reused
+        # net nearest its new loads
+        start = locations[driver]
+        far = (sum(locations[i][0] for _, _, i in new_loads) / len(new_loads),
+               sum(locations[i][1] for _, _, i in new_loads) / len(new_loads))
+        gap = distance(start, far)
+        chain = driver in repeaters
+        if net in design.driver:
+            kept = [locations[name] for name, _ in design.loads.get(net, []) if name in locations] + [start]
+            aim = min(kept, key=lambda point: distance(point, far))
+        elif chain:
+            aim = toward(start, far, 0.8 * max(limit - 5.0, 0.0) / (wire_cap * detour))
+        else:
+            aim = start
+        near = max(limit / (wire_cap * detour), 100.0)
+
+        # Take a spare buffer, or else a pair of spare inverters, the second toward the loads
+        spare = nearest(buffers, aim)
+        progress = 50.0 if chain else -near
+        if spare and distance(locations[spare], aim) <= near and distance(locations[spare], far) <= gap - progress:
+            output = insert("buf", net, spare, aim)
+            move(new_loads, output)
+            pending[:0] = [output, net]
+            continue
+        first = nearest(inverters, aim)
+        if first and distance(locations[first], aim) <= near and distance(locations[first], far) <= gap - progress:
+            second_aim = toward(locations[first], far, inverter_reach)
+            second = nearest(inverters, second_aim, besides=(first,))
+            if second and distance(locations[first], locations[second]) <= inverter_reach / 0.8 and \
+                    distance(locations[second], far) <= distance(locations[first], far) - 50.0:
+                middle = insert("inv", net, first, aim)
+                output = insert("inv", middle, second, second_aim)
+                move(new_loads, output)
+                pending[:0] = [output, net]
+                continue
+        print(f"eco_map: {net} stays over its limit, {estimate:.0f} fF against {limit:.0f} fF, no repeater near")
+    return added
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -651,6 +864,11 @@ def main():
     parser.add_argument("--exclude", help="file of spares not to take, one name a line")
     parser.add_argument("--density-weight", type=float, default=0.0,
                         help="um added to a spare's distance for each um of wire per square um over its cluster")
+    parser.add_argument("--slow-liberty", help="slow corner's Liberty, to buffer the new nets that are too long")
+    parser.add_argument("--max-slew", type=float, default=0.75, help="slew limit, ns")
+    parser.add_argument("--wire-cap", type=float, default=0.22, help="capacitance of routed wire, fF per um")
+    parser.add_argument("--wire-res", type=float, default=0.893, help="resistance of routed wire, ohm per um")
+    parser.add_argument("--detour", type=float, default=1.5, help="routed length over half perimeter")
     arguments = parser.parse_args()
 
     print(f"eco_map: reading {arguments.netlist}")
@@ -695,6 +913,26 @@ def main():
             for other in mapper.gates:
                 other["inputs"] = {pin: existing if net == old_net else net for pin, net in other["inputs"].items()}
             edits[:] = [(instance, pin, existing if net == old_net else net) for instance, pin, net in edits]
+
+        # Buffer the nets that the slow corner's slew limit does not let their drivers carry
+        if arguments.slow_liberty:
+            limits, pin_caps = read_drive(arguments.slow_liberty, arguments.max_slew, arguments.wire_cap,
+                                          arguments.wire_res)
+            buffers = sorted(name for name, (master, _) in design.instances.items()
+                             if re.match(arguments.spares, name) and re.search(r"__buf_\d+$", master)
+                             and name in locations and name not in excluded)
+            inverters = sorted(name for name, (master, _) in design.instances.items()
+                               if re.match(arguments.spares, name) and re.search(r"__inv_\d+$", master)
+                               and name in locations and name not in excluded)
+            reused = {net for gate in mapper.gates for net in gate["inputs"].values() if net in design.driver}
+            reused |= {net for _, _, net in edits if net in design.driver}
+            kept_wire = read_wire_lengths(arguments.def_file, reused)
+            added = buffer_long_nets(design, locations, mapper.gates, edits, taken, buffers, inverters, limits,
+                                     pin_caps, kept_wire, arguments.wire_cap, arguments.detour, density,
+                                     arguments.density_weight)
+            for net, spare in added:
+                print(f"eco_map: {net} drives {spare}")
+            print(f"eco_map: {len(added)} spare repeaters added on long nets")
         with open(arguments.edits, "w") as handle:
             lines = layout_edits(design, mapper.gates, edits, taken, read_def_names(arguments.def_file))
             handle.write("\n".join(lines) + "\n")

@@ -30,13 +30,21 @@ revc-synth: revc-sources views partition-views-ready
 # clusters of channel 1 carry 3.5 to 6.5 um/um2 and those of the port band 0.04 to 0.4, and the new nets of
 # channel 1's clusters found no tracks among the held wires (runs C24 and C26).
 REVC_DENSITY_WEIGHT ?= 100
+
+# Buffer each new net and each long new branch of a reused net that its driver cannot carry within the slow
+# corner's slew limit. A routed um carries 0.22 fF (the sign-off's 238.8 fF on the 1,087 um of run C51's
+# eco_full_set_n_5), and a route runs up to 1.5 times the half perimeter of its pins (the same net).
+REVC_SLOW_LIBERTY = $(PDK_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+REVC_WIRE_CAP = 0.22
+REVC_DETOUR = 1.5
 revc-map:
 	@test -f $(REVC_START_DEF) || (echo "revc: no routed revision B at $(REVC_START_DEF)"; exit 1)
 	mkdir -p $(REVC_WORK)/map
 	python3 $(FLOW_ROOT)/flow/eco_map.py --netlist $(REVC_START_NETLIST) --def $(REVC_START_DEF) \
 	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
 	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt \
-	  --density-weight $(REVC_DENSITY_WEIGHT) $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE))
+	  --density-weight $(REVC_DENSITY_WEIGHT) $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE)) \
+	  --slow-liberty $(REVC_SLOW_LIBERTY) --max-slew 0.75 --wire-cap $(REVC_WIRE_CAP) --detour $(REVC_DETOUR)
 
 # Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
 REVC_VARIANT = revc
@@ -140,17 +148,18 @@ revc-mutants: revc-sources
 .PHONY: revc
 # A spare whose output pin the base's held wires cover has no access point, and the router names it. A spare under
 # a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C50). The
-# mapping then leaves such spares out and takes the next nearest, for at most five rounds.
+# mapping then leaves such spares out and takes the next nearest, for at most eight rounds, since the repeaters
+# on long nets take spares in crowded clusters too.
 REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
 revc: revc-synth
 	mkdir -p $(REVC_WORK)/map
 	: > $(REVC_EXCLUDE)
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6 7 8; do \
 	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) || exit 1; \
 	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
 	  blocked=$$( (grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //'; \
 	    grep -ho '^revc: marker on spare_[^ ]*' $(REVC_WORK)/eco/check.log 2>/dev/null | sed 's/revc: marker on //') | sort -u); \
-	  [ -n "$$blocked" ] && [ $$round -lt 5 ] || exit 1; \
+	  [ -n "$$blocked" ] && [ $$round -lt 8 ] || exit 1; \
 	  echo "revc: round $$round, spares left out: $$blocked"; \
 	  echo "$$blocked" >> $(REVC_EXCLUDE); \
 	done

@@ -1508,12 +1508,70 @@ Where the mapping has a layout (``--def``), it places the new cells and takes sp
 - After the spares are taken, each cell is placed again beside the spares that its neighbours took, and the spares are taken anew, twice.
 - Each taken spare is then joined to the copy of each reused net, of the same function and polarity, whose nearest pin lies closest to the spare.
 
+Repeaters on long nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off holds every pin to a slew of 0.75 ns at the slow corner (``ss_100C_1v60``), and the spares are small cells. The mapping reads each cell's output transition from that corner's Liberty with 0.75 ns at its input, adds the distributed delay of the load taken as met2 wire (0.893 ohm and 0.22 fF per um), and takes the largest load that stays within the limit. The 0.22 fF per um is the sign-off's extraction of run C51 (238.8 fF on the 1,087 um of ``eco_full_set_n_5``). A route runs up to 1.5 times the half perimeter of its pins (the same net), so the reach in half perimeter is the routed length divided by 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare or driver
+     - Load limit (fF)
+     - Routed length (um)
+     - Half perimeter (um)
+   * - ``a21oi_1``
+     - 20.6
+     - 94
+     - 62
+   * - ``o21ai_1``
+     - 21.9
+     - 99
+     - 66
+   * - ``nor2_1``
+     - 24.2
+     - 110
+     - 73
+   * - ``nand2_1``
+     - 44.8
+     - 204
+     - 136
+   * - ``sdfxtp_1``
+     - 49.9
+     - 227
+     - 151
+   * - ``mux2_1``
+     - 52.8
+     - 240
+     - 160
+   * - ``inv_2``
+     - 95.3
+     - 433
+     - 289
+   * - ``sdfxtp_4``
+     - 149.1
+     - 678
+     - 452
+   * - ``buf_4``
+     - 153.0
+     - 696
+     - 464
+
+The clusters stand 190 um apart, so a spare gate's net that leaves its cluster is always over its limit. After the spares are taken, the mapping estimates the load of every new net and of every reused net that gains pins. A new net counts its half perimeter times 1.5. A reused net counts its wire in revision B's DEF and, for each new pin, the distance from its nearest kept pin, or from its driver where that is more than 100 um, because the stage routes such a branch from the driver. A net over its driver's limit gets a repeater, and its nets are checked again:
+
+- A spare buffer is taken beside a new gate, beside the kept pin of a reused net that lies nearest the new loads, or, from a repeater, at 80% of its reach toward the loads. The held wire over the cluster counts as for the gates.
+- Where no free buffer lies within the driver's reach (at least 100 um), a pair of spare inverters is taken, the second toward the loads.
+- A repeater of a chain must bring the loads at least 50 um nearer.
+- A net for which no repeater is found is printed by ``make revc-map`` as over its limit and left as it is.
+
+The nets are taken in order of how far they are over, because the port band's clusters hold one buffer each and the decodes built there use most of them.
+
 Layout
 ~~~~~~
 
 Revision C is a metal-only change of revision B's routed layout. The spared base places spare cells (``spare_*``) with their inputs tied to tie cells and their outputs open. Revision C joins them to new and existing nets and moves one tie cell's load from its LO to its HI pin. Every cell stays where it is, fill included, and only the wires and vias of the nets whose connections change may change.
 
-You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc`` synthesizes revision C's RTL and runs the three steps, with the first two in up to five rounds: a spare that the router finds no access point for, or that stands under a marker of the patched layout, is left out, and the mapping takes the next one. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
+You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc`` synthesizes revision C's RTL and runs the three steps, with the first two in up to eight rounds: a spare that the router finds no access point for, or that stands under a marker of the patched layout, is left out, and the mapping takes the next one. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
 
 Edit list
 ^^^^^^^^^

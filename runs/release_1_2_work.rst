@@ -772,6 +772,122 @@ stage. On T58 the sign-off's
 structure, equiv, rtl, electrical and clocks checks pass. Revision B on T59 took 4 minutes and routed clean
 (0 markers, 0 antenna violations), and the spare check passed after it.
 
+Revision C's repeaters (C53 to C55)
+-----------------------------------
+
+C51 missed setup and the slew and load limits on the new nets that a small spare drives far. A spare nor2_1
+carries 24 fF within the 0.75 ns limit at ss, which is about 110 um of routed wire, and the clusters stand 190 um
+apart. The mapping buffered only the set term, from its second segment on. ``flow/eco_map.py`` now reads each
+cell's load limit from the slow corner's Liberty and gives every new net, and every reused net's long new branch,
+a spare repeater while its estimated load is over that limit (specification, section *Revision C*, *Repeaters on
+long nets*). The estimate takes 0.22 fF per routed um from the sign-off's extraction of C51 and a detour of 1.5
+from ``eco_full_set_n_5`` (1,087 um routed on a half perimeter of 716 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Repeaters
+     - Router markers
+     - Antenna violations
+     - Kept
+   * - C53
+     - buffers only, placed with the cluster weight, five rounds
+     - 61
+     - no layout: each round stopped on a buffer of ``spare_c145`` without an access point
+     - 
+     - no
+   * - C54
+     - buffers or inverter pairs beside each weak gate, without the cluster weight, eight rounds
+     - 53
+     - 49 to 124 over the detailed route's passes in round 2, stopped
+     - 
+     - no
+   * - C55
+     - C54 with the cluster weight, and each repeater of a chain at least 50 um nearer its loads
+     - 41
+     - 0 (round 2, with ``spare_c146_nor2_2`` left out as in C51)
+     - 0 (23 cured by 24 jumpers)
+     - yes
+
+C54's repeaters without the cluster weight took buffers of channel 1's crowded clusters (``spare_c099``,
+``spare_c094``, ``spare_c060``, ``spare_c071``, ``spare_c066``, 4.2 to 6.5 um/um2), and one chain stepped four times
+inside ``spare_c053`` without coming nearer its loads. C55 takes 95 spares (54 cells of the change and 33 buffers
+and 4 inverter pairs) and routes 158 nets, 30,438 um, in a stage of 30 s::
+
+    revc: 158 nets routed, 30438.0 um and 2324 vias, 0 router markers, 0 antenna violations
+    revc: patched layout: 0 router markers, 0 antenna violations, 0 wiring faults
+
+Checks of C55
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C51
+     - C55
+   * - ``make revc-timing``, functional mode
+     - setup -1.195 ns at ss, hold +0.261 ns
+     - pass: setup +0.234 ns at ss and +2.993 ns at ff, hold +0.261 ns and +0.080 ns
+   * - ``make revc-timing``, shift mode
+     - pass (by hand)
+     - pass: setup +16.613 ns, hold +0.261 ns at ss; +17.993 ns and +0.080 ns at ff
+   * - sign-off slack
+     - setup -1.719 ns at ss, 2 endpoints
+     - pass, 36 of 36 items; the FULL register's path from ``u_core_reset.stage2`` +0.792 ns at ss
+   * - sign-off electrical
+     - 105 pins over slew and 10 over load at ss
+     - **fail**: 54 pins over slew and 4 over load at ss, 20 over slew at tt, 10 at ff
+   * - sign-off frozen, antenna
+     - pass
+     - pass (7 of 7 items, with met5 and via4 held whole)
+   * - sign-off equiv, rtl, clocks
+     - pass
+     - pass
+   * - sign-off routing
+     - pass
+     - pass (5 of 5 items)
+   * - ``make equivalence-revc``
+     - no answer after 189 s
+     - pass, 30 s, with the clock gate copies merged into their gates
+   * - ``make revc-scan-shift``
+     - pass
+     - pass, 16 chains, 15,475 scan flops, 278 s
+   * - ``make revc-clock-tree``
+     - pass, 3.568 ns and 0.495 ns at ss
+     - pass, insertion 3.559 ns and skew 0.495 ns at ss, 1.421 ns and 0.175 ns at ff, in both modes
+
+The flat check's worst functional path at ss is now the base's own (``u_sequencer.refine_nco_step[4]`` into the
+partition). Every pin over the slew limit lies on a net that ``make revc-map`` prints as over its limit with no
+repeater near, so the estimate and the sign-off agree on which nets fail::
+
+    fail slew/func/ss_100C_1v60: 54 pins over; worst spare_c069_mux2_0/A1 2.168 ns (at most 0.75), ...
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst rebuffer28868/X 283.5 fF (at most 198.7), ...
+    eco_map: net27483 stays over its limit, 224 fF against 94 fF, no repeater near
+
+``make revc-frozen`` was not run on its own, because the sign-off run above made the same frozen, routing and
+antenna checks against revision B's DEF with met5 and via4 held as well. ``make revc-eco-case``, DRC, LVS, power
+and the full sign-off were not run on C55.
+
+These nets are left:
+
+- the reset selection's pin copy ``net27483`` (1,448 um to the synchronizer's mux in the port band), whose driver
+  stands in channel 1 with no free buffer near;
+- the address, strobe and data registers' outputs (``araddr_pin[3]``, ``[4]``, ``awaddr_pin[2]`` to ``[4]``,
+  ``wstrb_pin[0]``, ``wdata_pin[1]``), which stand about 150 um below the port band's row of clusters;
+- the reused partial decodes ``_01133_`` and ``_01134_`` and the decode gates of the port band
+  (``eco_status_write_11``, ``eco_status_write_14``, ``eco_enable_write_23``, ``eco_enable_write_27``,
+  ``eco_status_read_37``), whose clusters' one buffer and one inverter are already taken;
+- ``eco_full_hold_n_18``, ``eco_irq_full_on_33`` and ``eco_data_next_n_50`` beside the read-data registers, and
+  the set term's first buffered segment (``spare_c103_buf_0``, 1,093 um), where the next buffer would not bring
+  the load 50 um nearer.
+
+The port band's clusters hold one buffer and one inverter each, and the decodes that the mapping builds there
+from the registers' outputs take most of them. Building those decodes inside the large cluster beside the
+read-data registers, so that only the registers' outputs run far, is the next step; it was not tried.
+
 What was not run
 ----------------
 

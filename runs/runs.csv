@@ -145,3 +145,6 @@ C51,kimono_acq_revc,1.2 revision C RTL,"make revc on T59's revision B: C50, then
 C52,kimono_acq_revc,1.2 revision C RTL,"make revc-eco-case: the synchronizer's mux alone from spare_c066_mux2_0 in channel 1 on T59's revision B",,,,,57,,,"refused by the stage, as the case expects; release 1.1's case (C1) routed clean on this base"
 T57,kimono_acq,1.2 spares,"T55 with the spare flops taken off the clock roots before the tree and joined to the nearest ungated leaf after it, and no spare cluster beside the read-data registers; stopped at the balance step",,,,,,,,"145 spare flops joined leaves up to 731 um away; the balance step read registers from 2.109 to 3.997 ns (skew 1.888 ns) after 33 sizes, worse than T55; reverted"
 B13,kimono_acq_revb,1.2 spares,"revision B on T55, side gates of the repaired cones held",0.101,0.000,0.073,,0,,,"ECO and finish in about 3 minutes; first detailed route 0 markers in 16 s, 0 antenna violations; ECO report 381 added and 36 moved (417 of 1,200), clock tree the same (1,002 cells); spare check passed; sign-off slack, electrical, clocks, logic, routing and antenna passed (PARTIAL); flat clock on the sign-off's parasitics 4.195 and 0.575 ns at ss, as T55"
+C53,kimono_acq_revc,1.2 revision C RTL,"make revc with spare buffers on every net over its driver's slow-corner load limit, placed with the cluster weight",,,,,,,,"61 buffers; no layout, each of five rounds stopped on a buffer of spare_c145 without an access point"
+C54,kimono_acq_revc,1.2 revision C RTL,"buffers or inverter pairs beside each weak gate, repeaters without the cluster weight, eight rounds",,,,,49 to 124,,,"53 repeaters in channel 1's crowded clusters; detailed route of round 2 not converging, stopped"
+C55,kimono_acq_revc,1.2 revision C RTL,"C54 with the cluster weight and chains that must come 50 um nearer; spare_c146_nor2_2 left out in round 2",0.234,0.000,0.261,,0,,,"41 repeaters, 95 spares, 158 nets, 30,438 um; sign-off slack passes, electrical 54 slew and 4 load pins over at ss; revision C's layout"

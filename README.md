@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean but misses flat timing. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean and meets timing, but misses the slew and load limits on some of its new nets. The figures below come from the integration build of commit 39d5379, whose flow settings the head keeps (runs P23 and T55, run record *Release 1.2 work*); no full sign-off and no release build ran.
 
 Done:
 
@@ -18,7 +18,7 @@ Done:
 - Revision C's function (interface document, section *Revision C*): FULL in IRQ_STATUS and IRQ_ENABLE, and ID 0x4B41_01tt. Its RTL and bench changes are patches in `eco/revc/`; its bench passes 12 runs and catches 11 mutants of the change (`make revc-bench`, `make revc-mutants`). The bench found two faults of the first RTL: a stale full flag after a one-edge core reset, and DONE set by such a reset, which revisions A and B as released also show (design review C11, C12; the interface states the exception).
 - The trial mapping of revision C (`flow/eco_map.py`, `eco/revc/change.py`): 44 new cells (3 flops), reusing the resets and address decodes that the netlist already holds, found by their function; proved equal to revision C's RTL by the equivalence checker (run C5).
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
-- Revision C's layout on T59's revision B (`make revc`, run C51): 54 spares and 111 touched nets routed with 0 router markers and 0 antenna violations, which the router cured by layer jumps. The sign-off's frozen check with `base_layers` kept (0 cells changed, 110 nets rerouted), routing and antenna pass, and so do its scan shift of all 16 chains and its flat clock tree (3.568 ns, skew 0.495 ns at ss).
+- Revision C's layout on T59's revision B (`make revc`, run C55): the mapping gives each new net and long new branch that its spare cannot drive within the slow corner's slew limit a spare buffer or a pair of spare inverters (specification, section *Revision C*). 95 spares (41 of them repeaters) and 158 touched nets route with 0 router markers and 0 antenna violations. Flat timing meets setup and hold in both modes (setup +0.234 ns at ss, from -1.195 ns on run C51), and the sign-off's slack, frozen, routing, antenna, equiv, rtl and clocks checks pass, as does the project's own equivalence check.
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
 - Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). Its full sign-off has not run.
 
@@ -36,12 +36,12 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
 | equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
-| revision C's change | mapped onto spares, metal only | 54 spares routed clean on T59's revision B (C51), proved equal by the sign-off; setup **-1.719 ns** at ss, slew and load over | |
+| revision C's change | mapped onto spares, metal only | 95 spares routed clean on T59's revision B (C55), proved equal; sign-off slack passes, **54 pins over slew and 4 over load** at ss | |
 
 Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The balance step planned 3.984 ns but predicts each sized tree cell alone, and the combiner's gated branch had no stronger cell left. Joining the spare flops to the tree's leaves after it is built was worse (run T57). Release 1.1's tree (3.807 ns) had neither the spares nor the later partition latency of the true views.
-- Revision C's layout (run C51) misses setup at ss by 1.719 ns in the sign-off (1.195 ns flat) on the path from the core's synchronizer into the FULL register, and the sign-off's electrical check fails on slew and load: the running term and the set term's first segment run up to 1,087 um from a spare nor2_1 without a buffer. The sign-off's equiv, rtl and clocks checks pass, but the project's own equivalence check ends without an answer, because it finds no partner for the clock gate copies of T59's flow. Revision C's full sign-off has not run.
+- Revision C's layout (run C55) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. Revision C's full sign-off has not run.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - `make signoff` has not run since run B13. Before it, it ended with the clock tree check failed and revisions B and C not built.
 
@@ -139,7 +139,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
-| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
+| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; the mapping adds spare repeaters on the nets that are too long for their drivers, and a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |

@@ -154,3 +154,4 @@ T62,kimono_acq,1.2 spares,"trial: clean build of commit 85e3317 (CI rehearsal) w
 C53,kimono_acq_revc,1.2 revision C RTL,"make revc with spare buffers on every net over its driver's slow-corner load limit, placed with the cluster weight",,,,,,,,"61 buffers; no layout, each of five rounds stopped on a buffer of spare_c145 without an access point"
 C54,kimono_acq_revc,1.2 revision C RTL,"buffers or inverter pairs beside each weak gate, repeaters without the cluster weight, eight rounds",,,,,49 to 124,,,"53 repeaters in channel 1's crowded clusters; detailed route of round 2 not converging, stopped"
 C55,kimono_acq_revc,1.2 revision C RTL,"C54 with the cluster weight and chains that must come 50 um nearer; spare_c146_nor2_2 left out in round 2",0.234,0.000,0.261,,0,,,"41 repeaters, 95 spares, 158 nets, 30,438 um; sign-off slack passes, electrical 54 slew and 4 load pins over at ss; revision C's layout"
+C56,kimono_acq_revc,1.2 revision C RTL,"make revc with C51's mapping (no repeaters) on B13, revision B of the head's own base T55",,,,,12,,,"15 antenna violations; round 1 found no spare under a marker, so the stage stopped and refused the layout; C55's repeaters not yet tried on this base"

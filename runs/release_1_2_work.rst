@@ -916,13 +916,15 @@ The port band's clusters hold one buffer and one inverter each, and the decodes 
 from the registers' outputs take most of them. Building those decodes inside the large cluster beside the
 read-data registers, so that only the registers' outputs run far, is the next step; it was not tried.
 
-Revision C on the head's own base (C56)
----------------------------------------
+Revision C on the head's own base (C56, C57)
+--------------------------------------------
 
 Since the head keeps T55's tree, revision C must also route on revision B of T55 (B13). ``make revc`` with C51's
 mapping (before the repeaters of C55) took 54 spares there and left 12 router markers and 15 antenna violations;
 no marker stood over a taken spare, so the stage stopped after its first round and refused the layout. C55's
-mapping with its repeaters has not been run on this base.
+mapping with its repeaters left 15 markers and 19 antenna violations there (C57), again with no spare under a
+marker. The held wires of T55's revision B differ from T59's, and the stage's remedies (spares left out under
+markers) do not reach markers that lie on wires between spares; revision C has no clean layout on this base.
 
 What was not run
 ----------------

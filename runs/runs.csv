@@ -155,3 +155,4 @@ C53,kimono_acq_revc,1.2 revision C RTL,"make revc with spare buffers on every ne
 C54,kimono_acq_revc,1.2 revision C RTL,"buffers or inverter pairs beside each weak gate, repeaters without the cluster weight, eight rounds",,,,,49 to 124,,,"53 repeaters in channel 1's crowded clusters; detailed route of round 2 not converging, stopped"
 C55,kimono_acq_revc,1.2 revision C RTL,"C54 with the cluster weight and chains that must come 50 um nearer; spare_c146_nor2_2 left out in round 2",0.234,0.000,0.261,,0,,,"41 repeaters, 95 spares, 158 nets, 30,438 um; sign-off slack passes, electrical 54 slew and 4 load pins over at ss; revision C's layout"
 C56,kimono_acq_revc,1.2 revision C RTL,"make revc with C51's mapping (no repeaters) on B13, revision B of the head's own base T55",,,,,12,,,"15 antenna violations; round 1 found no spare under a marker, so the stage stopped and refused the layout; C55's repeaters not yet tried on this base"
+C57,kimono_acq_revc,1.2 revision C RTL,"make revc with C55's mapping and repeaters on B13, revision B of the head's own base T55",,,,,15,,,"19 antenna violations; no spare under a marker, so the stage stopped after its first round and refused the layout"

@@ -800,6 +800,41 @@ clean build, so they are not in the flow: the head builds T55's tree, and the tr
 with the copies needs next is a route and repair that close the scan port paths into the partition, whose
 budgets follow the earlier tree.
 
+The gate copies from a clean build, read before any repair (T63, T64)
+---------------------------------------------------------------------
+
+T63 builds the head with the copies, the bypasses and T60's aims put back (the head with commits a14a811 and
+28c5c47 reverted) from the clock tree stage of the flow's own clean build of T55, whose synthesis and placement it
+shares. Its tree has the same nine copies as T62's, and the router closes with 0 violations. Read before the
+balance step, on the kit's extraction at ss with the flow's constraints, 22 endpoints already miss setup::
+
+    scan_out[15] (output)                                        9.11   10.00   -0.88 (VIOLATED)
+    u_fft.u_butterfly0.multiplicand_im[16]$_DFF_P_/D            12.80   13.42   -0.62 (VIOLATED)
+    u_fft.u_butterfly0.multiplicand_re[16]$_DFF_P_/D            12.80   13.33   -0.53 (VIOLATED)
+
+The butterfly's operands come from ``u_fft.u_averager.pair[*]``, clocked by ``u_cell_copy6`` at 3.777 ns, and its
+results are taken by registers of ``u_cell_copy3`` at 3.299 ns. The copies split the gated group by place, so a
+datapath that one gate kept inside one balanced subtree now crosses two subtrees 0.48 ns apart. The repair after
+the tree read these paths on placement estimates and met them (only the ``test_mode`` path, which every mode
+holds, stayed below zero). ``scan_out[15]`` leaves the partition's ``scan_out[9]`` 5.52 ns after its clock pin
+and takes 2.8 ns of top wiring to the south edge, while its budget refers to a register behind ``u_cell_copy7`` at
+3.197 ns, earlier than the references of T55's tree.
+
+The balance step then took the registers from 3.461-4.048 ns to 3.270-3.687 ns (16 cells, 9 bypasses). The routed
+repair began at 958 slew or load misses and -0.985 ns. Its first round repaired on global routes, but the router
+left 8 markers where more nets than tracks met in channel 1 (near (1236, 803), (1921, 804) and (2050, 804) um), and
+the repair put 1,785 cells back. Its later rounds mended the limits (734 to 74) but lost setup (-0.698 to
+-1.135 ns) and were undone. It ended at 676 misses and -0.698 ns, the same failure as T62.
+
+T64 tried the trial's balance step alone on T55's routed top, without copies, at T55's aims (3.80 and 0.45 ns).
+Before the step the registers read 3.586 to 4.235 ns. It sized ``clkbuf_4_0__f_clk_core`` up (4.235 to 4.058 ns) and
+took two padding buffers out of SRAM clock branches, then stopped on a fault of the trial script (``invalid
+command name "NULL"`` in the round after the second bypass), so no plan was written and no flat figure exists.
+
+The copies therefore need a cluster rule that keeps each datapath's registers on one copy (or subtrees balanced
+to each other on the kit's extraction before routing), and the partition's scan output paths need room of their
+own. Neither was tried; the head keeps T55's tree, and the clock-tree row stays open with T55's figures.
+
 Revision C's repeaters (C53 to C55)
 -----------------------------------
 

@@ -151,6 +151,8 @@ B14,kimono_acq_revb,1.2 spares,"revision B on the trial base T59",0.122,0.000,0.
 T60,kimono_acq,1.2 spares,"trial: T59 with the balance aims 3.70 and 0.38 ns; sign-off slack",0.228,0.000,0.077,,0,,,"12 sizes and 9 bypasses; plan 3.329 to 3.723 ns; no delay cell fitted the four high branches that wanted 0.014 to 0.094 ns; flat 3.860 and 0.506 ns at ss, 1.438 and 0.180 ns at ff"
 T61,kimono_acq,1.2 spares,"trial: T60 with delay cells that may add more than a branch wants within its room, skew aim 0.33 ns; sign-off slack",0.204,0.000,0.069,,0,,,"8 delay cells; flat 3.865 and 0.484 ns at ss, 1.440 and 0.181 ns at ff (on T60's route)"
 T62,kimono_acq,1.2 spares,"trial: clean build of commit 85e3317 (CI rehearsal) with the gate copies, bypasses and T60's aims",-0.825,,,,,,,"tree the same as T58's after the clock tree stage; flat 3.827 and 0.504 ns at ss, 1.429 and 0.170 ns at ff; global route differed from T60's from the first pass; routed repair left setup -0.690 ns and 422 slew or load misses; sign-off slack failed: scan_in[9] to u_refine/scan_in[3] -0.825 ns, u_refine/scan_out[9] to scan_out[15] -0.360 ns; CI failed (sign-off timing of the top, flat timing); not adopted"
+T63,kimono_acq,1.2 spares,"trial: the head with the gate copies, bypasses and T60's aims, from the clock tree stage of the clean build of T55",-0.698,-6.090,0.080,,0,,,"9 copies as T62; before the balance 22 endpoints below zero at ss (scan_out[15] -0.88 ns, u_fft.u_butterfly0 -0.62 ns: operands on u_cell_copy6 at 3.777 ns, results on u_cell_copy3 at 3.299 ns); plan 3.270 to 3.687 ns; routed repair undone round 8 markers in channel 1, left 676 slew or load misses; not adopted"
+T64,kimono_acq,1.2 spares,"trial: the trial's balance step with bypasses on T55's routed top, aims 3.80 and 0.45 ns",,,,,,,,"registers 3.586 to 4.235 ns before the step; one size-up and two bypasses, then the trial script stopped (invalid command name NULL); no plan, no flat figure"
 C53,kimono_acq_revc,1.2 revision C RTL,"make revc with spare buffers on every net over its driver's slow-corner load limit, placed with the cluster weight",,,,,,,,"61 buffers; no layout, each of five rounds stopped on a buffer of spare_c145 without an access point"
 C54,kimono_acq_revc,1.2 revision C RTL,"buffers or inverter pairs beside each weak gate, repeaters without the cluster weight, eight rounds",,,,,49 to 124,,,"53 repeaters in channel 1's crowded clusters; detailed route of round 2 not converging, stopped"
 C55,kimono_acq_revc,1.2 revision C RTL,"C54 with the cluster weight and chains that must come 50 um nearer; spare_c146_nor2_2 left out in round 2",0.234,0.000,0.261,,0,,,"41 repeaters, 95 spares, 158 nets, 30,438 um; sign-off slack passes, electrical 54 slew and 4 load pins over at ss; revision C's layout"

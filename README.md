@@ -40,7 +40,7 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 
 Open (also in `signoff/pending`):
 
-- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree. A trial (branch `clock-gate-copies`, commit ec5265f; runs T58 to T62) gave each large gated group a copy of its gate for every 300 registers that lie together and let the balance step take padding buffers out of late branches: from a clean build the tree read 3.827 ns and 0.504 ns (T62), but that build's routed repair left setup at -0.690 ns and 422 slew or load misses, and the sign-off's slack failed by -0.825 ns on the scan port path from `scan_in[9]` into the partition, so the head keeps T55's tree. Runs T58 to T61, which read down to 3.865 ns and 0.484 ns, had post-clock-tree constraints from another trial and are not the flow's result. Earlier attempts: the views alone (T42, T47), spare flops joined after the tree (T57).
+- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree. A trial (branch `clock-gate-copies`, commit ec5265f; runs T58 to T62) gave each large gated group a copy of its gate for every 300 registers that lie together and let the balance step take padding buffers out of late branches: from a clean build the tree read 3.827 ns and 0.504 ns (T62), but that build's routed repair left setup at -0.690 ns and 422 slew or load misses, and the sign-off's slack failed by -0.825 ns on the scan port path from `scan_in[9]` into the partition, so the head keeps T55's tree. The same build from the flow's own clock tree stage (T63) showed the cause before any repair: the copies are clustered by place, so the FFT butterfly's operands and results sit behind copies 0.48 ns apart, and 22 paths missed setup at routed extraction (-0.62 ns in `u_fft.u_butterfly0`, -0.88 ns on `scan_out[15]`). The trial's balance step on T55's tree without copies (T64) stopped on a fault of its script. Runs T58 to T61, which read down to 3.865 ns and 0.484 ns, had post-clock-tree constraints from another trial and are not the flow's result. Earlier attempts: the views alone (T42, T47), spare flops joined after the tree (T57).
 - The balance step of the head plans no delay cell on the spared base: it measures a trial cell's shift against the branch's latency before the edit, and the edit drops the extracted wires of the net that it splits, so the shift reads negative (found in the trial; the trial reads the cell's own delay).
 - Revision C's layout (run C55, on revision B of the trial base T59) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. Revision C's full sign-off has not run.
 - On revision B of the head's own base (B13 on T55) revision C's stage with C51's mapping left 12 router markers and 15 antenna violations (run C56), and with C55's mapping and repeaters 15 markers and 19 antenna violations (run C57), so revision C has no clean layout on the base that the head builds.

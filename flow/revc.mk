@@ -58,7 +58,7 @@ REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FL
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
             OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: revc-eco revc-finish revc-test-edits revc-frozen revc-eco-case revc-prune-case
+.PHONY: revc-eco revc-finish revc-picture revc-test-edits revc-frozen revc-eco-case revc-prune-case
 
 # Pin the stage to 4 threads whatever the flow uses, so that the router repeats its wires exactly
 revc-eco revc-finish: override TOOL_THREADS = 4
@@ -96,6 +96,13 @@ revc-finish:
 	mkdir -p $(REVC_WORK)/results
 	cp $(REVC_RESULTS)/6_final.def $(REVC_RESULTS)/6_final.gds $(REVC_RESULTS)/6_final.v \
 	   $(REVC_RESULTS)/6_final.sdc $(REVC_WORK)/results/
+
+# Picture of the rerouted nets and the taken spares over revision C's layout
+revc-picture:
+	PICTURE_LEFS="$(REVC_LEFS)" PICTURE_DEF=$(REVC_WORK)/results/6_final.def \
+	PICTURE_NETS=$(REVC_WORK)/eco/touched.txt PICTURE_CELLS=$(REVC_TAKEN) \
+	PICTURE_PNG=$(REVC_WORK)/revc_rerouted.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_kimono_acq) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash $(FLOW_ROOT)/flow/picture_revc.tcl
 
 # Test edit list on revision B's DEF: a tie load moved to another tie cell's HI pin, and three long reconnections
 REVC_TEST_EDITS = $(FLOW_BUILD)/revc_test/edits.txt

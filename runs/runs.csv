@@ -158,3 +158,6 @@ C54,kimono_acq_revc,1.2 revision C RTL,"buffers or inverter pairs beside each we
 C55,kimono_acq_revc,1.2 revision C RTL,"C54 with the cluster weight and chains that must come 50 um nearer; spare_c146_nor2_2 left out in round 2",0.234,0.000,0.261,,0,,,"41 repeaters, 95 spares, 158 nets, 30,438 um; sign-off slack passes, electrical 54 slew and 4 load pins over at ss; revision C's layout"
 C56,kimono_acq_revc,1.2 revision C RTL,"make revc with C51's mapping (no repeaters) on B13, revision B of the head's own base T55",,,,,12,,,"15 antenna violations; round 1 found no spare under a marker, so the stage stopped and refused the layout; C55's repeaters not yet tried on this base"
 C57,kimono_acq_revc,1.2 revision C RTL,"make revc with C55's mapping and repeaters on B13, revision B of the head's own base T55",,,,,15,,,"19 antenna violations; no spare under a marker, so the stage stopped after its first round and refused the layout"
+C58,kimono_acq_revc,1.2 revision C RTL,"decode literals from the base's repeated copies, no cluster weight under 3.0 um/um2 for every cell and repeater",,,,,10,,,"three rounds; markers on branches from spare_c066_buf_0 and spare_c099_buf_0 in channel 1; not kept"
+C59,kimono_acq_revc,1.2 revision C RTL,"C58 with the full weight for repeaters, copies for every reused net",,,,,12,,,"two rounds; every marker on the new branch of net15334, a copy of the synchronizer, through channel 1; not kept"
+C60,kimono_acq_revc,1.2 revision C RTL,"copies for decode inputs only, no weight for decode cells in large clusters under 3.0 um/um2; spare_c146_nor2_2 left out in round 2",0.198,,0.076,,0,,,"100 spares (46 repeaters), 175 nets, 32,016 um; sign-off electrical 19 slew and 2 load pins over at ss (7 at tt, 5 at ff); slack, frozen, routing, antenna, clocks pass; equiv and rtl fail (3 new flops without a partner)"

@@ -24,6 +24,14 @@ def main():
     text, count = re.subn(r"\$flow/kimono_acq_revb/results/6_final\.(def|gds)", r"$flow/kimono_acq_revc/results/6_final.\1", text)
     if count != 2:
         sys.exit(f"revc: {args.revb} names revision B's DEF and GDS {count} times, not twice")
+    # Compare with revision C's RTL and its own synthesis, since the function changes
+    text, count = re.subn(r'(?m)^design = "design\.json"$', 'design = "designs/kimono_acq_revc.json"', text)
+    if count != 1:
+        sys.exit(f"revc: no design line in {args.revb}")
+    text, count = re.subn(r'(?m)^synth = "\$flow/kimono_acq/results/sky130hd/kimono_acq/base/1_2_yosys\.v"$',
+                          'synth = "$flow/kimono_acq_revc/synth/kimono_acq.v"', text)
+    if count != 1:
+        sys.exit(f"revc: no synthesized netlist line in {args.revb}")
     text, count = re.subn(r"(?ms)^# Routed revision A as the start\n\[frozen\]\n.*?(?=^#|^\[)", FROZEN + "\n", text)
     if count != 1:
         sys.exit(f"revc: no [frozen] section after its heading in {args.revb}")

@@ -8,7 +8,7 @@ The top level as routed in the release 1.1 build (run T43, drawn by `make pictur
 
 ## Release 1.2 (in progress): revision C on an ECO-ready base
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean and meets timing on a trial base, but misses the slew and load limits on some of its new nets, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings for both levels the head keeps (runs P23 and T55, run record *Release 1.2 work*); revisions B and C were built on T55 and on a trial base (T59); no full sign-off and no release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean and meets timing on a trial base, but misses the slew and load limits on some of its new nets, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings for both levels the head keeps (runs P23 and T55, run record *Release 1.2 work*); revisions B and C were built on T55 and on a trial base (T59). The sign-off ran in full on the head's partition, top and revision B (run T55s, the clean build of commit 989d73e, which equals T55): every check that it makes passes on all three except the record check, which only a release build meets. No release build ran.
 
 Done:
 
@@ -20,7 +20,7 @@ Done:
 - The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
 - Revision C's layout on T59's revision B (`make revc`, run C55): the mapping gives each new net and long new branch that its spare cannot drive within the slow corner's slew limit a spare buffer or a pair of spare inverters (specification, section *Revision C*). 95 spares (41 of them repeaters) and 158 touched nets route with 0 router markers and 0 antenna violations. Flat timing meets setup and hold in both modes (setup +0.234 ns at ss, from -1.195 ns on run C51), and the sign-off's slack, frozen, routing, antenna, equiv, rtl and clocks checks pass, as does the project's own equivalence check.
 - A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
-- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On the trial base T59 (see *Open*) it routed clean in 4 minutes as well (run B14). Its full sign-off has not run.
+- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On the trial base T59 (see *Open*) it routed clean in 4 minutes as well (run B14). In its full sign-off (run T55s) every check passes but the record check; the ECO report there counts 381 cells added and 36 moved.
 
 Figures of the integration build (runs P23, T55; the flow settings of the head):
 
@@ -31,22 +31,23 @@ Figures of the integration build (runs P23, T55; the flow settings of the head):
 | sign-off electrical and clocks, top | pass | pass | pass |
 | partition views against flat (`make view-insertion`) | within 20 ps | 0 ps at ss, tt, ff | 32 to 50 ps early |
 | insertion and skew flat at ss | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, 0.572 ns | 3.807 ns, 0.430 ns |
-| workload power (`power_mw`) | at most 255 mW | top without the partition 177.26 mW; the whole block not measured | 249.1 mW, of which the partition 71.0 |
+| workload power (`power_mw`) | at most 255 mW | 249.03 mW, of which the partition 71.77 (run T55s); revision B 249.06 mW | 249.1 mW, of which the partition 71.0 |
+| static IR drop, DRC, LVS, antennas (sign-off) | pass | 0.717%, 0 DRC violations, LVS and antennas pass at the top and revision B (run T55s) | pass |
 | spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | none |
 | scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
 | timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
 | equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
-| revision C's change | mapped onto spares, metal only | 95 spares routed clean on T59's revision B (C55), proved equal; sign-off slack passes, **54 pins over slew and 4 over load** at ss | |
+| revision C's change | mapped onto spares, metal only | 95 spares routed clean on T59's revision B (C55), proved equal; sign-off slack passes, **54 pins over slew and 4 over load** at ss; with the decode mapping of branch `revc-ports` (C60) 19 and 2, and sign-off equiv, rtl and slack pass (C61); on the head's base **15 router markers** (C57) | |
 
 Open (also in `signoff/pending`):
 
 - Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree. A trial (branch `clock-gate-copies`, commit ec5265f; runs T58 to T62) gave each large gated group a copy of its gate for every 300 registers that lie together and let the balance step take padding buffers out of late branches: from a clean build the tree read 3.827 ns and 0.504 ns (T62), but that build's routed repair left setup at -0.690 ns and 422 slew or load misses, and the sign-off's slack failed by -0.825 ns on the scan port path from `scan_in[9]` into the partition, so the head keeps T55's tree. The same build from the flow's own clock tree stage (T63) showed the cause before any repair: the copies are clustered by place, so the FFT butterfly's operands and results sit behind copies 0.48 ns apart, and 22 paths missed setup at routed extraction (-0.62 ns in `u_fft.u_butterfly0`, -0.88 ns on `scan_out[15]`). The trial's balance step on T55's tree without copies (T64) stopped on a fault of its script. Runs T58 to T61, which read down to 3.865 ns and 0.484 ns, had post-clock-tree constraints from another trial and are not the flow's result. Earlier attempts: the views alone (T42, T47), spare flops joined after the tree (T57).
 - The balance step of the head plans no delay cell on the spared base: it measures a trial cell's shift against the branch's latency before the edit, and the edit drops the extracted wires of the net that it splits, so the shift reads negative (found in the trial; the trial reads the cell's own delay).
-- Revision C's layout (run C55, on revision B of the trial base T59) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. Revision C's full sign-off has not run.
+- Revision C's layout (run C55, on revision B of the trial base T59) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. A mapping that builds the read decode beside the read-data registers from the address bits that the base's own repeaters carry there (branch `revc-ports`, commit bc401ec; run C60) routes clean on T59's revision B with 19 pins over slew and 2 over load at ss, and passes the sign-off's equiv, rtl and slack checks once the generated sign-off configuration names revision C's design (fixed in `flow/revc_signoff_toml.py`, run C61; C60's first run had compared it with revision A). On the head's base that mapping left 37 router markers (C62), so the head keeps C55's mapping. Revision C's full sign-off has not run.
 - On revision B of the head's own base (B13 on T55) revision C's stage with C51's mapping left 12 router markers and 15 antenna violations (run C56), and with C55's mapping and repeaters 15 markers and 19 antenna violations (run C57), so revision C has no clean layout on the base that the head builds.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
 - A CI rehearsal of commit 989d73e (the later commits change revision C's mapping, records and documents only, which CI does not run) on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed in `signoff/pending` (the flat clock tree), 49 minutes.
-- `make signoff` has not run since run B13. Before it, it ended with the clock tree check failed and revisions B and C not built.
+- `make signoff` has not run on the 1.2 base; the sign-off ran in full on its layouts instead (run T55s, see *Sign-off of the head's base* in the run record). `make signoff` would end with the clock tree check failed and revision C not built clean.
 
 ## Release 1.1: power recovery
 

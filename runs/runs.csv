@@ -161,6 +161,6 @@ C57,kimono_acq_revc,1.2 revision C RTL,"make revc with C55's mapping and repeate
 C58,kimono_acq_revc,1.2 revision C RTL,"decode literals from the base's repeated copies, no cluster weight under 3.0 um/um2 for every cell and repeater",,,,,10,,,"three rounds; markers on branches from spare_c066_buf_0 and spare_c099_buf_0 in channel 1; not kept"
 C59,kimono_acq_revc,1.2 revision C RTL,"C58 with the full weight for repeaters, copies for every reused net",,,,,12,,,"two rounds; every marker on the new branch of net15334, a copy of the synchronizer, through channel 1; not kept"
 C60,kimono_acq_revc,1.2 revision C RTL,"copies for decode inputs only, no weight for decode cells in large clusters under 3.0 um/um2; spare_c146_nor2_2 left out in round 2",0.198,,0.076,,0,,,"100 spares (46 repeaters), 175 nets, 32,016 um; sign-off electrical 19 slew and 2 load pins over at ss (7 at tt, 5 at ff); slack, frozen, routing, antenna, clocks pass; equiv and rtl fail (3 new flops without a partner)"
-C61,kimono_acq_revc,1.2 revision C RTL,"C60's layout; the sign-off configuration that make revc-frozen writes names revision C's design description and synthesized netlist",,,,,,,,"C60's equiv and rtl misses were the configuration's revision A reference: the 4 registers are revision C's changed ones and the 3 flops its new ones; sign-off rerun not finished; own check not probed"
+C61,kimono_acq_revc,1.2 revision C RTL,"C60's layout; the sign-off configuration that make revc-frozen writes names revision C's design description and synthesized netlist",,,,,,,,"C60's equiv and rtl misses were the configuration's revision A reference: the 4 registers are revision C's changed ones and the 3 flops its new ones; with the corrected configuration sign-off equiv, rtl and slack pass, electrical fails (19 slew, 2 load at ss); make equivalence-revc on a netlist with one decode input moved to another address bit ends without an answer (exit 2), so the check fails"
 C62,kimono_acq_revc,1.2 revision C RTL,"make revc with the decode mapping of C60 on revision B of the head's base (B13 on T55)",,,,,37,,,"102 spares; 37 router markers and 19 antenna violations after round 1, no taken spare under a marker; the head keeps C55's mapping"
 T55s,kimono_acq,1.2 spares,"full sign-off of the head's top (clean build of 989d73e, equal to T55) after the partition's own run",0.106,,0.074,,0,454910,46911,"every sign-off check passes but record (figures of release 1.1); power 249.03 mW with the partition's 71.77; IR 0.717%; clock 3.967 and 0.474 ns at the top level; revision B (B13) the same, 249.06 mW, ECO 381 added and 36 moved"

@@ -46,7 +46,7 @@ Open (also in `signoff/pending`):
 - Revision C's layout (run C55, on revision B of the trial base T59) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. A mapping that builds the read decode beside the read-data registers from the address bits that the base's own repeaters carry there (branch `revc-ports`, commit bc401ec; run C60) routes clean on T59's revision B with 19 pins over slew and 2 over load at ss, and passes the sign-off's equiv, rtl and slack checks once the generated sign-off configuration names revision C's design (fixed in `flow/revc_signoff_toml.py`, run C61; C60's first run had compared it with revision A). On the head's base that mapping left 37 router markers (C62), so the head keeps C55's mapping. Revision C's full sign-off has not run.
 - On revision B of the head's own base (B13 on T55) revision C's stage with C51's mapping left 12 router markers and 15 antenna violations (run C56), and with C55's mapping and repeaters 15 markers and 19 antenna violations (run C57), so revision C has no clean layout on the base that the head builds.
 - Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
-- A CI rehearsal of commit 989d73e (the later commits change revision C's mapping, records and documents only, which CI does not run) on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed in `signoff/pending` (the flat clock tree), 49 minutes.
+- A CI rehearsal of commit 2496aa9 (later commits change records and documents only) on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed in `signoff/pending` (the flat clock tree, 4.187 ns, equal to T55), 59 minutes while other runs shared the machine (49 minutes alone for commit 989d73e), against CI's aim of 30 minutes.
 - `make signoff` has not run on the 1.2 base; the sign-off ran in full on its layouts instead (run T55s, see *Sign-off of the head's base* in the run record). `make signoff` would end with the clock tree check failed and revision C not built clean.
 
 ## Release 1.1: power recovery

@@ -164,3 +164,8 @@ C60,kimono_acq_revc,1.2 revision C RTL,"copies for decode inputs only, no weight
 C61,kimono_acq_revc,1.2 revision C RTL,"C60's layout; the sign-off configuration that make revc-frozen writes names revision C's design description and synthesized netlist",,,,,,,,"C60's equiv and rtl misses were the configuration's revision A reference: the 4 registers are revision C's changed ones and the 3 flops its new ones; with the corrected configuration sign-off equiv, rtl and slack pass, electrical fails (19 slew, 2 load at ss); make equivalence-revc on a netlist with one decode input moved to another address bit ends without an answer (exit 2), so the check fails"
 C62,kimono_acq_revc,1.2 revision C RTL,"make revc with the decode mapping of C60 on revision B of the head's base (B13 on T55)",,,,,37,,,"102 spares; 37 router markers and 19 antenna violations after round 1, no taken spare under a marker; the head keeps C55's mapping"
 T55s,kimono_acq,1.2 spares,"full sign-off of the head's top (clean build of 989d73e, equal to T55) after the partition's own run",0.106,,0.074,,0,454910,46911,"every sign-off check passes but record (figures of release 1.1); power 249.03 mW with the partition's 71.77; IR 0.717%; clock 3.967 and 0.474 ns at the top level; revision B (B13) the same, 249.06 mW, ECO 381 added and 36 moved"
+C63,kimono_acq_revc,1.2 revision C RTL,"make revc of 296c52e on B13 (T55), C57 repeated to read its markers",,,,,15,,,"89 spares; 14 of 15 markers on the new reset term of u_core_reset.stage2 and its repeater at spare_c071_buf_0; the mux2 602 um from its aim in the port band; 19 antenna violations (side area, met3 and met4)"
+C64,kimono_acq_revc,1.2 revision C RTL,"synchronizer output's reset as one nor2 with test_mode; a marker within 5 um of a taken spare on its net names the spare (branch revc-reset)",,,,,97,,,"round 1: 24 markers, 20 antenna; round 2 with an in-stage diode pass: 97 markers, 9 antenna; stopped"
+C65,kimono_acq_revc,1.2 revision C RTL,"C64 with spare diodes in the edit list for each pin over an antenna rule",,,,,96,,,"no diode found (the netlist leaves diodes out); round 2: 96 markers along channel 1, 15 antenna; stopped"
+C66,kimono_acq_revc,1.2 revision C RTL,"diodes from the DEF within 150 um; stage2 from its scan copy net15334",,,,,24,,,"round 2 with 12 diodes: 24 markers, 10 antenna; 19 markers at (1220-1260, 740-760) um between _00955_ and net15334's new branch; loop ended"
+C67,kimono_acq_revc,1.2 revision C RTL,"C66 and every net at a marker routed anew from all its pins in the next round",,,,,213,,,"round 2: 213 markers; stopped; the head keeps C55's mapping"

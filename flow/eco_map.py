@@ -6,6 +6,7 @@ import collections
 import importlib.util
 import itertools
 import json
+import math
 import re
 import sys
 
@@ -597,6 +598,50 @@ def layout_edits(design, gates, rewire, taken, def_names):
     return lines
 
 
+# Spare diodes on the nets of gate pins that broke an antenna rule in an earlier round of the stage
+# Each pin that the edits connect gets the nearest free spare diode within reach, joined to the pin's new net, so
+# that the global route gives the diode's branch a guide. A pin that the edits no longer connect is passed over.
+def protect_edits(design, locations, lines, path, spare_pattern, excluded, reach, def_names, def_path):
+    connected = {}
+    for line in lines:
+        found = re.match(r"connect (\S+) to (\S+)$", line)
+        if found:
+            connected[found.group(1).replace("\\", "")] = found.group(2)
+    # Diodes have no function, so the netlist leaves them out: take them and their nets from the DEF
+    masters = {}
+    for line in def_section(def_path, "COMPONENTS"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+        if found:
+            masters[found.group(1).replace("\\", "")] = found.group(2)
+    joined = set()
+    for line in def_section(def_path, "NETS"):
+        joined.update(name.replace("\\", "") for name in re.findall(r"\(\s*(\S+)\s+DIODE\s*\)", line))
+    diodes = sorted(name for name, master in masters.items()
+                    if re.match(spare_pattern, name) and re.search(r"__diode_\d+$", master)
+                    and name in locations and name not in excluded and name not in joined)
+    print(f"eco_map: {len(diodes)} free spare diodes")
+    edits = ["# spare diodes on pins that broke an antenna rule"]
+    used = set()
+    for spec in sorted({line.strip().replace("\\", "") for line in open(path) if line.strip()}):
+        net = connected.get(spec)
+        instance = spec.rsplit("/", 1)[0]
+        if net is None or instance not in locations:
+            print(f"eco_map: antenna pin {spec} is not among the edits' pins, passed over")
+            continue
+        x, y = locations[instance]
+        free = [name for name in diodes if name not in used]
+        best = min(free, key=lambda name: (abs(locations[name][0] - x) + abs(locations[name][1] - y), name),
+                   default=None)
+        distance = abs(locations[best][0] - x) + abs(locations[best][1] - y) if best else math.inf
+        if best is None or distance > reach:
+            print(f"eco_map: no free spare diode within {reach:.0f} um of {spec}")
+            continue
+        used.add(best)
+        edits.append(f"connect {def_names.get(best, best)}/DIODE to {net}")
+        print(f"eco_map: spare diode {best} on {net} for {spec}, {distance:.1f} um away")
+    return edits
+
+
 # Write the netlist with the change: new cells as new instances, or as the spares that the layout takes
 def write_patched(source, target, gates, rewire, taken=None):
     text = open(source).read()
@@ -862,6 +907,10 @@ def main():
     parser.add_argument("--spares", default=r"spare_", help="pattern of the spare cells' names")
     parser.add_argument("--edits", help="write the layout's edits here")
     parser.add_argument("--exclude", help="file of spares not to take, one name a line")
+    parser.add_argument("--protect", help="file of gate pins (INSTANCE/PIN) that the router left over an antenna "
+                        "rule, each to get the nearest free spare diode on its net")
+    parser.add_argument("--diode-reach", type=float, default=150.0,
+                        help="farthest spare diode from the pin that it protects, um")
     parser.add_argument("--density-weight", type=float, default=0.0,
                         help="um added to a spare's distance for each um of wire per square um over its cluster")
     parser.add_argument("--slow-liberty", help="slow corner's Liberty, to buffer the new nets that are too long")
@@ -935,6 +984,10 @@ def main():
             print(f"eco_map: {len(added)} spare repeaters added on long nets")
         with open(arguments.edits, "w") as handle:
             lines = layout_edits(design, mapper.gates, edits, taken, read_def_names(arguments.def_file))
+            if arguments.protect:
+                lines += protect_edits(design, locations, lines, arguments.protect, arguments.spares, excluded,
+                                       arguments.diode_reach, read_def_names(arguments.def_file),
+                                       arguments.def_file)
             handle.write("\n".join(lines) + "\n")
         print(f"eco_map: {len(taken)} spares taken, edits in {arguments.edits}")
 

@@ -44,6 +44,7 @@ revc-map:
 	  --liberty $(REVC_LIBERTY) --change $(FLOW_ROOT)/eco/revc/change.py \
 	  --report $(REVC_WORK)/map/mapping.txt --json $(REVC_WORK)/map/mapping.json --edits $(REVC_WORK)/map/edits.txt \
 	  --density-weight $(REVC_DENSITY_WEIGHT) $(if $(REVC_MAP_EXCLUDE),--exclude $(REVC_MAP_EXCLUDE)) \
+	  $(if $(REVC_MAP_PROTECT),--protect $(REVC_MAP_PROTECT) --diode-reach $(REVC_DIODE_REACH)) \
 	  --slow-liberty $(REVC_SLOW_LIBERTY) --max-slew 0.75 --wire-cap $(REVC_WIRE_CAP) --detour $(REVC_DETOUR)
 
 # Revision C's layout: the edits of an edit list routed on revision B's DEF, with every other wire held
@@ -53,6 +54,11 @@ REVC_START = $(REVB_WORK)/results/6_final.def
 REVC_EDITS ?= $(REVC_WORK)/map/edits.txt
 REVC_TAKEN ?= $(REVC_WORK)/eco/edited.txt
 REVC_LEFS = $(PICTURE_LEFS_kimono_acq)
+# A spare diode joins a net that breaks an antenna rule only within this reach of the gate pin that it protects.
+# Clusters stand 190 um apart and hold one or two diodes, so a pin beside a cluster whose diodes are taken reaches
+# the next cluster's; a diode more than 100 um from the net's kept pins gets a guide as any far new pin does. A
+# diode that far, or one that the router joins over a met4 jog, left the rule's bar at met3 unchanged (run C66).
+REVC_DIODE_REACH ?= 150
 REVC_RUN = REVC_LEFS="$(REVC_LEFS)" REVC_DIR=$(REVC_WORK)/eco REVC_MIN_LAYER=met1 REVC_MAX_LAYER=met4
 REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) \
             DESIGN_CONFIG=$(FLOW_ROOT)/flow/kimono_acq/config.mk WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(REVC_VARIANT) \
@@ -154,21 +160,29 @@ revc-mutants: revc-sources
 # Revision C from revision B's routed layout: the change synthesized, mapped onto spares, routed and finished
 .PHONY: revc
 # A spare whose output pin the base's held wires cover has no access point, and the router names it. A spare under
-# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C50). The
-# mapping then leaves such spares out and takes the next nearest, for at most eight rounds, since the repeaters
-# on long nets take spares in crowded clusters too.
+# a marker that the router cannot clear has pins among more nets than tracks (spare_c146_nor2_2, run C50), or a
+# marker beside it stands on a net that it joins (spare_c071_buf_0, run C57). The mapping then leaves such spares
+# out and takes the next nearest. A gate pin that the patched layout leaves over an antenna rule gets the nearest
+# free spare diode on its net in the next round (specification, section *Revision C*). At most eight rounds, since
+# the repeaters on long nets take spares in crowded clusters too.
 REVC_EXCLUDE = $(REVC_WORK)/map/excluded.txt
+REVC_PROTECT = $(REVC_WORK)/map/protect.txt
 revc: revc-synth
 	mkdir -p $(REVC_WORK)/map
 	: > $(REVC_EXCLUDE)
+	: > $(REVC_PROTECT)
 	for round in 1 2 3 4 5 6 7 8; do \
-	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) || exit 1; \
+	  $(MAKE) --no-print-directory revc-map REVC_MAP_EXCLUDE=$(REVC_EXCLUDE) REVC_MAP_PROTECT=$(REVC_PROTECT) || exit 1; \
 	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
 	  blocked=$$( (grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //'; \
 	    grep -ho '^revc: marker on spare_[^ ]*' $(REVC_WORK)/eco/check.log 2>/dev/null | sed 's/revc: marker on //') | sort -u); \
-	  [ -n "$$blocked" ] && [ $$round -lt 8 ] || exit 1; \
-	  echo "revc: round $$round, spares left out: $$blocked"; \
-	  echo "$$blocked" >> $(REVC_EXCLUDE); \
+	  antenna=$$(awk '/^Net:/ { pin = "" } /^ *Pin:/ { pin = $$2 } /VIOLATED/ && pin != "" { print pin }' \
+	    $(REVC_WORK)/eco/antennas.rpt 2>/dev/null | sort -u | comm -23 - <(sort -u $(REVC_PROTECT))); \
+	  [ -n "$$blocked$$antenna" ] && [ $$round -lt 8 ] || exit 1; \
+	  echo "revc: round $$round, spares left out: "$$blocked; \
+	  echo "revc: round $$round, pins to protect: "$$antenna; \
+	  [ -z "$$blocked" ] || echo "$$blocked" >> $(REVC_EXCLUDE); \
+	  [ -z "$$antenna" ] || echo "$$antenna" >> $(REVC_PROTECT); \
 	done
 	$(MAKE) --no-print-directory revc-finish
 

@@ -31,16 +31,39 @@ dict for {kind count} $kinds {
   puts "revc: taken $count $kind"
 }
 
-# Name each taken instance under a marker, which the mapping can leave out
+# Name each taken instance under a marker, or beside one on a net that it joins, which the mapping can leave out
+# A marker on the branches at a spare's pins can lie just outside the cell (0.16 um from spare_c071_buf_0 on run
+# C57), so a marker within a margin counts when one of its nets is on the spare.
 set scale [$block getDbUnitsPerMicron]
+set margin [expr {5 * $scale}]
 set stream [open $out/check_drc.rpt]
+set sources {}
 foreach line [split [read $stream] \n] {
+  if {[regexp {srcs:(.*)$} $line -> list]} {
+    set sources {}
+    foreach item [split [string trim $list]] {
+      if {[regexp {^net:(.+)$} $item -> name]} {
+        lappend sources $name
+      }
+    }
+    continue
+  }
   if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
   foreach inst $taken {
     set box [$inst getBBox]
     if {[$box xMin] <= $x2 * $scale && [$box xMax] >= $x1 * $scale && [$box yMin] <= $y2 * $scale
         && [$box yMax] >= $y1 * $scale} {
       puts "revc: marker on [$inst getName] at ($x1, $y1)"
+      continue
+    }
+    if {[$box xMin] - $margin > $x2 * $scale || [$box xMax] + $margin < $x1 * $scale
+        || [$box yMin] - $margin > $y2 * $scale || [$box yMax] + $margin < $y1 * $scale} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in $sources} {
+        puts "revc: marker on [$inst getName] at ($x1, $y1), beside its net [$net getName]"
+        break
+      }
     }
   }
 }

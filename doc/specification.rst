@@ -1569,7 +1569,7 @@ Layout
 
 Revision C is a metal-only change of revision B's routed layout. The spared base places spare cells (``spare_*``) with their inputs tied to tie cells and their outputs open. Revision C joins them to new and existing nets and moves one tie cell's load from its LO to its HI pin. Every cell stays where it is, fill included, and only the wires and vias of the nets whose connections change may change.
 
-You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc`` synthesizes revision C's RTL and runs the three steps, with the first two in up to eight rounds: a spare that the router finds no access point for, or that stands under a marker of the patched layout, is left out, and the mapping takes the next one. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
+You build it in three steps from revision B of the same build. ``make revc-map`` maps the change onto revision B's netlist, takes the nearest spares and writes the edit list ``build/flow/kimono_acq_revc/map/edits.txt``. ``make revc-eco`` reads ``build/flow/kimono_acq_revb/results/6_final.def`` and that edit list (or the file that ``REVC_EDITS`` names), and writes the patched DEF to ``build/flow/kimono_acq_revc/eco/patched.def``. ``make revc-finish`` then writes the final DEF, netlist and GDS into ``build/flow/kimono_acq_revc/results/`` by the flow's finish steps, as revision B's finish does. ``make revc`` synthesizes revision C's RTL and runs the three steps, with the first two in up to eight rounds: a spare that the router finds no access point for, that stands under a marker of the patched layout, or that has a marker within 5 um of its cell on a net that it joins, is left out, and the mapping takes the next one; and each gate pin that the patched layout leaves over an antenna rule gets the nearest free spare diode of the base, within 150 um, on its net in the next round's edit list. ``make revc-frozen`` runs the sign-off's frozen, routing and antenna checks of the result against revision B's DEF, with ``base_layers``, ``pins``, ``ports``, ``outline`` and ``clock_tree`` kept.
 
 Edit list
 ^^^^^^^^^
@@ -1595,7 +1595,7 @@ A pin that is on a net must be disconnected before it is connected to another. T
     disconnect LOAD/A
     connect LOAD/A to revc_tie_hi
 
-A long new wire can break the antenna rules. The router cures that by jumps to another layer where it can. Where it cannot, connect a spare diode of the base (``sky130_fd_sc_hd__diode_2``) to the net in the edit list, beside the gate that it protects. The stage adds no cell, and it stops if the router leaves a cell count other than the start's.
+A long new wire can break the antenna rules. The router cures that by jumps to another layer where it can. Where it cannot, connect a spare diode of the base (``sky130_fd_sc_hd__diode_2``) to the net in the edit list, beside the gate that it protects; ``make revc`` does so from the antenna report of the round before. The mapping takes the diodes from the DEF, since the netlist leaves out cells without a function. A diode protects a gate at a layer only if the net joins them below that layer: a diode more than 100 um away, or one that the router joined over a met4 jog, left the bar at met3 where it was (run C66). The stage adds no cell, and it stops if the router leaves a cell count other than the start's.
 
 Steps
 ^^^^^

@@ -169,3 +169,5 @@ C64,kimono_acq_revc,1.2 revision C RTL,"synchronizer output's reset as one nor2 
 C65,kimono_acq_revc,1.2 revision C RTL,"C64 with spare diodes in the edit list for each pin over an antenna rule",,,,,96,,,"no diode found (the netlist leaves diodes out); round 2: 96 markers along channel 1, 15 antenna; stopped"
 C66,kimono_acq_revc,1.2 revision C RTL,"diodes from the DEF within 150 um; stage2 from its scan copy net15334",,,,,24,,,"round 2 with 12 diodes: 24 markers, 10 antenna; 19 markers at (1220-1260, 740-760) um between _00955_ and net15334's new branch; loop ended"
 C67,kimono_acq_revc,1.2 revision C RTL,"C66 and every net at a marker routed anew from all its pins in the next round",,,,,213,,,"round 2: 213 markers; stopped; the head keeps C55's mapping"
+C68,kimono_acq_revc,1.2 revision C RTL,"C55's mapping; a marker within 5 um of a taken spare on its net leaves it out; spare diodes within 150 um in the edit list for pins over an antenna rule",,,,,12,,,"three rounds: 15/19, 12/11, 12/10 markers/antenna violations; 6 markers between net4044 and net4050 at (1080-1110, 640) um, 6 on stage2's new branch at (1560, 720) um; loop ended"
+C69,kimono_acq_revc,1.2 revision C RTL,"make revc of 82e29ce on B13",,,,,12,,,"C68 repeated exactly: 12 router markers, 10 antenna violations"

@@ -171,3 +171,7 @@ C66,kimono_acq_revc,1.2 revision C RTL,"diodes from the DEF within 150 um; stage
 C67,kimono_acq_revc,1.2 revision C RTL,"C66 and every net at a marker routed anew from all its pins in the next round",,,,,213,,,"round 2: 213 markers; stopped; the head keeps C55's mapping"
 C68,kimono_acq_revc,1.2 revision C RTL,"C55's mapping; a marker within 5 um of a taken spare on its net leaves it out; spare diodes within 150 um in the edit list for pins over an antenna rule",,,,,12,,,"three rounds: 15/19, 12/11, 12/10 markers/antenna violations; 6 markers between net4044 and net4050 at (1080-1110, 640) um, 6 on stage2's new branch at (1560, 720) um; loop ended"
 C69,kimono_acq_revc,1.2 revision C RTL,"make revc of 82e29ce on B13",,,,,12,,,"C68 repeated exactly: 12 router markers, 10 antenna violations"
+P24,acq_refine,1.2 spares,"release build of db25f0d: make signoff with --release on a clean clone beside the project",0.554,,0.082,,0,475140,39771,"SIGNOFF PASS, 28 checks; DEF equal to P23's; views equal the flat check at ss, tt and ff"
+T65,kimono_acq,1.2 spares,"release build of db25f0d",0.106,,0.074,,0,454910,46911,"SIGNOFF PASS, 31 checks, the lock judged; DEF equal to T55s; power 249.03 mW; IR 0.722%; flat clock 4.187 and 0.572 ns at ss, own check clock-tree fails (pending)"
+B15,kimono_acq_revb,1.2 spares,"release build of db25f0d",0.101,,0.073,,0,,47051,"SIGNOFF PASS, 32 checks; DEF equal to B13's; 381 added and 36 moved"
+C70,kimono_acq_revc,1.2 revision C RTL,"release build of db25f0d: make revc",,,,,15,,,"15 router markers and 19 antenna violations, as C57; no layout"

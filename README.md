@@ -1,53 +1,91 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.1 is the signed-off release. The head of the repository carries the work of release 1.2 (spare cells, a metal revision field and revision C, a metal-only change), which is not yet signed off: see *Release 1.2 (in progress)*.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.2 is the current release: commit db25f0d, built from a clean clone by `make signoff` with `SIGNOFF_FLAGS=--release` (runs P24, T65, B15 and C70). It adds spare cells at both levels, a metal revision field in the ID, and partition views that agree with the flat clock check at every corner; the partition, revision A and revision B give SIGNOFF PASS. Two targets stay open (see *Open in release 1.2*): the flat clock insertion over both levels at ss misses its limit, and revision C, the metal-only change, has no clean layout on this base.
 
-![Routed top level, release 1.1](doc/images/kimono_acq_routed.png)
+![Routed top level, release 1.2](doc/images/kimono_acq_routed.png)
 
-The top level as routed in the release 1.1 build (run T43, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in the release 1.2 build (run T65, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
 
-## Release 1.2 (in progress): revision C on an ECO-ready base
+## Release 1.2: spare cells, a metal revision field and revision C
 
-Release 1.2 makes the block ready for a late change in new metal and via masks only, and proves it with revision C. It is not released: the layout of revision C routes clean and meets timing on a trial base, but misses the slew and load limits on some of its new nets, and the flat clock tree misses its limit. The figures below come from the integration build of commit 39d5379, whose flow settings for both levels the head keeps (runs P23 and T55, run record *Release 1.2 work*); revisions B and C were built on T55 and on a trial base (T59). The sign-off ran in full on the head's partition, top and revision B (run T55s, the clean build of commit 989d73e, which equals T55): every check that it makes passes on all three except the record check, which only a release build meets. No release build ran.
+Release 1.2 makes the block ready for a late change in new metal and via masks only. Its design, scripts and constraints are those of commit db25f0d. `make signoff` with `SIGNOFF_FLAGS=--release`, run on a clean clone of that commit placed beside the project with an empty `build/`, gave SIGNOFF PASS for `acq_refine`, `kimono_acq` and `kimono_acq_revb` with the lock judged (runs P24, T65 and B15; the layouts equal those of runs P23, T55s and B13 byte for byte). Two parts of the job stay open and are listed in `signoff/pending`: the flat clock tree over both levels misses its insertion limit, so the own check `clock-tree` fails, and revision C has no clean layout on this base, so its flow and its own checks fail (run C70). The RTL freeze of 1.2 is commit 39d5379, which joined the spare script, the revision field and the views. Build it so:
 
-Done:
+    git clone <this repository> kimono-1.2 && cd kimono-1.2 && git checkout db25f0d
+    ln -s /var/cache/SOME_EMPTY_FOLDER build
+    SIGNOFF_FLAGS=--release make signoff
 
-- Spare cells at both levels (`flow/spares.tcl`, specification section *Spare cells*): clusters every 190 um so that every row point lies within 150 um of one (142.7 um at most at the top, 125.4 um in the partition), created after global placement, the gates and diodes tied and held, the flops on the clock roots and on the chains, and larger clusters beside the register file and the result link. The top holds 1,346 spares and 172 tie cells (3.24% of 41,562 cells), the partition 816 and 96 (2.10%). A check after every stage that changes cells stops the flow if a spare is lost or rewired, and has a bad case (`make check-spares-case`).
-- The metal revision field: ID bits 15:8 come from eight tie cells, held through the tie fan-out repair, placed beside their read-data registers and checked to feed their own bit after every stage. ID still reads 0x4B41_0050. The top's final netlist with spares and tie cells is proved equal to the RTL.
-- The partition's views come from OpenROAD's extraction with the kit's resistance per cut, in the flow and the hand-off: `make view-insertion` passes at ss, tt and ff with 0 ps of difference from the flat check (finding 1 of the release 1.0 review, the views' part).
-- Revision C's function (interface document, section *Revision C*): FULL in IRQ_STATUS and IRQ_ENABLE, and ID 0x4B41_01tt. Its RTL and bench changes are patches in `eco/revc/`; its bench passes 12 runs and catches 11 mutants of the change (`make revc-bench`, `make revc-mutants`). The bench found two faults of the first RTL: a stale full flag after a one-edge core reset, and DONE set by such a reset, which revisions A and B as released also show (design review C11, C12; the interface states the exception).
-- The trial mapping of revision C (`flow/eco_map.py`, `eco/revc/change.py`): 44 new cells (3 flops), reusing the resets and address decodes that the netlist already holds, found by their function; proved equal to revision C's RTL by the equivalence checker (run C5).
-- The metal-only stage (`make revc-eco`): the touched nets are routed with every other wire held and spliced into revision B's DEF; on a test list on release 1.1's revision B the sign-off's frozen check with `base_layers` kept, routing and antenna pass (runs C2, C3).
-- Revision C's layout on T59's revision B (`make revc`, run C55): the mapping gives each new net and long new branch that its spare cannot drive within the slow corner's slew limit a spare buffer or a pair of spare inverters (specification, section *Revision C*). 95 spares (41 of them repeaters) and 158 touched nets route with 0 router markers and 0 antenna violations. Flat timing meets setup and hold in both modes (setup +0.234 ns at ss, from -1.195 ns on run C51), and the sign-off's slack, frozen, routing, antenna, equiv, rtl and clocks checks pass, as does the project's own equivalence check.
-- A design review of the plan (C1 to C10) and the README's size row (63,537 cells over both levels, finding 2).
-- Revision B on the spared base (run B13): the ECO frees only the gates on paths from `result_ready` and the sample inputs, because side gates of their cones, once resized, had left run B12's router with markers at the crowded corner of `u_fft1` for 70 minutes. `make revb-eco` and `make revb-finish` now take about 3 minutes, and the route ends with 0 markers and 0 antenna violations. The ECO report counts 417 cells added or moved (limit 1,200), the spare check passes, and the sign-off's slack, electrical, clocks, logic, routing and antenna groups pass (setup +0.101 ns, hold +0.073 ns). On the trial base T59 (see *Open*) it routed clean in 4 minutes as well (run B14). In its full sign-off (run T55s) every check passes but the record check; the ECO report there counts 381 cells added and 36 moved.
+Later commits change records, documents and revision C's stage, which now leaves 12 router markers and 10 antenna violations on this base where db25f0d's leaves 15 and 19 (runs C68, C69); the partition and revisions A and B that they build are the same.
 
-Figures of the integration build (runs P23, T55; the flow settings of the head):
+The verdict lines of that build (run record *Release 1.2 work*, section *Release build of 1.2*):
 
-| Target | Limit or aim | Release 1.2 work | Release 1.1 |
-|---|---|---|---|
-| setup slack at ss (sign-off) | ≥ 0 | partition +0.554 ns, top +0.106 ns | +0.564 ns, +0.278 ns |
-| hold slack (sign-off) | ≥ 0 | partition +0.082 ns, top +0.074 ns | +0.109 ns, +0.074 ns |
-| sign-off electrical and clocks, top | pass | pass | pass |
-| partition views against flat (`make view-insertion`) | within 20 ps | 0 ps at ss, tt, ff | 32 to 50 ps early |
-| insertion and skew flat at ss | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, 0.572 ns | 3.807 ns, 0.430 ns |
-| workload power (`power_mw`) | at most 255 mW | 249.03 mW, of which the partition 71.77 (run T55s); revision B 249.06 mW | 249.1 mW, of which the partition 71.0 |
-| static IR drop, DRC, LVS, antennas (sign-off) | pass | 0.717%, 0 DRC violations, LVS and antennas pass at the top and revision B (run T55s) | pass |
-| spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | none |
-| scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 5.7% |
-| timing flat over both levels | ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff | +0.278 ns, +0.074 ns |
-| equivalence of the top's final netlist to the RTL | proved | proved (the equivalence checker) | proved |
-| revision C's change | mapped onto spares, metal only | 95 spares routed clean on T59's revision B (C55), proved equal; sign-off slack passes, **54 pins over slew and 4 over load** at ss; with the decode mapping of branch `revc-ports` (C60) 19 and 2, and sign-off equiv, rtl and slack pass (C61); on the head's base **15 router markers** (C57) | |
+    signoff: verdicts (logs in build/signoff_logs, reports in build/signoff)
+      flow kimono_acq_revc               FAIL
+      sign-off acq_refine                SIGNOFF PASS acq_refine
+      sign-off kimono_acq                SIGNOFF PASS kimono_acq
+      sign-off kimono_acq_revb           SIGNOFF PASS kimono_acq_revb
+      floorplan-and-scan                 PASS
+      scan-shift                         PASS
+      clock-tree                         FAIL
+      flat-timing                        PASS
+      view-insertion                     PASS
+      view-insertion-case                PASS
+      last-netlists                      PASS
+      equivalence-acq_refine             PASS
+      equivalence-kimono_acq             PASS
+      revb-eco-report                    PASS
+      revb-equivalence                   PASS
+      revb-scan-shift                    PASS
+      revb-clock-tree                    FAIL
+      revb-flat-timing-func              PASS
+      revb-flat-timing-shift             PASS
+      revc-mutants                       PASS
+      revc-equivalence                   FAIL
+      revc-scan-shift                    FAIL
+      revc-clock-tree                    FAIL
+      revc-flat-timing-func              FAIL
+      revc-flat-timing-shift             FAIL
+      handoff-views                      FAIL
+    signoff: 9 of 26 failed
 
-Open (also in `signoff/pending`):
+The nine failed lines are the two open items: the flat clock tree of revisions A and B (`clock-tree`), and revision C, whose flow stopped with 15 router markers, so that its own checks and its hand-off views had no layout to read (`revision-c`; the hand-off step wrote the views of the partition and of revisions A and B, 61 files each, and then stopped at revision C). The build took 242 minutes with revision C's trials on 4 threads beside it.
 
-- Flat over both levels at ss the clock insertion reads 4.187 ns (limit 4.0 ns, aim 3.90 ns) and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns) on run T55; 1.573 ns and 0.228 ns at ff. The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree. A trial (branch `clock-gate-copies`, commit ec5265f; runs T58 to T62) gave each large gated group a copy of its gate for every 300 registers that lie together and let the balance step take padding buffers out of late branches: from a clean build the tree read 3.827 ns and 0.504 ns (T62), but that build's routed repair left setup at -0.690 ns and 422 slew or load misses, and the sign-off's slack failed by -0.825 ns on the scan port path from `scan_in[9]` into the partition, so the head keeps T55's tree. The same build from the flow's own clock tree stage (T63) showed the cause before any repair: the copies are clustered by place, so the FFT butterfly's operands and results sit behind copies 0.48 ns apart, and 22 paths missed setup at routed extraction (-0.62 ns in `u_fft.u_butterfly0`, -0.88 ns on `scan_out[15]`). The trial's balance step on T55's tree without copies (T64) stopped on a fault of its script. Runs T58 to T61, which read down to 3.865 ns and 0.484 ns, had post-clock-tree constraints from another trial and are not the flow's result. Earlier attempts: the views alone (T42, T47), spare flops joined after the tree (T57).
-- The balance step of the head plans no delay cell on the spared base: it measures a trial cell's shift against the branch's latency before the edit, and the edit drops the extracted wires of the net that it splits, so the shift reads negative (found in the trial; the trial reads the cell's own delay).
-- Revision C's layout (run C55, on revision B of the trial base T59) fails the sign-off's electrical check: 54 pins over the slew limit and 4 over the load limit at ss (from 105 and 10 on run C51). They lie on the nets for which the mapping finds no free repeater near: the reset selection's pin copy to the synchronizer's mux in the port band, the address and strobe registers' outputs, and the decodes of the port band, whose clusters hold one buffer and one inverter each. A mapping that builds the read decode beside the read-data registers from the address bits that the base's own repeaters carry there (branch `revc-ports`, commit bc401ec; run C60) routes clean on T59's revision B with 19 pins over slew and 2 over load at ss, and passes the sign-off's equiv, rtl and slack checks once the generated sign-off configuration names revision C's design (fixed in `flow/revc_signoff_toml.py`, run C61; C60's first run had compared it with revision A). On the head's base that mapping left 37 router markers (C62), so the head keeps C55's mapping. Revision C's full sign-off has not run.
-- On revision B of the head's own base (B13 on T55) revision C's stage with C51's mapping left 12 router markers and 15 antenna violations (run C56), and with C55's mapping and repeaters 15 markers and 19 antenna violations (run C57), so revision C has no clean layout on the base that the head builds.
-- Channel 1 keeps little routing margin with the spares: the same settings on a slightly different netlist failed global routing (run T56).
-- A CI rehearsal of commit 2496aa9 (later commits change records and documents only) on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed in `signoff/pending` (the flat clock tree, 4.187 ns, equal to T55), 59 minutes while other runs shared the machine (49 minutes alone for commit 989d73e), against CI's aim of 30 minutes.
-- `make signoff` has not run on the 1.2 base; the sign-off ran in full on its layouts instead (run T55s, see *Sign-off of the head's base* in the run record). `make signoff` would end with the clock tree check failed and revision C not built clean.
+What changed:
+
+- Spare cells at both levels (`flow/spares.tcl`, specification section *Spare cells*): clusters every 190 um so that every row point lies within 150 um of one (142.7 um at most at the top, 125.4 um in the partition), created after global placement, the gates and diodes tied and held, the flops on the clock roots and on the chains, and larger clusters beside the register file and the result link. The top holds 1,346 spares and 172 tie cells (3.24% of 41,562 cells), the partition 816 and 96 (2.10%). A check after every stage that changes cells stops the flow if a spare is lost or rewired, and has a bad case (`make check-spares-case`). Picture: `doc/images/kimono_acq_spares.png` (run record *Spare cells*).
+- The metal revision field: ID bits 15:8 come from eight tie cells, held through the tie fan-out repair, placed beside their read-data registers and checked to feed their own bit after every stage. ID still reads 0x4B41_0050 in revisions A and B. The top's final netlist with spares and tie cells is proved equal to the RTL.
+- The partition's views come from OpenROAD's extraction with the kit's resistance per cut, one corner a session, in the flow and the hand-off: `make view-insertion` passes at ss, tt and ff with 0 ps of difference from the flat check (finding 1 of the release 1.0 review, the views' part).
+- Revision B is rebuilt on the spared base by its scripted ECO (run B15 = B13): 381 cells added and 36 moved (417 of 1,200), the clock tree kept, the logic kept whole, the 5.0 ns budgets met.
+- Revision C's function (interface document, section *Revision C*): FULL in IRQ_STATUS and IRQ_ENABLE, and ID 0x4B41_01tt. Its RTL and bench changes are patches in `eco/revc/`; its bench passes 12 runs and catches 11 mutants of the change (`make revc-bench`, `make revc-mutants`). The bench found two faults of the first RTL: a stale full flag after a one-edge core reset, and DONE set by such a reset, which revisions A and B also show (design review C11, C12; the interface states the exception).
+- Revision C's stage (`make revc`): the change is mapped onto revision B's netlist and the nearest spares (`flow/eco_map.py`, `eco/revc/change.py`; 89 spares, 3 of them flops), the touched nets are routed with every other wire held and spliced into revision B's DEF, and the result is proved equal to revision C's synthesized RTL. On the trial base T59 it routes clean and passes the sign-off's slack, frozen (with `base_layers` kept), routing, antenna, equiv, rtl and clocks checks, and fails electrical at ss (runs C55, C60, C61). On this release's base it does not route clean (see *Open in release 1.2*).
+- A design review of the plan (C1 to C12) and the size row from the run (finding 2 of the release 1.1 review): 27,689 synthesized top cells (run T65) and 34,536 in the partition (run P24), 62,225 over both levels, against the first estimate of about 88,000, not padded; the sign-off's own count over both levels is 62,194.
+
+Figures of the release build (runs P24, T65, B15; sign-off unless marked):
+
+| Target (from the specification) | Limit or aim | Revision A | Revision B | Revision C | Release 1.1 (A) |
+|---|---|---|---|---|---|
+| setup slack at ss, every mode and corner | ≥ 0 | partition +0.554 ns, top +0.106 ns | +0.101 ns | no layout | +0.564 ns, +0.278 ns |
+| hold slack at ff and ss | ≥ 0 | partition +0.082 ns, top +0.074 ns | +0.073 ns | no layout | +0.109 ns, +0.074 ns |
+| workload power at tt (`power_mw`) | at most 255 mW | 249.03 mW, of which the partition 71.77 | 249.06 mW | | 249.1 mW |
+| clock latency and skew at the top level (sign-off clocks) | pass | 3.967 ns, 0.474 ns at ss | 3.973 ns, 0.474 ns | | pass |
+| insertion and skew flat over both levels at ss (`checks/clock_tree.sh`) | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, 0.572 ns | **4.195 ns**, 0.575 ns | | 3.807 ns, 0.430 ns |
+| partition views against flat (`make view-insertion`) | within 20 ps at every corner | 0 ps at ss, tt and ff | | | 32 to 50 ps early |
+| timing flat over both levels | setup and hold ≥ 0 | setup +0.106 ns at ss, hold +0.074 ns at ff; shift mode met | setup +0.101 ns at ss, hold +0.073 ns at ff, with its 5.0 ns budgets; shift mode met | | +0.278 ns, +0.074 ns |
+| static IR drop | ≤ 2% top, 1% partition | 0.722% (13.0 mV) | 0.722% | | 0.737% |
+| scan | 16 chains within 10% | 6.6% apart (944 to 1,006 flops), every chain shifts clean | 16 chains shift clean | | 5.7% |
+| spares | ≥ 1.5% of each level's cells, every row point within 150 um | top 3.24%, 142.7 um; partition 2.10%, 125.4 um | as revision A | 89 taken | none |
+| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 381 added, 36 moved | metal only; no clean layout | 429 |
+| outline | 3:2 at 55%, frozen | 3,557.64 × 2,380.00 um die | same | same | same |
+| DRC, LVS, antennas | clean | clean at both levels | clean | | clean |
+| equivalence of the final netlist to the RTL | proved | proved at both levels (the equivalence checker) | proved | | proved |
+| size | about 88,000 cells | 62,225 synthesized over both levels | | | 63,537 |
+
+### Open in release 1.2
+
+- **Flat clock tree** (`clock-tree` in `signoff/pending`): over both levels at ss the insertion reads 4.187 ns against the limit of 4.0 ns (aim 3.90 ns), and the skew 0.572 ns (limit 0.6 ns, aim 0.50 ns); 1.573 ns and 0.228 ns at ff. The sign-off's own clock check, which reads the top level, passes (3.967 ns, 0.474 ns). The latest registers lie behind the combiner's and the FFT datapath's clock gates, whose subtrees (1.9 ns behind `u_fft`'s gate) set the whole tree once the views give the partition's true latency. Tried: the views alone (T42, T47), spare flops joined after the tree (T57), copies of the large gates with balance bypasses (T58 to T63: 3.827 ns and 0.504 ns from a clean build, but the copies split the FFT butterfly's datapath between subtrees 0.48 ns apart and the routed repair could not close setup), and the balance step alone (T64, stopped on a script fault). What a next attempt needs: copies that keep each datapath behind one gate, or subtrees balanced to each other on the kit's extraction before routing, and room for the partition's scan output paths.
+- **Revision C** (`revision-c`): no clean layout on this base with every other wire held. The part that the spares cannot make metal-only is the reset of FULL and of the register file's `core_rst_seen` by the core's synchronizer output: every new branch between `u_core_reset.stage2` at (1,677, 753) um and `core_rst_seen` at (1,184, 775) um crosses channel 1 where the held wires fill met1 to met3. It needs no base-layer change, but one free track there, that is other nets' wires moved. The release commit's stage leaves 15 router markers and 19 antenna violations (C70, equal to C57); the head's stage, which also leaves out a spare with a marker beside it and joins spare diodes in the edit list, leaves 12 and 10 (C68, C69). Ten further attempts are in the run record (C56, C57, C62 to C69). On the trial base T59 revision C routes clean and misses the electrical check at ss (19 slew and 2 load pins). Revision C's full sign-off has not run, and it has no hand-off views.
+- The head's clock balance step plans no delay cell on the spared base: it measures a trial cell's shift against the branch's latency before the edit, and the edit drops the extracted wires of the net that it splits (found in the trial of branch `clock-gate-copies`, fixed there only).
+- The SRAMs' power figures rest on the kit's typical-only views and are estimates; glitch power is left out. Two mutants survive at the top and two at the partition (`tb/README.rst`). The clock gates take `test_mode` as their test enable, so faults on their enables are not seen by scan (design review W6).
+- CI leaves out revisions B and C and the full sign-off, and still takes about 50 minutes alone, against its aim of 30 minutes (see *Building*).
 
 ## Release 1.1: power recovery
 
@@ -90,7 +128,7 @@ At the top, 3,412 of 5,874 flops (58.1%, was 49.4%) and all 26 SRAM clock pins a
 
 ## Status of release 1.1
 
-Release 1.1 is the last signed-off release; the head's state is in *Release 1.2 (in progress)*.
+Release 1.1 was the signed-off release before release 1.2.
 
 | Configuration | Sign-off (`--release`, the lock judged) | Run |
 |---|---|---|
@@ -102,7 +140,7 @@ Own checks of that build, all passed: floorplan and scan, scan shift of all 16 c
 
 ### Open in release 1.1
 
-- In release 1.1, the partition's timing views put its registers 32 to 50 ps earlier than the flat check on the sign-off's parasitics (ss: -0.050 and -0.048 ns for the earliest and latest register; tt: -0.041 and -0.045; ff: -0.032 and -0.032), against the aim of 20 ps. `make view-insertion` fails on the release build for this, and `make signoff` at the commits after 236e6fb therefore ends with one own check failed. The cause is the router's extraction of the partition for its views. Views from OpenROAD's extraction (`ABSTRACT_EXTRACTOR = openroad`) agree to 1 ps, but the top built on them (run T42) read 4.052 ns of insertion flat at ss, over the 4.0 ns limit, so they are not the default; the top's tree has to be built for the partition's true latency first. The head makes the views from OpenROAD's extraction (see *Release 1.2 (in progress)*).
+- In release 1.1, the partition's timing views put its registers 32 to 50 ps earlier than the flat check on the sign-off's parasitics (ss: -0.050 and -0.048 ns for the earliest and latest register; tt: -0.041 and -0.045; ff: -0.032 and -0.032), against the aim of 20 ps. `make view-insertion` fails on the release build for this, and `make signoff` at the commits after 236e6fb therefore ends with one own check failed. The cause is the router's extraction of the partition for its views. Views from OpenROAD's extraction (`ABSTRACT_EXTRACTOR = openroad`) agree to 1 ps, but the top built on them (run T42) read 4.052 ns of insertion flat at ss, over the 4.0 ns limit, so they are not the default; the top's tree has to be built for the partition's true latency first. Release 1.2 makes the views from OpenROAD's extraction (see *Release 1.2*).
 - The SRAMs' power figures rest on the kit's typical-only views, which charge a deselected edge like an access: they are estimates. Glitch power is left out, since the activity comes from a simulation without cell delays.
 - Two mutants survive at the top: an SRAM port gate's enable stuck at 1, which changes only power (the gates' assertions and the clock gating unit bench catch it), and the peak tracker's unreachable case. Two survive at the partition, as in 1.0. `tb/README.rst` gives the reasons.
 - The new gates take `test_mode` as their test enable, like every gate of the design, so faults on their enables are not seen by scan (design review W6).
@@ -113,7 +151,7 @@ Own checks of that build, all passed: floorplan and scan, scan shift of all 16 c
 
 Release 1.0 is the design, scripts and constraints of commit 95e0db3, signed off from a `make signoff` run of commit 061a557 (partition P18, top T30, revision B B7): `acq_refine`, `kimono_acq` and `kimono_acq_revb` gave SIGNOFF PASS, and `signoff run --release` passed on each; the hand-off step ran as `make handoff` at 95e0db3 on that build. It drew 305.1 mW on the workload. To build it, clone the repository beside the project, `git checkout 95e0db3`, link `build/` to an empty folder and run `SIGNOFF_FLAGS=--release make signoff`. Its limits did not yet hold the power goal, which the lock of release 1.1 adds, so the lock check of that commit fails against the present locked limits.
 
-## Targets and results
+## Targets and results of release 1.1
 
 Figures of the release 1.1 build (runs P20, T43, B10, commit 236e6fb) unless marked; release 1.0's are in the git history of this file.
 
@@ -139,11 +177,11 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (57 minutes on this machine beside another build, in a rehearsal of commit 4033264 on a clean clone with the system's PATH and an empty HOME: 21 passed, 0 failed, 1 failed and listed; the later commits change records and documents only). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
-| `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revision B and its full sign-off, the project's own checks on both revisions, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (rehearsals on a clean clone with the system's PATH and an empty HOME: 49 minutes alone for commit 989d73e and 59 minutes beside other runs for commit 2496aa9, each 21 passed, 0 failed, 1 failed and listed; the later commits change records, documents and revision C's stage, which CI does not run). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
+| `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revisions B and C and their full sign-off, the project's own checks on every revision, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
-| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; the mapping adds spare repeaters on the nets that are too long for their drivers, and a spare whose output the base's wires cover, or that stands under a marker of the patched layout, is left out and the mapping tried again. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
+| `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; the mapping adds spare repeaters on the nets that are too long for their drivers, and a spare whose output the base's wires cover, that stands under a marker of the patched layout or has one beside it on a net that it joins, is left out and the mapping tried again; a gate pin left over an antenna rule gets the nearest free spare diode on its net in the next round. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |

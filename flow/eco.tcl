@@ -23,10 +23,10 @@ if {$::env(ECO_HOLD_TEST_MODE)} {
 }
 
 # Leave the setup of scan_en's paths out of the repair. The functional mode holds scan_en at 0 and the shift
-# mode times it at 40 ns, but timed at 100 MHz its path to the partition's scan enable read -0.9 ns (run T22),
-# and the repair set it apart and undid its rounds. It stays a signal here, not a constant, so that the repair
-# still mends the slew of its tree, which the sign-off judges in every mode: held at 0 (run T24), one net of it
-# was left at 1.05 ns.
+# modes hold it at 1, so no sign-off mode times it, but timed at 100 MHz its path to the partition's scan enable
+# read -0.9 ns (run T22), and the repair set it apart and undid its rounds. It stays a signal here, not a
+# constant, so that the repair still mends the slew of its tree, which the sign-off judges in every mode: held
+# at 0 (run T24), one net of it was left at 1.05 ns.
 set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]

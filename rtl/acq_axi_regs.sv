@@ -102,18 +102,15 @@ module acq_axi_regs (
     arvalid_pin <= axi_arvalid;
   end
 
-  // Sample the core's completion flag. These two flops have no reset, so that a completion
-  // during a reset of this domain is absorbed and does not set DONE after the release.
+  // Sample the core's completion flag. The flop has no reset, so that it follows the flag while this domain's
+  // reset holds the flag at 0, and no completion during that reset sets DONE after the release.
   logic done_toggle_seen;
-  logic core_rst_seen;
   logic done_event;
 
-  always_ff @(posedge clk_axi) begin
+  always_ff @(posedge clk_axi)
     done_toggle_seen <= core_done_toggle;
-    core_rst_seen    <= core_rst_n;
-  end
 
-  assign done_event = core_done_toggle != done_toggle_seen && core_rst_n && core_rst_seen;
+  assign done_event = core_done_toggle != done_toggle_seen;
 
   // Keep BUSY set for two cycles after the command pulse, by which time the core shows its own
   // busy flag.
@@ -122,14 +119,24 @@ module acq_axi_regs (
 
   assign busy = pending != 2'd0 || core_busy;
 
-  // Pick the next transaction, reads first
+  // Pick the next transaction, the one that has waited longer, and of two that began to wait at one edge the read
+  // The registered valids still show a request at its ready edge and the edge after, so those edges do not count
+  // as waiting. The write is marked older once it has waited at an edge with no read waiting, or beside a read
+  // that was taken, so that a stream of pipelined reads cannot hold it off.
   logic idle;
+  logic read_taken;
+  logic write_taken;
+  logic read_waiting;
+  logic write_waiting;
+  logic write_older;
   logic start_read;
   logic start_write;
 
-  assign idle        = !axi_awready && !axi_arready && !axi_bvalid && !axi_rvalid;
-  assign start_read  = idle && rst_early_n && arvalid_pin;
-  assign start_write = idle && rst_early_n && !arvalid_pin && awvalid_pin && wvalid_pin;
+  assign idle          = !axi_awready && !axi_arready && !axi_bvalid && !axi_rvalid;
+  assign read_waiting  = arvalid_pin && !axi_arready && !read_taken;
+  assign write_waiting = awvalid_pin && wvalid_pin && !axi_awready && !write_taken;
+  assign start_read    = idle && rst_early_n && read_waiting && !(write_waiting && write_older);
+  assign start_write   = idle && rst_early_n && write_waiting && (!read_waiting || write_older);
 
   // Decode the write
   logic [11:0] write_offset;
@@ -217,9 +224,15 @@ module acq_axi_regs (
       axi_rvalid  <= 1'b0;
       rresp_error <= 1'b0;
       axi_rdata   <= '0;
+      read_taken  <= 1'b0;
+      write_taken <= 1'b0;
+      write_older <= 1'b0;
     end else begin
       axi_awready <= start_write;
       axi_arready <= start_read;
+      read_taken  <= axi_arready;
+      write_taken <= axi_awready;
+      write_older <= write_waiting && !start_write && (write_older || !read_waiting || start_read);
 
       if (start_write)
         bresp_error <= write_error;

@@ -216,4 +216,18 @@ module acq_combiner (
   combiner_clock: assert property (@(clk) !clk && rst_n && !test_mode
                                    |=> !clk || gated_clk == $past(in_valid || search_start || busy));
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been seen, since a random power-up state can trip them before that
+  bit reset_seen;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  // Check that the bank is never read and written in one cycle
+  always_ff @(posedge gated_clk)
+    if (rst_n && reset_seen) assert (!(read_request && write_request));
+
+  // Check that no point of another bin joins those in flight
+  always_ff @(posedge gated_clk)
+    if (rst_n && reset_seen && in_valid && busy) assert (bin == point_bin);
+`endif
+
 endmodule

@@ -95,4 +95,14 @@ module acq_peak_tracker (
   assign runner_phase = runner.phase;
   assign runner_bin = runner.bin;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been seen, since a random power-up state can trip them before that
+  bit reset_seen;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  // Check the candidate order
+  always_ff @(posedge clk)
+    if (rst_n && reset_seen && valid) assert (first_metric >= second_metric);
+`endif
+
 endmodule

@@ -258,4 +258,17 @@ module acq_refine_feed
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been seen, since a random power-up state can trip them before that
+  bit reset_seen;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  // Check that a pass starts with its words fetched and never runs out of them
+  always_ff @(posedge clk)
+    if (rst_n && reset_seen) begin
+      if (start) assert (!streaming && ahead_issued == 2'd3 && !code_tag_valid && code_valid_delay == 3'b000);
+      if (chip_emit && chip_index == 5'd31) assert (next_full);
+    end
+`endif
+
 endmodule

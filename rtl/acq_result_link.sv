@@ -71,4 +71,14 @@ module acq_result_link (
   always_ff @(posedge clk)
     if (pop) result_data <= entry_view[read_pointer];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been seen, since a random power-up state can trip them before that
+  bit reset_seen;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  // Check that no record is pushed into a full FIFO
+  always_ff @(posedge clk)
+    if (rst_n && reset_seen) assert (!(push && full));
+`endif
+
 endmodule

@@ -100,6 +100,7 @@ module acq_sequencer
 
   logic        command_seen;
   logic        command;
+  logic        complete;
   logic [3:0]  wait_count;
 
   logic [7:0]  last_bin_q;
@@ -177,13 +178,25 @@ module acq_sequencer
     end
   end
 
+  // Flip the completion flag
+  // Only the register domain's reset clears the flag, so that a core reset can neither cancel a completion that
+  // came before its edge 4 nor read as one in the register domain. The terms follow the state machine below.
+  assign complete = rst_n && ((state == IDLE && command && !cmd_bits[0] && !cmd_bits[2] && !cmd_bits[3]) ||
+                              (state == CAPTURE && captured) ||
+                              (state == SEARCH_FINISH && record_push) ||
+                              (state == REFINE_TAPS && !record_valid && !tap_held && tap_count == 7'(TAPS)));
+
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) core_done_toggle <= 1'b0;
+    else if (complete) core_done_toggle <= !core_done_toggle;
+  end
+
   // Run the commands
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
       core_busy <= 1'b0;
-      core_done_toggle <= 1'b0;
       burst_valid <= 1'b0;
       capture_arm <= 1'b0;
       code_allow <= 1'b1;
@@ -255,7 +268,6 @@ module acq_sequencer
               // CODE completes at once
               code_restart <= cmd_bits[1];
               core_busy <= 1'b0;
-              core_done_toggle <= !core_done_toggle;
             end
           end
         end
@@ -264,7 +276,6 @@ module acq_sequencer
           if (captured) begin
             burst_valid <= 1'b1;
                   core_busy <= 1'b0;
-            core_done_toggle <= !core_done_toggle;
             state <= IDLE;
           end
         end
@@ -343,7 +354,6 @@ module acq_sequencer
             burst_to_fft <= 1'b0;
             code_to_fft <= 1'b0;
             core_busy <= 1'b0;
-            core_done_toggle <= !core_done_toggle;
             state <= IDLE;
           end
         end
@@ -405,7 +415,6 @@ module acq_sequencer
             code_to_feed <= 1'b0;
             tap_enable <= 1'b0;
             core_busy <= 1'b0;
-            core_done_toggle <= !core_done_toggle;
             state <= IDLE;
           end
         end
@@ -414,5 +423,15 @@ module acq_sequencer
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // Hold the checks off until the reset has been seen, since a random power-up state can trip them before that
+  bit reset_seen;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  // Check that a PASS record always finds the record register free
+  always_ff @(posedge clk)
+    if (rst_n && reset_seen && state == REFINE_PASS && pass_done) assert (record_free);
+`endif
 
 endmodule

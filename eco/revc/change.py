@@ -123,7 +123,6 @@ def build(mapper, design):
     tie = "u_axi_regs.u_metal_revision.g_bit[0].u_tie"
     tie_net = design.instances[tie][1]["LO"] if tie in design.instances else None
     edits = [
-        (design.registers["u_axi_regs.core_rst_seen"], "D", core_running),
         (design.registers["u_axi_regs.axi_irq"], "D", irq_next),
         (design.registers["u_axi_regs.axi_rdata[1]"], "D", data_next),
     ]

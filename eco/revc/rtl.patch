@@ -21,20 +21,7 @@
    ) u_metal_revision (
      .revision (metal_revision)
    );
-@@ -108,9 +111,11 @@
-   logic core_rst_seen;
-   logic done_event;
- 
-+  // A reset pulse that the core's synchronizer sees at one edge holds the reset register low between two edges
-+  // of this clock, so the synchronizer's output is sampled as well
-   always_ff @(posedge clk_axi) begin
-     done_toggle_seen <= core_done_toggle;
--    core_rst_seen    <= core_rst_n;
-+    core_rst_seen    <= core_rst_n && core_rst_early_n;
-   end
- 
-   assign done_event = core_done_toggle != done_toggle_seen && core_rst_n && core_rst_seen;
-@@ -169,6 +174,8 @@
+@@ -171,6 +174,8 @@
    logic        read_error;
    logic        irq_done;
    logic        irq_enable;
@@ -43,7 +30,7 @@
  
    assign read_offset = {araddr_pin, 2'b00};
  
-@@ -180,8 +187,8 @@
+@@ -182,8 +187,8 @@
        OFFSET_CMD:         read_value = '0;
        OFFSET_STATUS:      read_value = core_rst_n ? {28'd0, capture_armed, burst_valid, 1'b0, busy}
                                                    : 32'h0000_0002;
@@ -54,7 +41,7 @@
        OFFSET_DROPPED:     read_value = {16'd0, dropped};
        OFFSET_CODE_COUNT:  read_value = {16'd0, code_count};
        OFFSET_CODE_START:  read_value = {24'd0, code_start};
-@@ -251,6 +258,8 @@
+@@ -259,6 +264,8 @@
        pending     <= '0;
        irq_done    <= 1'b0;
        irq_enable  <= 1'b0;
@@ -63,7 +50,7 @@
        code_start  <= '0;
        srch_offset <= '0;
        dopp_start  <= '0;
-@@ -276,9 +285,25 @@
+@@ -284,9 +291,25 @@
        else if (do_write && write_offset == OFFSET_IRQ_STATUS && write_strobe[0] && write_data[0])
          irq_done <= 1'b0;
  
@@ -90,7 +77,7 @@
            OFFSET_CODE_START:  code_start  <= 8'(merge_lanes({24'd0, code_start}, write_data, write_strobe));
            OFFSET_SRCH_OFFSET: srch_offset <= 13'(merge_lanes({19'd0, srch_offset}, write_data, write_strobe));
            OFFSET_DOPP_START:  dopp_start  <= merge_lanes(dopp_start, write_data, write_strobe);
-@@ -298,7 +323,7 @@
+@@ -306,7 +329,7 @@
      if (!rst_n)
        axi_irq <= 1'b0;
      else

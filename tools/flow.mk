@@ -45,3 +45,15 @@ equivalence-revb:
 equivalence-revc:
 	EQCHECK_NAME=kimono_acq_revc EQCHECK_DESIGN=$(FLOW_ROOT)/designs/kimono_acq_revc.json \
 	  bash $(TOOLS_DIR)eqcheck_level.sh kimono_acq $(REVC_WORK)/results/6_final.v
+
+# Register file bench at both tap counts; the second runs even when the first fails
+.PHONY: regfile-bench
+regfile-bench:
+	bash $(TOOLS_DIR)regfile_bench.sh --taps 80; status=$$?; \
+	  bash $(TOOLS_DIR)regfile_bench.sh --taps 8 || status=1; exit $$status
+
+# The same bench on revision C's patched copy
+.PHONY: regfile-bench-revc
+regfile-bench-revc: revc-sources
+	bash $(TOOLS_DIR)regfile_bench.sh --sources $(REVC_SOURCES) --taps 80; status=$$?; \
+	  bash $(TOOLS_DIR)regfile_bench.sh --sources $(REVC_SOURCES) --taps 8 || status=1; exit $$status

@@ -102,6 +102,7 @@ own() {
     verdict "$name" FAIL
   fi
 }
+own regfile-bench make regfile-bench
 own floorplan-and-scan make check-floorplan
 own scan-shift make scan-shift
 own clock-tree bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq"
@@ -121,6 +122,7 @@ own revb-equivalence make equivalence-revb
 # Run each later revision's scan shift, and its clock trees and timing flat with revision B's budgets
 for revision in revb revc; do
   [[ $revision == revc ]] && own revc-mutants make revc-mutants
+  [[ $revision == revc ]] && own revc-regfile-bench make regfile-bench-revc
   [[ $revision == revc ]] && own revc-equivalence make equivalence-revc
   own $revision-scan-shift make $revision-scan-shift
   own $revision-clock-tree env FLAT_OUT_ROOT=build/checks/clock_tree_$revision \

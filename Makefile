@@ -25,6 +25,7 @@ help:
 	@echo "make scan-shift   shift every scan chain of the final netlists"
 	@echo "make clock-tree   insertion delay and skew of both levels' trees, flat"
 	@echo "make flat-timing  setup and hold flat across both levels, in each mode at the slow and fast corners"
+	@echo "make clock-offset the offset between the two clock pins that the crossings tolerate"
 	@echo "make power-sources  supply feed points of both levels' sign-off, from the routed top"
 	@echo "make revb         revision B, the ECO on the routed top, with its DEF, GDS, netlist and pictures"
 	@echo "make signoff      both levels built from their sources, the full sign-off of each and every own check"
@@ -83,7 +84,7 @@ $(foreach level,$(LEVELS),timing-$(level)): timing-%:
 # timing flat across both levels
 PARTITION_RESULTS = $(call results,acq_refine)
 TOP_RESULTS = $(call results,kimono_acq)
-.PHONY: scan-shift clock-tree flat-timing
+.PHONY: scan-shift clock-tree flat-timing clock-offset
 scan-shift:
 	STITCH_LOG=$(FLOW_BUILD)/acq_refine/logs/sky130hd/acq_refine/base/3_3_place_gp.log \
 	  bash checks/scan_shift/run.sh acq_refine $(PARTITION_RESULTS)/6_final.v
@@ -99,6 +100,11 @@ clock-tree:
 
 flat-timing:
 	bash checks/flat_timing.sh $(TIMING_FOLDERS)
+
+# Largest offset between the clk_core and clk_axi pins that the crossings tolerate at ss and ff, for the
+# integration notes
+clock-offset:
+	bash checks/clock_offset.sh $(TIMING_FOLDERS)
 
 # The partition's insertion in its timing view of each corner against the flat check, and the bad case that it
 # must reject: the slow view given for every corner

@@ -210,5 +210,5 @@ The architecture plan was reviewed before design work by reviewers who had only 
    * - C12
      - The same short core reset pulse, seen at a core edge that coincides with a ``clk_axi`` edge, holds the core's reset register low between two ``clk_axi`` edges. The register file never samples it, so the reset of the core's completion toggle from 1 to 0 reads as a completion and sets DONE, which the interface forbids. This is in revisions A and B as released. Found by revision C's bench, not by the review.
      - medium
-     - Revision C samples the synchronizer's output together with the reset register (one rewired D input, no new cell). Revisions A and B keep their frozen function, and the interface states the exception for them.
-     - revision C's bench, the ``full`` run's short reset pulses; the README's open items for revisions A and B
+     - In every revision the core's completion flag is a register that only the register domain's reset clears, and the register file no longer masks it with the core's reset, so a core reset can neither make up a completion nor cancel one that came before its edge 4 (release 1.3, a new RTL freeze of revisions A and B).
+     - revision C's bench, the ``full`` run's short reset pulses; the register file bench's reset runs at TAPS 80 and 8 in revisions A and C

@@ -70,7 +70,7 @@ Code link
      - out
      - The engine accepts a word at an edge where ``code_valid`` and ``code_ready`` are both 1.
 
-``code_ready`` is 1 while the core domain is out of reset and no search or refine command is running. A word that is accepted is written to the code store at the word address of the write pointer, which then advances by one and wraps from 255 to 0. The pointer is 0 after a core reset, and a CODE command sets it to ``CODE_START``. ``CODE_COUNT`` counts the words stored since the last CODE command or core reset. The store keeps its contents through a reset, but no word is guaranteed to be stored unless it was accepted.
+``code_ready`` is 1 while the core domain is out of reset and no search or refine command is running. A word that is accepted is written to the code store at the word address of the write pointer, which then advances by one and wraps from 255 to 0. The pointer is 0 after a core reset, and a CODE command sets it to ``CODE_START``. A word taken up to the ``clk_core`` edge before a CODE command's handshake goes to the old pointer. From the handshake edge on, words go from ``CODE_START`` and are counted in ``CODE_COUNT``. ``CODE_COUNT`` counts the words stored since the last CODE command or core reset. The store keeps its contents through a reset, but no word is guaranteed to be stored unless it was accepted.
 
 Result link
 -----------
@@ -131,7 +131,7 @@ A search gives one BIN record per Doppler bin in bin order, then PEAK and RUNNER
 AXI4-Lite register file
 -----------------------
 
-The AXI4-Lite slave runs on ``clk_axi`` with 12-bit addresses and 32-bit data. Address bits 1:0 are ignored. It takes a write only when the address and the data are both offered, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. It serves one transaction at a time. When a read and a write are both waiting at the same edge, the read is served first. The response of a write comes after its effect, so that a read issued after ``axi_bvalid`` sees the new value. ``axi_wstrb`` selects the byte lanes that a write changes. A write to a read-write register with no lane set changes nothing and is answered OKAY.
+The AXI4-Lite slave runs on ``clk_axi`` with 12-bit addresses and 32-bit data. Address bits 1:0 are ignored. It takes a write only when the address and the data are both offered, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. A write takes effect at the ``clk_axi`` edge at which they rise, one edge before its handshake. It serves one transaction at a time. Because the inputs are registered at the pins, a request waits from the ``clk_axi`` edge after the first edge at which its valid is sampled high, and a write from the edge after both ``axi_awvalid`` and ``axi_wvalid`` have been sampled high. Of a read and a write that both wait, the one that began to wait first is served first, and of two that began at the same edge, the read. A master that offers its next read before it takes the previous read's response therefore holds a waiting write off for at most the read that is being served, and the same holds for a waiting read beside a stream of writes. The response of a write comes after its effect, so that a read issued after ``axi_bvalid`` sees the new value. ``axi_wstrb`` selects the byte lanes that a write changes. A write to a read-write register with no lane set changes nothing and is answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ Bits not listed read as 0 and ignore writes. ``axi_rresp`` and ``axi_bresp`` are
 Commands
 ~~~~~~~~
 
-A command is accepted only when the engine is idle. BUSY is 1 from the accepting write's response until the command completes, and DONE is set when it completes. A command that a core reset ends does not set DONE. The settings that a command uses are copied into the core domain when it is accepted, so you can write the next settings at once.
+A command is accepted only when the engine is idle. BUSY is 1 from the accepting write's response until the command completes, and DONE is set when it completes. A command that completed before the core domain's edge 4 sets DONE, and one that the reset ends does not. A command whose write takes effect one ``clk_core`` cycle before a core reset's edge 4 may be ended or carried out in full after the reset. BUSY and DONE show which. The settings that a command uses are copied into the core domain when it is accepted, so you can write the next settings at once.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +238,8 @@ A command is accepted only when the engine is idle. BUSY is 1 from the accepting
      - Action
      - Completes
    * - CAPTURE
-     - Arms a capture. The next 2,048 sample words are stored in the burst store, word 0 first. Clears DROPPED.
-     - when word 2,047 is stored; BURST_VALID is then 1
+     - Arms a capture. The next 2,048 sample words are stored in the burst store, word 0 first. Word 0 is the word taken at the ``clk_core`` edge just before the CMD write's handshake. Clears DROPPED and BURST_VALID.
+     - when word 2,047 is stored, at the second ``clk_core`` edge after the one at which it is taken; BURST_VALID is then 1
    * - CODE
      - Sets the code write pointer to CODE_START and clears CODE_COUNT.
      - at once
@@ -262,7 +262,7 @@ Resets of one domain
      - Core domain
      - Register domain
    * - ``rst_core_n`` alone
-     - Aborts a capture, search or refine. Empties the result FIFO and drops ``result_valid``. Holds ``code_ready`` low. Sample words are lost uncounted. DROPPED, CODE_COUNT, BURST_VALID and the code pointer are cleared.
+     - Aborts a capture, search or refine. Empties the result FIFO and drops ``result_valid``. Holds ``code_ready`` low. Sample words are lost uncounted. DROPPED, CODE_COUNT, BURST_VALID and the code pointer are cleared. The burst store's contents are then undefined.
      - Keeps answering. STATUS reads CORE_RESET = 1 and BUSY = 0. A CMD write gets SLVERR. Settings keep their values.
    * - ``rst_axi_n`` alone
      - A running command goes on with its copied settings and completes normally. No new command can arrive.
@@ -309,7 +309,6 @@ Resets in revision C:
 
 - ``rst_axi_n``: FULL and IRQ_ENABLE.FULL take 0 at the register domain's edge 4 and stay 0 while its logic is in reset. At the first ``clk_axi`` edge at which the logic runs (edge 4 after release), FULL is set if the FIFO is full then or was full at the ``clk_core`` edge 10 ns before.
 - ``rst_core_n``: the core domain's logic is reset from its edge 4, which empties the FIFO. FULL is cleared at every ``clk_axi`` edge that comes after the core domain's edge 2 and up to its edge 3 after release, whatever the FIFO held. A pin pulse that the synchronizer sees at a single ``clk_core`` edge therefore still clears FULL, in either phase of the two clocks. From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
-- A command that a core reset ends sets no DONE, whatever the reset's length. Revisions A and B sample only the core's reset register for this, so a reset pin pulse that the core's synchronizer sees at a single ``clk_core`` edge can, in one phase of the two clocks and with the core's completion flag at 1, set DONE in revisions A and B. Revision C also samples the synchronizer's output.
 - FULL acts as a level, not an event: after a reset of the register domain alone, a FIFO that stayed full sets it again at the first edge at which the logic runs, and the first read returns 1.
 
 Test pins

@@ -137,7 +137,7 @@ Sideband combiner
 
 The magnitude of a point is ``|x.re| + |x.im|``, 17 bits. The upper sideband runs first and keeps ``U[tau] = mag_upper >> 1`` (16 bits). The lower sideband then gives the metric ``M[tau] = 2 * U[tau] + mag_lower`` (18 bits) of code phase ``tau`` in the bin.
 
-The last inverse stage delivers the metrics in 512 cycles, cycle ``a`` = 0 to 511 giving phases ``a``, ``a + 512``, ``a + 1024`` and ``a + 1536``. Of these four, the two largest are passed on in order: first the larger, and of two equal metrics the lower phase. They then enter the peak tracker, the first before the second.
+The last inverse stage delivers the metrics in 512 cycles, cycle ``a`` = 0 to 511 giving phases ``a``, ``a + 512``, ``a + 1024`` and ``a + 1536``. Of these four, the first two in order of metric, larger first and of equal metrics the lower phase first, are passed on in that order. They then enter the peak tracker, the first before the second.
 
 Peak tracker
 ~~~~~~~~~~~~
@@ -150,7 +150,7 @@ The tracker holds a peak ``P`` and a runner-up ``R``, each a metric, phase and b
     elif c.metric > R.metric and c is not in the neighbourhood of P:
         R = c
 
-A displaced peak that lies in the new peak's neighbourhood is dropped, and a runner-up that was accepted stays even if a later peak lands next to it. PEAK and RUNNER report ``P`` and ``R`` after the last bin. A RUNNER record of all zeros means that none was found.
+A displaced peak that lies in the new peak's neighbourhood is dropped, and a runner-up that was accepted stays even if a later peak lands next to it. PEAK and RUNNER report ``P`` and ``R`` after the last bin. A RUNNER record whose fields are all 0 means that none was found.
 
 Doppler bins
 ~~~~~~~~~~~~
@@ -906,6 +906,8 @@ Clocks, resets and test
 ``clk_core`` clocks everything but the AXI4-Lite slave and its register file, which run on ``clk_axi``. The two clocks are timed together as related clocks, so the crossings between them need no synchronizer. Each reset is asserted and released through a two-flop synchronizer on its own clock, followed by one register, and then acts as a synchronous reset, so every register that crosses between the domains and every port output changes only on a clock edge, on paths that timing analysis checks. Clock gates are open while their domain is in reset, except those of the SRAM wrappers and the result link's entries, behind which nothing is reset.
 
 A command written on ``clk_axi`` reaches the core as a pulse one ``clk_axi`` cycle long that the core detects on its rising edge. The register domain holds BUSY from the accepting write until the core reports completion, so two commands never meet in the core, and a command written while the core is in reset gets SLVERR. The core ignores the command lines while the register domain is in reset.
+
+The core reports each completion by flipping ``core_done_toggle``, a register that only the register domain's reset clears, and the register file sets DONE at the first ``clk_axi`` edge at which the flag differs from its copy of the edge before. A core reset therefore neither cancels a completion that came before its edge 4 nor reads as one. While the register domain is in reset the flag is held at 0 and its copy follows it, so a completion during that reset sets no DONE after the release.
 
 Clock gates stop the FFT datapath, the averager, the combiner and each tap group when they are idle, and the SRAM ports and the result link's entries in every cycle without an access. In shift mode, ``test_mode`` holds every gate open and bypasses the reset synchronizers. The 16 scan chains are balanced within 10% and shared between the levels by flop count. A chain never ends on a synchronizer's first flop.
 

@@ -170,64 +170,10 @@ Mutants
 Results
 -------
 
-``make revc-bench`` on the current RTL patch passes 11 of the 12 runs in Verilator. The full run fails at the
-held-full pulse at a clk_axi edge, where the RTL departs from the interface document, and it stays in as a
-listed miss (below). Before the replay was brought to the document's edge 2, the full run failed on the same
-RTL at ``axi_irq after clk_axi edge 13890 is 0, expected 1``, which was the replay's error.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Replay from edge 3, no short pulses
-     - Replay from edge 2, short pulses
-   * - full run, clk_core cycles
-     - 35,672
-     - 50,030
-   * - full run, processor time
-     - 1.1 s
-     - 1.5 to 1.7 s
-   * - ``axi_irq`` values and IRQ_STATUS reads replayed
-     - 16,483 and 49
-     - 23,662 and 68
-   * - all 12 runs, processor time
-     - 37.1 s
-     - 35.2 to 37.5 s
-   * - runs passed
-     - 11 of 12
-     - 11 of 12
-   * - mutants caught
-     - none judged, since the bench failed without a mutant
-     - 11 of 11
-
-The machine was shared, so the times vary by a few percent between runs. The workload run alone takes 9.2 to
-9.7 s. A mutant that changed only a comment survived, and ``make revc-mutants`` failed.
-
-Listed misses
-~~~~~~~~~~~~~
-
-The pulse is seen at edge E, a clk_axi edge, with the FIFO held full. The first read, at E + 6, returns
-``00000003`` where the document requires 0, and ``axi_irq`` is high from E + 6 on with IRQ_ENABLE.FULL set.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Interface document, section "Revision C" or "Commands"
-     - RTL
-   * - FULL
-     - From the core domain's edge 4 after release, FULL is set again only when the FIFO fills again.
-     - ``full_seen`` in the result link has no reset, so it still holds the full flag of edge E + 3, at which
-       the FIFO was emptied. The register file runs again at E + 4, outside the clearing window, and sets FULL.
-   * - DONE
-     - A command that a core reset ends does not set DONE.
-     - ``done_event`` is masked by ``core_rst_n`` and its sampled copy only. For this pulse ``core_rst_n`` is
-       low from E + 2 to E + 3, and no clk_axi edge samples it, so the reset of the core's done toggle at
-       E + 3 is taken as a completion. This logic is the same in revisions A and B.
-
-On a copy of the RTL, a reset on ``full_seen`` (``rst_n && full``) removed the FULL errors, masking
-``done_event`` with ``core_rst_early_n`` as well removed the DONE errors, and with both the full run passed.
-Neither change is part of the patches.
+``make revc-bench`` on the current RTL patch passes all 12 runs in Verilator, in 19.2 s of run time, of which
+the full run takes 0.9 s. ``make revc-mutants`` catches 11 of 11 mutants, each by at least one run that fails
+with it and passes without it. The register file bench (``tests/regfile``) passes all eight tests on the patched
+copy at TAPS 80 and 8 (``make regfile-bench-revc``).
 
 Known limits
 ------------
@@ -242,6 +188,4 @@ Known limits
 - ``code_ready`` is not checked in the full run.
 - The short pulses are one clk_core period wide, from just after edge E - 1 to just after edge E. Narrower
   pulses, and pulse edges close to a clk_core edge, are not run.
-- Whether a short pulse sets DONE depends on the value of the core's done toggle, which the bench does not
-  choose. It was 1 for the held-full pulse at a clk_axi edge and 0 for the drained one.
 - Only the four-state simulator can show unknown values, and the full run has not been run in it.

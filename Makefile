@@ -19,6 +19,7 @@ help:
 	@echo "make cases        regenerate the test cases from the reference model"
 	@echo "make unit         model self-tests, the FFT bank mapping check, the FFT and clock gating unit benches"
 	@echo "make bench        every testbench run on the RTL"
+	@echo "make assertion-faults  each restored unit assertion fires on its own fault"
 	@echo "make function     sign-off of both levels' RTL, bench, coverage and mutants"
 	@echo "make flow         both levels from synthesis through routing and GDS, with the partition's views"
 	@echo "make ci           what CI runs (tests/ci.sh): all of the above, then early sign-off and own checks"
@@ -48,6 +49,11 @@ unit:
 
 bench:
 	bash tb/run_bench.sh
+
+# Each unit assertion that a random power-up state once tripped must fire on a fault of its own
+.PHONY: assertion-faults
+assertion-faults:
+	bash tests/assertions/run_faults.sh
 
 # Sign-off groups that need only the sources
 .PHONY: $(foreach level,$(LEVELS),function-$(level))

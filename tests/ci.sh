@@ -65,6 +65,7 @@ step "model and unit checks" make unit
 step "function sign-off, top" make function-kimono_acq
 step "four-state simulation" make fourstate
 step "register file bench, revisions A and C" make regfile-bench regfile-bench-revc
+step "unit assertions on their faults" make assertion-faults
 
 # Judge the partition while the top is built: its function sign-off beside the whole flow, and its early
 # sign-off, flow gate and sign-off timing once it is routed

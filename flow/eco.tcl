@@ -109,6 +109,90 @@ proc apply_clock_plan {path} {
   puts "eco: [llength $new_cells] clock cells added or sized up on [llength $entries] branches: [join $new_cells {, }]"
   return [llength $new_cells]
 }
+# Route again the nets whose wires run far round their cells
+# Where global routing met a full channel 1, a few nets went round it by millimetres, and the antenna repair after
+# detailed routing hung diodes and open-output gates on the detour (run T66: net19911 ran 4.78 mm for 0.62 mm
+# between its cells, 0.76 pF that cost the butterfly's operands 2 ns at ss, and the repair ended at -0.62 ns).
+# Routed again on the finished route, without those cells, ten such nets took 0.5 to 1.0 mm and the repair met
+# setup (run T67). The span counts whole cells, so a net into an SRAM counts the macro's outline; taken by pin,
+# the two SRAM data nets also counted, and the repair's first round left five markers (run T68). Spares and
+# tie nets are left alone.
+proc detoured_nets {factor allowance} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set length [expr {[[$net getWire] getLength] / double($units)}]
+    if {$length < $allowance} continue
+    set xs {}
+    set ys {}
+    set tied 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[antenna_cell $inst]} continue
+      if {[string match *conb* [[$inst getMaster] getName]]} { set tied 1 }
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    if {$tied || [llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                     - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$length > $factor * $span + $allowance} { lappend found [list $net $length $span] }
+  }
+  return $found
+}
+
+# A diode, or a gate of the antenna repair whose every output is open, that is no spare
+proc antenna_cell {inst} {
+  if {[string match spare_* [$inst getName]]} { return 0 }
+  if {[string match *__diode* [[$inst getMaster] getName]]} { return 1 }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} { return 0 }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+if {[info exists ::env(ECO_DETOUR_FACTOR)] && $::env(ECO_DETOUR_FACTOR) ne ""} {
+  set detours [detoured_nets $::env(ECO_DETOUR_FACTOR) 300.0]
+  if {[llength $detours]} {
+    remove_fillers
+    global_route -start_incremental
+    set dropped 0
+    foreach entry $detours {
+      lassign $entry net length span
+      puts [format "eco: %s routed %.0f um for %.0f um between its pins" [$net getName] $length $span]
+      foreach iterm [$net getITerms] {
+        if {[antenna_cell [$iterm getInst]]} {
+          odb::dbInst_destroy [$iterm getInst]
+          incr dropped
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DIR)/detour_route_drc.rpt -verbose 1
+    set block [ord::get_db_block]
+    foreach entry $detours {
+      set net [lindex $entry 0]
+      puts [format "eco: %s now %.0f um" [$net getName] [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]]
+    }
+    puts "eco: [llength $detours] detoured nets routed again, [expr {$dropped}] antenna cells on them removed"
+  }
+}
+
 set clock_cells_added 0
 if {[info exists ::env(ECO_CLOCK_PLAN)] && $::env(ECO_CLOCK_PLAN) ne ""} {
   set clock_cells_added [apply_clock_plan $::env(ECO_CLOCK_PLAN)]

@@ -256,6 +256,10 @@ route-$(1): synth-$(1)
 	$(call spare_check,$(1),$(call results,$(1))/5_route.odb,$(FLOW_BUILD)/$(1)/eco)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds-$(1)
 
+# The first round of the top's repair routes again each net whose wires run more than three times the span of its
+# cells, and 300 um, beyond it (flow/eco.tcl)
+ECO_DETOUR_FACTOR_kimono_acq = 3
+
 # The repair runs once more, in a session of its own on the database that the first wrote, where the first round
 # leaves slew or load misses: on the balanced top (run T30) it left one net at 1.07 ns, and a second round mended it
 eco-$(1):
@@ -263,12 +267,13 @@ eco-$(1):
 	$(if $(BALANCE_$(1)),$(clock_balance))
 	for round in 1 2; do \
 	  plan=$(if $(BALANCE_$(1)),$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl); [ $$$$round = 1 ] || plan=; \
+	  detour=$(ECO_DETOUR_FACTOR_$(1)); [ $$$$round = 1 ] || detour=; \
 	  log=$(FLOW_BUILD)/$(1)/eco/eco_$$$$round.log; \
 	  ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
 	  ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" \
 	  FILL_CELLS="$(FILL_CELL_LIST)" ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
 	  ECO_HOLD_TEST_MODE=$(ECO_HOLD_TEST_MODE_$(1)) \
-	  ECO_CLOCK_PLAN=$$$$plan PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  ECO_CLOCK_PLAN=$$$$plan ECO_DETOUR_FACTOR=$$$$detour PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep -h '^eco:' $$$$log; \
 	  grep -qE '^eco: left [0-9]+ antenna violations, [1-9][0-9]* slew or load misses' $$$$log || break; \

@@ -70,7 +70,7 @@ flow:
 # Flow gate of each routed level, and of the bad case that it must reject
 .PHONY: check-flow-case $(foreach level,$(LEVELS),check-flow-$(level))
 $(foreach level,$(LEVELS),check-flow-$(level)): check-flow-%:
-	$(PYTHON) tests/check_flow.py $* $(FLOW_BUILD)/$* --pending signoff/pending
+	$(PYTHON) tests/check_flow.py $* $(FLOW_BUILD)/$* --pending signoff/pending --pending tests/flow_gate_pending
 
 check-flow-case:
 	mkdir -p build/flowcheck

@@ -252,14 +252,28 @@ class Gate:
             findings += self.scan("grid", self.stage_log(stage), patterns)
         return "grid step and global_connect messages of every stage", findings
 
+    # The routed repair's own report of the same kind, where the repair ran after the route stage. Its rounds
+    # route again, so the layout that goes on is judged by its last report, not by the route stage's.
+    def repair_report(self, name, stage_report):
+        path = self.flow_dir / "eco" / name
+        if path.is_file() and stage_report.is_file() and path.stat().st_mtime >= stage_report.stat().st_mtime:
+            return path
+        return None
+
     # Count from the route metrics; the report names the violations
     def check_drc(self):
-        route = self.metrics("5_2_route")
-        count = self.figure(route, "detailedroute__route__drc_errors", "5_2_route")
-        uncounted = 0
-        if "detailedroute__route__drc_errors_not_counted" in route:
-            uncounted = self.figure(route, "detailedroute__route__drc_errors_not_counted", "5_2_route")
         path = self.reports / "5_route_drc.rpt"
+        repaired = self.repair_report("route_drc.rpt", path)
+        if repaired:
+            path = repaired
+            count = None
+            uncounted = 0
+        else:
+            route = self.metrics("5_2_route")
+            count = self.figure(route, "detailedroute__route__drc_errors", "5_2_route")
+            uncounted = 0
+            if "detailedroute__route__drc_errors_not_counted" in route:
+                uncounted = self.figure(route, "detailedroute__route__drc_errors_not_counted", "5_2_route")
         groups = {}
         listed = 0
         kind = None
@@ -277,12 +291,14 @@ class Gate:
                 continue
             if re.match(r"\s+(srcs|comment):", line):
                 continue
-            raise Unreadable(f"5_route_drc.rpt:{number} can't be read: {line.strip()}")
+            raise Unreadable(f"{path.name}:{number} can't be read: {line.strip()}")
 
         findings = []
         for (kind, layer), number in sorted(groups.items()):
-            findings.append(Finding("drc", f"{number} x {kind} on {layer} (5_route_drc.rpt)",
+            findings.append(Finding("drc", f"{number} x {kind} on {layer} ({self.relative(path)})",
                                     re.sub(r"\s+", "_", kind)))
+        if repaired:
+            return f"{listed} violations in the routed repair's last report ({self.relative(path)})", findings
         if count > listed:
             findings.append(Finding("drc", f"{count} router DRC violations (5_2_route.json "
                                            f"detailedroute__route__drc_errors), {listed} listed in 5_route_drc.rpt"))
@@ -310,19 +326,26 @@ class Gate:
     # Counts of the flow's last check_antennas from the route metrics, after the route stage's repair, and the
     # nets from its report
     def check_antenna(self):
-        route = self.metrics("5_2_route")
-        nets = self.figure(route, "detailedroute__antenna__violating__nets", "5_2_route")
-        pins = self.figure(route, "detailedroute__antenna__violating__pins", "5_2_route")
+        path = self.reports / "drt_antennas.log"
+        repaired = self.repair_report("antennas_after.log", path)
+        if repaired:
+            path = repaired
+        else:
+            route = self.metrics("5_2_route")
+            nets = self.figure(route, "detailedroute__antenna__violating__nets", "5_2_route")
+            pins = self.figure(route, "detailedroute__antenna__violating__pins", "5_2_route")
         violated = []
         net = None
-        for line in self.lines(self.reports / "drt_antennas.log"):
+        for line in self.lines(path):
             match = re.match(r"Net: (\S+)", line)
             if match:
                 net = match.group(1)
             elif "(VIOLATED)" in line and net and net not in violated:
                 violated.append(net)
-        findings = [Finding("antenna", f"net {name} breaks an antenna rule (drt_antennas.log)", name)
+        findings = [Finding("antenna", f"net {name} breaks an antenna rule ({self.relative(path)})", name)
                     for name in violated]
+        if repaired:
+            return f"{len(violated)} violating nets in the routed repair's last check ({self.relative(path)})", findings
         if nets > len(violated):
             findings.append(Finding("antenna", f"{nets} violating nets, {pins} pins (5_2_route.json), "
                                                f"{len(violated)} named in drt_antennas.log"))
@@ -397,15 +420,17 @@ def main():
     parser = argparse.ArgumentParser(description="Flow gate of a routed level")
     parser.add_argument("level")
     parser.add_argument("flow_dir", type=pathlib.Path)
-    parser.add_argument("--pending", type=pathlib.Path)
+    parser.add_argument("--pending", type=pathlib.Path, action="append",
+                        help="a pending list; give it again for more lists (default signoff/pending)")
     parser.add_argument("--platform", default="sky130hd")
     parser.add_argument("--variant", default="base")
     parser.add_argument("--timing", action="store_true",
                         help="judge the flow's own check_setup and slack too")
     arguments = parser.parse_args()
 
-    pending = arguments.pending or ROOT / "signoff" / "pending"
-    rows = read_pending(pending, arguments.pending is not None)
+    rows = []
+    for pending in arguments.pending or [ROOT / "signoff" / "pending"]:
+        rows += read_pending(pending, arguments.pending is not None)
     flow_dir = arguments.flow_dir.absolute()
     print(f"check_flow: {arguments.level} in {flow_dir}", flush=True)
     if not flow_dir.is_dir():

@@ -84,7 +84,7 @@ revc-eco:
 	  || (tail -30 $(REVC_WORK)/eco/route.log; exit 1)
 	python3 $(FLOW_ROOT)/flow/revc_splice.py $(REVC_START) $(REVC_WORK)/eco/routed.def $(REVC_WORK)/eco/touched.txt \
 	  $(REVC_WORK)/eco/patched.def
-	$(REVC_RUN) REVC_PATCHED_DEF=$(REVC_WORK)/eco/patched.def REVC_TAKEN=$(REVC_TAKEN) \
+	$(REVC_RUN) REVC_PATCHED_DEF=$(REVC_WORK)/eco/patched.def REVC_TAKEN=$(REVC_TAKEN) REVC_TOUCHED=$(REVC_WORK)/eco/touched.txt \
 	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/revc_check.tcl > $(REVC_WORK)/eco/check.log 2>&1 \
 	  || (grep -h '^revc:' $(REVC_WORK)/eco/check.log; tail -30 $(REVC_WORK)/eco/check.log; exit 1)
 	grep -h '^revc:' $(REVC_WORK)/eco/route.log $(REVC_WORK)/eco/check.log
@@ -176,8 +176,7 @@ revc: revc-synth
 	  if $(MAKE) --no-print-directory revc-eco; then break; fi; \
 	  blocked=$$( (grep -ho 'No access point for [^ /]*' $(REVC_WORK)/eco/route.log | sed 's/No access point for //'; \
 	    grep -ho '^revc: marker on spare_[^ ]*' $(REVC_WORK)/eco/check.log 2>/dev/null | sed 's/revc: marker on //') | sort -u); \
-	  antenna=$$(awk '/^Net:/ { pin = "" } /^ *Pin:/ { pin = $$2 } /VIOLATED/ && pin != "" { print pin }' \
-	    $(REVC_WORK)/eco/antennas.rpt 2>/dev/null | sort -u | comm -23 - <(sort -u $(REVC_PROTECT))); \
+	  antenna=$$(sort -u $(REVC_WORK)/eco/antenna_pins.txt 2>/dev/null | comm -23 - <(sort -u $(REVC_PROTECT))); \
 	  [ -n "$$blocked$$antenna" ] && [ $$round -lt 8 ] || exit 1; \
 	  echo "revc: round $$round, spares left out: "$$blocked; \
 	  echo "revc: round $$round, pins to protect: "$$antenna; \

@@ -69,7 +69,37 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
-puts "revc: patched layout: $markers router markers, $antennas antenna violations, $faults wiring faults"
+# Count the antenna violations on the nets that the stage routed. Every other net keeps revision B's wires and
+# gates, so a violation there is revision B's, judged by its sign-off, and is only named.
+set touched {}
+set stream [open $::env(REVC_TOUCHED)]
+foreach name [split [read $stream] \n] {
+  if {$name ne ""} { dict set touched $name 1 }
+}
+close $stream
+set stream [open $out/antennas.rpt]
+set net ""
+set pin ""
+set violating {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {^Net: (\S+)} $line -> net]} { set pin ""; continue }
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+  if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} { dict set violating $net $pin 1 }
+}
+close $stream
+set antennas 0
+set pins [open $out/antenna_pins.txt w]
+dict for {net pin_set} $violating {
+  if {[dict exists $touched $net]} {
+    incr antennas
+    foreach pin [dict keys $pin_set] { puts $pins $pin }
+  } else {
+    puts "revc: antenna violation on $net, which the stage left as revision B has it"
+  }
+}
+close $pins
+
+puts "revc: patched layout: $markers router markers, $antennas antenna violations on routed nets, $faults wiring faults"
 if {$markers || $antennas || $faults} {
   error "revc: the patched layout is not clean"
 }

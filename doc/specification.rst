@@ -426,6 +426,8 @@ Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.
 
 Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T24 these gaps hold 154 to 307 flops each, while cells other than taps cover 0.4% to 1.6% of each blocked gap.
 
+Channel 1 is the most crowded part of the top, and global routing there runs at up to 139% of what detailed routing can fill (run T66). A few nets are then routed round the channel, millimetres longer than the span of their cells, and the antenna repair after detailed routing hangs diodes and open-output gates on those detours. The first round of the top's routed repair therefore takes each net whose wires run more than three times the span of its cells plus 300 um, removes the diodes and open-output gates on it that are no spares, and routes it again on the finished route before it measures anything. In run T67 this took ten nets from 2.0 to 4.9 mm down to 0.5 to 1.0 mm and brought setup before the repair from -0.683 to -0.135 ns.
+
 The 867 rows are cut round the macros into 2,271 pieces (run T24), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 43.14 um.
 
 Pins
@@ -1610,7 +1612,7 @@ The stage runs on 4 threads whatever ``TOOL_THREADS`` says, so that its wires re
 4. Make every other signal net special, with its wires and vias as fixed boxes of the same shapes. The router would otherwise move their wires to make way, whatever their wire type or dont_touch.
 5. Route the touched nets in detail without timing, so that the antenna cure adds no repeater, and with bridges for antenna violations.
 6. Write the touched nets and replace their entries in revision B's DEF (``flow/revc_splice.py``). A new net is added at the end of the nets, with the count of nets raised to match, and a via that the new wires use and revision B does not define is added to the vias. Every other line of the DEF stays as it was, byte for byte.
-7. Read the patched DEF in a new session and count the router's markers, the antenna violations and the wiring faults over the whole layout. Any one of them fails the stage.
+7. Read the patched DEF in a new session and count the router's markers and the wiring faults over the whole layout, and the antenna violations on the touched nets. Any one of them fails the stage. An antenna violation on another net keeps revision B's wires and gates, so it is revision B's, judged by its sign-off, and the stage only names it.
 
 The stage prints its figures as lines that start with ``revc:`` and leaves its files in ``build/flow/kimono_acq_revc/eco/``:
 

@@ -14,11 +14,28 @@ Clocks and resets
    * - ``clk_core``
      - 100 MHz. Its rising edges must coincide with those of ``clk_axi`` every other cycle.
    * - ``clk_axi``
-     - 50 MHz from the same source as ``clk_core``, edge-aligned. Paths between the two clocks are timed as related clocks and need no synchronizer, so the chip must keep both clocks' insertion delays balanced to the block's pins.
+     - 50 MHz from the same source as ``clk_core``, edge-aligned. Paths between the two clocks are timed as related clocks and need no synchronizer, and they lie inside the block, where the hand-off timing models do not carry them, so the chip must keep the two clocks' arrivals at the block's pins within the offsets below.
    * - ``rst_core_n``, ``rst_axi_n``
      - Active low, asynchronous. Each is synchronized inside the block on its own clock for both edges. You may reset either domain alone.
 
-The block's clock trees are built to an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns over every register of both levels, as the chip's clock budget assumes.
+The chip's clock budget assumes an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns over every register of both levels. The delivered layout misses both at the slow corner: flat over both levels, from the clock pins, 4.187 ns of insertion and 0.628 ns of skew in revision A, and 4.219 ns and 0.629 ns in revision B (at ff 1.568 and 0.219 ns, and 1.581 and 0.236 ns; release 1.3 build, runs T69 and B17). Budget the chip's clock tree with these figures for as long as the limits are missed.
+
+The crossings between the two clocks (such as the core's completion flag into the register file, and the command and settings into the core) tolerate the offsets below between the arrivals of ``clk_axi`` and ``clk_core`` at the block's pins. They are the worst setup and hold slack of those paths in the delivered layout, flat over both levels with the sign-off's parasitics (``make clock-offset`` on the release 1.3 build, runs T69 and B17). Each figure is the smaller of revisions A and B, and counts the sign-off's clock uncertainty and derates as spent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_axi`` later than ``clk_core`` by at most
+     - ``clk_axi`` earlier than ``clk_core`` by at most
+   * - ss, 100 C, 1.60 V
+     - 0.937 ns
+     - 1.269 ns
+   * - ff, -40 C, 1.95 V
+     - 0.279 ns
+     - 0.332 ns
+
+The fast corner binds both ways, on hold: later, the core's completion flag into the register file (``u_sequencer.core_done_toggle`` to ``u_axi_regs.done_toggle_seen``); earlier, a search setting copied into the core (``u_axi_regs.dopp_start`` to ``u_sequencer.fft_nco_step``).
 
 Port timing
 -----------

@@ -175,3 +175,8 @@ P24,acq_refine,1.2 spares,"release build of db25f0d: make signoff with --release
 T65,kimono_acq,1.2 spares,"release build of db25f0d",0.106,,0.074,,0,454910,46911,"SIGNOFF PASS, 31 checks, the lock judged; DEF equal to T55s; power 249.03 mW; IR 0.722%; flat clock 4.187 and 0.572 ns at ss, own check clock-tree fails (pending)"
 B15,kimono_acq_revb,1.2 spares,"release build of db25f0d",0.101,,0.073,,0,,47051,"SIGNOFF PASS, 32 checks; DEF equal to B13's; 381 added and 36 moved"
 C70,kimono_acq_revc,1.2 revision C RTL,"release build of db25f0d: make revc",,,,,15,,,"15 router markers and 19 antenna violations, as C57; no layout"
+T66,kimono_acq,1.3 register file (fcc4410),"release 1.2 flow on the new RTL (a working copy and a clean clone, equal at every stage)",-0.619,,0.082,,4,,,"global route up to 139% in channel 1; twelve nets routed 2.0 to 4.9 mm round it; routed repair from -0.683 to -0.619 ns with 1,271 pins over its 0.5 ns aim; final report stopped on 4 layout faults"
+T67,kimono_acq,1.3 register file (fcc4410),"T66's routed database with the detours routed again in the repair's first round (span of the cells)",0.312,,0.064,,0,458183,,"10 nets from 2.0-4.9 mm to 0.5-1.0 mm, 7 antenna cells removed; repair's own reading +0.211 ns and 0 misses after two rounds; sign-off slack, electrical, clocks, antenna, routing pass; the flow of 11c4073 repeats it byte for byte"
+T68,kimono_acq,1.3 register file (fcc4410),"as T67 with the span taken by pin",,,,,5,,,"12 nets (the two u_fft2 data nets as well), 13 antenna cells removed; round 1 +0.349 ns with 5 router markers at (1921, 805) um; stopped in round 2 with markers left"
+B16,kimono_acq_revb,1.3 register file (fcc4410),"revision B on T67",0.312,,0.064,,0,461466,,"setup +0.303 ns by the ECO's reading; one antenna estimate on the partition's word[1] net, as revision A"
+C71,kimono_acq_revc,1.3 revision C RTL,"make revc on B16",,,,,0,,,"round 1 left spare_c077_buf_0 out (no access point); round 2: 0 router markers, 0 antenna violations on the routed nets, 0 wiring faults"

@@ -1,10 +1,76 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.2 is the current release: commit db25f0d, built from a clean clone by `make signoff` with `SIGNOFF_FLAGS=--release` (runs P24, T65, B15 and C70). It adds spare cells at both levels, a metal revision field in the ID, and partition views that agree with the flat clock check at every corner; the partition, revision A and revision B give SIGNOFF PASS. Two targets stay open (see *Open in release 1.2*): the flat clock insertion over both levels at ss misses its limit, and revision C, the metal-only change, has no clean layout on this base.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.3 is the current release: commit ae41370, built from a clean clone by the steps of `make signoff` with `SIGNOFF_FLAGS=--release` (runs P25, T69, B17 and C72). It mends the register file's arbitration and DONE across a core reset, restores seven unit assertions, and lays the top out again; the partition and revision A give SIGNOFF PASS, revision B @@REVBSHORT@@. Open (see *Open in release 1.3*): the flat clock tree at ss misses its insertion and skew limits, revision C routes clean but misses the slew and load limits, and the partition's slow view reads 1 ps beyond its tolerance against the flat clock check. Release 1.2 (commit db25f0d) added spare cells, the metal revision field and revision C.
 
-![Routed top level, release 1.2](doc/images/kimono_acq_routed.png)
+![Routed top level, release 1.3](doc/images/kimono_acq_routed.png)
 
-The top level as routed in the release 1.2 build (run T65, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in the release 1.3 build (run T69, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+
+## Release 1.3: register file fixes
+
+Release 1.3 mends three faults of the register file and restores seven unit assertions, and lays the top out again on that RTL. Its design, scripts and constraints are those of commit ae41370 (RTL freeze fcc4410). The partition's RTL and layout are unchanged from release 1.2.
+
+What changed:
+
+- **Arbitration.** Of a read and a write that both wait, the AXI4-Lite slave serves the one that began to wait first, and of two that began at the same edge, the read (interface document, section *AXI4-Lite register file*). A stream of pipelined reads used to hold a waiting write off until the last read; a waiting write now waits for at most the read that is being served.
+- **DONE across a core reset.** The core's completion flag is a register that only the register domain's reset clears, and the register file no longer masks it with the core's reset. A command that completed before the core domain's edge 4 sets DONE, and a core reset alone never does, in every phase of the two clocks and in revisions A, B and C (section *Commands*; design review C12). Revision C's patch and mapping drop the same mask.
+- **Unit assertions.** The seven internal assertions of the refine feed, the combiner, the peak tracker, the result link and the sequencer are back, each held off by a simulation-only flag until its unit's reset has been seen. `make assertion-faults` shows each one firing on a fault of its own.
+- **Tests.** The register file bench (`tests/regfile/`, `make regfile-bench`, `make regfile-bench-revc`) runs pipelined reads beside a waiting write and the reverse, the arbitration order, CAPTURE and REFINE completions with a core reset's edge 4 at every spacing from 1 to 8 edges after, and one-edge reset pulses after odd and even numbers of completions, at TAPS 80 and 8, on revisions A and C. Five of its eight tests fail on the RTL of release 1.2; all pass now.
+- **Layout.** The new netlist moved the top's placement, and global routing sent twelve nets millimetres round channel 1 (run T66: setup -0.62 ns after the routed repair, four router markers). The first round of the top's routed repair now routes such detours again before it measures anything (`flow/eco.tcl`; specification, section *Floorplan*; run record *Release 1.3 work*). Revision C's stage counts only antenna violations on the nets that it routes, because one net into the partition, which revisions A and B carry unchanged, breaks the flow's antenna estimate (not the sign-off's).
+- **Documents.** Edges of the write effect, of CAPTURE's first word and completion and of a CODE command's pointer, the undefined burst store after a core reset, the RUNNER record of no runner-up, the combiner's order of equal metrics, and the integration notes' clock figures (the block's delivered insertion and skew, and the offset between the clock pins that its crossings tolerate, from `make clock-offset`).
+
+The build of release 1.3 ran on a clean clone of the project placed beside it, with an empty `build/`, at commit ae41370 (the flow's inputs are those of commit 11c4073; later commits change records, documents, the flow gate, `make clock-offset` and revision C's stage check, which its own build used). It ran the steps of `make signoff` with `SIGNOFF_FLAGS=--release`: both levels and revisions B and C through their flows, then the sign-off of the three top-level configurations side by side, and the project's own checks, some of them beside the sign-off runs (run record *Release 1.3 work*, section *Release build*). `make signoff` runs the same steps one after the other:
+
+    git clone <this repository> kimono-1.3 && cd kimono-1.3 && git checkout ae41370
+    ln -s /var/cache/SOME_EMPTY_FOLDER build
+    SIGNOFF_FLAGS=--release make signoff
+
+| Configuration | Sign-off (`--release`, the lock judged) | Run |
+|---|---|---|
+| `acq_refine`, the partition | **SIGNOFF PASS** (28 checks) | P25 (same sources and figures as P24) |
+| `kimono_acq`, revision A | **SIGNOFF PASS** (31 checks) | T69 (equal to T67) |
+| `kimono_acq_revb`, revision B | @@REVBVERDICT@@ | B17 (equal to B16) |
+| `kimono_acq_revc`, revision C | SIGNOFF FAIL: electrical (80 slew pins at ss up to 1.99 ns, 5 load pins), and record (no row for revision C yet); the other 30 checks pass | C72 (equal to C71) |
+
+Own checks of that build:
+
+| Own check | Result |
+|---|---|
+| register file bench, TAPS 80 and 8 (revisions A and C) | pass |
+| floorplan and scan, scan shift of all 16 chains (revisions A, B, C) | pass |
+| last netlists; equivalence of both levels' and revisions B's and C's final netlists to their RTL | pass |
+| revision B's ECO report | pass: 412 added, 44 moved (456 of 1,200), clock tree the same (608 cells, 447 leaves) |
+| revision C's mutants (11 of 11 caught) | pass |
+| timing flat over both levels, functional and shift mode (revisions A, B, C) | pass: setup +0.312 ns at ss, hold +0.064 ns at ff |
+| clock trees flat (revisions A, B, C) | **fail** (listed in `signoff/pending`): 4.187/0.628, 4.219/0.629 and 4.223/0.632 ns at ss |
+| partition views against flat, and its bad case | **fail** at ss by 1 ps (listed), bad case rejected |
+| hand-off views | @@VIEWS@@ |
+
+Figures of the release build (sign-off unless marked):
+
+| Target (from the specification) | Limit or aim | Revision A | Revision B | Revision C | Release 1.2 (A) |
+|---|---|---|---|---|---|
+| setup slack at ss, every mode and corner | ≥ 0 | partition +0.554 ns, top +0.312 ns | @@REVBSETUP@@ | +0.312 ns | +0.554 ns, +0.106 ns |
+| hold slack at ff and ss | ≥ 0 | partition +0.082 ns, top +0.064 ns | @@REVBHOLD@@ | +0.064 ns | +0.082 ns, +0.074 ns |
+| workload power at tt (`power_mw`) | at most 255 mW | 250.29 mW, of which the partition 71.77 | @@REVBPOWER@@ | 250.35 mW | 249.03 mW |
+| slew and load (sign-off's electrical check) | Liberty and 0.75 ns | pass | pass | **80 slew pins up to 1.99 ns, 5 load pins** | pass |
+| insertion and skew flat over both levels at ss (`checks/clock_tree.sh`) | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, **0.628 ns** | **4.219 ns**, **0.629 ns** | **4.223 ns**, **0.632 ns** | 4.187 ns, 0.572 ns |
+| partition views against flat (`make view-insertion`) | within 20 ps at every corner | **+21 ps at ss**, +12 ps at tt, +7 ps at ff | | | 0 ps |
+| timing flat over both levels | setup and hold ≥ 0 | setup +0.312 ns at ss, hold +0.064 ns at ff; shift mode met | setup +0.312 ns at ss, hold +0.064 ns at ff, with its 5.0 ns budgets; shift mode met | setup +0.312 ns, hold +0.064 ns; shift mode met | +0.106 ns, +0.074 ns |
+| offset of `clk_axi`'s pin from `clk_core`'s that the crossings tolerate (`make clock-offset`) | for the chip | later by 0.937 ns at ss, 0.279 ns at ff; earlier by 1.307 ns at ss, 0.332 ns at ff | @@REVBOFFSET@@ | | not measured |
+| DRC, LVS, antennas | clean | clean at both levels | @@REVBDRC@@ | clean | clean |
+| equivalence of the final netlist to the RTL | proved | proved at both levels (the equivalence checker) | proved | proved | proved |
+| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 412 added, 44 moved; clock tree kept | metal only, 0 router markers | 381 added, 36 moved |
+| size | about 88,000 cells | 27,793 synthesized at the top, 34,536 in the partition (62,329) | | | 62,225 |
+
+### Open in release 1.3
+
+- **Flat clock tree** (`clock-tree` in `signoff/pending`): over both levels at ss the insertion reads 4.187 ns against 4.0 ns and the skew now 0.628 ns against 0.6 ns (release 1.2: 4.187 and 0.572 ns). The balance step still plans no delay cell on the spared base. The integration notes give the delivered figures for the chip's clock budget.
+- **Revision C** (`revision-c`): it now routes clean on the new base with every other wire held (0 router markers, 0 antenna violations on the nets that it routes, run C72) and passes 30 of its 32 sign-off checks, but its new nets are driven by single spare gates over long routes: 80 pins over 0.75 ns of slew at ss (worst 1.99 ns at `spare_c041_nand2_0/B`) and 5 over their load limit (`u_axi_regs.araddr_pin[2]` at 131 fF against 102.5). The record check has no row for it until it passes. Its hand-off views are written (61 files, marked with its FAIL verdict).
+- **Partition views against flat** (`view-insertion`): at ss the partition's slow view puts its registers 21 ps later than the flat check, 1 ps over the 20 ps tolerance (tt and ff are within it). The partition and its views are release 1.2's, and only the top's route of the clock to the partition's pin changed; the cause was not read further.
+- **Flow gate antenna estimate**: the flow's antenna check counts one net into the partition's input `word[1]` with the abstract's stand-in gate area and reads a side-area ratio of 452 against 400; no repair reaches it, and the sign-off's antenna check of the merged GDS passes. The flow gate lists it in `tests/flow_gate_pending`.
+- CI has not been rehearsed on a clean clone since commit fcc4410. Its top flow now routes the detours again in the repair's first round, which made the top's routed repair about 40 minutes long in T69, so CI will take longer than the 50 to 60 minutes of release 1.2.
+- Older items: the SRAMs' power figures are estimates from typical-only views; two mutants survive at the top and two at the partition (`tb/README.rst`); the clock gates take `test_mode` as their test enable (W6); CI leaves out revisions B and C.
 
 ## Release 1.2: spare cells, a metal revision field and revision C
 
@@ -14,7 +80,7 @@ Release 1.2 makes the block ready for a late change in new metal and via masks o
     ln -s /var/cache/SOME_EMPTY_FOLDER build
     SIGNOFF_FLAGS=--release make signoff
 
-Later commits change records, documents and revision C's stage, which now leaves 12 router markers and 10 antenna violations on this base where db25f0d's leaves 15 and 19 (runs C68, C69); the partition and revisions A and B that they build are the same.
+Commits up to a822033 change records, documents and revision C's stage, which leaves 12 router markers and 10 antenna violations on this base where db25f0d's leaves 15 and 19 (runs C68, C69); the partition and revisions A and B that they build are the same. Release 1.3 begins with commit fcc4410.
 
 The verdict lines of that build (run record *Release 1.2 work*, section *Release build of 1.2*):
 
@@ -177,7 +243,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (rehearsals on a clean clone with the system's PATH and an empty HOME: 49 minutes alone for commit 989d73e and 59 minutes beside other runs for commit 2496aa9, each 21 passed, 0 failed, 1 failed and listed; the later commits change records, documents and revision C's stage, which CI does not run). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, the register file bench on revisions A and C, the unit assertions on their faults, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (rehearsals on a clean clone with the system's PATH and an empty HOME: 49 minutes alone for commit 989d73e and 59 minutes beside other runs for commit 2496aa9, each 21 passed, 0 failed, 1 failed and listed; not rehearsed since the register file change, whose top flow routes the detours again and takes longer). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revisions B and C and their full sign-off, the project's own checks on every revision, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
@@ -185,6 +251,9 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
 | `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
 | `make bench` | every testbench run on the RTL |
+| `make regfile-bench`, `make regfile-bench-revc` | the register file bench (`tests/regfile/`) at TAPS 80 and 8, on the tree and on revision C's patched copy |
+| `make assertion-faults` | each of the seven restored unit assertions fires on a fault of its own, and the bench passes without one |
+| `make clock-offset` | the offset between the `clk_axi` and `clk_core` pins that the crossings tolerate at ss and ff, flat over both levels, from the folders of `make timing-LEVEL` or of a sign-off run (`TIMING_FOLDERS=...`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` is never committed. Make it a link to a folder with room for the flow's databases before you start.

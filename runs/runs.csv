@@ -180,3 +180,6 @@ T67,kimono_acq,1.3 register file (fcc4410),"T66's routed database with the detou
 T68,kimono_acq,1.3 register file (fcc4410),"as T67 with the span taken by pin",,,,,5,,,"12 nets (the two u_fft2 data nets as well), 13 antenna cells removed; round 1 +0.349 ns with 5 router markers at (1921, 805) um; stopped in round 2 with markers left"
 B16,kimono_acq_revb,1.3 register file (fcc4410),"revision B on T67",0.312,,0.064,,0,461466,,"setup +0.303 ns by the ECO's reading; one antenna estimate on the partition's word[1] net, as revision A"
 C71,kimono_acq_revc,1.3 revision C RTL,"make revc on B16",,,,,0,,,"round 1 left spare_c077_buf_0 out (no access point); round 2: 0 router markers, 0 antenna violations on the routed nets, 0 wiring faults"
+P25,acq_refine,1.3 register file (partition unchanged),"release build of ae41370: the steps of make signoff with --release on a clean clone beside the project",0.554,,0.082,,0,,,"SIGNOFF PASS, 28 checks; power 71.77 mW"
+T69,kimono_acq,1.3 register file (fcc4410),"release build of ae41370",0.312,,0.064,,0,458183,,"SIGNOFF PASS, 31 checks, the lock judged; DEF equal to T67's; power 250.29 mW; flat clock 4.187 and 0.628 ns at ss (own check clock-tree fails, pending); view-insertion +21 ps at ss (pending); clock offsets 0.279 ns later and 0.332 ns earlier at ff"
+C72,kimono_acq_revc,1.3 revision C RTL,"release build of ae41370: make revc",0.312,,0.064,,0,,,"DEF equal to C71's; SIGNOFF FAIL on electrical (80 slew pins at ss up to 1.99 ns, 5 load pins) and record (no row); 30 checks pass; flat clock 4.223 and 0.632 ns; equivalence, mutants, scan shift, flat timing and the register file bench pass"

@@ -90,6 +90,19 @@ result=$(grep -E "^acq_clock_gating_tb: [0-9]+ passed, [0-9]+ failed$" "$log" | 
 assertions=$(grep -c "%Error: .*Assertion failed" "$log")
 echo "RTL assertion failures: $assertions"
 reasons=()
+
+# The bench pushes into the full link on purpose, to see that the entries' gates stay shut, and the link's check
+# that its sender never does so must fire at each such push and nowhere else. Every other assertion must hold.
+full_line=$(grep -n 'assert (!(push && full));' "$rtl/acq_result_link.sv" | cut -d: -f1)
+refused=$(grep -oE "[0-9]+ pushes refused" "$log" | tail -n 1 | cut -d' ' -f1)
+if [ -z "$full_line" ] || [ -z "$refused" ]; then
+  reasons+=("no full-push assertion in acq_result_link.sv or no count of refused pushes")
+else
+  full_pushes=$(grep -c "%Error: acq_result_link.sv:$full_line: Assertion failed" "$log")
+  echo "pushes into the full link: $refused, its assertion fired $full_pushes times"
+  [ "$full_pushes" -eq "$refused" ] || reasons+=("the full-push assertion fired $full_pushes times for $refused refused pushes")
+  assertions=$((assertions - full_pushes))
+fi
 [ "$status" -ne 124 ] || reasons+=("time-out after 60 s")
 if [ -z "$result" ]; then
   reasons+=("no result line")

@@ -33,7 +33,7 @@ The crossings between the two clocks (such as the core's completion flag into th
      - 1.269 ns
    * - ff, -40 C, 1.95 V
      - 0.279 ns
-     - 0.332 ns
+     - 0.315 ns
 
 The fast corner binds both ways, on hold: later, the core's completion flag into the register file (``u_sequencer.core_done_toggle`` to ``u_axi_regs.done_toggle_seen``); earlier, a search setting copied into the core (``u_axi_regs.dopp_start`` to ``u_sequencer.fft_nco_step``).
 

@@ -115,8 +115,8 @@ the partition, and of the three top-level configurations side by side with ``--r
      - SIGNOFF PASS, 31 checks; power 250.29 mW, of which the partition 71.77
      - +0.312 ns, +0.064 ns
    * - ``kimono_acq_revb`` (B17)
-     - @@REVBVERDICT@@
-     - @@REVBSETUP@@, @@REVBHOLD@@
+     - SIGNOFF PASS, 32 checks, in the second run; power 250.32 mW
+     - +0.312 ns, +0.064 ns
    * - ``kimono_acq_revc`` (C72)
      - SIGNOFF FAIL: electrical (80 slew pins at ss up to 1.99 ns, 5 load pins) and record (no row); 30 checks pass
      - +0.312 ns, +0.064 ns
@@ -134,6 +134,8 @@ The own checks passed but three: the flat clock trees of revisions A, B and C (4
 against the tolerance of 20 ps (+12 ps at tt, +7 ps at ff; listed). Revision B's ECO report: 412 cells added,
 44 moved, the clock tree the same (608 cells, 447 leaves). ``make clock-offset`` on revision A: setup and hold of
 the crossings at ss 3.962/0.937 ns (core to register domain) and 3.723/1.307 ns (back), at ff 7.987/0.279 ns and
-7.804/0.332 ns, so ``clk_axi``'s pin may come 0.279 ns later or 0.332 ns earlier than ``clk_core``'s at ff.
+7.804/0.332 ns, so ``clk_axi``'s pin may come 0.279 ns later or 0.332 ns earlier than ``clk_core``'s at ff; on revision B
+0.973 and 1.269 ns at ss, 0.295 and 0.315 ns at ff. The hand-off views of the partition and of revisions A, B and C
+were written (61 files each), revision C's with its FAIL verdict.
 
 

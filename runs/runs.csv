@@ -183,3 +183,4 @@ C71,kimono_acq_revc,1.3 revision C RTL,"make revc on B16",,,,,0,,,"round 1 left 
 P25,acq_refine,1.3 register file (partition unchanged),"release build of ae41370: the steps of make signoff with --release on a clean clone beside the project",0.554,,0.082,,0,,,"SIGNOFF PASS, 28 checks; power 71.77 mW"
 T69,kimono_acq,1.3 register file (fcc4410),"release build of ae41370",0.312,,0.064,,0,458183,,"SIGNOFF PASS, 31 checks, the lock judged; DEF equal to T67's; power 250.29 mW; flat clock 4.187 and 0.628 ns at ss (own check clock-tree fails, pending); view-insertion +21 ps at ss (pending); clock offsets 0.279 ns later and 0.332 ns earlier at ff"
 C72,kimono_acq_revc,1.3 revision C RTL,"release build of ae41370: make revc",0.312,,0.064,,0,,,"DEF equal to C71's; SIGNOFF FAIL on electrical (80 slew pins at ss up to 1.99 ns, 5 load pins) and record (no row); 30 checks pass; flat clock 4.223 and 0.632 ns; equivalence, mutants, scan shift, flat timing and the register file bench pass"
+B17,kimono_acq_revb,1.3 register file (fcc4410),"release build of ae41370, its sign-off run again alone after the first was killed when memory filled",0.312,,0.064,,0,461466,,"SIGNOFF PASS, 32 checks; DEF equal to B16's; power 250.32 mW; 412 added and 44 moved; flat clock 4.219 and 0.629 ns at ss; clock offsets 0.295 ns later and 0.315 ns earlier at ff"

@@ -1,6 +1,6 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.3 is the current release: commit ae41370, built from a clean clone by the steps of `make signoff` with `SIGNOFF_FLAGS=--release` (runs P25, T69, B17 and C72). It mends the register file's arbitration and DONE across a core reset, restores seven unit assertions, and lays the top out again; the partition and revision A give SIGNOFF PASS, revision B @@REVBSHORT@@. Open (see *Open in release 1.3*): the flat clock tree at ss misses its insertion and skew limits, revision C routes clean but misses the slew and load limits, and the partition's slow view reads 1 ps beyond its tolerance against the flat clock check. Release 1.2 (commit db25f0d) added spare cells, the metal revision field and revision C.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.3 is the current release: commit ae41370, built from a clean clone by the steps of `make signoff` with `SIGNOFF_FLAGS=--release` (runs P25, T69, B17 and C72). It mends the register file's arbitration and DONE across a core reset, restores seven unit assertions, and lays the top out again; the partition and revision A give SIGNOFF PASS, revision B gives SIGNOFF PASS too. Open (see *Open in release 1.3*): the flat clock tree at ss misses its insertion and skew limits, revision C routes clean but misses the slew and load limits, and the partition's slow view reads 1 ps beyond its tolerance against the flat clock check. Release 1.2 (commit db25f0d) added spare cells, the metal revision field and revision C.
 
 ![Routed top level, release 1.3](doc/images/kimono_acq_routed.png)
 
@@ -29,7 +29,7 @@ The build of release 1.3 ran on a clean clone of the project placed beside it, w
 |---|---|---|
 | `acq_refine`, the partition | **SIGNOFF PASS** (28 checks) | P25 (same sources and figures as P24) |
 | `kimono_acq`, revision A | **SIGNOFF PASS** (31 checks) | T69 (equal to T67) |
-| `kimono_acq_revb`, revision B | @@REVBVERDICT@@ | B17 (equal to B16) |
+| `kimono_acq_revb`, revision B | **SIGNOFF PASS** (32 checks) | B17 (equal to B16) |
 | `kimono_acq_revc`, revision C | SIGNOFF FAIL: electrical (80 slew pins at ss up to 1.99 ns, 5 load pins), and record (no row for revision C yet); the other 30 checks pass | C72 (equal to C71) |
 
 Own checks of that build:
@@ -44,21 +44,21 @@ Own checks of that build:
 | timing flat over both levels, functional and shift mode (revisions A, B, C) | pass: setup +0.312 ns at ss, hold +0.064 ns at ff |
 | clock trees flat (revisions A, B, C) | **fail** (listed in `signoff/pending`): 4.187/0.628, 4.219/0.629 and 4.223/0.632 ns at ss |
 | partition views against flat, and its bad case | **fail** at ss by 1 ps (listed), bad case rejected |
-| hand-off views | @@VIEWS@@ |
+| hand-off views | written for the partition and revisions A, B and C, 61 files each (revision C's with its FAIL verdict) |
 
 Figures of the release build (sign-off unless marked):
 
 | Target (from the specification) | Limit or aim | Revision A | Revision B | Revision C | Release 1.2 (A) |
 |---|---|---|---|---|---|
-| setup slack at ss, every mode and corner | ≥ 0 | partition +0.554 ns, top +0.312 ns | @@REVBSETUP@@ | +0.312 ns | +0.554 ns, +0.106 ns |
-| hold slack at ff and ss | ≥ 0 | partition +0.082 ns, top +0.064 ns | @@REVBHOLD@@ | +0.064 ns | +0.082 ns, +0.074 ns |
-| workload power at tt (`power_mw`) | at most 255 mW | 250.29 mW, of which the partition 71.77 | @@REVBPOWER@@ | 250.35 mW | 249.03 mW |
+| setup slack at ss, every mode and corner | ≥ 0 | partition +0.554 ns, top +0.312 ns | +0.312 ns | +0.312 ns | +0.554 ns, +0.106 ns |
+| hold slack at ff and ss | ≥ 0 | partition +0.082 ns, top +0.064 ns | +0.064 ns | +0.064 ns | +0.082 ns, +0.074 ns |
+| workload power at tt (`power_mw`) | at most 255 mW | 250.29 mW, of which the partition 71.77 | 250.32 mW | 250.35 mW | 249.03 mW |
 | slew and load (sign-off's electrical check) | Liberty and 0.75 ns | pass | pass | **80 slew pins up to 1.99 ns, 5 load pins** | pass |
 | insertion and skew flat over both levels at ss (`checks/clock_tree.sh`) | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.187 ns**, **0.628 ns** | **4.219 ns**, **0.629 ns** | **4.223 ns**, **0.632 ns** | 4.187 ns, 0.572 ns |
 | partition views against flat (`make view-insertion`) | within 20 ps at every corner | **+21 ps at ss**, +12 ps at tt, +7 ps at ff | | | 0 ps |
 | timing flat over both levels | setup and hold ≥ 0 | setup +0.312 ns at ss, hold +0.064 ns at ff; shift mode met | setup +0.312 ns at ss, hold +0.064 ns at ff, with its 5.0 ns budgets; shift mode met | setup +0.312 ns, hold +0.064 ns; shift mode met | +0.106 ns, +0.074 ns |
-| offset of `clk_axi`'s pin from `clk_core`'s that the crossings tolerate (`make clock-offset`) | for the chip | later by 0.937 ns at ss, 0.279 ns at ff; earlier by 1.307 ns at ss, 0.332 ns at ff | @@REVBOFFSET@@ | | not measured |
-| DRC, LVS, antennas | clean | clean at both levels | @@REVBDRC@@ | clean | clean |
+| offset of `clk_axi`'s pin from `clk_core`'s that the crossings tolerate (`make clock-offset`) | for the chip | later by 0.937 ns at ss, 0.279 ns at ff; earlier by 1.307 ns at ss, 0.332 ns at ff | later by 0.973 ns at ss, 0.295 ns at ff; earlier by 1.269 ns at ss, 0.315 ns at ff | | not measured |
+| DRC, LVS, antennas | clean | clean at both levels | clean | clean | clean |
 | equivalence of the final netlist to the RTL | proved | proved at both levels (the equivalence checker) | proved | proved | proved |
 | ECO | ≤ 1,200 cells added or moved; clock tree kept | | 412 added, 44 moved; clock tree kept | metal only, 0 router markers | 381 added, 36 moved |
 | size | about 88,000 cells | 27,793 synthesized at the top, 34,536 in the partition (62,329) | | | 62,225 |
@@ -69,7 +69,7 @@ Figures of the release build (sign-off unless marked):
 - **Revision C** (`revision-c`): it now routes clean on the new base with every other wire held (0 router markers, 0 antenna violations on the nets that it routes, run C72) and passes 30 of its 32 sign-off checks, but its new nets are driven by single spare gates over long routes: 80 pins over 0.75 ns of slew at ss (worst 1.99 ns at `spare_c041_nand2_0/B`) and 5 over their load limit (`u_axi_regs.araddr_pin[2]` at 131 fF against 102.5). The record check has no row for it until it passes. Its hand-off views are written (61 files, marked with its FAIL verdict).
 - **Partition views against flat** (`view-insertion`): at ss the partition's slow view puts its registers 21 ps later than the flat check, 1 ps over the 20 ps tolerance (tt and ff are within it). The partition and its views are release 1.2's, and only the top's route of the clock to the partition's pin changed; the cause was not read further.
 - **Flow gate antenna estimate**: the flow's antenna check counts one net into the partition's input `word[1]` with the abstract's stand-in gate area and reads a side-area ratio of 452 against 400; no repair reaches it, and the sign-off's antenna check of the merged GDS passes. The flow gate lists it in `tests/flow_gate_pending`.
-- CI has not been rehearsed on a clean clone since commit fcc4410. Its top flow now routes the detours again in the repair's first round, which made the top's routed repair about 40 minutes long in T69, so CI will take longer than the 50 to 60 minutes of release 1.2.
+- CI: a rehearsal of commit ae3365c on a clean clone (system PATH, empty HOME) failed its unit step, because the clock gating unit bench pushes into the full result link on purpose and the restored link assertion fires there; the bench now requires exactly those firings (commit 2ddec62). @@CIREH@@ The top's flow now routes the detours again in the repair's first round, so the top's routed repair takes about 40 minutes and CI runs well past the 50 to 60 minutes of release 1.2.
 - Older items: the SRAMs' power figures are estimates from typical-only views; two mutants survive at the top and two at the partition (`tb/README.rst`); the clock gates take `test_mode` as their test enable (W6); CI leaves out revisions B and C.
 
 ## Release 1.2: spare cells, a metal revision field and revision C

@@ -69,7 +69,7 @@ Figures of the release build (sign-off unless marked):
 - **Revision C** (`revision-c`): it now routes clean on the new base with every other wire held (0 router markers, 0 antenna violations on the nets that it routes, run C72) and passes 30 of its 32 sign-off checks, but its new nets are driven by single spare gates over long routes: 80 pins over 0.75 ns of slew at ss (worst 1.99 ns at `spare_c041_nand2_0/B`) and 5 over their load limit (`u_axi_regs.araddr_pin[2]` at 131 fF against 102.5). The record check has no row for it until it passes. Its hand-off views are written (61 files, marked with its FAIL verdict).
 - **Partition views against flat** (`view-insertion`): at ss the partition's slow view puts its registers 21 ps later than the flat check, 1 ps over the 20 ps tolerance (tt and ff are within it). The partition and its views are release 1.2's, and only the top's route of the clock to the partition's pin changed; the cause was not read further.
 - **Flow gate antenna estimate**: the flow's antenna check counts one net into the partition's input `word[1]` with the abstract's stand-in gate area and reads a side-area ratio of 452 against 400; no repair reaches it, and the sign-off's antenna check of the merged GDS passes. The flow gate lists it in `tests/flow_gate_pending`.
-- CI: a rehearsal of commit ae3365c on a clean clone (system PATH, empty HOME) failed its unit step, because the clock gating unit bench pushes into the full result link on purpose and the restored link assertion fires there; the bench now requires exactly those firings (commit 2ddec62). @@CIREH@@ The top's flow now routes the detours again in the repair's first round, so the top's routed repair takes about 40 minutes and CI runs well past the 50 to 60 minutes of release 1.2.
+- CI: a rehearsal of commit ae3365c on a clean clone (system PATH, empty HOME) failed its unit step, because the clock gating unit bench pushes into the full result link on purpose and the restored link assertion fires there; the bench now requires exactly those firings (commit 2ddec62). The rehearsal's later steps passed up to the partition's flow; its top flow was still in the routed repair (after 65 minutes, beside other runs) when this release was recorded, so the top's CI steps were not rehearsed on it. Run on the release build's layout, which the CI flow repeats, the flow gates and their bad cases, the early sign-off, the sign-off timing of both levels, the scan shift, the flat timing, the last netlists and the equivalence of both levels passed, and the flat clock tree failed and is listed. The top's flow now routes the detours again in the repair's first round, so the top's routed repair takes about 40 minutes and CI is expected to take about 1 h 45 min, well past the 50 to 60 minutes of release 1.2 and its aim of 30 minutes.
 - Older items: the SRAMs' power figures are estimates from typical-only views; two mutants survive at the top and two at the partition (`tb/README.rst`); the clock gates take `test_mode` as their test enable (W6); CI leaves out revisions B and C.
 
 ## Release 1.2: spare cells, a metal revision field and revision C

@@ -112,6 +112,11 @@ flat-timing:
 clock-offset:
 	bash checks/clock_offset.sh $(TIMING_FOLDERS)
 
+# The flat checks' merge of a boundary net on a small net written for it, with a bad case that must stop it
+.PHONY: stitch-case
+stitch-case:
+	tclsh checks/stitch_case.tcl
+
 # The partition's insertion in its timing view of each corner against the flat check, and the bad case that it
 # must reject: the slow view given for every corner
 .PHONY: view-insertion view-insertion-case

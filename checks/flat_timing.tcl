@@ -26,6 +26,10 @@ proc setting {name {default ""}} {
 
 proc words {line} { regexp -all -inline {\S+} $line }
 
+# Whether a name begins with a prefix, taken as plain text: net names hold brackets, which a glob pattern reads as
+# a set of characters
+proc begins {name prefix} { string equal -length [string length $prefix] $prefix $name }
+
 # Scan a SPEF. Return its header, its name map and the D_NET blocks that keep takes, each as a list of lines.
 proc scan_spef {path keep} {
     if {![file readable $path]} { unreadable "can't read $path" }
@@ -82,7 +86,7 @@ proc has_port {block names} {
 proc has_instance_pin {block names} {
     foreach line $block {
         if {[string match {\*I *} $line]
-            && [string match "$::instance$::delimiter*" [resolve [lindex [words $line] 1] $names $::delimiter]]} { return 1 }
+            && [begins [resolve [lindex [words $line] 1] $names $::delimiter] "$::instance$::delimiter"]} { return 1 }
     }
     return 0
 }
@@ -115,6 +119,15 @@ proc parse_block {block names} {
     return $parts
 }
 
+# The node of a capacitance that lies on the net itself. A coupling capacitance names a node of another net as
+# well, in either order, and is grounded on the net's own node, as read_spef does by default.
+proc own_node {nodes pins net} {
+    foreach node $nodes {
+        if {$node in $pins || [begins $node "$net$::delimiter"]} { return $node }
+    }
+    unreadable "no node of the capacitance on [join $nodes { and }] lies on net $net"
+}
+
 # Build one flat D_NET from a top net and the partition nets behind its pins on the instance.
 proc stitch {top_parts partition_nets} {
     set name [dict get $top_parts net]
@@ -124,7 +137,7 @@ proc stitch {top_parts partition_nets} {
     set next 1000000
     foreach entry [dict get $top_parts conn] {
         set pin [lindex $entry 1]
-        if {[lindex $entry 0] eq "*I" && [string match "$::instance$::delimiter*" $pin]} {
+        if {[lindex $entry 0] eq "*I" && [begins $pin "$::instance$::delimiter"]} {
             dict set junctions $pin "$name$::delimiter[incr next]"
         } else {
             lappend conn [join $entry]
@@ -132,11 +145,12 @@ proc stitch {top_parts partition_nets} {
     }
     set caps {}
     set resistors {}
+    set top_pins [lmap entry [dict get $top_parts conn] { lindex $entry 1 }]
     foreach kind {cap res} {
         foreach entry [dict get $top_parts $kind] {
             set nodes [lmap node [lrange $entry 0 end-1] { expr {[dict exists $junctions $node] ? [dict get $junctions $node] : $node} }]
             if {$kind eq "cap"} {
-                lappend caps [list [lindex $nodes 0] [lindex $entry end]]
+                lappend caps [list [own_node $nodes $top_pins $name] [lindex $entry end]]
             } else {
                 lappend resistors [list {*}$nodes [lindex $entry end]]
             }
@@ -156,13 +170,17 @@ proc stitch {top_parts partition_nets} {
             }
             lappend conn [join [lreplace $entry 1 1 "$::instance$::divider[lindex $entry 1]"]]
         }
+        set inner_pins [lmap entry [dict get $inner conn] { lindex $entry 1 }]
         foreach kind {cap res} {
             foreach entry [dict get $inner $kind] {
+                if {$kind eq "cap"} {
+                    set entry [list [own_node [lrange $entry 0 end-1] $inner_pins $inner_net] [lindex $entry end]]
+                }
                 set nodes {}
                 foreach node [lrange $entry 0 end-1] {
                     if {$node eq $port} {
                         lappend nodes [dict get $junctions $pin]
-                    } elseif {[string match "$inner_net$::delimiter*" $node]
+                    } elseif {[begins $node "$inner_net$::delimiter"]
                               && [string is integer [set index [string range $node [string length "$inner_net$::delimiter"] end]]]} {
                         lappend nodes "$name$::delimiter[expr {$index + $offset}]"
                     } else {
@@ -203,6 +221,9 @@ proc read_parasitics {path divider args} {
     sta::set_path_divider /
     if {$failed} { unreadable "read_spef $path: $message" }
 }
+
+# checks/stitch_case.tcl takes the procedures above alone
+if {[info exists ::flat_procedures_only]} return
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]

@@ -105,6 +105,7 @@ own() {
 own regfile-bench make regfile-bench
 own floorplan-and-scan make check-floorplan
 own scan-shift make scan-shift
+own stitch-case make stitch-case
 own clock-tree bash checks/clock_tree.sh "$out/acq_refine" "$out/kimono_acq"
 own flat-timing bash checks/flat_timing.sh "$out/acq_refine" "$out/kimono_acq"
 own view-insertion make view-insertion TIMING_FOLDERS="$out/acq_refine $out/kimono_acq"

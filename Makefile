@@ -132,9 +132,12 @@ view-insertion-case:
 	@echo "the view insertion check rejected the slow view at the fast corner; see build/checks/view_insertion_case/case.log"
 
 # Last netlist of each level's flow
-netlists:
-	$(foreach level,$(LEVELS),STAGE_ODB=$(call results,$(level))/$(LAST_STAGE).odb \
-	  STAGE_NETLIST=$(FLOW_BUILD)/$(level)/$(level)_last.v $(LAYOUT_RUN) flow/write_netlist.tcl &&) true
+netlists: $(foreach level,$(LEVELS),netlist-$(level))
+
+.PHONY: $(foreach level,$(LEVELS),netlist-$(level))
+$(foreach level,$(LEVELS),netlist-$(level)): netlist-%:
+	STAGE_ODB=$(call results,$*)/$(LAST_STAGE).odb STAGE_NETLIST=$(FLOW_BUILD)/$*/$*_last.v \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl
 
 ci:
 	bash tests/ci.sh

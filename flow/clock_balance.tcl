@@ -5,8 +5,9 @@
 # (runs T18 to T29 in the run record of the clock tree). This step reads the routed top as the sign-off does:
 # extracted with the kit's rules of the slow corner, in OpenROAD, timed at the slow corner with clocks
 # propagated. It measures every register and SRAM clock pin, finds the branches that reach their registers
-# early, and plans delay cells in front of them, as high in the tree as the latest register allows. The router
-# applies the plan in flow/eco.tcl before the routed repair.
+# early, and plans a weaker size of a branch's cell or delay cells in front of it, as high in the tree as the latest
+# register allows. The router puts the plan into the clock tree stage's database (flow/clock_plan.tcl), and the
+# top is routed again.
 #
 # The partition counts with its clock pin's latency plus the clock tree arcs of its slow timing view at the slew
 # that reaches the pin, as the top's tree builder and sign-off see it.
@@ -15,6 +16,8 @@ set out_dir $::env(BAL_DIR)
 file mkdir $out_dir
 set skew_aim $::env(BAL_SKEW_AIM)
 set insertion_limit $::env(BAL_INSERTION_LIMIT)
+# Slowest slew that a resized or added tree cell may leave at a clock pin that it drives, at the slow corner
+set slew_limit $::env(BAL_SLEW_LIMIT)
 # Delay cells the plan may use, in the order tried
 set candidates $::env(BAL_CELLS)
 
@@ -216,6 +219,39 @@ proc stronger {master} {
   return $found
 }
 
+# Weaker cells of a tree cell's own kind, largest first
+proc weaker {master} {
+  if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix kind drive]} { return {} }
+  if {![dict exists {buf - clkbuf - inv - clkinv -} $kind]} { return {} }
+  set found {}
+  foreach size {12 8 6 4 2 1} {
+    if {$size < $drive && [llength [get_lib_cells -quiet */$prefix${kind}_$size]]} { lappend found $prefix${kind}_$size }
+  }
+  return $found
+}
+
+# The output pin of a tree cell
+proc clock_output {inst} {
+  foreach name {GCLK X Y} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin]} { return $pin }
+  }
+  error "balance: [get_full_name $inst] has no clock output"
+}
+
+# Whether every pin given has its slew within the limit
+proc slew_within {pins} {
+  worst_slack -max
+  foreach pin $pins {
+    foreach side {slew_max_rise slew_max_fall} {
+      if {[get_property $pin $side] > $::slew_limit} { return 0 }
+    }
+  }
+  return 1
+}
+proc output_loads {inst} {
+  get_pins -quiet -of_objects [get_nets -of_objects [clock_output $inst]] -filter "direction==input"
+}
 # Bring the latest sinks within the insertion aim first. The tree builder pads branches with small cells, and the
 # kit's extraction reads some of them later than the builder estimated, most of all the SRAM clock pins behind
 # their gates. For the latest sink, each tree cell above it is tried at each stronger size of its kind, and the
@@ -242,7 +278,11 @@ for {set round 0} {$round < 60} {incr round} {
       replace_cell $name $candidate
       worst_slack -max
       set value [sink_value $latest]
-      if {$value < $best_value} { set best [list $name $candidate]; set best_value $value }
+      # A stronger cell loads its driver more: keep the slew at its own input within the limit
+      if {$value < $best_value && [slew_within [list [clock_input $inst]]]} {
+        set best [list $name $candidate]
+        set best_value $value
+      }
     }
     if {[get_property $inst ref_name] ne $master} { replace_cell $name $master }
     set inst [tree_parent [clock_input $inst]]
@@ -287,15 +327,6 @@ proc visit {name} {
 foreach root $roots { visit $root }
 say [format "floor %.3f ns: %d branches to delay" $floor [llength $plan]]
 
-# Latency at a tree cell's clock input, after the edits so far
-proc input_latency {name} {
-  worst_slack -max
-  set pin [clock_input $::cell_of($name)]
-  set value [latency $pin rise]
-  if {![llength $value]} { set value [latency $pin fall] }
-  return [lindex $value 1]
-}
-
 # Put a buffer in front of a pin, or take it out again
 proc insert_before {pin master serial} {
   insert_buffer -buffer_cell $master -load_pins $pin -buffer_name clkbal_$serial -net_name clkbal_$serial
@@ -311,8 +342,15 @@ proc take_out {buffer pin} {
   connect_pin $input_net $pin
 }
 
-# Realize each delay with up to three cells in a chain. Each cell is the candidate whose delay, measured here on
-# the branch, comes nearest the remainder without passing the room that the latest register leaves.
+# Latency at a pin of the tree after the edits so far. An inserted cell takes the extracted parasitics off the net
+# that it splits, and that net's wire delay, which the router keeps, would cancel the cell's own: a cell's delay is
+# therefore read across the cell itself, from its input to the pin that it drives.
+proc pin_latency {pin} {
+  worst_slack -max
+  set value [latency $pin rise]
+  if {![llength $value]} { set value [latency $pin fall] }
+  return [lindex $value 1]
+}
 set stream [open $::env(BAL_PLAN) w]
 puts $stream "# Clock balance plan, written by flow/clock_balance.tcl from [file tail $::env(BAL_DEF)]"
 puts $stream "# load pin, delay cells from the load back, location of the load's cell, wanted and planned delay (ns)"
@@ -321,55 +359,94 @@ foreach name [lsort [array names resized_to]] {
 }
 set total_cells 0
 set serial 0
+# Realize each delay in one of two ways, whichever comes nearer the wanted delay without passing the room:
+# - the branch's own cell at a weaker size of its kind, read at the cell's output. Nothing is split, so the
+#   extracted wires stay in place, and the step can be a few tens of ps.
+# - up to three delay cells in a chain in front of the branch's cell, each read across itself, from its input to
+#   the branch's clock input. A cell adds at least about 0.3 ns at the slow corner.
+# Neither may leave a clock pin that it drives slower than the slew limit.
+set weakened 0
 foreach entry $plan {
   lassign $entry name need room
+  set inst $cell_of($name)
   set location [[[ord::get_db_block] findInst $name] getLocation]
-  set pin [clock_input $cell_of($name)]
-  set start [input_latency $name]
+  set load [clock_input $inst]
+  set original [get_property $inst ref_name]
+
+  # A weaker size of the branch's cell
+  set output [clock_output $inst]
+  set before [pin_latency $output]
+  set weak $original
+  set weak_shift 0.0
+  foreach candidate [weaker $original] {
+    replace_cell $name $candidate
+    set shift [expr {[pin_latency $output] - $before}]
+    if {$shift > 0.0 && $shift <= $room + 0.005 && abs($need - $shift) < abs($need - $weak_shift)
+        && [slew_within [output_loads $inst]]} {
+      set weak $candidate
+      set weak_shift $shift
+    }
+  }
+  replace_cell $name $original
+
+  # Delay cells in front of it
+  set pin $load
   set chain {}
+  set buffers {}
+  set planned 0.0
   set remaining $need
   while {$remaining > 0.03 && [llength $chain] < 3} {
-    set base [input_latency $name]
     incr serial
     set buffer [insert_before $pin [lindex $candidates 0] $serial]
+    set input [get_pins [get_full_name $buffer]/A]
     set best ""
     set best_error ""
-    foreach master $candidates {
-      replace_cell [get_full_name $buffer] $master
-      set shift [expr {[input_latency $name] - $base}]
-      if {$shift > $room - ($base - $start) + 0.005} continue
+    set best_shift 0.0
+    foreach candidate $candidates {
+      replace_cell [get_full_name $buffer] $candidate
+      set shift [expr {[pin_latency $load] - [pin_latency $input]}]
+      if {$shift <= 0.0 || $planned + $shift > $room + 0.005 || ![slew_within [list $pin]]} continue
       set error [expr {abs($remaining - $shift)}]
       if {$best eq "" || $error < $best_error} {
-        set best $master
+        set best $candidate
         set best_error $error
+        set best_shift $shift
       }
     }
-    if {$best eq ""} {
+    if {$best eq "" || $best_error >= $remaining} {
       take_out $buffer $pin
       break
     }
     replace_cell [get_full_name $buffer] $best
-    set shift [expr {[input_latency $name] - $base}]
-    if {$shift <= 0.0 || abs($remaining - $shift) >= $remaining} {
-      take_out $buffer $pin
-      break
-    }
     lappend chain $best
-    set remaining [expr {$remaining - $shift}]
-    set pin [get_pins [get_full_name $buffer]/A]
+    lappend buffers $buffer
+    set planned [expr {$planned + $best_shift}]
+    set remaining [expr {$remaining - $best_shift}]
+    set pin $input
   }
-  set planned [expr {[input_latency $name] - $start}]
+
+  # Keep the nearer of the two
+  if {$weak ne $original && abs($need - $weak_shift) < abs($need - $planned)} {
+    foreach buffer $buffers { take_out $buffer $load }
+    replace_cell $name $weak
+    puts $stream [list resize $name $weak]
+    incr weakened
+    say [format "%-40s wanted %.3f, room %.3f, planned %.3f ns as %s" $name $need $room $weak_shift $weak]
+    continue
+  }
   say [format "%-40s wanted %.3f, room %.3f, planned %.3f ns with %s" $name $need $room $planned [join $chain ", "]]
   if {[llength $chain]} {
-    puts $stream [list [get_full_name [clock_input $cell_of($name)]] $chain {*}$location [format %.3f $need] [format %.3f $planned]]
+    puts $stream [list [get_full_name $load] $chain {*}$location [format %.3f $need] [format %.3f $planned]]
     incr total_cells [llength $chain]
   }
 }
 close $stream
 
-# Measure again with the planned cells in place. Their own short wires are not extracted here.
+# Measure again with the planned cells in place. The nets that they split lose their extracted wires here, so
+# these figures read the branches early by those wires; the planned delays above are read across the cells.
 worst_slack -max
 lassign [measure $sink_list] register_min2 register_max2 memory_max2
-say [format "planned %d cells on %d branches: registers %.3f to %.3f ns (skew %.3f), SRAM pins up to %.3f ns" \
-       $total_cells [llength $plan] $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] $memory_max2]
+say [format "planned %d cells and %d weaker sizes on %d branches: registers %.3f to %.3f ns (skew %.3f), %s" \
+       $total_cells $weakened [llength $plan] $register_min2 $register_max2 [expr {$register_max2 - $register_min2}] \
+       [format "SRAM pins up to %.3f ns" $memory_max2]]
 say "wrote $::env(BAL_PLAN)"

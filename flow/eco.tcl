@@ -41,74 +41,6 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
 
-# Tree cells sized up on the late branches, and delay cells in front of the clock branches that reach their
-# registers early, as flow/clock_balance.tcl planned them on the sign-off's extraction. Each delay cell goes
-# where the cell that it feeds stands, and only the new and resized cells move in legalisation. The wires of the
-# nets that they split or touch are routed again.
-proc apply_clock_plan {path} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set stream [open $path]
-  set entries {}
-  while {[gets $stream line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lappend entries $line
-  }
-  close $stream
-  if {![llength $entries]} {
-    puts "eco: the clock plan is empty"
-    return 0
-  }
-  remove_fillers
-  global_route -start_incremental
-  set serial 0
-  set split_nets {}
-  set new_cells {}
-  foreach entry $entries {
-    # Size up a tree cell in place; it is legalised and its nets are routed again like a new cell's
-    if {[lindex $entry 0] eq "resize"} {
-      lassign $entry - name master
-      replace_cell $name $master
-      lappend new_cells $name
-      foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend split_nets [[$iterm getNet] getName]
-        }
-      }
-      continue
-    }
-    lassign $entry load_name chain x y
-    set pin [get_pins $load_name]
-    foreach master $chain {
-      lappend split_nets [get_full_name [get_nets -of_objects $pin]]
-      incr serial
-      set buffer [insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-                    -buffer_name clkbal_$serial -net_name clkbal_net_$serial]
-      set name [get_full_name $buffer]
-      lappend new_cells $name
-      set pin [get_pins $name/A]
-    }
-  }
-  # Legalise the new cells alone
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  foreach name [lsort -unique $split_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_DIR)/clock_route_drc.rpt -verbose 1
-  set_dont_touch [get_cells $new_cells]
-  puts "eco: [llength $new_cells] clock cells added or sized up on [llength $entries] branches: [join $new_cells {, }]"
-  return [llength $new_cells]
-}
 # Route again the nets whose wires run far round their cells
 # Where global routing met a full channel 1, a few nets went round it by millimetres, and the antenna repair after
 # detailed routing hung diodes and open-output gates on the detour (run T66: net19911 ran 4.78 mm for 0.62 mm
@@ -193,11 +125,6 @@ if {[info exists ::env(ECO_DETOUR_FACTOR)] && $::env(ECO_DETOUR_FACTOR) ne ""} {
   }
 }
 
-set clock_cells_added 0
-if {[info exists ::env(ECO_CLOCK_PLAN)] && $::env(ECO_CLOCK_PLAN) ne ""} {
-  set clock_cells_added [apply_clock_plan $::env(ECO_CLOCK_PLAN)]
-}
-
 # Count what the routed level breaks
 proc limit_misses {file} {
   report_check_types -max_slew -max_capacitance -violators > $file
@@ -212,7 +139,7 @@ set limits [limit_misses $::env(ECO_DIR)/limits_before.log]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: %d antenna violations, %d slew or load misses, setup %.3f ns, hold %.3f ns" $antennas $limits $setup $hold]
-if {$clock_cells_added == 0 && $antennas == 0 && $limits == 0 && $setup >= 0 && $hold >= 0} {
+if {$antennas == 0 && $limits == 0 && $setup >= 0 && $hold >= 0} {
   puts "eco: nothing to repair, $::env(ECO_ODB) left as it is"
   exit
 }

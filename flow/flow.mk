@@ -138,10 +138,11 @@ ECO_MAX_TRANSITION_kimono_acq = 0.5
 ECO_HOLD_TEST_MODE_acq_refine = 1
 ECO_HOLD_TEST_MODE_kimono_acq = 0
 
-# Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), before the routed repair. The
-# plan measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
+# Clock balance of the top on the sign-off's extraction (flow/clock_balance.tcl), on the first route. The plan
+# measures in OpenROAD, whose extraction with the kit's rules is the sign-off's: on run T28's routed top the
 # router's own extraction put the clk_axi registers 0.07 ns after the top's earliest, where the sign-off's puts
-# them 0.16 ns before. The router applies the plan.
+# them 0.16 ns before. The router puts the plan into the clock tree stage's database, and the top is routed again
+# from there before its repair (balance-kimono_acq).
 # The skew aim leaves 0.15 ns of the 0.6 ns limit to routing and repair. The plan first sizes up the tree cells
 # above the sinks that lie beyond the insertion aim, and never delays an SRAM pin beyond 3.97 ns. The routed repair
 # after the plan adds about 0.05 ns of insertion and 0.035 ns of skew (run T39: plan 3.864 ns and 0.518 ns, sign-off
@@ -154,10 +155,16 @@ BALANCE_kimono_acq = 1
 BALANCE_SKEW_AIM = 0.45
 BALANCE_INSERTION_AIM = 3.80
 BALANCE_INSERTION_LIMIT = 3.97
+# A tree cell that the plan resizes or adds may leave at most 0.40 ns of slew at the clock pins that it drives at
+# the slow corner, below the routed repair's aim (0.45 ns): in the trial T77 the partition's clock pin driver,
+# weakened to clkinv_1, left 0.61 ns there, and a parent sized up to buf_16 left 0.65 ns at its own input, which
+# the repair may not mend on the held tree.
+BALANCE_SLEW_LIMIT = 0.40
 BALANCE_CELLS = $(foreach c,clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_1 clkdlybuf4s18_1 \
                   clkdlybuf4s25_1 clkdlybuf4s50_1,sky130_fd_sc_hd__$(c))
 BALANCE_RUN = BAL_DIR=$(FLOW_BUILD)/kimono_acq/eco/balance BAL_SKEW_AIM=$(BALANCE_SKEW_AIM) \
               BAL_INSERTION_AIM=$(BALANCE_INSERTION_AIM) BAL_INSERTION_LIMIT=$(BALANCE_INSERTION_LIMIT) \
+              BAL_SLEW_LIMIT=$(BALANCE_SLEW_LIMIT) \
               BAL_CELLS="$(BALANCE_CELLS)" BAL_RULES=$(ECO_RC_RULES) \
               openroad -exit -no_splash -threads $(TOOL_THREADS) $(FLOW_ROOT)/flow/clock_balance.tcl
 
@@ -174,6 +181,19 @@ define clock_balance
 	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/top.log; exit 1)
 	grep -h '^balance:' $(FLOW_BUILD)/kimono_acq/eco/balance/top.log
 endef
+
+# The balance plan, measured on the routed top, goes into the database of the clock tree stage
+# (flow/clock_plan.tcl), and the top is routed again from there. The first route is kept as 5_route_first.odb.
+.PHONY: balance-kimono_acq
+balance-kimono_acq:
+	$(clock_balance)
+	cp $(call results,kimono_acq)/5_route.odb $(call results,kimono_acq)/5_route_first.odb
+	PLAN_LIBS="$(ECO_SLOW_LIBS_kimono_acq)" PLAN_ODB=$(call results,kimono_acq)/4_cts.odb \
+	PLAN_FILE=$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl \
+	$(LAYOUT_RUN) $(FLOW_ROOT)/flow/clock_plan.tcl > $(FLOW_BUILD)/kimono_acq/eco/balance/plan.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/kimono_acq/eco/balance/plan.log; exit 1)
+	grep -h '^plan:' $(FLOW_BUILD)/kimono_acq/eco/balance/plan.log
+	$(call ORFS,kimono_acq) route
 
 # Clock tree of the top at a stage, on the tree builder's estimates
 TREE_STAGE ?= 4_cts
@@ -250,6 +270,7 @@ cts-$(1):
 route-$(1): synth-$(1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place-$(1)
 	$(call ORFS,$(1)) route
+	$(if $(BALANCE_$(1)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) balance-$(1))
 	$(call spare_check,$(1),$(call results,$(1))/4_cts.odb,$(FLOW_BUILD)/$(1))
 	$(call spare_check,$(1),$(call results,$(1))/5_route.odb,$(FLOW_BUILD)/$(1))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$(1)
@@ -264,16 +285,14 @@ ECO_DETOUR_FACTOR_kimono_acq = 3
 # leaves slew or load misses: on the balanced top (run T30) it left one net at 1.07 ns, and a second round mended it
 eco-$(1):
 	mkdir -p $(FLOW_BUILD)/$(1)/eco
-	$(if $(BALANCE_$(1)),$(clock_balance))
 	for round in 1 2; do \
-	  plan=$(if $(BALANCE_$(1)),$(FLOW_BUILD)/kimono_acq/eco/clock_plan.tcl); [ $$$$round = 1 ] || plan=; \
 	  detour=$(ECO_DETOUR_FACTOR_$(1)); [ $$$$round = 1 ] || detour=; \
 	  log=$(FLOW_BUILD)/$(1)/eco/eco_$$$$round.log; \
 	  ECO_ODB=$(call results,$(1))/5_route.odb ECO_SDC=$(call results,$(1))/5_route.sdc ECO_DIR=$(FLOW_BUILD)/$(1)/eco \
 	  ECO_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ECO_SLOW_LIBS="$(ECO_SLOW_LIBS_$(1))" ECO_FAST_LIBS="$(ECO_FAST_LIBS_$(1))" \
 	  FILL_CELLS="$(FILL_CELL_LIST)" ECO_MAX_TRANSITION="$(ECO_MAX_TRANSITION_$(1))" ECO_RC_RULES=$(ECO_RC_RULES) \
 	  ECO_HOLD_TEST_MODE=$(ECO_HOLD_TEST_MODE_$(1)) \
-	  ECO_CLOCK_PLAN=$$$$plan ECO_DETOUR_FACTOR=$$$$detour PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  ECO_DETOUR_FACTOR=$$$$detour PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  $(LAYOUT_RUN) $(FLOW_ROOT)/flow/eco.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	  grep -h '^eco:' $$$$log; \
 	  grep -qE '^eco: left [0-9]+ antenna violations, [1-9][0-9]* slew or load misses' $$$$log || break; \

@@ -52,14 +52,14 @@ export SCAN_ASYNC_INPUTS = rst_core_n rst_axi_n
 # Keep the density low, so that the FFT logic spreads along the channels instead of packing round the middle
 # gap, where the global route overflowed
 export PLACE_DENSITY ?= 0.40
-# Pad every cell by three sites on each side in global placement. Channel 1 carries mostly short nets between
-# closely packed cells (1,044 nets crossed an 80 x 120 um window at its worst point, 813 of them shorter than
-# 300 um), so its overflow is local density, not through traffic. A lower density alone left the peak where it was
-# (0.32 and 0.36: 135 to 137%), and padding spread the cells within the channels: two sites read 129% and 4.2% of
-# the die above 100%, three sites 118% and 2.1%, with 11% more wire. Without it global routing ended at 140% and
-# 15,274 tracks over, detailed routing took 22 minutes from 62,000 violations, and nets detoured round channel 1
-# (run record of release 1.4, runs T71 to T75); with three sites it took 20 seconds from 5,500.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
+# Pad every cell by two sites on each side in global placement. Channel 1 carries mostly short nets between
+# closely packed cells (813 of the 1,044 nets in its worst 80 x 120 um window were shorter than 300 um), so its
+# overflow is local density. A lower density alone left the peak where it was (0.32 and 0.36: 135 to 137%), and
+# padding spreads the cells within the channels: two sites read 129% and 4.2% of the die above 100%, three sites
+# 118% and 2.1%. Without it global routing ended at 140%, detailed routing took 22 minutes and nets detoured round
+# channel 1; with two sites it takes about a minute. Three sites routed in 20 seconds, but their 16% more wire
+# put the workload at 257.8 mW, over the 255 mW goal; two sites read 254.7 mW (runs T71 to T82).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/tie_padding.tcl

@@ -21,34 +21,34 @@ kimono_acq,bench_cycles,273284
 kimono_acq,bench_pass_cycles,2090
 kimono_acq,bench_refine_end_ns,1.4094e+06
 kimono_acq,bench_refine_start_ns,1.34647e+06
-kimono_acq,cell_area_um2,458183
+kimono_acq,cell_area_um2,458843
 kimono_acq,core_area_um2,8.34204e+06
 kimono_acq,die_area_um2,8.46718e+06
-kimono_acq,excepted_endpoints,2646
+kimono_acq,excepted_endpoints,2650
 kimono_acq,exceptions,10
-kimono_acq,hold_slack_ns,0.064369
+kimono_acq,hold_slack_ns,0.074641
 kimono_acq,max_delays_ns,70
 kimono_acq,period_ns,10
-kimono_acq,power_mw,249.033
-kimono_acq,setup_slack_ns,0.312093
+kimono_acq,power_mw,254.732
+kimono_acq,setup_slack_ns,0.342555
 kimono_acq,synth_cells,27793
-kimono_acq,timed_endpoints,25505
-kimono_acq,wire_length_um,4.44343e+06
+kimono_acq,timed_endpoints,25507
+kimono_acq,wire_length_um,4.84726e+06
 kimono_acq_revb,bench_bin_cycles,24915
 kimono_acq_revb,bench_cycles,273284
 kimono_acq_revb,bench_pass_cycles,2090
 kimono_acq_revb,bench_refine_end_ns,1.4094e+06
 kimono_acq_revb,bench_refine_start_ns,1.34647e+06
-kimono_acq_revb,cell_area_um2,461466
+kimono_acq_revb,cell_area_um2,462162
 kimono_acq_revb,core_area_um2,8.34204e+06
 kimono_acq_revb,die_area_um2,8.46718e+06
-kimono_acq_revb,excepted_endpoints,2646
+kimono_acq_revb,excepted_endpoints,2650
 kimono_acq_revb,exceptions,10
-kimono_acq_revb,hold_slack_ns,0.06429
+kimono_acq_revb,hold_slack_ns,0.074999
 kimono_acq_revb,max_delays_ns,70
 kimono_acq_revb,period_ns,10
-kimono_acq_revb,power_mw,249.056
-kimono_acq_revb,setup_slack_ns,0.312097
+kimono_acq_revb,power_mw,254.787
+kimono_acq_revb,setup_slack_ns,0.342546
 kimono_acq_revb,synth_cells,27793
-kimono_acq_revb,timed_endpoints,25505
-kimono_acq_revb,wire_length_um,4.53307e+06
+kimono_acq_revb,timed_endpoints,25507
+kimono_acq_revb,wire_length_um,4.96152e+06

@@ -18,9 +18,9 @@ Clocks and resets
    * - ``rst_core_n``, ``rst_axi_n``
      - Active low, asynchronous. Each is synchronized inside the block on its own clock for both edges. You may reset either domain alone.
 
-The chip's clock budget assumes an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns over every register of both levels. The delivered layout misses both at the slow corner: flat over both levels, from the clock pins, 4.187 ns of insertion and 0.628 ns of skew in revision A, and 4.219 ns and 0.629 ns in revision B (at ff 1.568 and 0.219 ns, and 1.581 and 0.236 ns; release 1.3 build, runs T69 and B17). Budget the chip's clock tree with these figures for as long as the limits are missed.
+The chip's clock budget assumes an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns over every register of both levels. The delivered layout meets the skew limit and misses the insertion limit at the slow corner: flat over both levels, from the clock pins, 4.154 ns of insertion and 0.515 ns of skew in revision A, and 4.165 ns and 0.515 ns in revision B (at ff 1.572 and 0.202 ns, and 1.577 and 0.202 ns; release 1.4 build, runs T85 and B18). Budget the chip's clock tree with these figures for as long as the insertion limit is missed.
 
-The crossings between the two clocks (such as the core's completion flag into the register file, and the command and settings into the core) tolerate the offsets below between the arrivals of ``clk_axi`` and ``clk_core`` at the block's pins. They are the worst setup and hold slack of those paths in the delivered layout, flat over both levels with the sign-off's parasitics (``make clock-offset`` on the release 1.3 build, runs T69 and B17). Each figure is the smaller of revisions A and B, and counts the sign-off's clock uncertainty and derates as spent.
+The crossings between the two clocks (such as the core's completion flag into the register file, and the command and settings into the core) tolerate the offsets below between the arrivals of ``clk_axi`` and ``clk_core`` at the block's pins. They are the worst setup and hold slack of those paths in the delivered layout, flat over both levels with the sign-off's parasitics (``make clock-offset`` on the release 1.4 build, runs T85 and B18). Each figure is the smaller of revisions A and B, and counts the sign-off's clock uncertainty and derates as spent.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ The crossings between the two clocks (such as the core's completion flag into th
      - ``clk_axi`` later than ``clk_core`` by at most
      - ``clk_axi`` earlier than ``clk_core`` by at most
    * - ss, 100 C, 1.60 V
-     - 0.937 ns
-     - 1.269 ns
+     - 1.081 ns
+     - 0.894 ns
    * - ff, -40 C, 1.95 V
-     - 0.279 ns
-     - 0.315 ns
+     - 0.324 ns
+     - 0.225 ns
 
-The fast corner binds both ways, on hold: later, the core's completion flag into the register file (``u_sequencer.core_done_toggle`` to ``u_axi_regs.done_toggle_seen``); earlier, a search setting copied into the core (``u_axi_regs.dopp_start`` to ``u_sequencer.fft_nco_step``).
+The fast corner binds both ways, on hold: later, the core's burst status into the register file's read data (``u_sequencer.burst_valid`` to ``u_axi_regs.axi_rdata[2]``); earlier, a search setting copied into the core (``u_axi_regs.srch_offset[1]`` to ``u_sequencer.fft_srch_offset[1]``).
 
 Port timing
 -----------
@@ -193,7 +193,7 @@ The three corners are those of the sign-off:
      - ff, -40 C, 1.95 V
      - minimum
 
-The partition's LEF and Liberty files are the views that the top was built with, copied unchanged. The top's netlist instantiates ``acq_refine`` as a cell, so read the partition's netlist and SPEF beside the top's for a flat analysis. The timing models carry no source latency, and their clock tree path arcs hold the block's own insertion delay, which the chip's clock tree must allow for. They are written from parasitics that OpenROAD extracts with the kit's rules of each corner and its resistance per cut, as the sign-off extracts them, and they put the partition's registers within 1 ps of flat timing at every corner (``make view-insertion`` on run T47). ``make handoff`` takes only views written from that extraction (``ABSTRACT_EXTRACTOR``, default ``openroad``). The views of release 1.1 were written from the router's own extraction and put the registers 32 to 50 ps early (ss: 48 ps, tt: 45 ps, ff: 32 ps at the latest register): if you hold those, allow for that bias. Paths through the SRAMs are estimates, because the SRAM views are typical only.
+The partition's LEF and Liberty files are the views that the top was built with, copied unchanged. The top's netlist instantiates ``acq_refine`` as a cell, so read the partition's netlist and SPEF beside the top's for a flat analysis. The timing models carry no source latency, and their clock tree path arcs hold the block's own insertion delay, which the chip's clock tree must allow for. They are written from parasitics that OpenROAD extracts with the kit's rules of each corner and its resistance per cut, as the sign-off extracts them, and they put the partition's registers within 1 ps of flat timing at every corner (``make view-insertion`` on the release 1.4 build, run T85). ``make handoff`` takes only views written from that extraction (``ABSTRACT_EXTRACTOR``, default ``openroad``). The views of release 1.1 were written from the router's own extraction and put the registers 32 to 50 ps early (ss: 48 ps, tt: 45 ps, ff: 32 ps at the latest register): if you hold those, allow for that bias. Paths through the SRAMs are estimates, because the SRAM views are typical only.
 
 Note that the constraints source ``/opt/signoff/sdc.tcl``, the sign-off's helper that counts each port budget from the mean clock arrival at the port registers. Read them where that file is installed, or replace those lines with your own reference.
 

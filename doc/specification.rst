@@ -426,7 +426,7 @@ Across the block, four banks and three gaps of 130.18 um (283 sites) take 3,122.
 
 Each macro has a halo of 2.0 um east and west and 2.72 um north and south. Six soft blockages cover the gaps of the burst row and the replica row, so that their tracks are left to wires. The three gaps of the FFT row stay open, because the butterfly results from channel 2 are registered there on their way to the write pins in channel 1. In run T24 these gaps hold 154 to 307 flops each, while cells other than taps cover 0.4% to 1.6% of each blocked gap.
 
-Channel 1 is the most crowded part of the top, and global routing there runs at up to 139% of what detailed routing can fill (run T66). A few nets are then routed round the channel, millimetres longer than the span of their cells, and the antenna repair after detailed routing hangs diodes and open-output gates on those detours. The first round of the top's routed repair therefore takes each net whose wires run more than three times the span of its cells plus 300 um, removes the diodes and open-output gates on it that are no spares, and routes it again on the finished route before it measures anything. In run T67 this took ten nets from 2.0 to 4.9 mm down to 0.5 to 1.0 mm and brought setup before the repair from -0.683 to -0.135 ns.
+Channel 1 is the most crowded part of the top. Its nets are mostly short ones between closely packed cells: in the worst window of 80 by 120 um on the 1.3 layout, 813 of the 1,044 nets that crossed it were shorter than 300 um. Placed at a density of 0.40 alone, global routing there ran at up to 140% of what detailed routing can fill, with 15,274 tracks over on the die (run T69), and detailed routing took 22 minutes. Global placement therefore pads every cell of the top by two sites on each side (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``), which spreads the cells within the channels: global routing then peaks at 129%, with 4.2% of the die above 100%, and detailed routing takes about a minute (run record *Release 1.4 work*, runs T71 to T82). Three sites brought the peak down to 118%, but with 16% more wire than release 1.3 the workload drew 257.8 mW, over the goal of 255 mW (section *Power*); two sites draw 254.7 mW. A few nets are still routed round a bank, millimetres longer than the span of their cells, and the antenna repair after detailed routing may hang diodes and open-output gates on those detours. The first round of the top's routed repair therefore takes each net whose wires run more than three times the span of its cells plus 300 um, removes the diodes and open-output gates on it that are no spares, and routes it again on the finished route before it measures anything. In run T67 this took ten nets from 2.0 to 4.9 mm down to 0.5 to 1.0 mm and brought setup before the repair from -0.683 to -0.135 ns; on the padded placement it takes seven nets of 2.0 to 3.5 mm down to 0.5 to 1.0 mm (run T82).
 
 The 867 rows are cut round the macros into 2,271 pieces (run T24), and a tap is placed every 14 um. Tap insertion drops any row piece shorter than 14 um, so a macro is placed flush with a core edge wherever it would leave less than that. The banks are flush with the east edge, the code store with the north and west edges, and the partition with the north and east edges. Every other space between a macro and an edge or a neighbour is at least 43.14 um.
 
@@ -560,15 +560,15 @@ Clock tree
 
 The SRAM clock pins are balanced to the flops' latency with no early offset. The wrapper registers that drive each macro and the flops that take its read data sit beside it, and placement closed their paths with ideal clocks.
 
-Over every register of both levels, the insertion delay must be at most 4.0 ns and the skew at most 0.6 ns. Both are measured flat, in one timing run of the top with the partition's own netlist and parasitics in place of its timing views.
+Over every register of both levels, the insertion delay must be at most 4.0 ns and the skew at most 0.6 ns. Both are measured flat, in one timing run of the top with the partition's own netlist and parasitics in place of its timing views. Each net that crosses the partition's boundary is merged from both levels' parasitics into one net, with every coupling capacitance grounded on the net's own node (``checks/README.rst``). Until release 1.4 the merge put a capacitance listed with the neighbouring net's node first on that node, where it was dropped, and on the 1.3 layout the flat check read the partition's registers 21 ps early.
 
 The top allows for the partition's own tree. The partition's timing views carry its tree as the insertion delay of its clock pin, and the top's tree is balanced against it. The views are written from parasitics that OpenROAD extracts with the kit's rules and resistance per cut, as the sign-off does, and they agree with the flat check within 1 ps at every corner (run T47). The balance step of the routed top counts the partition's registers as its pin's latency plus the clock tree arcs of the slow view at the pin's slew. Revision B moves no cell of either tree.
 
 The top's tree is built with a skew limit of 0.52 ns, which the tree builder needs beside its reserve for routing, buffers at most 1,500 um apart, a slew aim of 0.18 ns at the registers at the slow corner, and a non-default rule on every level above the registers (``CTS_ARGS`` in ``flow/kimono_acq/config.mk``). The partition's tree is built with a skew limit of 0.15 ns.
 
-The tree builder estimates the top's clock wires by the platform's values, and the kit's extraction rules, which the sign-off uses, read its long branches 0.3 to 0.4 ns slower than the short ones near the clock ports. Built so, the tree measured 3.998 ns of insertion and 0.874 ns of skew at the slow corner (run T28). The routed top is therefore balanced again on the sign-off's extraction before its repair (``flow/clock_balance.tcl``): every clock pin is measured at the slow corner, and a delay cell goes in front of each branch whose earliest register lies more than 0.45 ns before the latest register of all, as high in the tree as that latest register and the SRAM pins allow. In run T30 this took four cells: one at the root of ``clk_axi``, and three in front of trunk branches of ``clk_core`` that feed the south-east of channel 1 and the port band, the partition's clock pin, and the middle of channel 2. The ECO of revision B holds them like every other tree cell.
+The tree builder estimates the top's clock wires by the platform's values, and the kit's extraction rules, which the sign-off uses, read its long branches 0.3 to 0.4 ns slower than the short ones near the clock ports. Built so, the tree measured 3.998 ns of insertion and 0.874 ns of skew at the slow corner (run T28). The top's first route is therefore balanced on the sign-off's extraction (``flow/clock_balance.tcl``): every clock pin is measured at the slow corner, and each branch whose earliest register lies more than 0.45 ns before the latest register of all is delayed, as high in the tree as that latest register and the SRAM pins allow. A branch is delayed either by a weaker size of its own cell, read at the cell's output with the extracted wires in place, or by up to three delay cells in front of it, each read across itself; whichever comes nearer the wanted delay is kept. No clock buffer adds less than about 0.3 ns at the slow corner, so the weaker size serves the small delays, such as the 0.07 ns that the partition's clock pin takes in run T80 (its driver from ``clkinv_4`` to ``clkinv_2``). No resized or added cell may leave more than 0.40 ns of slew at a clock pin that it drives. The plan goes into the database of the clock tree stage (``flow/clock_plan.tcl``), and the top is routed again from there before its repair (``make balance-kimono_acq``): applied on the routed top with the touched nets routed again incrementally, the other wires held the tracks where the first route had run the clock, and a leaf net over ``u_bst3``'s registers went 1.3 mm round the bank (runs T78 and T79). In run T30 the plan took four delay cells: one at the root of ``clk_axi``, and three in front of trunk branches of ``clk_core`` that feed the south-east of channel 1 and the port band, the partition's clock pin, and the middle of channel 2. The ECO of revision B holds the plan's cells like every other tree cell.
 
-Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.80 ns; the routed repair after it adds about 0.05 ns of insertion and 0.035 ns of skew (run T39), so this keeps at least 0.1 ns of both limits. Only then does it delay the early branches as before. The sized cells are legalised and their nets routed again like the delay cells. The trials are in the run record *Power recovery*.
+Release 1.1 puts a clock gate in front of each SRAM clock pin (section *SRAM clock gates*). The tree builder balances a gate's clock pin like a register's, and the gate's own delay of 0.29 to 0.37 ns comes behind it, so the gated SRAM pins reached 4.2 ns at the slow corner (run T35). Since release 1.1 the tree builder estimates the top's wires by the kit's extraction rules of the slow corner, and the balance step first speeds up the late branches: for the latest sink it tries each tree cell above it at every stronger size of its own kind, keeps the size that brings that sink earliest, and repeats until every sink lies within 3.80 ns; the routed repair after it adds about 0.05 ns of insertion and 0.035 ns of skew (run T39), so this keeps at least 0.1 ns of both limits. Only then does it delay the early branches as before. The sized cells are legalised like the delay cells and routed with the rest of the top. No stronger size may leave more than 0.40 ns of slew at its own input. The trials are in the run record *Power recovery*.
 
 Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of run T30 (the kit's extraction rules of each corner), the tree meets both limits:
 
@@ -591,7 +591,7 @@ Measured flat by ``checks/clock_tree.sh`` on the sign-off's own parasitics of ru
      - 1.379 ns
      - -0.102 to +0.067 ns
 
-At the slow corner the partition's registers arrive at 3.56 to 3.68 ns, ``clk_axi``'s at 3.56 to 3.70 ns and the top's own at 3.49 to 3.94 ns. The insertion delay is set by the clock pin of an FFT bank SRAM, 20 ps within the limit. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns. The integration build of release 1.2 (run T55), with the spare flops on the clock roots, the tree's cells named and the partition's views from OpenROAD's extraction, reads 4.187 ns of insertion and 0.572 ns of skew at the slow corner, over the limit of 4.0 ns. The latest registers lie behind the combiner's and the FFT datapath's clock gates, each of which clocks hundreds of registers over most of a millimetre, so their subtrees set the insertion of the whole tree. Copies of these gates, one for every 300 registers that lie together, and a balance step that also takes padding buffers out of late branches brought the tree to 3.827 ns and 0.504 ns from a clean build, but that build missed setup on the scan ports into the partition, so they are not in the flow (run record *Release 1.2 work*, runs T58 to T62). This miss is open. Release 1.2 aims at 3.90 ns of insertion and 0.50 ns of skew.
+In the release 1.4 build (run T85), at the slow corner, the partition's registers arrive at 3.64 to 3.83 ns, ``clk_axi``'s at 3.74 to 3.86 ns and the top's own at 3.74 to 4.15 ns, and the SRAM clock pins lie 0.051 to 0.316 ns after the registers' mean. The release 1.1 build with its gated SRAM clocks (run T43) measured 3.807 ns of insertion and 0.430 ns of skew at the slow corner, 0.193 ns and 0.170 ns within the limits, and 1.422 ns and 0.183 ns at the fast one; the SRAM clock pins lie 0.053 ns before to 0.246 ns after the registers' mean at the slow corner. The first build of release 1.1 (run T39), balanced to 3.88 ns, had kept only 0.086 ns and 0.048 ns. The integration build of release 1.2 (run T55), with the spare flops on the clock roots, the tree's cells named and the partition's views from OpenROAD's extraction, reads 4.187 ns of insertion and 0.572 ns of skew at the slow corner, over the limit of 4.0 ns. The latest registers lie behind the combiner's and the FFT datapath's clock gates, each of which clocks hundreds of registers over most of a millimetre, so their subtrees set the insertion of the whole tree. Copies of these gates, one for every 300 registers that lie together, and a balance step that also takes padding buffers out of late branches brought the tree to 3.827 ns and 0.504 ns from a clean build, but that build missed setup on the scan ports into the partition, so they are not in the flow (run record *Release 1.2 work*, runs T58 to T62). Release 1.2 aims at 3.90 ns of insertion and 0.50 ns of skew. Release 1.3's layout (run T69) read 4.187 ns and 0.628 ns, and its balance step planned no delay cell at all. The release 1.4 build (run T85), with its padded placement and the balance step's plan routed with the whole top, reads 4.154 ns of insertion and 0.515 ns of skew at the slow corner, and 1.572 ns and 0.202 ns at the fast one; revision B reads 4.165 ns and 0.515 ns. The skew is within its limit, and the insertion is 0.154 ns over it and open. The latest registers are the address registers of ``u_cmb0``'s SRAM port. The balance step sized their branch up five times on the first route and stopped at 4.051 ns, where no stronger cell brought the latest sink earlier; the second route and the repair added 0.10 ns. A placement padded by three sites met both limits (3.997 ns and 0.564 ns, run T80), but its extra wire put the workload over its power goal.
 
 The runs that led to these settings are recorded in *Clock tree of the top*, among the run records.
 

@@ -1,10 +1,81 @@
 # Kimono-ACQ
 
-Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.3 is the current release: commit ae41370, built from a clean clone by the steps of `make signoff` with `SIGNOFF_FLAGS=--release` (runs P25, T69, B17 and C72). It mends the register file's arbitration and DONE across a core reset, restores seven unit assertions, and lays the top out again; the partition and revision A give SIGNOFF PASS, revision B gives SIGNOFF PASS too. Open (see *Open in release 1.3*): the flat clock tree at ss misses its insertion and skew limits, revision C routes clean but misses the slew and load limits, and the partition's slow view reads 1 ps beyond its tolerance against the flat clock check. Release 1.2 (commit db25f0d) added spare cells, the metal revision field and revision C.
+Kimono-ACQ is the BOC snapshot acquisition engine of a GNSS tracker chip. It stores a 0.4 ms burst of 2-bit complex samples taken at 40.92 Msps, searches it for a BOC(10,5) signal over code phase and Doppler with an FFT correlator on each sideband, and refines the best candidate to 1/8 chip with a bank of 80 taps. It is a sky130hd block at 100 MHz with 13 SRAM macros, built as a top level (`kimono_acq`) and one hardened partition (`acq_refine`, the refine bank). Revision B is a top-level ECO of the routed revision A that moves the result link's 66 pins into the port slot beside the AXI4-Lite port and times the sample and result links at 5.0 ns. Since release 1.1 every SRAM port and every result link entry is clocked only in the cycles that use it. Release 1.4 is the current release: commit 598a424, built from a clean clone by the steps of `make signoff` with `SIGNOFF_FLAGS=--release` (runs P26, T85, B18 and C73). It keeps the RTL of release 1.3 and mends the layout that 1.3 made worse: the top's placement no longer overflows channel 1, the clock balance works again, and the flat checks read the partition's boundary right. The partition and revisions A and B give SIGNOFF PASS with the lock judged. Open (see *Open in release 1.4*): the flat clock tree at ss misses its insertion limit (4.154 ns in revision A against 4.0 ns, its skew within the limit), and revision C has no clean layout on the new base. Release 1.3 (commit ae41370) mended the register file; release 1.2 (commit db25f0d) added spare cells, the metal revision field and revision C.
 
-![Routed top level, release 1.3](doc/images/kimono_acq_routed.png)
+![Routed top level, release 1.4](doc/images/kimono_acq_routed.png)
 
-The top level as routed in the release 1.3 build (run T69, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows, and every pin on the south edge.
+The top level as routed in the release 1.4 build (run T85, drawn by `make picture-routed-kimono_acq` and scaled down to 800 pixels): the partition across the north edge with the code store beside it, the replica and combiner banks, the FFT banks and the burst banks in three rows of four, the logic in the two channels between the rows and in the west strip, and every pin on the south edge.
+
+## Release 1.4: the layout of release 1.3 mended
+
+Release 1.3 laid the top out again for its register file repair, and four figures came out worse than release 1.2 had them: the flat clock skew, revision B's insertion, the partition's views against the flat clock check, and the time of CI. Release 1.4 mends their causes in the top's layout scripts and in one own check, and keeps the RTL of release 1.3 (commit fcc4410) and the partition's layout. Its design, scripts and constraints are those of commit 598a424 (the flow's inputs are those of commit eb76e49; 598a424 adds the sign-off record of the new layouts).
+
+What changed:
+
+- **Placement.** Channel 1 overflowed because its cells were packed too closely, not because of traffic through it: global routing ran at up to 140% there, detailed routing took 22 minutes, a dozen nets detoured millimetres round the channel, and the routed repair took about an hour. Global placement now pads every cell of the top by two sites on each side (`flow/kimono_acq/config.mk`): the peak is 129%, detailed routing takes about a minute, and the routed repair meets every limit in its first round. Three sites routed in seconds and met the clock limits, but their extra wire drew 257.8 mW on the workload, over the goal of 255 mW (run record *Release 1.4 work*).
+- **Clock balance.** The balance step had planned no delay cell since release 1.2, because a delay cell inserted in the timer took the extracted wire off the net that it split and read about 0 ns. It now reads a cell's delay across the cell, also tries each weaker size of an early branch's own cell (the partition's clock pin wants tens of ps, and no clock buffer adds less than 0.3 ns at ss), and keeps every resized or added cell within 0.40 ns of slew at the clock pins that it drives. The plan goes into the clock tree stage's database, and the top is routed again from there (`flow/clock_plan.tcl`, `make balance-kimono_acq`): applied on the routed top, the incremental reroute sent a leaf net 1.3 mm round a bank and its registers came 0.6 ns late.
+- **Flat checks.** The merge of the nets that cross the partition's boundary put a coupling capacitance listed with the neighbouring net's node first on that node, where the timer dropped it. On the 1.3 layout the net into the partition's clock pin lost 6 fF of 44 fF, and the flat check read the partition's registers 21 ps early, which was the whole gap that `make view-insertion` reported: the views were right. Every capacitance is now grounded on the net's own node, and `make stitch-case` checks the merge on a small net (`checks/README.rst`).
+- **CI.** The checks that need only the sources run beside the flows, and each level's own checks beside the other's steps. The top's flow takes about 13 minutes instead of about 95, and CI now also runs `make view-insertion` and `make stitch-case`.
+
+The build of release 1.4 ran on a clean clone of the project placed beside it, with an empty `build/`, at commit eb76e49 for the flows and at 598a424 for the sign-off runs (run record *Release 1.4 work*, section *Release build*). It ran the steps of `make signoff` with `SIGNOFF_FLAGS=--release`, some of them side by side. `make signoff` runs the same steps one after the other:
+
+    git clone <this repository> kimono-1.4 && cd kimono-1.4 && git checkout 598a424
+    ln -s /var/cache/SOME_EMPTY_FOLDER build
+    SIGNOFF_FLAGS=--release make signoff
+
+| Configuration | Sign-off (`--release`, the lock judged) | Run |
+|---|---|---|
+| `acq_refine`, the partition | **SIGNOFF PASS** (28 checks) | P26 (same sources and figures as P25) |
+| `kimono_acq`, revision A | **SIGNOFF PASS** (31 checks) | T85 (equal to T82) |
+| `kimono_acq_revb`, revision B | **SIGNOFF PASS** (32 checks) | B18 |
+| `kimono_acq_revc`, revision C | not run: its metal-only route left 1 router marker and 8 antenna violations on the nets that it routes after four rounds, so it has no layout | C73 |
+
+Own checks of that build:
+
+| Own check | Result |
+|---|---|
+| register file bench, TAPS 80 and 8 (revisions A and C) | pass |
+| floorplan and scan; scan shift of all 16 chains (revisions A and B) | pass |
+| the flat checks' boundary merge on its cases | pass |
+| last netlists; equivalence of both levels' and revision B's final netlists to their RTL | pass |
+| revision B's ECO report | pass: 285 added, 37 moved (322 of 1,200), clock tree the same (1,104 cells, 839 leaves) |
+| revision C's mutants (11 of 11 caught) | pass |
+| timing flat over both levels, functional and shift mode (revisions A and B) | pass: setup +0.343 ns at ss, hold +0.075 ns at ff |
+| clock trees flat (revisions A and B) | **fail on the insertion limit alone** (listed in `signoff/pending`): 4.154/0.515 and 4.165/0.515 ns at ss |
+| partition views against flat, and its bad case | pass: 0 ps at ss, tt and ff; bad case rejected |
+| hand-off views | written for the partition and revisions A and B, 61 files each; the step then stops at revision C, which has no layout |
+| revision C's equivalence and scan shift | fail: no layout |
+
+Figures of the release build (sign-off unless marked):
+
+| Target (from the specification) | Limit or aim | Revision A | Revision B | Release 1.3 (A) |
+|---|---|---|---|---|
+| setup slack at ss, every mode and corner | ≥ 0 | partition +0.554 ns, top +0.343 ns | +0.343 ns | +0.554 ns, +0.312 ns |
+| hold slack at ff and ss | ≥ 0 | partition +0.082 ns, top +0.075 ns | +0.075 ns | +0.082 ns, +0.064 ns |
+| workload power at tt (`power_mw`) | at most 255 mW | 254.73 mW, of which the partition 71.77 | 254.79 mW | 250.29 mW |
+| slew and load (sign-off's electrical check) | Liberty and 0.75 ns | pass | pass | pass |
+| insertion and skew flat over both levels at ss (`checks/clock_tree.sh`) | ≤ 4.0 ns (aim 3.90), ≤ 0.6 ns (aim 0.50) | **4.154 ns**, 0.515 ns | **4.165 ns**, 0.515 ns | 4.187 ns, 0.628 ns (B: 4.219, 0.629) |
+| the same at ff | | 1.572 ns, 0.202 ns | 1.577 ns, 0.202 ns | 1.568 ns, 0.219 ns |
+| partition views against flat (`make view-insertion`) | within 20 ps at every corner | 0 ps at ss, tt and ff | | +21 ps at ss, read by the faulty merge |
+| timing flat over both levels | setup and hold ≥ 0 | setup +0.343 ns at ss, hold +0.075 ns at ff; shift mode met | the same, with its 5.0 ns budgets | +0.312 ns, +0.064 ns |
+| offset of `clk_axi`'s pin from `clk_core`'s that the crossings tolerate (`make clock-offset`) | for the chip | later by 1.081 ns at ss, 0.324 ns at ff; earlier by 0.905 ns at ss, 0.231 ns at ff | later by 1.091 ns, 0.328 ns; earlier by 0.894 ns, 0.225 ns | later 0.937 and 0.279 ns, earlier 1.269 and 0.315 ns (B) |
+| static IR drop | ≤ 2% top, 1% partition | 0.668% (12.0 mV) | 0.668% | 0.722% in release 1.2 |
+| DRC, LVS, antennas | clean | clean at both levels | clean | clean |
+| equivalence of the final netlist to the RTL | proved | proved at both levels (the equivalence checker) | proved | proved |
+| ECO | ≤ 1,200 cells added or moved; clock tree kept | | 285 added, 37 moved; clock tree kept | 412 added, 44 moved |
+| routed wire of the top (sign-off) | | 4.85 m | 4.96 m | 4.44 m |
+| top's flow after synthesis | | about 13 minutes | | about 95 minutes |
+| size | about 88,000 cells | 27,793 synthesized at the top, 34,536 in the partition (62,329) | | the same |
+
+CI: a rehearsal of commit eb76e49 on a clean clone (system PATH, empty HOME), beside the release build's flows, ran to its end in 23 minutes: 24 passed, 0 failed, 1 failed and listed (the flat clock tree's insertion). A rehearsal of commit 246fe5b, whose placement padded by three sites, took 18 minutes with 25 passed. Release 1.2's rehearsals took 49 minutes alone and 59 minutes beside other runs, and the aim is 30 minutes.
+
+### Open in release 1.4
+
+- **Flat clock tree insertion** (`clock-tree` in `signoff/pending`): over both levels at ss the insertion reads 4.154 ns in revision A and 4.165 ns in revision B against 4.0 ns; the skew, 0.515 ns, is within its limit. The latest registers are `u_cmb0`'s SRAM address registers, whose branch the balance step sized up until no stronger cell helped. A placement padded by three sites met both limits (3.997 and 0.564 ns, run T80) but drew 257.8 mW on the workload, over the power goal. The integration notes give the delivered figures for the chip's clock budget.
+- **Power margin**: the workload draws 254.73 mW (revision B 254.79 mW) against the goal of 255 mW, 0.27 mW within it; the router's power recovery resized no cell (runs T83, T84).
+- **Revision C** (`revision-c`): on this base its metal-only route leaves 1 router marker and 8 antenna violations on the nets that it routes after four rounds, so it has no layout, and its sign-off, own checks and hand-off views are missing (run C73). On release 1.3's base it routed clean and failed electrical.
+- Older items: the SRAMs' power figures are estimates from typical-only views; two mutants survive at the top and two at the partition (`tb/README.rst`); the clock gates take `test_mode` as their test enable (W6); CI leaves out revisions B and C.
+- Scripts of ECOs and metal changes: the routed repair's detour step, revision B's ECO and revision C's stage all ran on the new layout, so none became unneeded.
 
 ## Release 1.3: register file fixes
 
@@ -243,13 +314,13 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, the register file bench on revisions A and C, the unit assertions on their faults, both levels through routing and GDS, the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, and equivalence; ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart (rehearsals on a clean clone with the system's PATH and an empty HOME: 49 minutes alone for commit 989d73e and 59 minutes beside other runs for commit 2496aa9, each 21 passed, 0 failed, 1 failed and listed; not rehearsed since the register file change, whose top flow routes the detours again and takes longer). It leaves out revisions B and C and the full sign-off, which would take it well past its aim of 30 minutes; `make signoff` builds and judges them. The spare cells made the flow slower: the top's flow now takes about 30 minutes of it |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, the register file bench on revisions A and C and the unit assertions on their faults, all beside the flows; both levels through routing and GDS; the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the flat checks' boundary merge on its cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, the partition's views against the flat check, and equivalence. It ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart. A rehearsal of commit eb76e49 on a clean clone with the system's PATH and an empty HOME, beside the release build's flows, took 23 minutes (24 passed, 0 failed, 1 failed and listed). It leaves out revisions B and C and the full sign-off; `make signoff` builds and judges them |
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revisions B and C and their full sign-off, the project's own checks on every revision, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |
 | `make revc` | revision C from revision B of the same build: `revc-synth` synthesizes its patched RTL, `revc-map` maps the change onto revision B's netlist and the nearest spares (`flow/eco_map.py`), `revc-eco` routes the touched nets with every other wire held and `revc-finish` writes the DEF, netlist and GDS into `build/flow/kimono_acq_revc/`; the mapping adds spare repeaters on the nets that are too long for their drivers, and a spare whose output the base's wires cover, that stands under a marker of the patched layout or has one beside it on a net that it joins, is left out and the mapping tried again; a gate pin left over an antenna rule gets the nearest free spare diode on its net in the next round. `make revc-bench` and `make revc-mutants` run its bench and its mutants on the patched RTL, `make equivalence-revc`, `make revc-scan-shift`, `make revc-clock-tree` and `make revc-timing` check its layout, `make revc-frozen` runs the sign-off's frozen, routing and antenna checks against revision B, and `make revc-eco-case` is the stage's bad case on T59's revision B. The specification's section *Revision C* describes the edit list |
 | `make handoff` | the hand-off views of both levels and every revision (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and the sign-off's timing reports) into `build/handoff/`; see *Integration notes*, section *Hand-off views* |
-| `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last |
+| `make scan-shift`, `make clock-tree`, `make flat-timing`, `make view-insertion` | the project's own checks on the routed levels, described in the document *Checks* in `checks/`; `make view-insertion-case` is the bad case of the last, and `make stitch-case` checks the flat checks' merge of the boundary nets on a small net and its bad case |
 | `make bench` | every testbench run on the RTL |
 | `make regfile-bench`, `make regfile-bench-revc` | the register file bench (`tests/regfile/`) at TAPS 80 and 8, on the tree and on revision C's patched copy |
 | `make assertion-faults` | each of the seven restored unit assertions fires on a fault of its own, and the bench passes without one |

@@ -199,7 +199,7 @@ unit checks, both function sign-offs, four-state simulation, register file bench
 partition's early sign-off, flow gate, sign-off timing, last netlist and equivalence beside the top's flow, and
 the top's early sign-off, scan shift, last netlist and equivalence beside its flow gate and sign-off timing. It
 also runs ``make stitch-case`` and ``make view-insertion``. Rehearsals on a clean clone with the system's PATH and
-an empty HOME, each beside a release candidate's flows:
+an empty HOME, the first three beside a release candidate's flows:
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +220,10 @@ an empty HOME, each beside a release candidate's flows:
      - 23 minutes
      - 24 passed, 1 failed and listed (the flat clock tree's insertion)
      - 13 minutes with synthesis
+   * - 466037c (two sites, the release's documents), alone on the machine
+     - 19 minutes
+     - 24 passed, 1 failed and listed
+     - 10 minutes with synthesis
 
 Release build (P26, T85, B18, C73)
 ----------------------------------

@@ -67,7 +67,7 @@ Figures of the release build (sign-off unless marked):
 | top's flow after synthesis | | about 13 minutes | | about 95 minutes |
 | size | about 88,000 cells | 27,793 synthesized at the top, 34,536 in the partition (62,329) | | the same |
 
-CI: a rehearsal of commit eb76e49 on a clean clone (system PATH, empty HOME), beside the release build's flows, ran to its end in 23 minutes: 24 passed, 0 failed, 1 failed and listed (the flat clock tree's insertion). A rehearsal of commit 246fe5b, whose placement padded by three sites, took 18 minutes with 25 passed. Release 1.2's rehearsals took 49 minutes alone and 59 minutes beside other runs, and the aim is 30 minutes.
+CI: a rehearsal of commit 466037c on a clean clone (system PATH, empty HOME), alone on the machine, ran to its end in 19 minutes: 24 passed, 0 failed, 1 failed and listed (the flat clock tree's insertion); the top's flow took 10 minutes of it. A rehearsal of commit eb76e49, beside the release build's flows, took 23 minutes with the same result. Release 1.2's rehearsals took 49 minutes alone and 59 minutes beside other runs, and the aim is 30 minutes.
 
 ### Open in release 1.4
 
@@ -314,7 +314,7 @@ You need the installed tools of this machine: Verilator, Yosys, OpenROAD and its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, the register file bench on revisions A and C and the unit assertions on their faults, all beside the flows; both levels through routing and GDS; the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the flat checks' boundary merge on its cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, the partition's views against the flat check, and equivalence. It ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart. A rehearsal of commit eb76e49 on a clean clone with the system's PATH and an empty HOME, beside the release build's flows, took 23 minutes (24 passed, 0 failed, 1 failed and listed). It leaves out revisions B and C and the full sign-off; `make signoff` builds and judges them |
+| `make ci` | the test command: model and unit checks with the FFT unit bench, the function sign-off of both levels (bench, coverage, mutants), the four-state simulation, the register file bench on revisions A and C and the unit assertions on their faults, all beside the flows; both levels through routing and GDS; the floorplan check, the early sign-off, the flow gate and its bad case, the supply feed script's bad cases, the flat checks' boundary merge on its cases, the sign-off's slack check on the routed levels, the scan shift of every chain, the clock trees and timing flat across both levels, the partition's views against the flat check, and equivalence. It ends with a line `N passed, M failed, K failed and listed in signoff/pending`; a failed own check whose key stands in `signoff/pending` (now the flat clock tree, `clock-tree`) is printed and counted apart. A rehearsal of commit 466037c on a clean clone with the system's PATH and an empty HOME, alone on the machine, took 19 minutes (24 passed, 0 failed, 1 failed and listed). It leaves out revisions B and C and the full sign-off; `make signoff` builds and judges them |
 | `make signoff` | from an empty `build/`: both levels to GDS, the full sign-off of each, revisions B and C and their full sign-off, the project's own checks on every revision, and the hand-off views, ending with one verdict line per level and check; `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make flow` | both levels from synthesis through routing and GDS into `build/flow/` |
 | `make revb` | revision B from a copy of the routed top into `build/flow/kimono_acq_revb/`; `make eco-report ECO_REPORT_DEF_B=...`, `make equivalence-revb`, `make revb-scan-shift`, `make revb-clock-tree` and `make revb-timing` check it |

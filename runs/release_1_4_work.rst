@@ -198,8 +198,8 @@ CI now starts the checks that need only the sources in the background beside the
 unit checks, both function sign-offs, four-state simulation, register file bench, assertion faults), runs the
 partition's early sign-off, flow gate, sign-off timing, last netlist and equivalence beside the top's flow, and
 the top's early sign-off, scan shift, last netlist and equivalence beside its flow gate and sign-off timing. It
-also runs ``make stitch-case`` and ``make view-insertion``. Rehearsals on a clean clone with the system's PATH and
-an empty HOME, the first three beside a release candidate's flows:
+also runs ``make stitch-case`` and ``make view-insertion``. The CI run of the release 1.3 landing, and rehearsals on a clean clone with the system's PATH and an empty HOME
+(those of 246fe5b and eb76e49 beside a release candidate's flows):
 
 .. list-table::
    :header-rows: 1
